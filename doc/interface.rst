@@ -108,10 +108,33 @@ unused lanes of the last beat are 0, so no beat holds values of two tiles. With 
 example, the tile takes three beats and lanes 2 and 3 of the third are 0. Tiles are completed
 in descriptor order. ``res_valid`` and ``res_data`` stay stable while ``res_ready`` is 0.
 
-The block takes one fill beat every clk cycle while it computes, which is the rate at which
-it uses them. With ``fill_valid``
-and ``res_ready`` held at 1, back-to-back tiles with M = 8 and K = 1024 keep the array busy at
-least 95% of the time.
+Fill acceptance
+~~~~~~~~~~~~~~~
+
+The block takes a tile's fill beats in segments of 256 beats (128 k-steps), which is what one
+bank pair holds. A tile with K = 1024 is eight segments, and the last segment of a tile whose
+K is not a multiple of 128 is shorter. While one segment is computed the next is filled, at
+one beat a clk cycle, which is the rate at which the block uses them.
+
+Back-to-back tiles whose K is a multiple of 128 give ``fill_ready`` a fixed pattern, as long as
+``fill_valid`` and ``res_ready`` are held at 1 and each descriptor is queued before the
+previous tile's last segment begins:
+
+* ``fill_ready`` is 1 in every cycle of a segment, so its 256 beats are taken in 256
+  consecutive cycles.
+* After the edge that takes the last beat of a segment, ``fill_ready`` is 0 for two cycles,
+  and the first beat of the next segment is taken in the third. A segment therefore takes
+  258 cycles.
+* A tile boundary is a bank swap like any other. The last segment of one tile and the first
+  segment of the next are separated by the same two cycles.
+
+You can rely on this as a bound. In that steady state ``fill_ready`` never falls inside a
+segment, and never stays 0 for more than two cycles at a bank swap. Back-pressure on the
+result port, a late descriptor and short tiles (K = 32, for example) can hold ``fill_ready`` at 0 for longer, because the next segment then waits for
+a free bank pair or tile slot.
+
+With ``fill_valid`` and ``res_ready`` held at 1, back-to-back tiles with M = 8 and K = 1024
+keep the array busy at least 95% of the time.
 
 Registers
 ---------

@@ -79,7 +79,7 @@ module comal_drain
   // beat assembly and skid buffer
   logic [LANES-1:0][31:0]      lanes;
   logic [1:0]                  lane;
-  logic [LANES-1:0]            lanes_above;
+  logic                        upper_clear;
   logic                        lanes_full;
   logic                        push;
   logic                        skid_valid;
@@ -240,15 +240,16 @@ module comal_drain
     end
   end
 
-  // zero the lanes above the last value of a tile
-  assign lanes_above = {LANES{1'b1}} << (3'(lane) + 3'd1);
+  // Zero the upper half of a beat whose last value lands in lane 1. N is even, so every tile
+  // has an even number of values and its last one lands in lane 1 or lane 3.
+  assign upper_clear = value_valid & last_value & (lane == 2'd1);
 
   for (genvar index = 0; index < LANES; index++) begin : g_lane
     logic lane_write;
     logic lane_clear;
 
     assign lane_write = value_valid & (lane == 2'(index));
-    assign lane_clear = value_valid & last_value & lanes_above[index];
+    assign lane_clear = (index >= LANES / 2) & upper_clear;
 
     always_ff @(posedge clk) begin
       if (lane_write) begin
@@ -296,6 +297,8 @@ module comal_drain
   // check the credits keep every beat in a register
   lanes_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(value_valid && lanes_full && !push));
+  last_value_odd_lane: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    value_valid && last_value |-> lane[0]);
   value_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     value_valid |-> values_left != '0);
   one_unit_returns: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -6,6 +6,46 @@ all modules, 15 of 20 in control logic) and left six survivors. The bench then g
 checks, and a run of ``signoff run ... --only lock,design,bench,mutants`` on the same draw
 caught 30 of 30 and 16 of 20, with all twelve runs together taking 10.5 s.
 
+The drain then lost the logic that cleared lane 1 of a beat, which only a tile with an odd
+number of values could reach (survivor 101 below). It now zeroes lanes 2 and 3 when a tile's
+last value lands in lane 1, and an assertion holds the last value to an odd lane. The draw
+follows the RTL, so the mutants after 101 moved down by one, and survivor 109 is now 108. Two
+runs of ``signoff run signoff/comal_mxu.toml --only lock,design,bench,coverage,mutants -j 4``
+were made on commit 056db56 with the new drain, the first with the bench as it was and the
+second with the check of the fill pauses described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - New drain, old bench
+     - New drain, pause check
+   * - Bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - ``mac_efficiency_pct``
+     - 96.76
+     - 96.76
+   * - Line and branch coverage
+     - 754 of 754, 347 of 347
+     - 754 of 754, 347 of 347
+   * - Mutants over all modules
+     - 30 of 30 (mutant 16 set aside and redrawn)
+     - 30 of 30 (the same)
+   * - Mutants in control logic
+     - 17 of 20
+     - 18 of 20
+   * - Survivors
+     - 92, 96, 108
+     - 92, 108
+   * - Simulation time of the twelve runs
+     - 11.2 s
+     - 10.9 s
+
+Both runs failed the lock check, because the repository's limits file lacks the outline goal
+(``die_area_um2`` at most 20,310) that the locked copy gained at RTL freeze. The other checks
+of the sign-off command were not run.
+
 .. list-table::
    :header-rows: 1
 
@@ -16,7 +56,7 @@ caught 30 of 30 and 16 of 20, with all twelve runs together taking 10.5 s.
      - ``~scan_mode`` stuck at 1 in a feeder SRAM's chip enable
      - Caught by the registers run: four tiles are filled while ``scan_mode`` is 1 and must
        return the results of the tile that last filled their bank pair
-   * - 105
+   * - 105, now 104
      - ``fill_pair`` not reset by a core reset
      - Caught by the core-reset run: a reset in the second segment of a tile, then a lone tile
        that must complete
@@ -24,12 +64,13 @@ caught 30 of 30 and 16 of 20, with all twelve runs together taking 10.5 s.
      - a round-robin candidate of RMW unit 1 stuck at 0
      - Not observable, see below
    * - 96
-     - ``other_pair_free`` stuck at 0
-     - Not observable within the specification, see below
+     - ``pair_full[~fill_pair]`` stuck at 1 in ``other_pair_free``
+     - Caught by the sustained and half-load runs, which now bound the fill port's pause at
+       each bank swap
    * - 101
      - lane 1 of the drain never cleared
-     - Unreachable, see below
-   * - 109
+     - Removed with the logic, see below
+   * - 109, now 108
      - a shadow register's slot tag copied from its west neighbour while it waits
      - Not observable, see below
 
@@ -42,14 +83,27 @@ run. The interface defines no result latency.
 Survivor 96. The next segment is assigned a cycle later unless the other pair's compute ends in
 the same cycle, so the fill port's pause at each bank swap grows from 2 to 4 cycles. Every result
 is the same, and the sustained efficiency falls from 96.76% to 96.05%, still above the 95% of the
-specification. Catching it would need a bound on the swap pause, which the specification does not
-give.
+specification. The interface now gives the steady-state pattern of ``fill_ready`` for
+back-to-back tiles (Comal-MXU interface, Tiles, Fill acceptance), which was measured from the
+sustained run: 256 beats in 256 cycles, then ``fill_ready`` at 0 for two cycles after the last
+beat of every segment, tile boundaries included, 63 pauses in the eight tiles. The sustained and
+half-load runs fail when ``fill_ready`` falls inside a segment or stays 0 for more than two
+cycles at a swap. With the mutant applied by hand to the sequencer, both runs failed at every
+swap, and in the mutation run the half-load run caught it with 31 errors, the first of them::
 
-Survivor 101. Lane 1 is cleared only when a tile's last value lands in lane 0, which needs
+   ERROR 381.629 ns: fill_ready low for more than 2 cycles at the bank swap before beat 256 of tile 0
+
+A pause moved into a segment by hand (``fill_ready`` dropped after beat 99 of each segment)
+failed the sustained run with ``fill_ready fell inside a segment, before beat 100 of tile 0``.
+
+Survivor 101. Lane 1 was cleared only when a tile's last value landed in lane 0, which needs
 M x 10 mod 4 = 1. With ten outputs a row that never happens for any M from 1 to 8, and other
-values of M get ERROR, so the logic cannot be reached at this column count.
+values of M get ERROR. The logic is gone. The new drain's assertion ``last_value_odd_lane`` held
+in all twelve runs on the simulator, and with its condition inverted it failed 32 times in the
+packing run, once for each tile. That run still sends odd M, whose last beat has two zero
+lanes, and checks them.
 
-Survivor 109. A waiting shadow register can only pick up a different slot if its west
+Survivor 108. A waiting shadow register can only pick up a different slot if its west
 neighbour holds a sum of another chunk. Both close a chunk in the same cycle, the row drains in
 under 50 of the 64 cycles before the next chunk ends, and result back-pressure never reaches a
 row, because the RMW arbiter takes a sum in every cycle and a tile that would reuse an undrained

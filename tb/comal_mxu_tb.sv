@@ -26,6 +26,9 @@ module comal_mxu_tb;
   localparam real HANDSHAKE_NS = 40.0;
   localparam real NEVER = 1.0e15;
 
+  // Back-to-back tiles may see fill_ready low only at a bank swap, for at most this many cycles.
+  localparam int SWAP_PAUSE_CYCLES = 2;
+
   // register offsets
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_DESC = 12'h004;
@@ -192,6 +195,10 @@ module comal_mxu_tb;
   int short_last_beats = 0;
   int anchored_tiles = 0;
   int fill_stalls = 0;
+  bit swap_check = 1'b0;
+  int swap_pause = 0;
+  int swap_count = 0;
+  int swap_pause_longest = 0;
   int valid_cycles = 0;
   int scan_tile = -1;
 
@@ -944,6 +951,29 @@ module comal_mxu_tb;
     // fill transfer
     if (core_judging && reset_now && offer_real && fill_valid === 1'b1 && fill_ready === 1'b0) begin
       fill_stalls = fill_stalls + 1;
+    end
+
+    // check the pauses of back-to-back tiles
+    if (swap_check && first_fill_edge >= 0 && core_judging && reset_now && offer_real && fill_valid === 1'b1) begin
+      if (fill_ready === 1'b0) begin
+        if (swap_pause == 0) begin
+          swap_count = swap_count + 1;
+          if (fill_beat % SEGMENT_BEATS != 0) begin
+            fail($sformatf("fill_ready fell inside a segment, before beat %0d of tile %0d", fill_beat,
+                           order[fill_position]));
+          end
+        end
+        swap_pause = swap_pause + 1;
+        if (swap_pause == SWAP_PAUSE_CYCLES + 1) begin
+          fail($sformatf("fill_ready low for more than %0d cycles at the bank swap before beat %0d of tile %0d",
+                         SWAP_PAUSE_CYCLES, fill_beat, order[fill_position]));
+        end
+        if (swap_pause > swap_pause_longest) begin
+          swap_pause_longest = swap_pause;
+        end
+      end else begin
+        swap_pause = 0;
+      end
     end
     if (core_judging && reset_now && fill_valid === 1'b1 && fill_ready === 1'b1) begin
       if (!offer_real) begin
@@ -1774,12 +1804,16 @@ module comal_mxu_tb;
     end
     $display("%0.3f ns: %0d tiles of M=%0d K=1024 prepared", $realtime, tiles, m);
     first_fill_edge = -1;
+    swap_check = 1'b1;
     fork
       queue_tiles(first, tiles, 40);
     join_none
     while (tile_count > 0 && !(tile_state[first + tiles - 1] == TILE_COMPLETED)) begin
       @(posedge clk);
     end
+    swap_check = 1'b0;
+    $display("%0.3f ns: %0d pauses of fill_ready, the longest %0d cycles", $realtime, swap_count,
+             swap_pause_longest);
     cycles = last_result_edge - first_fill_edge + 1;
     efficiency = 100.0 * real'(products_done) / (real'(ROWS * PE_COLUMNS) * real'(cycles));
     $display("FIGURE window_start_ns %0.3f", first_fill_time);

@@ -9,6 +9,7 @@ package comal_tb_pkg;
   localparam int PE_COLUMNS = 5;
   localparam int COLUMNS = 2 * PE_COLUMNS;
   localparam int STEP_BEATS = (COLUMNS + 7) / 8;
+  localparam int SEGMENT_BEATS = 256;
   localparam int MAX_RESULT_BEATS = (ROWS * COLUMNS + 3) / 4;
 
   localparam logic [31:0] FP32_NAN = 32'h7FC0_0000;
