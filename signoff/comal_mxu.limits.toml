@@ -73,3 +73,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_mac_efficiency_pct"
 min = 95
+
+# outline fixed at RTL freeze: 174.528 x 116.370 um, 1.5:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20310
