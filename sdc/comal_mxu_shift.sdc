@@ -24,9 +24,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Hold scan shift on, so every flop loads its chain neighbour and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-# Hold test mode on, so the SRAM chip enables stay low while the chains shift.
+# Scan enable is left free and timed as an input within the shift budget, so its tree to every scan flop and clock
+# gate, and the capture edge that follows the last shift, are checked at the shift clock.
+# Hold test mode on, so the SRAM chip enables stay low while the chains shift and capture.
 set_case_analysis 1 [get_ports scan_mode]
 
 # port budgets
@@ -56,16 +56,6 @@ set_input_delay {*}$fabric_clock -min 0 $fabric_inputs
 set_output_delay {*}$fabric_clock -max 4000 $fabric_outputs
 set_output_delay {*}$fabric_clock -min 0 $fabric_outputs
 
-# core to fabric crossings
-# No chain crosses between the clocks. Every functional path from clk to hclk ends at a two-flop synchronizer's
-# first stage, so it keeps the functional bound of 1 ns and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# No hold check between asynchronous clocks. The bound above stays.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-
-# fabric to core crossings
-# Every functional path from hclk to clk ends at a synchronizer's first stage or reads a held descriptor entry,
-# so it keeps the functional bound of 1 ns and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# No hold check between asynchronous clocks. The bound above stays.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# clock relation
+# Both clocks come from one tester clock in this mode, in phase, so paths between them, scan enable's into the
+# fabric chain among them, are timed as single-cycle paths at the shift period, hold included.

@@ -145,6 +145,10 @@ set setup_margin 0
 set hold_margin 10
 set slvt_share_limit 0.35
 
+# The ECO times extracted wires, which sign-off read within 0.5 ps at the last release, so it repairs
+# hold misses to a small margin and leaves the ends that pass alone.
+set eco_hold_margin 2
+
 ## routing
 set route_layer_adjustments {M2-M7 0.25}
 set extraction_rules $platform_dir/rcx_patterns.rules

@@ -74,7 +74,7 @@ if {![file exists $check_file]} {
   error "routing: the router's check wrote no report"
 }
 set markers [report_entries $check_file]
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 puts "routing: $markers markers of the router's check, $wiring_faults wiring faults"
 
 # routed database, kept for inspection even with faults

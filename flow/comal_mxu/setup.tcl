@@ -6,6 +6,11 @@ foreach proc_file [lsort [glob $flow_dir/../lib/*.tcl]] {
   source $proc_file
 }
 set design comal_mxu
+
+# commands of the layout tool that OpenROAD lacks, from the tool's own hook file
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
 set results_dir $::env(LAYOUT_DIR)
 
 # Read the views of the corners that the stage names, the slow one by default
@@ -42,7 +47,11 @@ if {[info exists ::env(LAYOUT_DATABASE)]} {
 if {[info exists ::env(LAYOUT_CLOCK_TREE)]} {
   set ::clock_tree_built 1
 }
-read_constraints $::env(LAYOUT_SDC)
+if {[info exists ::env(LAYOUT_MODE)]} {
+  read_constraints $::env(LAYOUT_SDC) $::env(LAYOUT_MODE)
+} else {
+  read_constraints $::env(LAYOUT_SDC)
+}
 set_dont_use $dont_use_cells
 
 # wire parasitics

@@ -24,11 +24,19 @@ proc fail_on_faults {what faults} {
   error "check $what: [llength $faults] faults"
 }
 
-# Read constraints; any warning counts as a fault
-proc read_constraints {sdc_file} {
-  set text [capture_output [list read_sdc $sdc_file]]
+# Read constraints, into a mode of their own if one is named; any warning counts as a fault
+# but the notes on a mode's scenes, which the session sets up after reading.
+proc read_constraints {sdc_file {mode ""}} {
+  if {$mode eq ""} {
+    set text [capture_output [list read_sdc $sdc_file]]
+  } else {
+    set text [capture_output [list read_sdc -mode $mode $sdc_file]]
+  }
   set faults {}
   foreach line [split $text \n] {
+    if {$mode ne "" && [regexp {STA-(1556|3373)} $line]} {
+      continue
+    }
     if {[regexp -nocase {warning|error|not found} $line]} {
       lappend faults [string trim $line]
     }

@@ -1,0 +1,175 @@
+# Comal-MXU ECO on the routed block
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set block [ord::get_db_block]
+set eco_database $::env(ECO_DATABASE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set stage_start [clock seconds]
+
+# shift mode beside the functional one, both at both corners as sign-off reads them
+read_constraints $::env(ECO_SHIFT_SDC) shift
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set scenes {slow func_slow fast func_fast shift_slow shift_slow shift_fast shift_fast}
+
+# Worst setup and hold slack of each scene, and the cells' limits over all of them
+proc timing_figures {scenes} {
+  set figures [dict create]
+  foreach {scene label} $scenes {
+    dict set figures $label setup [sta::worst_slack -max -scene $scene]
+    dict set figures $label hold [sta::worst_slack -min -scene $scene]
+  }
+  dict set figures limits slew [sta::max_slew_violation_count]
+  dict set figures limits capacitance [sta::max_capacitance_violation_count]
+  dict set figures limits fanout [sta::max_fanout_violation_count]
+  return $figures
+}
+
+# Count what a repair must mend: negative slack in any scene, or a broken limit
+proc violations {figures} {
+  set count 0
+  dict for {label values} $figures {
+    dict for {kind value} $values {
+      if {$label eq "limits" ? $value > 0 : $value < 0} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc print_figures {title figures} {
+  puts "eco: $title"
+  dict for {label values} $figures {
+    if {$label eq "limits"} {
+      puts [format "  %-11s slew %d, capacitance %d, fanout %d" $label [dict get $values slew] \
+              [dict get $values capacitance] [dict get $values fanout]]
+    } else {
+      puts [format "  %-11s setup %8.1f ps, hold %6.1f ps" $label [dict get $values setup] [dict get $values hold]]
+    }
+  }
+}
+
+# parasitics of the routed wires
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set before [timing_figures $scenes]
+print_figures "before, extracted" $before
+
+# Pass the database on unchanged when nothing fails
+if {[violations $before] == 0} {
+  puts "eco: no violation in either mode at either corner, nothing to change"
+  write_db $eco_database
+  puts "eco: done in [expr {[clock seconds] - $stage_start}] s"
+  exit 0
+}
+
+# Keep each cell's master and placement status, to find what repair changes
+set masters [dict create]
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+
+# repair by sizing and buffering only, within an incremental route
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
+  -skip_buffer_removal -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+
+# cells that repair added or resized
+set changed {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    lappend resized "$name [dict get $masters $name] -> [[$inst getMaster] getName]"
+  }
+}
+set added [expr {[llength $changed] - [llength $resized]}]
+puts "eco: repair added $added cells and resized [llength $resized]"
+foreach line $resized {
+  puts "  resized $line"
+}
+
+# Legalize only the new and resized cells, every other cell stays where it is routed
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $statuses $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [dict get $statuses $name]
+  }
+}
+check_legal_placement
+
+# Take the wires off every net of a changed cell, whose pins have moved, and route them again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rewired wires taken off"
+set congestion_file $results_dir/eco_congestion.rpt
+file delete $congestion_file
+global_route -end_incremental -congestion_report_file $congestion_file
+set overflows [report_entries $congestion_file]
+if {$overflows > 0} {
+  error "eco: global route overflows in $overflows gcells, see $congestion_file"
+}
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $results_dir/eco_drc.rpt -skip_antennas -verbose 1
+
+# fill the rows again and tie every cell to the supplies
+filler_placement $filler_cells
+global_connect
+check_legal_placement
+check_supplies {VDD VSS} 0
+check_slvt_share eco $slvt_share_limit
+
+# the router's own check, and opens by metal
+set check_file $results_dir/eco_check.rpt
+file delete $check_file
+drt::check_drc -output_file $check_file
+if {![file exists $check_file]} {
+  error "eco: the router's check wrote no report"
+}
+set markers [report_entries $check_file]
+set wiring_faults [wiring_faults]
+puts "eco: $markers markers of the router's check, $wiring_faults wiring faults"
+
+# figures after the repair, on wires extracted again
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set after [timing_figures $scenes]
+print_figures "before, extracted" $before
+print_figures "after, extracted" $after
+
+# database for the hand-off views, kept for inspection even with faults
+write_db $eco_database
+if {$markers > 0 || $wiring_faults > 0 || [violations $after] > 0} {
+  file rename -force $eco_database [file rootname $eco_database]_faulty.odb
+  error "eco: $markers markers, $wiring_faults wiring faults, [violations $after] figures still failing"
+}
+puts "eco: done in [expr {[clock seconds] - $stage_start}] s"
