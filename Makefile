@@ -16,7 +16,8 @@ LIMITS := signoff/$(DESIGN).limits.toml
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan picture readme-picture cts route final ci signoff FORCE
+.PHONY: all synth floorplan place check-floorplan picture readme-picture cts route eco eco-trial final handoff views ci \
+  signoff FORCE
 
 all: place
 
@@ -47,12 +48,15 @@ check-floorplan: $(LAYOUT_DIR)/place.check
 
 picture: $(LAYOUT_DIR)/place.png
 
-# clock tree, routing and the hand-off views, each with functional timing at both corners
+# clock tree, routing, ECO and the hand-off views, each with functional timing at both corners
 cts: $(LAYOUT_DIR)/cts.odb $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/cts_func_$(corner).rpt)
 
 route: $(LAYOUT_DIR)/route.odb $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/route_func_$(corner).rpt)
 
-final: route $(addprefix $(FINAL_DIR)/$(DESIGN),.def .v .lef .gds .png) \
+# ECO stage on the routed block, from which the hand-off views are written
+eco: $(LAYOUT_DIR)/eco.odb $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/eco_func_$(corner).rpt)
+
+final: eco $(addprefix $(FINAL_DIR)/$(DESIGN),.def .v .lef .gds .png) \
   $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib $(FINAL_DIR)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(MODES),$(FINAL_DIR)/$(DESIGN)_$(mode).sdc)
 
@@ -64,13 +68,35 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/power.mk
 
+# hand-off views for chip integration, in one folder with a list of each file, its rule and the commit
+HANDOFF_DIR := $(BUILD)/$(DESIGN)/handoff
+HANDOFF_FILES := $(addprefix $(FINAL_DIR)/$(DESIGN),.gds=final .lef=final .v=final) \
+  $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib=final \
+    $(FINAL_DIR)/$(DESIGN)_$(corner).spef=final) \
+  $(foreach mode,$(MODES),$(FINAL_DIR)/$(DESIGN)_$(mode).sdc=final) \
+  $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload)/power.rpt=power-check) \
+  $(POWER_DIR)/power_ratios.rpt=power-check
+
+handoff: final power-check scripts/handoff.py
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) --design $(DESIGN) $(HANDOFF_FILES)
+
+# committed text views (LEF, Liberty, SDC), rewritten from the hand-off folder
+views: final power-check scripts/handoff.py
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) --design $(DESIGN) --views views $(HANDOFF_FILES)
+
 # integration checks, the README's test command
 ci:
 	bash scripts/ci.sh
 
-# picture of the routed block for the README
-readme-picture: doc/layout.png
+# pictures for the README: the placed cells by unit, and the routed block
+FLOORPLAN_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$macro_lefs)
+
+readme-picture: doc/floorplan.png doc/layout.png
+
+# floorplan picture by unit, committed with this rule as its generator
+doc/floorplan.png: $(FINAL_DIR)/$(DESIGN).def scripts/unit_picture.py flow/comal_mxu/config.tcl
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
 # every result from a clean checkout, then the sign-off command and the project's own checks
-signoff: final checks power-check
+signoff: handoff checks
 	signoff run signoff/$(DESIGN).toml -j 6
