@@ -3,7 +3,8 @@
 LAYOUT_TOOL := laypnr
 PICTURE_TOOL := openroad
 STREAM_TOOL := klayout
-LAYOUT_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/comal_mxu/config.tcl flow/comal_mxu/setup.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/comal_mxu/config.tcl flow/comal_mxu/setup.tcl $(LAYOUT_HOOKS)
 
 # Read a value from the layout settings
 config_value = $(shell echo 'source flow/comal_mxu/config.tcl; puts [concat $(1)]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
@@ -21,8 +22,11 @@ define input_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): changed"; fi
 endef
 
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR)
-CONSTRAINTS := $(sort $(SDC) $(SDC_FUNC) $(wildcard sdc/*.sdc))
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+
+# the layout's constraints; the shift mode's file is read by the ECO and the hand-off views alone
+CONSTRAINTS := $(sort $(SDC) $(SDC_FUNC))
+SDC_SHIFT := sdc/$(DESIGN)_shift.sdc
 
 # floorplan, taps, scan flops, power grid and pins
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) \
@@ -98,6 +102,31 @@ $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.inputs
 	  LAYOUT_DATABASE=$(LAYOUT_DIR)/cts.odb \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/route.log flow/comal_mxu/route.tcl
 
+# ECO on the routed block: both modes at both corners, repair by sizing and buffering, incremental route
+ECO_INPUTS := $(LAYOUT_DIR)/route.odb $(CONSTRAINTS) $(SDC_SHIFT) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) \
+  flow/comal_mxu/eco.tcl
+
+$(LAYOUT_DIR)/eco.inputs: $(ECO_INPUTS) FORCE
+	$(call input_stamp,$(ECO_INPUTS))
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
+	$(LAYOUT_ENV) LAYOUT_CORNERS="$(CORNERS)" LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=$(SDC_FUNC) LAYOUT_MODE=func \
+	  ECO_SHIFT_SDC=$(SDC_SHIFT) LAYOUT_DATABASE=$(LAYOUT_DIR)/route.odb ECO_DATABASE=$@ \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/eco.log flow/comal_mxu/eco.tcl
+
+# Trial of the ECO stage on a copy of the routed block with hold buffers taken out of its closest hold paths
+ECO_TRIAL_DIR := $(BUILD)/$(DESIGN)/eco_trial
+
+eco-trial: $(LAYOUT_DIR)/route.odb tests/eco/plant_hold_violation.tcl flow/comal_mxu/eco.tcl
+	@mkdir -p $(ECO_TRIAL_DIR)
+	$(LAYOUT_ENV) LAYOUT_DIR=$(ECO_TRIAL_DIR) LAYOUT_CORNERS=fast LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=$(SDC_FUNC) \
+	  LAYOUT_DATABASE=$(LAYOUT_DIR)/route.odb PLANTED_DATABASE=$(ECO_TRIAL_DIR)/planted.odb \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_TRIAL_DIR)/plant.log tests/eco/plant_hold_violation.tcl
+	$(LAYOUT_ENV) LAYOUT_DIR=$(ECO_TRIAL_DIR) LAYOUT_CORNERS="$(CORNERS)" LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=$(SDC_FUNC) \
+	  LAYOUT_MODE=func ECO_SHIFT_SDC=$(SDC_SHIFT) LAYOUT_DATABASE=$(ECO_TRIAL_DIR)/planted.odb \
+	  ECO_DATABASE=$(ECO_TRIAL_DIR)/eco.odb \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_TRIAL_DIR)/eco.log flow/comal_mxu/eco.tcl
+
 # Write functional timing of a stage at one corner, in a session of its own as sign-off reads it
 define corner_timing
 $(LAYOUT_DIR)/$(1)_$(2)_timing.inputs: $(LAYOUT_DIR)/$(1).odb $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) \
@@ -109,17 +138,17 @@ $(LAYOUT_DIR)/$(1)_func_$(2).rpt: $(LAYOUT_DIR)/$(1)_$(2)_timing.inputs
 	  LAYOUT_DATABASE=$(LAYOUT_DIR)/$(1).odb LAYOUT_REPORT=$$@ \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/$(1)_func_$(2).log flow/comal_mxu/timing.tcl
 endef
-$(foreach stage,cts route,$(foreach corner,$(CORNERS),$(eval $(call corner_timing,$(stage),$(corner)))))
+$(foreach stage,cts route eco,$(foreach corner,$(CORNERS),$(eval $(call corner_timing,$(stage),$(corner)))))
 
 # hand-off views of the routed block
 FINAL_DIR := $(BUILD)/$(DESIGN)/final
-FINAL_INPUTS := $(LAYOUT_DIR)/route.odb $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) flow/comal_mxu/final.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/eco.odb $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) flow/comal_mxu/final.tcl
 
 $(FINAL_DIR)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call input_stamp,$(FINAL_INPUTS))
 
 $(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/final.inputs
-	$(LAYOUT_ENV) LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=$(SDC_FUNC) LAYOUT_DATABASE=$(LAYOUT_DIR)/route.odb \
+	$(LAYOUT_ENV) LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=$(SDC_FUNC) LAYOUT_DATABASE=$(LAYOUT_DIR)/eco.odb \
 	  FINAL_DIR=$(FINAL_DIR) \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(FINAL_DIR)/final.log flow/comal_mxu/final.tcl
 
