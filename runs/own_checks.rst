@@ -44,3 +44,64 @@ Not covered: the four-state run passes whether the gated registers take the rese
 or the second core edge, because the clock-gate model turns an unknown enable into a rising
 edge, so the two-edge reset threshold is only weakly tested there. The sign-off gate-level runs
 from all ones cover the gates' forced enables.
+
+Faults planted by sign-off
+--------------------------
+
+Each bad input above is now a ``[[fault]]`` in signoff/comal_mxu.toml, so the sign-off command
+plants it in a copy of the project and its build and requires the check to fail with its own
+message. The RTL fault runs in every sign-off run, and the ten that need the layout run at a
+release (``release = true``). Patches are in tests/faults/ with a first line that says they are
+deliberate test bugs, and small scripts there damage a built netlist, DEF or SPEF in the copy.
+Each layout fault lists the built files that make hashes (``needs``), so the copy rebuilds no
+layout stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - What the check printed
+   * - One SI pin moved past a flop
+     - ``make scan-check``
+     - "1 scan flops on no chain"
+   * - One SE pin tied to 0
+     - ``make scan-check``
+     - "scan_shift: FAIL, 1 of 16 chains" (153 mismatches, chain 12)
+   * - ``res_valid`` without its reset (RTL patch)
+     - ``make xprop-check``
+     - "res_valid unknown in 237 samples"
+   * - SDFHx1, INVx1 and AO32x1 turned SLVT
+     - ``make vt-check``
+     - "SLVT share 53.0% of 52704 cells is over the specification's 35%"
+   * - Final DEF cut in half
+     - ``make vt-check``
+     - "no END DESIGN line"
+   * - ``fill_data[0]`` on the north edge
+     - ``make check-floorplan``
+     - "fill_data[0] on the north edge, wanted west"
+   * - Outer B bank turned to N
+     - ``make check-floorplan``
+     - "outer_top pins face the channel: N, pins west"
+   * - Root buffer under ``g_gate[5]`` turned to HB1xp67
+     - ``make skew-check``
+     - "skew 111.5 ps is over the limit of 80 ps" (slow corner)
+   * - One clock net taken out of every SPEF
+     - ``make skew-check``
+     - "1 of 411 clock nets have no parasitics"
+   * - Idle window reversed in the bench (patch)
+     - ``make power-check``
+     - "the window from 2119.233 ns to 119.433 ns is empty or reversed"
+   * - Idle run sends the sustained workload (patch)
+     - ``make power-check``
+     - "idle ratio 100.00% of full load, limit 12%: MISSED"
+
+Two findings came with them. The floorplan check's stamp hashed the placed database but not
+the placed DEF that it reads, so a damaged DEF with an up-to-date verdict passed. The stamp now
+hashes the DEF as well. The skew input of the table above no longer fails on the current
+layout: the root buffer under ``g_gate[5]`` turned to BUFx2 gives 38.1 ps, and all 29 buffers
+under that gate at BUFx2 give 75.8 ps, because the gated subtree's buffers after the root carry
+the load. The fault therefore uses HB1xp67, which gives 111.5 ps at the slow corner (72.5 ps
+typical, 53.0 ps fast). These figures come from trial runs of the faults group on the layout of
+commit 056db56 with the drain change; the release run in runs/ gives the verdict on the release
+layout.

@@ -54,3 +54,105 @@ scheme = "qualified"
 from = ["u_regs.queue_entries"]
 to = ["u_seq.head_a_format", "u_seq.head_b_format", "u_seq.head_last_chunk", "u_seq.head_more", "u_seq.head_rest", "u_seq.head_rows"]
 reason = "Descriptor entries are written before the write pointer that shows them, and the core loads its head registers only from an entry that the synchronized write pointer shows, so each word is stable while it is read"
+
+# own checks, each planted with a bad input that it must refuse
+# The layout faults name the built files that make hashes, so that the planted copy rebuilds nothing.
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/skip_scan_flop.py"
+command = "make scan-check"
+needs = ["build/comal_mxu/synth/comal_mxu.v", "build/comal_mxu/layout/*.odb",
+         "build/comal_mxu/final/comal_mxu.def", "build/comal_mxu/final/comal_mxu.v"]
+says = "1 scan flops on no chain"
+release = true
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/tie_scan_enable.py"
+command = "make scan-check"
+needs = ["build/comal_mxu/synth/comal_mxu.v", "build/comal_mxu/layout/*.odb",
+         "build/comal_mxu/final/comal_mxu.def", "build/comal_mxu/final/comal_mxu.v"]
+says = "scan_shift: FAIL, 1 of 16 chains"
+release = true
+
+[[fault]]
+name = "res_valid_no_reset"
+patch = "tests/faults/res_valid_no_reset.patch"
+command = "make xprop-check"
+says = "res_valid unknown in"
+
+[[fault]]
+name = "slvt_cells"
+build = "python3 tests/faults/slvt_cells.py"
+command = "make vt-check"
+needs = ["build/comal_mxu/synth/comal_mxu.v", "build/comal_mxu/layout/*.odb",
+         "build/comal_mxu/final/comal_mxu.def", "build/comal_mxu/final/comal_mxu.v"]
+says = "is over the specification's 35%"
+release = true
+
+[[fault]]
+name = "def_cut_short"
+build = "python3 tests/faults/cut_def.py"
+command = "make vt-check"
+needs = ["build/comal_mxu/synth/comal_mxu.v", "build/comal_mxu/layout/*.odb",
+         "build/comal_mxu/final/comal_mxu.def", "build/comal_mxu/final/comal_mxu.v"]
+says = "no END DESIGN line"
+release = true
+
+[[fault]]
+name = "fill_pin_north"
+build = "python3 tests/faults/pin_north.py"
+command = "make check-floorplan"
+needs = ["build/comal_mxu/synth/comal_mxu.v", "build/comal_mxu/layout/*.odb",
+         "build/comal_mxu/layout/place.def"]
+says = "fill_data[0] on the north edge, wanted west"
+release = true
+
+[[fault]]
+name = "feed_bank_turned"
+build = "python3 tests/faults/turn_feed_bank.py"
+command = "make check-floorplan"
+needs = ["build/comal_mxu/synth/comal_mxu.v", "build/comal_mxu/layout/*.odb",
+         "build/comal_mxu/layout/place.def"]
+says = "outer_top pins face the channel: N, pins west"
+release = true
+
+[[fault]]
+name = "weak_gate_buffer"
+build = "python3 tests/faults/weak_gate_buffer.py"
+command = "make skew-check"
+needs = ["build/comal_mxu/synth/comal_mxu.v", "build/comal_mxu/layout/*.odb",
+         "build/comal_mxu/final/comal_mxu.def", "build/comal_mxu/final/comal_mxu.v",
+         "build/comal_mxu/final/final.odb", "build/comal_mxu/final/*.spef"]
+says = "is over the limit of 80 ps"
+release = true
+
+[[fault]]
+name = "clock_net_without_parasitics"
+build = "python3 tests/faults/drop_clock_parasitics.py"
+command = "make skew-check"
+needs = ["build/comal_mxu/synth/comal_mxu.v", "build/comal_mxu/layout/*.odb",
+         "build/comal_mxu/final/comal_mxu.def", "build/comal_mxu/final/comal_mxu.v",
+         "build/comal_mxu/final/final.odb", "build/comal_mxu/final/*.spef"]
+says = "clock nets have no parasitics"
+release = true
+
+[[fault]]
+name = "idle_window_swapped"
+patch = "tests/faults/idle_window_swapped.patch"
+command = "make power-check"
+needs = ["build/comal_mxu/synth/comal_mxu.v", "build/comal_mxu/layout/*.odb",
+         "build/comal_mxu/final/comal_mxu.def", "build/comal_mxu/final/comal_mxu.v",
+         "build/comal_mxu/final/final.odb", "build/comal_mxu/final/*.spef"]
+says = "is empty or reversed"
+release = true
+
+[[fault]]
+name = "idle_runs_sustained"
+patch = "tests/faults/idle_runs_sustained.patch"
+command = "make power-check"
+needs = ["build/comal_mxu/synth/comal_mxu.v", "build/comal_mxu/layout/*.odb",
+         "build/comal_mxu/final/comal_mxu.def", "build/comal_mxu/final/comal_mxu.v",
+         "build/comal_mxu/final/final.odb", "build/comal_mxu/final/*.spef"]
+says = "limit 12%: MISSED"
+release = true
