@@ -61,7 +61,7 @@ $(LAYOUT_DIR)/place_func.rpt: $(LAYOUT_DIR)/timing.inputs
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/place_func.log flow/comal_mxu/timing.tcl
 
 # floorplan and scan targets on the placed design
-CHECK_INPUTS := $(LAYOUT_DIR)/place.odb $(NETLIST) scripts/check_floorplan.py flow/comal_mxu/config.tcl $(LIMITS)
+CHECK_INPUTS := $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(NETLIST) scripts/check_floorplan.py flow/comal_mxu/config.tcl $(LIMITS)
 
 $(LAYOUT_DIR)/check.inputs: $(CHECK_INPUTS) FORCE
 	$(call input_stamp,$(CHECK_INPUTS))
