@@ -179,3 +179,88 @@ sign-off command's bench check. No run on a netlist has been recorded yet.
        later.
      - An RTL assertion, and the core reset run.
      - Passed (assertion in every run, core reset run)
+
+Review of the signed-off layout
+-------------------------------
+
+After the first sign-off pass, the hand-off was read as a block owner's would be: the
+constraints, the flow scripts, the integration notes, the run records and the picture. Rows
+LR-1 to LR-7 are the faults found. No target moved, and the RTL changed only for LR-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 24 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - LR-1
+     - medium
+     - The functional mode held ``scan_en`` at 0 and the shift mode held it at 1, so the
+       scan-enable tree to about 8,800 scan flops and the 13 clock gates' test inputs, and
+       the capture after the last shift, were timed in no mode. A late scan-enable branch
+       passed sign-off.
+     - In shift mode ``scan_en`` is an input timed within the shift budget (4 ns of 10 ns)
+       and only ``scan_mode`` is held. Both clocks come from one tester clock there, so
+       paths between them are timed as single-cycle paths, hold included.
+     - Sign-off slack and clock-gating checks in shift mode; the ECO stage repaired the 89 ps
+       of shift hold from hclk into clk that this showed.
+     - Passed (timing sign-off run)
+   * - LR-2
+     - medium
+     - The flow had no ECO stage, so a violation found on the routed block could only be
+       mended by running the layout again.
+     - flow/comal_mxu/eco.tcl times both modes at both corners on extracted wires, repairs
+       by sizing and buffering, routes the changed nets incrementally, runs the router's
+       check and prints the figures before and after. ``make final`` writes every view
+       from its database.
+     - ``make eco-trial``: hold buffers taken out of the ten closest hold paths (-3.2 ps)
+       were repaired (+9.2 ps) with 18 cells and a clean router check.
+     - Passed (ECO trial, and the shift hold repair in every layout run)
+   * - LR-3
+     - medium
+     - The integration notes said that the GDS holds the SRAMs' layouts. The kit ships none,
+       so chip assembly would find cells that hold only the pins of their abstracts.
+     - The notes say what the GDS holds and what the assembly supplies, and every other
+       statement was checked against the build and the run records.
+     - Reading of the notes against the release build.
+     - Passed (integration notes)
+   * - LR-4
+     - low
+     - A sequencer fault that doubles the fill port's pause at every bank swap (2 to 4
+       cycles) lowered the sustained figure from 96.76% to 96.05%, and every bench run
+       passed, although the router beside the block sees that pattern.
+     - The interface gives the steady-state ``fill_ready`` pattern for back-to-back tiles,
+       two cycles low after each segment's last beat.
+     - The sustained and half-load runs fail on a pause inside a segment or a longer one.
+     - Passed (mutant caught by the half-load run)
+   * - LR-5
+     - low
+     - The drain cleared lane 1 when a tile's last value landed in lane 0, which needs
+       M x N mod 4 = 1. N is even, so no legal tile reached that logic.
+     - The drain zeroes lanes 2 and 3 only, when the last value lands in lane 1, and an
+       assertion holds the last value to an odd lane.
+     - The packing and random runs, the assertion in every run, coverage, mutants, and the
+       synthesized netlist proved equal to the RTL.
+     - Passed (bench, equivalence)
+   * - LR-6
+     - low
+     - The README gave the fabric clock as met within the core's figures, with no slack of
+       its own and none for shift mode, and its figures came from more than one run.
+     - The README gives the setup and hold slack of each clock in each mode from one
+       recorded sign-off run and names its commit, and the run table lists the sign-off
+       runs.
+     - runs/signoff.csv from that run, and the record check.
+     - Passed (README)
+   * - LR-7
+     - low
+     - At README size the routed picture showed only a mesh of wires, in which neither the
+       floorplan nor the data flow could be read.
+     - The README picture shows the outline, the eight macros, the placed cells of each unit
+       in their own colour and the pin sides, drawn by scripts/unit_picture.py; the routed
+       picture stays in doc/.
+     - ``make readme-picture``.
+     - Passed (picture)

@@ -17,8 +17,10 @@ each unit in the Comal-MXU microarchitecture.
 
 The column count COLS sets most of the area. It was chosen within 3 to 6 after the first
 synthesis, to come nearest to the estimate of 50,000 placed cells, and is 5, so N = 10. The
-choice is recorded in runs/. A k-step of B is then ten bytes, more than one 64-bit word, so a
-k-step takes two fill beats and the fill port runs without margin.
+synthesis of commit 5fab44a, repeated at each column count, put 5 columns nearest, at about
+50,000 to 53,000 placed cells (run record "Column count from the first synthesis"), and the
+sign-off run at commit 2be52f3 placed 52,753. A k-step of B is then ten bytes, more than one
+64-bit word, so a k-step takes two fill beats and the fill port runs without margin.
 
 Data flow
 ---------
@@ -225,8 +227,8 @@ The sustained workload is eight back-to-back tiles with M = 8 and K = 1024, with
 limit is 95%. The eight tiles are 64 segments and compute for 8 x 2,048 = 16,384 cycles. The
 fill of the first segment adds 256 cycles, the 63 later bank swaps add about 126, and the
 passage of the last chunk through the array, the row drains, the RMW units and the drain adds
-an estimated 150. That gives about 16,384 / 16,916, or 96.9%. The measured figure is recorded
-in runs/.
+an estimated 150. That gives about 16,384 / 16,916, or 96.9%. The bench measured 96.76% in the
+sign-off run at commit 2be52f3.
 
 Each RMW unit receives 4 x 10 = 40 chunk sums per 64-cycle chunk against one a cycle. A sum
 tagged first chunk is written without a read, so a tile of C chunks takes 40 x (C - 1) reads
@@ -265,9 +267,10 @@ these:
 * A two-register synchronizer on a level (busy, the reset requests and acknowledges).
 * A two-register synchronizer on the Gray-coded 16-bit ``DONE`` count.
 
-Each crossing path is bounded by a maximum delay of 1.0 ns, and its hold check is removed. A
-value that leaves one domain therefore reaches the other's synchronizer output after at most
-1.0 ns and two periods of the receiving clock. The margins below are sized from that bound.
+In ``func`` each crossing path is bounded by a maximum delay of 1.0 ns, and its hold check is
+removed. A value that leaves one domain therefore reaches the other's synchronizer output
+after at most 1.0 ns and two periods of the receiving clock. The margins below are sized from
+that bound.
 
 * The core raises busy at least five clk cycles (5.6 ns) before it advances the read pointer,
   and lowers busy five clk cycles after ``DONE`` has counted a tile. Five cycles exceed the
@@ -321,7 +324,7 @@ handshake's length.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 12 64
+   :widths: 12 22 12 54
 
    * - Mode
      - ``scan_en``
@@ -332,13 +335,24 @@ handshake's length.
      - 0
      - Normal operation, both clocks at full rate.
    * - ``shift``
+     - 1 to shift, 0 to capture
      - 1
-     - 1
-     - Scan shift, both clocks at 100 MHz.
+     - Scan shift and capture, both clocks at 100 MHz from one tester clock, in phase.
 
 Full scan uses mux-D scan flops with the synchronous resets. There are 16 chains, 15 on clk
 and one on hclk, so no chain crosses a clock. The clock gates take ``scan_en`` on their test
 input, and ``scan_mode`` holds every SRAM chip enable low.
+
+In ``shift``, ``scan_en`` is 1 to shift and 0 for the capture cycle. It is timed as an input
+within the shift budget (40% of 10 ns, against clk), so its tree to every scan flop and clock
+gate, and the capture after the last shift, are checked at the shift clock. Capture at the
+functional rate is not timed. The shift constraints take both clocks from one tester clock, in
+phase, so the paths between clk and hclk are timed as single-cycle paths at 10 ns, hold
+included. The tester must therefore drive ``clk`` and ``hclk`` from one clock, in phase, during
+shift and capture. At the slow corner hclk reaches its registers about 145 ps before clk
+reaches its own (64.9 ps against 210.3 ps in the timing sign-off run at commit 79c1c49), so the
+paths from hclk into clk need hold buffers. The ECO stage of the layout run at commit 79c1c49
+repaired 89.4 ps of shift-mode hold misses there with 220 buffers.
 
 Clock groups and gating
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,21 +383,56 @@ quiet. Operand isolation needs no global signal, because a PE holds its multipli
 while the valid bit that travels with the operands is 0.
 
 A balanced trunk brings clk to every gate with the same insertion delay, and each gate stands
-beside its group and drives a short balanced subtree of its own (DR-7). Core-domain skew must
-stay within 80 ps.
+beside its group and drives a short balanced subtree of its own (DR-7). The 245 ungated
+registers of the sequencer and the feeder hang under two roots, one at the centre of each unit's
+registers. Each SRAM clock pin hangs on a branch buffer beside its SRAM. Left to the tree
+builder, the SRAM pins would get a tree of their own that clocks them well before the registers,
+which costs hold buffers at the SRAM inputs. The trunk is built last and balances the gates,
+the roots and the SRAM branches by the delay behind each. The tree uses LVT buffers
+(BUFx12_ASAP7_75t_L) and routes on M4 to M7.
+
+Core-domain skew must stay within 80 ps, and the tree is built to this budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Item
+     - ps
+   * - Skew limit of the core domain
+     - 80
+   * - Skew target within each subtree, under a gate or a root
+     - 30
+   * - Skew target of the trunk, across gates, roots and SRAM branches
+     - 30
+   * - Left for detailed routing, extraction and the other corners
+     - 20
+   * - Largest distance of a port register from the mean arrival (the sign-off's limit)
+     - 30
+
+Port budgets refer to the register nearest the mean arrival, which is why a port register must
+stay near the mean. The insertion delay costs no port budget for the same reason, but the chip
+sees it, as the Comal-MXU integration notes explain. In the layout run at commit 79c1c49, clk
+reaches its 8,680 registers and 12 SRAM clock pins in 197.0 to 220.2 ps at the slow corner
+(mean 208.9 ps, skew 23.2 ps), and every port register lies within 12.0 ps of the mean. The skew
+is 13.5 ps at the typical corner and 13.2 ps at the fast corner. hclk has a tree of its own to
+the 165 registers of ``u_regs``. The timing sign-off run at the same commit puts its mean
+arrival at 64.9 ps at the slow corner.
 
 Floorplan
 ---------
 
 The outline is a rectangle of 1.5:1, wider than tall, at 54% utilization of cells and macros
-over the core. The floorplan computes it from the synthesized netlist. The first synthesis at
-5 columns gave about 6,370 um2 of standard cells (runs/). The macros take 3,932.5 um2 by their
-footprints: four 256x64 SRAMs of 16.72 x 42 um (2,809 um2) and four 128x64 SRAMs of
-8.36 x 33.6 um (1,123.6 um2). The synthesis report counts the SRAMs at their Liberty area,
-which is 80 um2 smaller, so its total is about 10,220 um2. The core area is then
-(6,370 + 3,932.5) / 0.54, about 19,070 um2. The die is kept at 1.5:1 with a margin of 2.16 um
-around the core, which gives a die of about 174.5 x 116.4 um and a core of about
-170.2 x 112.1 um. The outline is fixed from the synthesized area at RTL freeze.
+over the core. It was computed from the synthesized netlist and fixed at RTL freeze. The
+synthesis of commit ce3a578, at RTL freeze, gave 6,366.5 um2 of standard cells. The macros take
+3,932.5 um2 by their footprints: four 256x64 SRAMs of 16.72 x 42 um (2,809 um2) and four 128x64
+SRAMs of 8.36 x 33.6 um (1,123.6 um2). The synthesis report counts the SRAMs at their Liberty
+area, which is 80 um2 smaller, so its total is 10,219.2 um2. The core area is then
+(6,366.5 + 3,932.5) / 0.54, or 19,072 um2. The die is kept at 1.5:1 with a margin of 2.16 um
+around the core, so its height H solves (1.5 H - 4.32) x (H - 4.32) = 19,072 um2. That gives a
+die of 174.528 x 116.370 um (20,310 um2) and a core of 170.208 x 112.050 um, on the placement
+grid. The floorplan of the layout run at commit 79c1c49 reports 54.0% of the core. Taps,
+buffers, repair and the clock tree raise it to 60.5% after the ECO stage of that run.
 
 ::
 
@@ -458,17 +507,56 @@ Power grid
 
 M1 and M2 carry the cell rails. Straps on M5 (vertical) and M6 (horizontal) cover the core
 and cross the SRAMs, whose supply pins are M4 straps. M8 (horizontal) and M9 (vertical) carry
-the block's supply pins, and M7 is left to signals except for the via stacks. Each M8 strap
-sits in a gap between two M6 straps, one in every gap (10.8 um apart for each net), so that a
-stack from M5 to M8 never lands on an M6 strap of the other supply. A stack has at most eight
-rows of cuts, because a longer one leaves an M6 pad taller than the 640 nm that the kit allows
-that horizontal layer. Signals route on M2 to M7.
+the block's supply pins, and M7 is left to signals except for the via stacks. Signals route on
+M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 58
+
+   * - Layer
+     - Width
+     - Pitch of a pair
+     - Placement
+   * - M1, M2
+     - 0.018 um
+     - 0.27 um
+     - Rails on every cell row.
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - VDD and VSS 0.072 um apart, over the core and the SRAMs.
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - VDD and VSS 0.096 um apart, over the core and the SRAMs.
+   * - M8
+     - 1.6 um
+     - 10.8 um
+     - One strap in every gap between M6 pairs, VDD and VSS in turn. These are supply pins.
+   * - M9
+     - 1.6 um
+     - 21.6 um
+     - VDD and VSS 2.0 um apart. These are supply pins, 8 for each net.
+
+The M5 and M6 widths are ones that the kit's width tables allow on those layers. A pitch of
+5.4 um (20 cell rows) is less than the 8.36 um width of the 128x64 SRAM, so at least one M5
+pair crosses every SRAM and joins its M4 supply straps. The pairs take about 6% of M5 and 12%
+of M6, and the rest of both layers is left to signals and the clock tree. M6 pairs leave gaps
+of 4.73 um, which take the 1.6 um M8 straps. An M8 strap sits in a gap so that a stack from M5
+to M8 never lands on an M6 strap of the other supply. A stack has at most eight rows of cuts at
+0.078 um, because a longer one leaves an M6 pad taller than the 640 nm that the kit allows on
+that horizontal layer. The eight-row stacks raised the drop at the east SRAMs to 3.74% with an
+M8 strap in every other gap, so every gap now holds one (run record "Power grid: DRC and IR
+drop"). The M9 pitch is four M6 pitches, which gives the chip eight pins of each net to feed.
 
 Static IR drop must be at most 3% on each of VDD and VSS. It is analysed at the typical
 corner with the activity of the sustained workload, and with the SRAMs at 2.0 mW (256x64) and
-2.5 mW (128x64) each at full rate. Both SRAM figures are estimates. The drop is measured from
-the block's own supply pins, and the chip's drop to those pins comes on top of it. The
-figures of each layout are recorded in runs/.
+2.5 mW (128x64) each at full rate. Both SRAM figures are estimates. The sign-off command adds
+them to the SRAMs' own Liberty power, 30.1 mW for the eight at full load. The drop is measured
+from the block's own supply pins, and the chip's drop to those pins comes on top of it. Fed over
+every M9 pin, the sign-off run at commit 2be52f3 measured 2.11% (14.8 mV) on VDD and 1.98% on
+VSS, at 73.3 mW for the block. The Comal-MXU integration notes give the drop with a bump feed.
 
 Timing plan
 -----------
@@ -529,11 +617,59 @@ estimate.
      - ``fill_data`` and ``fill_valid`` go straight into registers beside the pins, and
        ``fill_ready`` leaves from a register.
 
-The only timing exceptions are the bounds on the clock crossings, and their reasons are
-written beside them in the constraints. Setup and hold are checked in both modes at the slow
-and fast corners, with extracted parasitics, 5% OCV, 33 ps of setup and 8 ps of hold
-uncertainty. LVT is the default for every cell and for the clock tree, and SLVT is used only by
-repair, for at most 35% of cells.
+The only timing exceptions are the bounds on the clock crossings in ``func``, and their
+reasons are written beside them in the constraints. The ``shift`` constraints have none.
+Synthesis and layout leave both scan controls free, to time the shift paths at the functional
+periods, and for that reason also cut the path from ``scan_en`` to the hclk registers. Setup
+and hold are checked in both modes at the slow and fast corners, with extracted parasitics, 5%
+OCV, 33 ps of setup and 8 ps of hold uncertainty. LVT is the default for every cell and for
+the clock tree, and SLVT is used only by repair, for at most 35% of cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+A port budget is the part of the period that the chip may use outside the block, and the block
+keeps the rest. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Reason
+   * - ``fill_valid``, ``fill_data``
+     - clk
+     - 400 ps in
+     - The NoC router sits beside the block.
+   * - ``res_valid``, ``res_data``
+     - clk
+     - 445 ps out
+     - Given by the chip for the result port.
+   * - ``res_ready``, ``fill_ready``
+     - clk
+     - 400 ps in, 445 ps out
+     - Each takes the budget of its direction on the other port.
+   * - AHB-Lite ports and ``hresetn``
+     - hclk
+     - 1,000 ps each way
+     - Half the 2,000 ps period on each side.
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - clk, and hclk for chain 15
+     - 555 ps each way
+     - Half the clk period, for ports without a budget of their own.
+   * - Every port in ``shift``
+     - clk or hclk
+     - 4 ns each way
+     - 40% of the 10 ns shift period.
+
+A budget refers to the clock edge at the register nearest the mean arrival of its clock, not to
+the edge at the clock pin, so the block's insertion delay is not taken from it. At 400 ps in,
+an input keeps 1,111 - 400 - 33 = 678 ps for its port buffer, its hold buffers and the setup of
+its first register. At 445 ps out, an output keeps 633 ps from its register to the pin, and
+``fill_ready``, ``res_valid`` and ``res_data`` leave from registers beside their pins. Inputs
+are driven by BUFx4_ASAP7_75t_L and outputs drive 5 fF.
 
 Power plan
 ----------
@@ -543,7 +679,8 @@ activity of three testbench runs. The sustained run gives full load, the half-lo
 back-to-back tiles with M = 4 and K = 1024, and the idle run keeps the clock running with no
 tile queued. Idle must be at most 12% and half load at most 60% of full-load standard-cell
 power. SRAM power is outside both ratios. The ratios are first estimated from the first placed
-netlist and then measured at every layout, and the figures are recorded in runs/.
+netlist and then measured at every layout. The sign-off run at commit 2be52f3 measured
+25.63 mW of standard-cell power at full load, 4.45% of it at idle and 55.58% at half load.
 
 Verification plan
 -----------------

@@ -167,5 +167,5 @@ set cell_layouts [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 
-# The kit ships no layout for either SRAM, so their cells keep only the pins of their abstracts.
+# The kit ships no layout for either SRAM, so the GDS places them by name and defines no structure for them.
 set cells_without_layout {fake.*}

@@ -67,11 +67,12 @@ for path in settings["cell_layouts"]:
         filled.add(name)
     print(f"stream: {path}: {len(filled)} cells filled so far")
 
-# Cells without a layout keep the pins of their abstracts, if the settings allow it.
+# Cells without a layout, if the settings allow them, stay references by name to a structure
+# that the GDS does not define, which chip assembly fills with the macro's own layout.
 missing = [name for name in placed if name not in filled]
 allowed = [name for name in missing if re.fullmatch(settings["cells_without_layout"], name)]
 for name in allowed:
-    print(f"stream: {name} has no layout and keeps its abstract's pins")
+    print(f"stream: {name} has no layout; its instances stay references to an undefined structure")
 refused = [name for name in missing if name not in allowed]
 for name in refused:
     print(f"stream: {name} has no layout")
