@@ -97,6 +97,7 @@ readme-picture: doc/floorplan.png doc/layout.png
 doc/floorplan.png: $(FINAL_DIR)/$(DESIGN).def scripts/unit_picture.py flow/comal_mxu/config.tcl
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
-# every result from a clean checkout, then the sign-off command and the project's own checks
+# every result from a clean checkout, then the sign-off command with the release bars, which plants the own
+# checks' faults, and the project's own checks; the run renews runs/signoff.csv
 signoff: handoff checks
-	signoff run signoff/$(DESIGN).toml -j 6
+	signoff run signoff/$(DESIGN).toml --release --record -j 6

@@ -15,6 +15,19 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# committed text views, rewritten from the hand-off folder by make views
+[[rebuilt]]
+committed = "views/comal_mxu.lef"
+built = "build/comal_mxu/handoff/comal_mxu.lef"
+
+[[rebuilt]]
+committed = "views/comal_mxu_*.lib"
+built = "build/comal_mxu/handoff/comal_mxu_*.lib"
+
+[[rebuilt]]
+committed = "views/comal_mxu_*.sdc"
+built = "build/comal_mxu/handoff/comal_mxu_*.sdc"
+
 # scan chains
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
