@@ -17,7 +17,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place check-floorplan picture readme-picture cts route eco eco-trial final handoff views ci \
-  signoff FORCE
+  signoff signoff-record FORCE
 
 all: place
 
@@ -98,6 +98,11 @@ doc/floorplan.png: $(FINAL_DIR)/$(DESIGN).def scripts/unit_picture.py flow/comal
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
 # every result from a clean checkout, then the sign-off command with the release bars, which plants the own
-# checks' faults, and the project's own checks; the run renews runs/signoff.csv
+# checks' faults, and the project's own checks
 signoff: handoff checks
-	signoff run signoff/$(DESIGN).toml --release --record -j 6
+	signoff run signoff/$(DESIGN).toml --release -j 6
+
+# A release compares its figures with runs/signoff.csv, which a run of its own renews after a change that
+# moves them; commit the file after it.
+signoff-record: handoff checks
+	signoff run signoff/$(DESIGN).toml --record -j 6
