@@ -18,7 +18,8 @@ with it: a row drains in about 50 cycles, eight K = 1024 tiles run at about 97%,
 outline is about 174.5 x 116.4 um. The sustained run measured 96.76% at commit ce3a578.
 
 The bench runs named below passed on the RTL at commit ce3a578, with 5 columns, under the
-sign-off command's bench check. No run on a netlist has been recorded yet.
+sign-off command's bench check. Every sign-off run since has also passed them on the synthesized
+and the final netlists (gate-level check).
 
 .. list-table::
    :header-rows: 1

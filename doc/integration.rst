@@ -4,7 +4,8 @@ Comal-MXU integration notes
 Comal-MXU is delivered as one flat ASAP7 hard macro, ``comal_mxu``. It holds an array of 8 x 5
 processing elements, eight SRAM macros and about 52,600 placed cells, and runs its core on
 ``clk`` at 900 MHz and its AHB-Lite slave on ``hclk`` at 500 MHz. The test chip carries one
-instance. Unless a figure names another run, it comes from the layout run at commit 79c1c49 and
+instance. Unless a figure names another run, it comes from the layout run at commit 79c1c49, which later runs rebuilt unchanged up to
+release 1.0, and
 the checks made on that layout.
 
 Outline and placement
@@ -328,8 +329,8 @@ on the SRAM power, which is an estimate.
    * - Every M9 pin shape
      - 48.2 mW in all, the SRAM Liberty power (30.1 mW) plus 2.0 mW per 256x64 and 2.5 mW per
        128x64 (73.3 mW for the block)
-     - 2.11% (14.8 mV) / 1.98%
-     - sign-off run at commit 2be52f3
+     - 2.10% (14.7 mV) / 1.98%
+     - sign-off run at commit 9ebb427
    * - Eight bumps per rail, 16 um pads about 52 um apart
      - 18 mW in all, 2.0 mW per 256x64 and 2.5 mW per 128x64 (43.6 mW for the block)
      - 1.85% / 1.73%
@@ -345,8 +346,8 @@ The run record "Power grid: DRC and IR drop" gives the details.
 
 With the clock running and no tile queued, standard-cell power must be at most 12% of full
 load, and a half-row tile (M = 4) must draw at most 60% of it. At the typical corner the
-sign-off run at commit 2be52f3 measured 25.63 mW of standard-cell power at full load, 55.58% of
-it at half load and 4.45% at idle. The chip does not need to stop ``clk`` to reach the idle
+power check on the layout of commit 9ebb427 measured 25.61 mW of standard-cell power at full
+load, 55.74% of it at half load and 4.46% at idle. The chip does not need to stop ``clk`` to reach the idle
 figure.
 
 SRAMs in the GDS

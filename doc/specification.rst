@@ -19,7 +19,7 @@ The column count COLS sets most of the area. It was chosen within 3 to 6 after t
 synthesis, to come nearest to the estimate of 50,000 placed cells, and is 5, so N = 10. The
 synthesis of commit 5fab44a, repeated at each column count, put 5 columns nearest, at about
 50,000 to 53,000 placed cells (run record "Column count from the first synthesis"), and the
-sign-off run at commit 2be52f3 placed 52,753. A k-step of B is then ten bytes, more than one
+sign-off run at commit 9ebb427 placed 52,924. A k-step of B is then ten bytes, more than one
 64-bit word, so a k-step takes two fill beats and the fill port runs without margin.
 
 Data flow
@@ -555,7 +555,7 @@ corner with the activity of the sustained workload, and with the SRAMs at 2.0 mW
 2.5 mW (128x64) each at full rate. Both SRAM figures are estimates. The sign-off command adds
 them to the SRAMs' own Liberty power, 30.1 mW for the eight at full load. The drop is measured
 from the block's own supply pins, and the chip's drop to those pins comes on top of it. Fed over
-every M9 pin, the sign-off run at commit 2be52f3 measured 2.11% (14.8 mV) on VDD and 1.98% on
+every M9 pin, the sign-off run at commit 9ebb427 measured 2.10% (14.7 mV) on VDD and 1.98% on
 VSS, at 73.3 mW for the block. The Comal-MXU integration notes give the drop with a bump feed.
 
 Timing plan
@@ -679,8 +679,9 @@ activity of three testbench runs. The sustained run gives full load, the half-lo
 back-to-back tiles with M = 4 and K = 1024, and the idle run keeps the clock running with no
 tile queued. Idle must be at most 12% and half load at most 60% of full-load standard-cell
 power. SRAM power is outside both ratios. The ratios are first estimated from the first placed
-netlist and then measured at every layout. The sign-off run at commit 2be52f3 measured
-25.63 mW of standard-cell power at full load, 4.45% of it at idle and 55.58% at half load.
+netlist and then measured at every layout. The power check on the layout of commit 9ebb427
+measured 25.61 mW of standard-cell power at full load, 4.46% of it at idle and 55.74% at half
+load.
 
 Verification plan
 -----------------

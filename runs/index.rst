@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow. A record explains every run that decided something.
+Each row is one run of the flow or of the sign-off command. A record explains every run that
+decided something.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +73,25 @@ Each row is one run of the flow. A record explains every run that decided someth
      - 0 beyond stock rules
      - 7,502.2
      - grid_drc_ir.rst, signoff_release.rst
+   * - ECO stage, scan enable timed in shift
+     - 79c1c49
+     - 5
+     - routed, ECO, timing sign-off
+     - +113.1 (layout); +122.2 (sign-off)
+     - 0
+     - -89.4 in shift before the ECO stage, +8.3 (sign-off) after
+     - 0
+     - 0 (router)
+     - 7,509.3
+     - eco_stage.rst
+   * - sign-off record
+     - 9ebb427
+     - 5
+     - routed, GDS, hand-off views, SIGNOFF PASS
+     - +122.2 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,509.3
+     - signoff.csv
