@@ -392,7 +392,8 @@ stamp. Commit ``views/`` after it. The other files are built only, from a clean 
      - ``views/``
    * - ``comal_mxu_func.sdc``, ``comal_mxu_shift.sdc``
      - The constraints of each mode, written against the built tree, with the port budgets
-       referred to the named registers.
+       referred to the named registers. The input drivers name no library, so a session with
+       any corner's cell libraries reads them.
      - ``views/``
    * - ``comal_mxu.gds``
      - The routed block, as the previous section describes.

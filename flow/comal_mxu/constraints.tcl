@@ -3,5 +3,23 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # port budgets refer to the register nearest the mean arrival, by name
-write_sdc $::env(LAYOUT_CONSTRAINTS)
-puts "constraints: wrote $::env(LAYOUT_CONSTRAINTS)"
+set constraints_file $::env(LAYOUT_CONSTRAINTS)
+write_sdc $constraints_file
+
+# Drop the library name from the input drivers, since it names the slow corner's library and a
+# session with the typical or fast views alone could not read the file.
+set handle [open $constraints_file r]
+set text [read $handle]
+close $handle
+set lines {}
+set drivers 0
+foreach line [split $text \n] {
+  if {[string match "set_driving_cell *" $line]} {
+    incr drivers [regsub { -library \S+} $line "" line]
+  }
+  lappend lines $line
+}
+set handle [open $constraints_file w]
+puts -nonewline $handle [join $lines \n]
+close $handle
+puts "constraints: wrote $constraints_file, $drivers input drivers without their library"
