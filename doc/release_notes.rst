@@ -25,9 +25,9 @@ Contents
 Figures
 -------
 
-The figures come from a full run of the sign-off command on the layout of commit 9ebb427, which
-ended SIGNOFF PASS, and from the project's own checks on the same layout. The release run from
-a clean checkout is recorded in ``runs/`` with its own figures.
+The figures come from ``make signoff`` on a clean checkout of the release commit 5ba4fb5, which
+ran the sign-off command with the release bars and ended SIGNOFF PASS, and from the project's
+own checks in the same run (run record "Release 1.0 sign-off from a clean checkout").
 
 .. list-table::
    :header-rows: 1

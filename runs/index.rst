@@ -95,3 +95,14 @@ decided something.
      - 0 beyond stock rules
      - 7,509.3
      - signoff.csv
+   * - release 1.0
+     - 5ba4fb5 (v1.0)
+     - 5
+     - clean checkout to GDS and hand-off, SIGNOFF PASS with the release bars and faults
+     - +122.2 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,509.3
+     - signoff_release_1_0.rst

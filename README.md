@@ -16,13 +16,13 @@ synthesis, and every other cell takes the unit of its neighbours on signal nets.
 
 ## Release 1.0
 
-This is release 1.0, the block as handed to chip integration (`doc/release_notes.rst`). The
-figures below come from a full run of the sign-off command on the layout of commit `9ebb427`
-(`make signoff-record`, SIGNOFF PASS with 30 checks, recorded in `runs/signoff.csv`) and from the
-project's own checks on the same layout, unless the Run column says otherwise. `make signoff` on a
-clean checkout of the release commit, with the release bars and the planted faults, is recorded
-in `runs/`. The RTL is frozen at commit `ce3a578` with COLS = 5, and changed since only as the
-layout review allowed (`doc/design_review.rst`, row LR-5).
+This is release 1.0, the block as handed to chip integration (`doc/release_notes.rst`), tagged
+`v1.0` at commit `5ba4fb5`. The block is **signed off**: `make signoff` on a clean checkout of that
+commit, with an empty build folder, rebuilt every result, ran the sign-off command with the release
+bars and the eleven planted faults of the project's own checks, and ended SIGNOFF PASS with 31
+checks; the project's own checks passed in the same run (`runs/signoff_release_1_0.rst`). The
+figures below come from that run. The RTL is frozen at commit `ce3a578` with COLS = 5, and changed
+since only as the layout review allowed (`doc/design_review.rst`, row LR-5).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
