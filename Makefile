@@ -2,16 +2,25 @@
 
 DESIGN := comal_mxu
 BUILD := build
+
+# level that the layout targets build: comal_mxu (release 1.0) or comal_mxu_dense, set on the command line
+LEVELS := comal_mxu comal_mxu_dense
+LEVEL := $(DESIGN)
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL $(LEVEL) is not one of $(LEVELS))
+endif
+LEVEL_DIR := $(BUILD)/$(LEVEL)
+SETTINGS := flow/$(LEVEL)/config.tcl
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 SYNTH_DIR := $(BUILD)/$(DESIGN)/synth
-LAYOUT_DIR := $(BUILD)/$(DESIGN)/layout
+LAYOUT_DIR := $(LEVEL_DIR)/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SDC := sdc/$(DESIGN).sdc
 SDC_FUNC := sdc/$(DESIGN)_func.sdc
-LIMITS := signoff/$(DESIGN).limits.toml
+LIMITS := signoff/$(LEVEL).limits.toml
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -56,9 +65,9 @@ route: $(LAYOUT_DIR)/route.odb $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/route_f
 # ECO stage on the routed block, from which the hand-off views are written
 eco: $(LAYOUT_DIR)/eco.odb $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/eco_func_$(corner).rpt)
 
-final: eco $(addprefix $(FINAL_DIR)/$(DESIGN),.def .v .lef .gds .png) \
-  $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib $(FINAL_DIR)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(MODES),$(FINAL_DIR)/$(DESIGN)_$(mode).sdc)
+final: eco $(addprefix $(FINAL_DIR)/$(LEVEL),.def .v .lef .gds .png) \
+  $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(LEVEL)_$(corner).lib $(FINAL_DIR)/$(LEVEL)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(FINAL_DIR)/$(LEVEL)_$(mode).sdc)
 
 # equivalence of the placed netlist with the RTL
 EQUIV_LAYOUT_NETLIST ?= $(LAYOUT_DIR)/place.v
@@ -69,40 +78,50 @@ include tools/checks.mk
 include tools/power.mk
 
 # hand-off views for chip integration, in one folder with a list of each file, its rule and the commit
-HANDOFF_DIR := $(BUILD)/$(DESIGN)/handoff
-HANDOFF_FILES := $(addprefix $(FINAL_DIR)/$(DESIGN),.gds=final .lef=final .v=final) \
-  $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib=final \
-    $(FINAL_DIR)/$(DESIGN)_$(corner).spef=final) \
-  $(foreach mode,$(MODES),$(FINAL_DIR)/$(DESIGN)_$(mode).sdc=final) \
+HANDOFF_DIR := $(LEVEL_DIR)/handoff
+HANDOFF_FILES := $(addprefix $(FINAL_DIR)/$(LEVEL),.gds=final .lef=final .v=final) \
+  $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(LEVEL)_$(corner).lib=final \
+    $(FINAL_DIR)/$(LEVEL)_$(corner).spef=final) \
+  $(foreach mode,$(MODES),$(FINAL_DIR)/$(LEVEL)_$(mode).sdc=final) \
   $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload)/power.rpt=power-check) \
   $(POWER_DIR)/power_ratios.rpt=power-check
 
 handoff: final power-check scripts/handoff.py
-	python3 scripts/handoff.py --out $(HANDOFF_DIR) --design $(DESIGN) $(HANDOFF_FILES)
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) --design $(LEVEL) $(HANDOFF_FILES)
 
 # committed text views (LEF, Liberty, SDC), rewritten from the hand-off folder
 views: final power-check scripts/handoff.py
-	python3 scripts/handoff.py --out $(HANDOFF_DIR) --design $(DESIGN) --views views $(HANDOFF_FILES)
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) --design $(LEVEL) --views views $(HANDOFF_FILES)
 
 # integration checks, the README's test command
 ci:
 	bash scripts/ci.sh
 
-# pictures for the README: the placed cells by unit, and the routed block
+# pictures for the README and the documents: the placed cells of each level by unit, and release 1.0's
+# routed block
 FLOORPLAN_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$macro_lefs)
 
-readme-picture: doc/floorplan.png doc/layout.png
+readme-picture: doc/floorplan.png doc/floorplan_dense.png doc/layout.png
 
-# floorplan picture by unit, committed with this rule as its generator
-doc/floorplan.png: $(FINAL_DIR)/$(DESIGN).def scripts/unit_picture.py flow/comal_mxu/config.tcl
+# floorplan pictures by unit, committed with these rules as their generator
+doc/floorplan.png: $(BUILD)/comal_mxu/final/comal_mxu.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
-# every result from a clean checkout, then the sign-off command with the release bars, which plants the own
-# checks' faults, and the project's own checks
-signoff: handoff checks
-	signoff run signoff/$(DESIGN).toml --release -j 6
+doc/floorplan_dense.png: $(BUILD)/comal_mxu_dense/final/comal_mxu_dense.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
+
+# Every result of both levels from a clean checkout, then the sign-off command on each level with the
+# release bars, which plants the own checks' faults. Both levels run even when the first fails.
+signoff:
+	$(MAKE) LEVEL=comal_mxu handoff checks
+	$(MAKE) LEVEL=comal_mxu_dense handoff checks
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --release -j 6 || status=1; \
+	done; \
+	exit $$status
 
 # A release compares its figures with runs/signoff.csv, which a run of its own renews after a change that
-# moves them; commit the file after it.
+# moves them; commit the file after it. LEVEL names the level.
 signoff-record: handoff checks
-	signoff run signoff/$(DESIGN).toml --record -j 6
+	signoff run signoff/$(LEVEL).toml --record -j 6

@@ -9,8 +9,14 @@ import subprocess
 import sys
 import tomllib
 
-# floorplan and scan targets of the specification
-UTILIZATION = 0.54
+# floorplan and scan targets of the specification, with the starting utilization of each level and
+# whether its PE rows 0 to 3 must lie above the core's middle row edge and rows 4 to 7 below it
+LEVELS = {
+    "comal_mxu": {"utilization": 0.54, "row_halves": False},
+    "comal_mxu_dense": {"utilization": 0.65, "row_halves": True},
+}
+ROW_PATTERN = re.compile(r"u_array\.g_row\\?\[(\d)\\?\]\.")
+ROW_COUNT = 8
 ASPECT_RATIO = 1.5
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.01
@@ -232,11 +238,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--limits", required=True)
     arguments = parser.parse_args()
     report = Report()
+    targets = LEVELS[arguments.level]
+    utilization = targets["utilization"]
 
-    print(f"check_floorplan: reading {arguments.config}, {arguments.limits}")
+    print(f"check_floorplan: level {arguments.level}, reading {arguments.config}, {arguments.limits}")
     settings = read_settings(arguments.config)
     with open(arguments.limits, "rb") as handle:
         limits = tomllib.load(handle)
@@ -248,7 +257,7 @@ def main():
     # settings against the targets
     top_layer = limits["routing"]["top_layer"]
     top_supply_layer = limits["routing"]["top_supply_layer"]
-    report.check("settings: utilization", abs(float(settings["utilization"]) - UTILIZATION) < 1e-9, settings["utilization"])
+    report.check("settings: utilization", abs(float(settings["utilization"]) - utilization) < 1e-9, settings["utilization"])
     report.check("settings: aspect ratio", abs(float(settings["aspect_ratio"]) - ASPECT_RATIO) < 1e-9, settings["aspect_ratio"])
     report.check("settings: macro halo", float(settings["macro_halo"]) >= MACRO_HALO, settings["macro_halo"])
     for name in ("signal_layers", "clock_layers"):
@@ -280,12 +289,33 @@ def main():
                 netlist_area += macros[match.group(1)]["size"][0] * macros[match.group(1)]["size"][1]
     start = netlist_area / core_area
     if settings["die_size"]:
-        report.check("utilization: synthesized area over the fixed core", start <= UTILIZATION + UTILIZATION_TOLERANCE, f"{100 * start:.1f}%")
+        report.check("utilization: synthesized area over the fixed core", start <= utilization + UTILIZATION_TOLERANCE, f"{100 * start:.1f}%")
     else:
-        report.check("utilization: synthesized area over the core", abs(start - UTILIZATION) < UTILIZATION_TOLERANCE, f"{100 * start:.1f}%")
+        report.check("utilization: synthesized area over the core", abs(start - utilization) < UTILIZATION_TOLERANCE, f"{100 * start:.1f}%")
     placed_area = sum(macros[component["master"]]["size"][0] * macros[component["master"]]["size"][1]
                       for component in components.values() if component["master"] in macros)
     print(f"info utilization of the placed design: {100 * placed_area / core_area:.1f}%")
+
+    # PE rows in their halves, each cell whole on its side of the middle row edge
+    if targets["row_halves"]:
+        rows = round((core_y1 - core_y0) / row_height)
+        middle_y = core_y0 + (rows + 1) // 2 * row_height
+        outside = [0] * ROW_COUNT
+        counted = [0] * ROW_COUNT
+        for name, component in components.items():
+            match = ROW_PATTERN.match(name)
+            if not match:
+                continue
+            row = int(match.group(1))
+            x0, y0, x1, y1 = placed_box(component, macros)
+            counted[row] += 1
+            upper = row < ROW_COUNT // 2
+            if (upper and y0 < middle_y - 1e-6) or (not upper and y1 > middle_y + 1e-6):
+                outside[row] += 1
+        for row in range(ROW_COUNT):
+            side = "above" if row < ROW_COUNT // 2 else "below"
+            report.check(f"rows: PE row {row} {side} y = {middle_y:.3f} um", counted[row] > 0 and outside[row] == 0,
+                         f"{outside[row]} of {counted[row]} cells outside")
 
     # macros
     block_names = {name for name, component in components.items() if macros[component["master"]]["class"].startswith("BLOCK")}

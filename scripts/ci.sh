@@ -23,11 +23,12 @@ step() {
   fi
 }
 
-# Require a sign-off verdict that leaves nothing failed
+# Require a sign-off verdict of a level that leaves nothing failed
 signoff_step() {
-  local log=$1
-  shift
-  signoff run signoff/comal_mxu.toml "$@" 2>&1 | tee "$log"
+  local level=$1
+  local log=$2
+  shift 2
+  signoff run "signoff/$level.toml" "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
 }
@@ -35,12 +36,17 @@ signoff_step() {
 mkdir -p build/ci
 
 step model python3 -m pytest -q tests
-step function signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
+step function signoff_step comal_mxu build/ci/function.log --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 step xprop make xprop-check
 step placement make place
 step scan make scan-check SCAN_NETLIST=build/comal_mxu/layout/place.v
 step equivalence make equiv-layout
-step early signoff_step build/ci/early.log --early build/comal_mxu/layout/place.def --out build/signoff/ci-early
+step early signoff_step comal_mxu build/ci/early.log --early build/comal_mxu/layout/place.def --out build/signoff/ci-early
+
+# the dense level from the same netlist, through placement with its floorplan check
+step dense-placement make LEVEL=comal_mxu_dense place
+step dense-early signoff_step comal_mxu_dense build/ci/dense_early.log --early build/comal_mxu_dense/layout/place.def \
+  --out build/signoff/ci-dense-early
 
 # Summarize
 for name in "${failures[@]}"; do

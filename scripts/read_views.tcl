@@ -15,9 +15,11 @@ proc setting {name default} {
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set ::env(PLATFORM_DIR) [file normalize [setting PLATFORM_DIR $flow_home/platforms/asap7]]
 set ::env(VIEWS_DIR) [file normalize [setting VIEWS_DIR $root/views]]
-set ::env(NETLIST) [file normalize [setting NETLIST $root/build/$design/handoff/$design.v]]
-set ::env(SPEF_STEM) [file normalize [setting SPEF_STEM $root/build/$design/handoff/$design]]
-set ::env(CONFIG) [file normalize [setting CONFIG $root/flow/$design/config.tcl]]
+set level [setting LEVEL $design]
+set ::env(LEVEL) $level
+set ::env(NETLIST) [file normalize [setting NETLIST $root/build/$level/handoff/$level.v]]
+set ::env(SPEF_STEM) [file normalize [setting SPEF_STEM $root/build/$level/handoff/$level]]
+set ::env(CONFIG) [file normalize [setting CONFIG $root/flow/$level/config.tcl]]
 set ::env(WORK_DIR) [file normalize [setting WORK_DIR /tmp/read_views.[pid]]]
 set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(WORK_DIR)
@@ -52,7 +54,7 @@ set port_groups {
   scan_out   {north clk 555}
 }
 set fabric_scan_bit 15
-set die_size {174.528 116.370}
+set die_size [dict get {comal_mxu {174.528 116.370} comal_mxu_dense {159.570 106.380}} $level]
 set edge_layers {west {M4 M6} east {M4 M6} south {M5} north {M5}}
 set supply_layers {M8 M9}
 set corners {slow typical fast}
@@ -269,7 +271,7 @@ proc touched_edges {x0 y0 x1 y1 left bottom right top} {
 
 proc read_lef_view {} {
   global design
-  set lef $::views_dir/$design.lef
+  set lef $::views_dir/$::level.lef
   need_file $lef
   set ports [read_ports]
   set platform [platform_files]
@@ -484,10 +486,10 @@ proc read_liberty_views {} {
 
   # each corner's view, beside the abstract that a chip links against
   read_lef [dict get $platform tech_lef]
-  read_lef $::views_dir/$design.lef
+  read_lef $::views_dir/$::level.lef
   define_corners {*}$::corners
   foreach corner $::corners {
-    set lib $::views_dir/${design}_$corner.lib
+    set lib $::views_dir/${::level}_$corner.lib
     need_file $lib
     check_generator $lib
     foreach message [messages_of {read_liberty -corner $corner $lib}] {
@@ -497,9 +499,9 @@ proc read_liberty_views {} {
 
   # clock pins and timing arcs of every port
   foreach corner $::corners {
-    set cell [get_lib_cells -quiet ${design}_$corner/$design]
+    set cell [get_lib_cells -quiet ${::level}_$corner/$design]
     if {$cell eq ""} {
-      fail lib_cell "no cell $design in library ${design}_$corner"
+      fail lib_cell "no cell $design in library ${::level}_$corner"
       continue
     }
     set arcs {}
@@ -520,7 +522,7 @@ proc read_liberty_views {} {
       lappend clock_notes [format "%s %.3f fF" $clock [get_property $pin capacitance]]
     }
     note "$corner: clock pins [join $clock_notes {, }]"
-    set pins [lmap pin [get_lib_pins -quiet ${design}_$corner/$design/*] {
+    set pins [lmap pin [get_lib_pins -quiet ${::level}_$corner/$design/*] {
       expr {[$pin is_bus] || [$pin is_pwr_gnd] ? [continue] : [$pin name]}
     }]
     foreach name $pins {
@@ -618,7 +620,7 @@ proc read_liberty_views {} {
 
 proc read_sdc_view {mode corner} {
   global design
-  set sdc $::views_dir/${design}_$mode.sdc
+  set sdc $::views_dir/${::level}_$mode.sdc
   set spef $::env(SPEF_STEM)_$corner.spef
   foreach path [list $::env(NETLIST) $sdc $spef] {
     need_file $path
@@ -738,7 +740,7 @@ set step_timeout [setting STEP_TIMEOUT 1800]
 set openroad [setting OPENROAD_EXE openroad]
 file mkdir $work_dir
 file delete -force $ports_file $chip_netlist
-note "views $views_dir"
+note "views of level $level in $views_dir"
 note "netlist $::env(NETLIST), parasitics $::env(SPEF_STEM)_<corner>.spef"
 note "scratch files in $work_dir, $threads threads"
 

@@ -20,13 +20,26 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 committed = "views/comal_mxu.lef"
 built = "build/comal_mxu/handoff/comal_mxu.lef"
 
+# Named one by one, since a pattern would take in the dense level's views too.
 [[rebuilt]]
-committed = "views/comal_mxu_*.lib"
-built = "build/comal_mxu/handoff/comal_mxu_*.lib"
+committed = "views/comal_mxu_slow.lib"
+built = "build/comal_mxu/handoff/comal_mxu_slow.lib"
 
 [[rebuilt]]
-committed = "views/comal_mxu_*.sdc"
-built = "build/comal_mxu/handoff/comal_mxu_*.sdc"
+committed = "views/comal_mxu_typical.lib"
+built = "build/comal_mxu/handoff/comal_mxu_typical.lib"
+
+[[rebuilt]]
+committed = "views/comal_mxu_fast.lib"
+built = "build/comal_mxu/handoff/comal_mxu_fast.lib"
+
+[[rebuilt]]
+committed = "views/comal_mxu_func.sdc"
+built = "build/comal_mxu/handoff/comal_mxu_func.sdc"
+
+[[rebuilt]]
+committed = "views/comal_mxu_shift.sdc"
+built = "build/comal_mxu/handoff/comal_mxu_shift.sdc"
 
 # scan chains
 [[inserted]]

@@ -97,6 +97,52 @@ puts "clock tree: [llength $tree_cells] buffers and gates kept as built"
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
 estimate_parasitics -placement
+
+# Where the settings ask for it, bring the fabric clock's mean insertion delay up to the core clock's
+# at the slow corner, with buffers in series between its port and its tree.
+if {[info exists fabric_latency_match] && $fabric_latency_match} {
+  set match_corner [lindex $::env(LAYOUT_CORNERS) 0]
+  lassign [spread [dict values [clock_pin_latencies $core_clock_name $match_corner \
+                                  [register_clock_pins $core_clock_name]]]] - - core_mean
+  set fabric_pins [register_clock_pins $fabric_clock_name]
+  set fabric_port [lindex [$fabric_net getBTerms] 0]
+  set port_box [$fabric_port getBBox]
+  set delay_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set delay_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+  set delay_buffers {}
+  while {1} {
+    lassign [spread [dict values [clock_pin_latencies $fabric_clock_name $match_corner $fabric_pins]]] - - fabric_mean
+    set deficit [expr {$core_mean - $fabric_mean}]
+    puts [format "clock tree: %s mean %.1f ps against %s mean %.1f ps at the %s corner, %d delay buffers" \
+            $fabric_clock_name $fabric_mean $core_clock_name $core_mean $match_corner [llength $delay_buffers]]
+    if {$deficit < $fabric_latency_tolerance} {
+      break
+    }
+    if {[llength $delay_buffers] >= 24} {
+      error "clock tree: $fabric_clock_name is still [format %.1f $deficit] ps short after 24 delay buffers"
+    }
+    # the tree's root is kept as built, so it is released for the moment it takes to move its input
+    set loads [$fabric_net getITerms]
+    set kept [lmap iterm $loads {$iterm getInst}]
+    foreach inst $kept {
+      $inst setDoNotTouch 0
+    }
+    set name clock_${fabric_clock_name}_delay_[llength $delay_buffers]
+    split_net $fabric_net $loads $fabric_delay_buffer $name $delay_x $delay_y
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
+    lappend delay_buffers [$block findInst ${name}_buffer]
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  global_connect
+  foreach inst $delay_buffers {
+    $inst setDoNotTouch 1
+    lappend tree_cells $inst
+  }
+  estimate_parasitics -placement
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

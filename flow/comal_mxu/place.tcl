@@ -5,8 +5,69 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Where the settings hold the PE rows to halves of the array, fence them there for global placement.
+# The fences span the core's height between the feeder and the sum banks, split at the middle row
+# edge, and take the PE cells' share of the free area, so that the PE cells and the rest stand at
+# one density.
+set fences {}
+if {[info exists row_regions]} {
+  set seeds {}
+  dict for {region rows} $row_regions {
+    foreach row $rows {
+      lappend seeds [format $row_pattern $row] $region
+    }
+  }
+  lappend seeds *.* other
+  set units [units_by_vote $seeds {clk hclk rst_n hresetn scan_*} {CLK SI SE GCLK} $vote_fanout_limit]
+  set unit_area [dict create]
+  dict for {name unit} $units {
+    set master [[$block findInst $name] getMaster]
+    dict incr unit_area [expr {[dict exists $row_regions $unit] ? "array" : "other"}] \
+      [expr {[$master getWidth] * [$master getHeight]}]
+  }
+
+  # free area of the core, less the macros and their halos
+  set core [$block getCoreArea]
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set core_y1 [expr {[$core yMax] / double($dbu)}]
+  set free [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+  set array_x0 $core_x0
+  set array_x1 [expr {[$core xMax] / double($dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set free [expr {$free - ([$box dx] / double($dbu) + 2 * $macro_halo) * ([$box dy] / double($dbu) + 2 * $macro_halo)}]
+    if {[[$inst getMaster] getName] eq $feed_master} {
+      set array_x0 [expr {max($array_x0, [$box xMax] / double($dbu) + $macro_halo)}]
+    } else {
+      set array_x1 [expr {min($array_x1, [$box xMin] / double($dbu) - $macro_halo)}]
+    }
+  }
+  set array_share [expr {[dict get $unit_area array] / double([dict get $unit_area array] + [dict get $unit_area other])}]
+  set fence_width [expr {$free * $array_share / ($core_y1 - $core_y0)}]
+  set fence_x0 [expr {$array_x0 + $fence_west_gap}]
+  set fence_x1 [expr {$fence_x0 + $fence_width}]
+  if {$fence_x1 > $array_x1} {
+    error [format "placement: array fences of %.1f um do not fit between %.1f and %.1f um" $fence_width $fence_x0 $array_x1]
+  }
+  puts [format "placement: PE cells are %.1f%% of the cell area, fences %.1f um wide" [expr {100 * $array_share}] $fence_width]
+  set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+  set middle_y [expr {$core_y0 + round(($core_y1 - $core_y0) / $row_height / 2) * $row_height}]
+  set fence_boxes [dict create \
+    upper [list $fence_x0 $middle_y $fence_x1 $core_y1] \
+    lower [list $fence_x0 $core_y0 $fence_x1 $middle_y]]
+  dict for {region rows} $row_regions {
+    set members [dict keys [dict filter $units value $region]]
+    lappend fences [create_fence $region [dict get $fence_boxes $region] $members]
+  }
+}
+
 # timing-driven global placement
 global_placement -timing_driven -density $place_density
+remove_fences $fences
 
 # clock gates at the centroid of their registers, enable flops beside them
 set gates {}

@@ -1,11 +1,17 @@
 # Comal-MXU layout session
 
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/config.tcl
+set design comal_mxu
+
+# settings of the level that the stage builds, release 1.0's by default
+set level $design
+if {[info exists ::env(LAYOUT_LEVEL)] && $::env(LAYOUT_LEVEL) ne ""} {
+  set level $::env(LAYOUT_LEVEL)
+}
+source [file join [file dirname $flow_dir] $level config.tcl]
 foreach proc_file [lsort [glob $flow_dir/../lib/*.tcl]] {
   source $proc_file
 }
-set design comal_mxu
 
 # commands of the layout tool that OpenROAD lacks, from the tool's own hook file
 if {[info exists ::env(LAYOUT_HOOKS)]} {

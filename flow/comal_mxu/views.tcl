@@ -6,8 +6,8 @@ set corner $::env(LAYOUT_CORNERS)
 
 # parasitics of the routed wires
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $final_dir/${design}_$corner.spef
+write_spef $final_dir/${level}_$corner.spef
 
 # timing model of the block
-write_timing_model -corner $corner -library_name ${design}_$corner $final_dir/${design}_$corner.lib
+write_timing_model -corner $corner -library_name ${level}_$corner $final_dir/${level}_$corner.lib
 puts "views: wrote the $corner parasitics and Liberty view"

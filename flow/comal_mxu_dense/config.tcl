@@ -1,0 +1,32 @@
+# Comal-MXU dense outline settings
+
+# release 1.0's settings, then what the dense outline changes
+source [file join [file dirname [file dirname [file normalize [info script]]]] comal_mxu config.tcl]
+
+## floorplan
+
+# 1.5:1 die at 65% of the same synthesized area (10,299.0 um2 of cells and macros),
+# a core of 2,875 sites by 378 rows
+set utilization 0.65
+set die_size {159.570 106.380}
+
+# PE rows fenced into their halves of the array for global placement: rows 0 to 3 above the
+# middle drain into RMW unit 0, rows 4 to 7 below it into unit 1
+set row_pattern {u_array.g_row\[%d\].*}
+set row_regions {
+  upper {0 1 2 3}
+  lower {4 5 6 7}
+}
+
+## placement
+set place_density 0.74
+set vote_fanout_limit 64
+set fence_west_gap 1.0
+
+## clock tree
+
+# The fabric clock's tree is brought to the core clock's mean insertion delay, so that shift-mode
+# paths between the two clocks, which one tester clock drives, meet hold in the tree.
+set fabric_latency_match 1
+set fabric_latency_tolerance 10
+set fabric_delay_buffer BUFx4_ASAP7_75t_L
