@@ -3,7 +3,7 @@
 SIMULATOR := poppy
 CHECK_THREADS := 4
 CHECK_SEED ?= 1
-CHECKS_DIR ?= $(BUILD)/$(DESIGN)/checks
+CHECKS_DIR ?= $(LEVEL_DIR)/checks
 PROJECT_MODELS := $(sort $(wildcard tb/models/*.sv))
 CHECK_LEFS = $(call config_value,$$cell_lefs $$macro_lefs)
 
@@ -26,7 +26,7 @@ endef
 # scan shift through every chain of a layout netlist, with the kit's cell models
 # The kit's RVT models are renamed to the flavours that the netlist uses; the project's
 # models replace the SRAMs and the clock gate.
-SCAN_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+SCAN_NETLIST ?= $(FINAL_DIR)/$(LEVEL).v
 SCAN_DIR ?= $(CHECKS_DIR)/scan
 SCAN_CHAINS = $(call config_value,$$scan_chains)
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
@@ -56,7 +56,7 @@ xprop-check: $(XPROP_RTL) tests/xprop/reset_xprop_tb.sv $(PROJECT_MODELS)
 	  $(XPROP_RTL) $(PROJECT_MODELS) tests/xprop/reset_xprop_tb.sv)
 
 # SLVT share and core utilization of the final layout
-VT_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+VT_DEF ?= $(FINAL_DIR)/$(LEVEL).def
 VT_FLAVOURS := LVT=_ASAP7_75t_L SLVT=_ASAP7_75t_SL
 
 vt-check: $(VT_DEF) scripts/vt_share.py
@@ -65,8 +65,8 @@ vt-check: $(VT_DEF) scripts/vt_share.py
 # core clock skew of the final layout at every corner, each in a session of its own with its parasitics
 # SKEW_LIMIT on the command line tightens the specification's limit in flow/comal_mxu/config.tcl, only to show
 # the check failing; it is not taken from the environment.
-SKEW_DEF ?= $(FINAL_DIR)/$(DESIGN).def
-SKEW_SPEF_STEM ?= $(FINAL_DIR)/$(DESIGN)
+SKEW_DEF ?= $(FINAL_DIR)/$(LEVEL).def
+SKEW_SPEF_STEM ?= $(FINAL_DIR)/$(LEVEL)
 SKEW_SDC ?= $(SDC_FUNC)
 SKEW_DIR ?= $(CHECKS_DIR)/skew
 SKEW_LIMIT :=

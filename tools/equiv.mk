@@ -1,6 +1,6 @@
 # Equivalence
 
-EQUIV_DIR ?= build/$(SYNTH_TOP)/equiv
+EQUIV_DIR ?= $(LEVEL_DIR)/equiv
 EQUIV_CLOCKS ?= clk hclk
 EQUIV_BUDGET ?= 3600
 EQUIV_LAYOUT_NETLIST ?=

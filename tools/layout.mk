@@ -4,13 +4,14 @@ LAYOUT_TOOL := laypnr
 PICTURE_TOOL := openroad
 STREAM_TOOL := klayout
 LAYOUT_HOOKS := tools/layout_hooks.tcl
-LAYOUT_SCRIPTS := $(wildcard flow/lib/*.tcl) flow/comal_mxu/config.tcl flow/comal_mxu/setup.tcl $(LAYOUT_HOOKS)
+LAYOUT_SCRIPTS := $(wildcard flow/lib/*.tcl) $(sort flow/comal_mxu/config.tcl $(SETTINGS)) flow/comal_mxu/setup.tcl \
+  $(LAYOUT_HOOKS)
 
 # Read a value from the layout settings
-config_value = $(shell echo 'source flow/comal_mxu/config.tcl; puts [concat $(1)]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+config_value = $(shell echo 'source $(SETTINGS); puts [concat $(1)]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 
 # platform files that the settings name
-PLATFORM_FILES := $(shell echo 'source flow/comal_mxu/config.tcl; \
+PLATFORM_FILES := $(shell echo 'source $(SETTINGS); \
   puts [concat $$tech_lef $$cell_lefs $$macro_lefs $$slow_libs $$fast_libs $$typical_libs $$track_script \
     $$rc_script $$extraction_rules]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
 
@@ -22,7 +23,7 @@ define input_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): changed"; fi
 endef
 
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(LEVEL) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # the layout's constraints; the shift mode's file is read by the ECO and the hand-off views alone
 CONSTRAINTS := $(sort $(SDC) $(SDC_FUNC))
@@ -61,14 +62,15 @@ $(LAYOUT_DIR)/place_func.rpt: $(LAYOUT_DIR)/timing.inputs
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/place_func.log flow/comal_mxu/timing.tcl
 
 # floorplan and scan targets on the placed design
-CHECK_INPUTS := $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(NETLIST) scripts/check_floorplan.py flow/comal_mxu/config.tcl $(LIMITS)
+CHECK_INPUTS := $(LAYOUT_DIR)/place.odb $(LAYOUT_DIR)/place.def $(NETLIST) scripts/check_floorplan.py $(LAYOUT_SCRIPTS) \
+  $(LIMITS)
 
 $(LAYOUT_DIR)/check.inputs: $(CHECK_INPUTS) FORCE
 	$(call input_stamp,$(CHECK_INPUTS))
 
 $(LAYOUT_DIR)/place.check: $(LAYOUT_DIR)/check.inputs
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/place.def \
-	  --netlist $(NETLIST) --config flow/comal_mxu/config.tcl --limits $(LIMITS) | tee $@.new
+	  --netlist $(NETLIST) --level $(LEVEL) --config $(SETTINGS) --limits $(LIMITS) | tee $@.new
 	mv -f $@.new $@
 
 # picture of the placement
@@ -115,7 +117,7 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/eco.log flow/comal_mxu/eco.tcl
 
 # Trial of the ECO stage on a copy of the routed block with hold buffers taken out of its closest hold paths
-ECO_TRIAL_DIR := $(BUILD)/$(DESIGN)/eco_trial
+ECO_TRIAL_DIR := $(LEVEL_DIR)/eco_trial
 
 eco-trial: $(LAYOUT_DIR)/route.odb tests/eco/plant_hold_violation.tcl flow/comal_mxu/eco.tcl
 	@mkdir -p $(ECO_TRIAL_DIR)
@@ -141,19 +143,19 @@ endef
 $(foreach stage,cts route eco,$(foreach corner,$(CORNERS),$(eval $(call corner_timing,$(stage),$(corner)))))
 
 # hand-off views of the routed block
-FINAL_DIR := $(BUILD)/$(DESIGN)/final
+FINAL_DIR := $(LEVEL_DIR)/final
 FINAL_INPUTS := $(LAYOUT_DIR)/eco.odb $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) flow/comal_mxu/final.tcl
 
 $(FINAL_DIR)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call input_stamp,$(FINAL_INPUTS))
 
-$(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/final.inputs
+$(FINAL_DIR)/$(LEVEL).def: $(FINAL_DIR)/final.inputs
 	$(LAYOUT_ENV) LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=$(SDC_FUNC) LAYOUT_DATABASE=$(LAYOUT_DIR)/eco.odb \
 	  FINAL_DIR=$(FINAL_DIR) \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(FINAL_DIR)/final.log flow/comal_mxu/final.tcl
 
 # the session writes these after the DEF
-$(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/final.odb: $(FINAL_DIR)/$(DESIGN).def
+$(FINAL_DIR)/$(LEVEL).v $(FINAL_DIR)/$(LEVEL).lef $(FINAL_DIR)/final.odb: $(FINAL_DIR)/$(LEVEL).def
 
 # The timing views come from constraints without the input drivers, since a timing model
 # would count a driver's delay into every arc of its port.
@@ -163,19 +165,19 @@ $(FINAL_DIR)/views_func.sdc: $(SDC_FUNC) | $(BUILD)
 
 # Write the Liberty view and parasitics of one corner, in a session of its own
 define corner_views
-$(FINAL_DIR)/$(DESIGN)_$(1).lib: $(FINAL_DIR)/final.odb $(FINAL_DIR)/views_func.sdc $(LAYOUT_SCRIPTS) \
+$(FINAL_DIR)/$(LEVEL)_$(1).lib: $(FINAL_DIR)/final.odb $(FINAL_DIR)/views_func.sdc $(LAYOUT_SCRIPTS) \
   $(PLATFORM_FILES) flow/comal_mxu/views.tcl
 	$(LAYOUT_ENV) LAYOUT_CORNERS=$(1) LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=$(FINAL_DIR)/views_func.sdc \
 	  LAYOUT_DATABASE=$(FINAL_DIR)/final.odb FINAL_DIR=$(FINAL_DIR) \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(FINAL_DIR)/views_$(1).log flow/comal_mxu/views.tcl
 
-$(FINAL_DIR)/$(DESIGN)_$(1).spef: $(FINAL_DIR)/$(DESIGN)_$(1).lib
+$(FINAL_DIR)/$(LEVEL)_$(1).spef: $(FINAL_DIR)/$(LEVEL)_$(1).lib
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 
 # Write the constraints of one mode against the built tree
 define mode_constraints
-$(FINAL_DIR)/$(DESIGN)_$(1).sdc: $(FINAL_DIR)/final.odb sdc/$(DESIGN)_$(1).sdc $(CONSTRAINTS) $(LAYOUT_SCRIPTS) \
+$(FINAL_DIR)/$(LEVEL)_$(1).sdc: $(FINAL_DIR)/final.odb sdc/$(DESIGN)_$(1).sdc $(CONSTRAINTS) $(LAYOUT_SCRIPTS) \
   flow/comal_mxu/constraints.tcl
 	$(LAYOUT_ENV) LAYOUT_CORNERS="$(CORNERS)" LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=sdc/$(DESIGN)_$(1).sdc \
 	  LAYOUT_DATABASE=$(FINAL_DIR)/final.odb LAYOUT_CONSTRAINTS=$$@ \
@@ -190,7 +192,7 @@ STREAM_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$macro_lefs)
 STREAM_LAYOUTS := $(call config_value,$$cell_layouts)
 STREAM_EMPTY := $(call config_value,$$cells_without_layout)
 
-$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/lib/stream_gds.py $(STREAM_TECHNOLOGY) $(STREAM_LEFS) \
+$(FINAL_DIR)/$(LEVEL).gds: $(FINAL_DIR)/$(LEVEL).def flow/lib/stream_gds.py $(STREAM_TECHNOLOGY) $(STREAM_LEFS) \
   $(STREAM_LAYOUTS)
 	$(STREAM_TOOL) -b -r flow/lib/stream_gds.py -rd design=$(DESIGN) -rd def_file=$< -rd gds_file=$@ \
 	  -rd technology=$(STREAM_TECHNOLOGY) -rd lef_files="$(STREAM_LEFS)" -rd cell_layouts="$(STREAM_LAYOUTS)" \
@@ -199,12 +201,12 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/lib/stream_gds.py $(
 	tail -n 3 $(FINAL_DIR)/stream.log
 
 # picture of the routed block
-$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/$(DESIGN).def flow/comal_mxu/picture.tcl
+$(FINAL_DIR)/$(LEVEL).png: $(FINAL_DIR)/$(LEVEL).def flow/comal_mxu/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -no_splash -gui -exit -log $(FINAL_DIR)/picture.log flow/comal_mxu/picture.tcl
 	test -s $@
 
-# small picture of the routed block for the README, committed with this rule as its generator
-doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/comal_mxu/picture.tcl
+# small picture of release 1.0's routed block for the README, committed with this rule as its generator
+doc/layout.png: $(BUILD)/$(DESIGN)/final/$(DESIGN).def flow/comal_mxu/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -no_init -no_splash -gui -exit -log $(FINAL_DIR)/readme_picture.log flow/comal_mxu/picture.tcl
+	  $(PICTURE_TOOL) -no_init -no_splash -gui -exit -log $(<D)/readme_picture.log flow/comal_mxu/picture.tcl

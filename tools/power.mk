@@ -4,12 +4,12 @@
 POWER_SIMULATOR := poppy
 POWER_TOOL ?= openroad
 POWER_THREADS := 4
-POWER_DIR ?= $(BUILD)/$(DESIGN)/power
+POWER_DIR ?= $(LEVEL_DIR)/power
 
 # layout under test; without parasitics the power run estimates them from placement
-POWER_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
-POWER_DEF ?= $(FINAL_DIR)/$(DESIGN).def
-POWER_SPEF ?= $(FINAL_DIR)/$(DESIGN)_typical.spef
+POWER_NETLIST ?= $(FINAL_DIR)/$(LEVEL).v
+POWER_DEF ?= $(FINAL_DIR)/$(LEVEL).def
+POWER_SPEF ?= $(FINAL_DIR)/$(LEVEL)_typical.spef
 POWER_SDC ?= $(SDC_FUNC)
 
 ifndef CELL_MODELS
