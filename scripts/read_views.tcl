@@ -589,6 +589,8 @@ proc read_liberty_views {} {
     "clk to res_valid, early" clk  res_valid    {Reg Clk to Q} min
     "clk to res_data[0]"      clk  res_data[0]  {Reg Clk to Q} max
     "haddr[2] setup"          hclk haddr[2]     setup          max
+    "haddr[2] hold"           hclk haddr[2]     hold           min
+    "hready hold"             hclk hready       hold           min
     "hclk to hrdata[0]"       hclk hrdata[0]    {Reg Clk to Q} max
   } {
     set values [arc_values $clock $pin $role]

@@ -18,6 +18,14 @@ set row_regions {
   lower {4 5 6 7}
 }
 
+## power grid
+
+# Eight M9 pairs, one pin of each net in each, span the 155.25 um core as in release 1.0: seven
+# pitches of 21.4 um and a pair of 5.2 um make 155.0 um, from 1 um inside the west core edge.
+# Seven VDD pins at 21.6 um left the east SRAM pairs 13.5 um from the nearest one, and VDD
+# dropped 3.09% there.
+set strap_m9 {width 1.6 spacing 2.0 pitch 21.4 offset 1.8}
+
 ## placement
 set place_density 0.74
 set vote_fanout_limit 64
@@ -30,3 +38,8 @@ set fence_west_gap 1.0
 set fabric_latency_match 1
 set fabric_latency_tolerance 10
 set fabric_delay_buffer BUFx4_ASAP7_75t_L
+
+## hand-off views
+
+# timing models with the extracted wires
+set views_read_parasitics 1
