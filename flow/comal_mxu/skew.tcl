@@ -216,6 +216,12 @@ foreach group [lsort -dictionary [dict keys $by_group]] {
   puts $handle [format "  %-28s %6d %9.1f %9.1f %9.1f" $group [llength [dict get $by_group $group]] \
                   $group_least $group_greatest $group_mean]
 }
+
+# mean latency of the fabric clock's registers, for the integration notes only
+lassign [spread [dict values [clock_pin_latencies $fabric_clock_name $corner \
+                                [register_clock_pins $fabric_clock_name]]]] fabric_least fabric_greatest fabric_mean
+puts $handle [format "  %s         latency %.1f to %.1f ps, mean %.1f ps, not judged" $fabric_clock_name \
+                $fabric_least $fabric_greatest $fabric_mean]
 puts $handle "  Latency is the propagated arrival of the rising edge at the pin, midway between early and late."
 close $handle
 
