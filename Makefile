@@ -26,6 +26,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place check-floorplan picture readme-picture cts route eco eco-trial final handoff views ci \
+  corner-power \
   signoff signoff-record FORCE
 
 all: place
@@ -93,6 +94,10 @@ handoff: final power-check scripts/handoff.py
 views: final power-check scripts/handoff.py
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) --design $(LEVEL) --views views $(HANDOFF_FILES)
 
+# power of the sustained workload at each corner from the hand-off folder, for the integration notes
+corner-power: handoff scripts/corner_power.tcl
+	LEVEL=$(LEVEL) POWER_OUT=$(LEVEL_DIR)/power/corners openroad -no_init -no_splash -exit scripts/corner_power.tcl
+
 # integration checks, the README's test command
 ci:
 	bash scripts/ci.sh
@@ -111,14 +116,23 @@ doc/floorplan_dense.png: $(BUILD)/comal_mxu_dense/final/comal_mxu_dense.def scri
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
 # Every result of both levels from a clean checkout, then the sign-off command on each level with the
-# release bars, which plants the own checks' faults. Both levels run even when the first fails.
-signoff:
-	$(MAKE) LEVEL=comal_mxu handoff checks
-	$(MAKE) LEVEL=comal_mxu_dense handoff checks
-	status=0; \
+# release bars, which plants the own checks' faults. The levels share the synthesized netlist, so it
+# is built first, and then both levels side by side, and both sign-off runs even when one fails.
+LEVEL_TARGETS := $(addprefix level-,$(LEVELS))
+.PHONY: $(LEVEL_TARGETS)
+
+$(LEVEL_TARGETS): level-%: $(NETLIST)
+	$(MAKE) LEVEL=$* handoff checks
+
+signoff: $(NETLIST)
+	$(MAKE) -j 2 --output-sync=recurse $(LEVEL_TARGETS)
+	pids=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --release -j 6 || status=1; \
+	  signoff run signoff/$$level.toml --release -j 6 > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do cat $(BUILD)/signoff_$$level.log; done; \
 	exit $$status
 
 # A release compares its figures with runs/signoff.csv, which a run of its own renews after a change that
