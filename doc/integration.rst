@@ -4,9 +4,15 @@ Comal-MXU integration notes
 Comal-MXU is delivered as one flat ASAP7 hard macro, ``comal_mxu``. It holds an array of 8 x 5
 processing elements, eight SRAM macros and about 52,600 placed cells, and runs its core on
 ``clk`` at 900 MHz and its AHB-Lite slave on ``hclk`` at 500 MHz. The test chip carries one
-instance. Unless a figure names another run, it comes from the layout run at commit 79c1c49, which later runs rebuilt unchanged up to
-release 1.0, and
-the checks made on that layout.
+instance.
+
+The block comes in two layouts of the same netlist, ports and constraints. Release 1.0
+(``comal_mxu``, die 174.528 x 116.370 um) is the one for the test chip, and the dense level
+(``comal_mxu_dense``, die 159.570 x 106.380 um) is the one for the production die. Both views
+describe a cell named ``comal_mxu``, so a chip reads one set or the other. The sections below
+describe release 1.0. The section "Dense level" gives what differs for the dense level. Unless a
+figure names another run, a release 1.0 figure comes from the layout run at commit 79c1c49,
+which later runs rebuilt unchanged up to release 1.0, and the checks made on that layout.
 
 Outline and placement
 ---------------------
@@ -236,7 +242,8 @@ insertion delay, 208.9 ps for clk at the slow corner. Clock the chip registers t
 and capture from these ports at that time, and the budgets above hold as they stand. If they
 are clocked at the pin's edge instead, an input path gains the insertion delay for setup and
 loses it for hold, and an output path loses it for setup. Timing the block through its Liberty
-view takes care of this, because its arcs already contain the insertion delay.
+view takes care of this, because its arcs already contain the insertion delay. Release 1.0's
+views leave out the wires of the tree, as the section "Timing and power views" explains.
 
 ``fill_ready``, ``res_valid`` and ``res_data`` leave from registers beside their pins. The fill
 port takes one beat in every clk cycle of a segment, with a two-cycle pause at each bank swap,
@@ -315,34 +322,59 @@ the drops of the levels add, because the chip's drop down to these pins comes on
 block's. The chip's IR-drop limit must therefore be shared out between the levels, with 3% of it
 given to the block.
 
-Feed the M9 pins densely, along their whole length if you can. The drop depends on the feed and
-on the SRAM power, which is an estimate.
+Fed over every M9 pin shape, the sign-off run at commit 9ebb427 measured 2.10% (14.7 mV) on
+VDD and 1.98% on VSS, at 73.3 mW for the block. That power counts the SRAMs twice, once as
+their Liberty views' own power (30.1 mW) and again as the specification's estimate of 2.0 mW per
+256x64 and 2.5 mW per 128x64 (18.0 mW). Sign-off judges this figure, so it is the upper of the
+two SRAM powers below.
+
+Feeding the block from bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If you feed the block from bumps rather than along its M9 pins, each pad must sit over an M9
+strap of its own rail, and the drop then depends on how densely the straps are fed. The worst
+point is at the RMW SRAMs along the east edge on both levels. The table gives the drop for two
+SRAM powers: (a) the SRAM power that sign-off counts, the SRAM Liberty's own power plus the
+specification's estimate (48.2 mW in all), and (b) the specification's estimate alone (18.0 mW).
+With (b) an array of eight bumps per rail, 16 um pads 52 um apart for each rail, keeps both
+levels within 3%. With (a) that array is over 3% on both. For release 1.0 you must then feed
+every M9 pin along its length. For the dense level you must place a bump on every M9 strap at
+least every 58.2 um along it, with each pad joined to its strap over about 14 um, which gives
+2.99% with no margin. Feed more densely than that where your bump process allows, or feed the
+pins along their length.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 18 18
+   :widths: 14 40 23 23
 
-   * - Feed
-     - SRAM power assumed
-     - VDD / VSS drop
-     - Run
-   * - Every M9 pin shape
-     - 48.2 mW in all, the SRAM Liberty power (30.1 mW) plus 2.0 mW per 256x64 and 2.5 mW per
-       128x64 (73.3 mW for the block)
-     - 2.10% (14.7 mV) / 1.98%
-     - sign-off run at commit 9ebb427
-   * - Eight bumps per rail, 16 um pads about 52 um apart
-     - 18 mW in all, 2.0 mW per 256x64 and 2.5 mW per 128x64 (43.6 mW for the block)
-     - 1.85% / 1.73%
-     - grid probe on the layout of commit 2be52f3
-   * - Eight bumps per rail, as above
-     - 48.2 mW, as sign-off counts it (73.3 mW for the block)
-     - 4.80% / 3.91%
-     - grid probe on the layout of commit 2be52f3
+   * - Level
+     - Feed
+     - VDD / VSS drop, (a)
+     - VDD / VSS drop, (b)
+   * - release 1.0
+     - every M9 pin, along its length
+     - 2.10% / 1.98%
+     - not measured
+   * - release 1.0
+     - eight bumps per rail, 16 um pads 52 um apart for each rail
+     - 4.77% / 3.91%
+     - 1.82% / 1.73%
+   * - dense
+     - every M9 pin, along its length
+     - 2.44% / 2.04%
+     - not measured
+   * - dense
+     - eight bumps per rail, as above
+     - 4.58% / 3.66%
+     - 1.86% / 1.59%
+   * - dense
+     - a bump on every M9 strap every 58.2 um, 16 bumps per rail in a 21.4 x 29.1 um
+       checkerboard, each pad joined to its strap over 14 um
+     - 2.99% / 2.76%
+     - not measured
 
-A bump feed of that pitch is therefore over the block's 3% when the SRAM power is counted as
-sign-off counts it. The worst point is at the south-east RMW SRAM (``g_rmw[1].u_rmw.u_high``).
-The run record "Power grid: DRC and IR drop" gives the details.
+The drop above the bumps (bump, pad via, package and your own grid) comes on top of these
+figures, and the run record "IR drop fed from bumps" gives the runs and how the bumps were placed.
 
 With the clock running and no tile queued, standard-cell power must be at most 12% of full
 load, and a half-row tile (M = 4) must draw at most 60% of it. At the typical corner the
@@ -412,6 +444,259 @@ stamp. Commit ``views/`` after it. The other files are built only, from a clean 
 
 The Liberty views cover ``func`` only. Shift-mode timing is in the shift SDC, so use it with the
 netlist and SPEF when you time scan at the chip level.
+
+Dense level
+-----------
+
+The dense level, ``comal_mxu_dense``, is the same netlist in a smaller outline, for the
+production die. Its ports, pin edges, port budgets, modes, scan chains, reset behaviour and
+register map are release 1.0's, and so are the arrangement and orientation of the SRAMs. What
+differs is below. Its figures come from its layout at commit 8e442ef, which later runs rebuilt
+unchanged, and from the checks made on that layout. Its views in ``views/`` are named
+``comal_mxu_dense.lef``, ``comal_mxu_dense_slow.lib`` and so on, and describe the cell
+``comal_mxu``.
+
+The die is 159.570 x 106.380 um (16,975 um2), with the core inset 2.16 um on every side
+(155.250 x 102.060 um). Place it unrotated, as release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Instance
+     - Master
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_feed.g_pair[0].u_b_bank.u_macro``
+     - ``fakeram_256x64``
+     - 2.160, 62.208
+     - MY
+   * - ``u_feed.g_pair[0].u_a_bank.u_macro``
+     - ``fakeram_256x64``
+     - 2.160, 2.160
+     - MY
+   * - ``u_feed.g_pair[1].u_b_bank.u_macro``
+     - ``fakeram_256x64``
+     - 30.888, 62.208
+     - R0
+   * - ``u_feed.g_pair[1].u_a_bank.u_macro``
+     - ``fakeram_256x64``
+     - 30.888, 2.160
+     - R0
+   * - ``g_rmw[0].u_rmw.u_low.u_macro``
+     - ``fakeregfile_128x64``
+     - 127.980, 70.608
+     - R0
+   * - ``g_rmw[0].u_rmw.u_high.u_macro``
+     - ``fakeregfile_128x64``
+     - 148.716, 70.608
+     - R0
+   * - ``g_rmw[1].u_rmw.u_low.u_macro``
+     - ``fakeregfile_128x64``
+     - 127.980, 2.160
+     - R0
+   * - ``g_rmw[1].u_rmw.u_high.u_macro``
+     - ``fakeregfile_128x64``
+     - 148.716, 2.160
+     - R0
+
+The pins keep their edges and layers in shorter spans: the fill port on the west edge between
+y = 47.2 and 59.2 um (M4 and M6), the result port on the east edge between y = 38.8 and 67.5 um,
+the AHB, clock and reset pins on the south edge between x = 50.7 and 124.9 um (M5), and the scan
+pins on the north edge between x = 51.9 and 123.7 um. VDD has 9 straps on M8 and 8 on M9, and
+VSS 10 on M8 and 8 on M9. The M9 straps repeat every 21.4 um for each net.
+
+The fabric clock's tree is built to the core clock's mean insertion delay, so that shift-mode
+hold between the clocks is met inside the block. Every ``hclk`` arc of the dense views is
+therefore later than release 1.0's by the added latency, and the AHB port registers see
+``hclk`` at about the same time as the core's registers see ``clk``. The figures come from the
+skew check with the extracted parasitics of each corner, and the pin capacitances, which here
+include the wire from the pin to the first buffer, from the Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 12 12 16 16
+
+   * - Corner
+     - clk latency, least to greatest
+     - clk mean
+     - clk skew
+     - hclk mean
+     - Pin capacitance of ``clk`` and ``hclk``
+   * - slow
+     - 217.2 to 238.5 ps
+     - 230.5 ps
+     - 21.4 ps
+     - 230.0 ps
+     - 7.580, 0.844 fF
+   * - typical
+     - 160.6 to 176.6 ps
+     - 169.4 ps
+     - 16.0 ps
+     - 169.7 ps
+     - 7.670, 0.874 fF
+   * - fast
+     - 128.3 to 142.6 ps
+     - 134.8 ps
+     - 14.2 ps
+     - 134.0 ps
+     - 7.810, 0.920 fF
+
+The port budgets are release 1.0's. The SDC views refer the clk ports to
+``u_array.g_row[2].g_column[0].u_pe.east_data[0]`` and the hclk ports to
+``u_regs.queue_entries[0]``. The AHB arcs below move the most against release 1.0. Close your
+AHB master's hold against the dense views, not against release 1.0's: the hold that the block
+needs at its AHB inputs rises by about 150 ps at the slow corner and 90 ps at the fast corner.
+
+.. list-table:: Arcs of the Liberty views (ps), read by ``scripts/read_views.tcl``
+   :header-rows: 1
+
+   * - Arc
+     - 1.0 slow
+     - 1.0 fast
+     - Dense slow
+     - Dense fast
+   * - ``hready`` hold
+     - -7.42
+     - 1.97
+     - 144.75
+     - 90.72
+   * - ``haddr[2]`` hold
+     - 4.77
+     - 8.34
+     - 165.53
+     - 100.71
+   * - ``haddr[2]`` setup
+     - 124.65
+     - 65.91
+     - 6.95
+     - -6.11
+   * - ``hclk`` to ``hrdata[0]``
+     - 149.58
+     - 82.13
+     - 409.81
+     - 223.12
+   * - ``clk`` to ``res_valid``
+     - 262.07
+     - 145.28
+     - 432.55
+     - 245.31
+   * - ``fill_data[0]`` hold
+     - 69.48
+     - 49.11
+     - 109.14
+     - 78.28
+
+Part of every difference is the wires, which the release 1.0 views leave out (section "Timing
+and power views"). With the budgets of 1,000 ps on each AHB port, ``hrdata`` still leaves the
+chip 1,590 of the 2,000 ps at the slow corner, and ``haddr[2]`` leaves it 1,993 ps. Read as chip integration reads them, the dense views gave 134.6 ps of worst setup slack
+and 14.0 ps of worst hold slack in ``func`` at the slow corner, with the hand-off SPEF.
+
+Fed over every M9 pin shape, the dense level drops 2.44% (17.0 mV) on VDD and 2.04% on VSS,
+against 2.10% and 1.98% for release 1.0, since the same current comes from 16% less area. Fed
+from bumps it needs a denser feed than release 1.0, as the section "Supply" explains.
+
+Timing and power views
+----------------------
+
+The Liberty views are timing models of ``func``, one for each corner, with arcs against ``clk``
+and ``hclk`` that contain the clock trees. They carry no derate, so apply your on-chip-variation
+derate to the block's arcs as you do to any cell.
+
+Release 1.0's Liberty views were written without the block's wire parasitics, so their arcs
+count cell delays and pin loads alone. Do not close chip paths to and from a release 1.0 block
+against them. Time the block flat from the netlist, the SDC view and the SPEF instead, or take
+the arcs below, which come from views written with the wires from the same layout.
+
+.. list-table:: Release 1.0 arcs (ps), committed views and with the wires, from the run record
+   "Timing and power of the hand-off views against sign-off"
+   :header-rows: 1
+
+   * - Arc
+     - Slow, committed
+     - Slow, with wires
+     - Fast, committed
+     - Fast, with wires
+   * - ``fill_data[0]`` setup
+     - 8.65
+     - -27.17
+     - -5.75
+     - -28.63
+   * - ``fill_data[0]`` hold
+     - 69.48
+     - 112.73
+     - 49.11
+     - 77.22
+   * - ``res_ready`` setup
+     - 190.30
+     - 211.57
+     - 103.27
+     - 125.39
+   * - ``clk`` to ``fill_ready``
+     - 316.13
+     - 437.79
+     - 175.76
+     - 241.35
+   * - ``clk`` to ``res_valid``
+     - 262.07
+     - 346.10
+     - 145.28
+     - 195.05
+   * - ``hclk`` to ``hrdata[0]``
+     - 149.58
+     - 166.12
+     - 82.13
+     - 90.60
+
+With the wires, ``fill_ready`` still leaves the chip 673 of the 1,111 ps at the slow corner,
+against a budget of 445 ps, and every other port budget holds as well. The dense level's views
+are written with the wires.
+
+The hand-off SPEF comes from the router's own extraction, and the Liberty views are written from
+it. Sign-off extracts the block afresh with OpenRCX, which finds about 12% less wire
+capacitance. A flat timing with the hand-off SPEF is therefore a few picoseconds pessimistic on
+setup. For release 1.0, the worst ``clk`` path in ``func`` at the slow corner has 113.9 ps of
+setup slack with the hand-off SPEF and 122.2 ps at sign-off, and read with sign-off's
+parasitics the SDC view gives sign-off's figure exactly. The SDC views refer every port to one
+register, where sign-off picks the register nearest the mean clock arrival at each corner, so at
+the fast corner you read about 1 ps more hold slack at the ports than sign-off. Keep 1 ps of
+hold margin there. The dense level's figures are in its section.
+
+The Liberty views carry no power data. Take the block's power view from the power reports in
+the hand-off folder, which give the idle, half-load and sustained workloads at the typical
+corner, and from the figures below for the other corners. They are the power of the sustained
+workload at the 1.111 ns clk period, with the hand-off SPEF, on release 1.0's layout. The SRAMs
+have one typical view, which serves every corner, so their figures do not change with the
+corner. The specification's estimate of 2.0 mW per 256x64 and 2.5 mW per 128x64 (18 mW in all)
+comes on top of the SRAM figures, as the section "Estimates" explains.
+
+.. list-table:: Power of the sustained workload (mW), ``scripts/corner_power.tcl``
+   :header-rows: 1
+
+   * - Corner
+     - Cells, leakage
+     - Cells, total
+     - SRAMs, leakage
+     - SRAMs, total
+     - Block
+   * - slow (SS, 0.63 V, 100 C)
+     - 0.561
+     - 21.45
+     - 1.031
+     - 30.12
+     - 51.57
+   * - typical (TT, 0.70 V, 25 C)
+     - 0.059
+     - 25.61
+     - 1.031
+     - 30.12
+     - 55.73
+   * - fast (FF, 0.77 V, 0 C)
+     - 0.032
+     - 33.64
+     - 1.031
+     - 30.12
+     - 63.76
 
 Estimates
 ---------

@@ -463,8 +463,13 @@ directly. The outer SRAM stands on the east edge of the core, its pins face a ch
 between the two, and their wires cross the inner SRAM on M5 to M7. Each pair, with halos, is
 about 35.6 um tall, which leaves about 41 um of the east edge between the pairs for the drain
 and the result port's registers.
-Rows 0 to 3 are in the upper half of the array and rows 4 to 7 in the lower half, so each row
-drains east into the nearer RMW unit.
+
+Rows 0 to 3 belong in the upper half of the array and rows 4 to 7 in the lower half, so each
+row drains east into the nearer RMW unit. Release 1.0 does not hold its placement to this
+order, because its placement has no fences. In its layout, row 0 lies at mid-height on the
+west side between the feeder banks, and row 4 lies partly in the upper half (the floorplan
+picture of release 1.0). Its timing and skew meet their limits, and the layout stays as
+released. The dense level fences the rows into their halves (section "Dense outline").
 
 Every macro keeps a 2 um halo. Each pin edge keeps room for about five hold buffers per input
 beside the pins. The signal ports are placed on these edges:
@@ -557,6 +562,98 @@ them to the SRAMs' own Liberty power, 30.1 mW for the eight at full load. The dr
 from the block's own supply pins, and the chip's drop to those pins comes on top of it. Fed over
 every M9 pin, the sign-off run at commit 9ebb427 measured 2.10% (14.7 mV) on VDD and 1.98% on
 VSS, at 73.3 mW for the block. The Comal-MXU integration notes give the drop with a bump feed.
+
+Dense outline
+-------------
+
+The production die carries 4,096 instances of the block, so a second level, ``comal_mxu_dense``,
+lays out the same netlist in a smaller outline. It has the same RTL (COLS = 5), ports, clocks,
+modes, constraints and limits as release 1.0, the same pin edges and the same arrangement of
+macros. Its limits add a die-area goal of at most 17,000 um2. Its settings are in
+``flow/comal_mxu_dense/config.tcl``, which reads release 1.0's settings and changes only what is
+given below. You build it with ``LEVEL=comal_mxu_dense`` on the make command line.
+
+Outline
+~~~~~~~
+
+The outline is 1.5:1 at 65% starting utilization, from the same areas as release 1.0: 6,366.5
+um2 of cells at RTL freeze and 3,932.5 um2 of macro footprints. The core area is then 10,299.0 /
+0.65, or 15,845 um2. With the 2.16 um margin, the die height H solves (1.5 H - 4.32) x (H -
+4.32) = 15,845 um2, which gives a core of 155.250 x 102.060 um, exactly 2,875 sites of 0.054 um
+by 378 rows of 0.27 um. The die is 159.570 x 106.380 um, 16,975 um2, 16% below release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Release 1.0
+     - Dense
+   * - Core
+     - 170.208 x 112.050 um
+     - 155.250 x 102.060 um
+   * - West edge between the B and A banks, halos taken off (two banks of 42 um)
+     - 24.0 um
+     - 14.1 um
+   * - Span for the fill pins on that edge, 1 um clear of each halo
+     - 22.0 um
+     - 12.1 um
+   * - East edge between the RMW pairs, halos taken off (35.6 um a pair)
+     - 40.8 um
+     - 30.9 um
+   * - Width between the feeder band and the east pairs, halos taken off
+     - about 92 um
+     - about 77 um
+   * - Cells over the core less the macros and their halos, at the floorplan
+     - 47%
+     - 63%
+
+The 130 fill pins need about 8.3 um of the 12.1 um west span on the M4 and M6 tracks, so the
+pins fit and the macros stay where release 1.0 has them.
+
+Placement
+~~~~~~~~~
+
+The PE rows are fenced into their halves of the array for global placement: rows 0 to 3 above
+the core's middle row edge (y = 53.19 um, row 189 of 378), and rows 4 to 7 below it. Synthesis
+flattens the design, so only registers keep the name of their PE. Every other cell takes the
+unit of most of its neighbours on signal nets, one ring at a time out from the named cells.
+Clock, scan and reset nets and nets of over 64 pins take no part in that vote. Each fence spans
+the core's height, and its width is the PE cells' share of the free area, so that the PE cells
+and the other units stand at the same density. The PE cells are 71.3% of the cell area, which
+gives fences of 71.1 um, starting 1 um east of the feeder band's halo (x = 50.6 to 121.7 um).
+The feeder, the sequencer and the AHB slave are placed in the west band, and the RMW units and
+the drain in the east band, as in the floorplan above.
+
+The fences serve global placement only, and are taken away before repair, the clock tree and
+legalization, which move cells locally. They would otherwise keep every new buffer out of the
+array. The floorplan check then holds every register of each PE row to its side of the middle
+row edge.
+
+The placement density is 0.74. The cell area grows to about 7,500 um2 with taps, buffers and
+repair (release 1.0: 7,509 um2), and the core less the macros and their halos is about 10,170
+um2, so the cells stand at about 74% on average.
+
+Power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps release 1.0's layers, widths and via stacks. The M5 and M6 pitch of 5.4 um is
+set by the 8.36 um width of the 128x64 SRAM, which at least one M5 pair must cross, and the M8
+straps sit in every gap between M6 pairs, as in release 1.0. The M9 pitch is derived again. At
+21.6 um the 155.25 um core takes eight VSS straps but only seven VDD straps, and the nearest VDD
+pin to the north-east SRAM pair is 13.5 um away. The first layout dropped 3.09% on VDD there,
+over the 3% limit. Eight pairs of each net take seven pitches and one pair of 5.2 um, which is
+155.0 um at a pitch of 21.4 um. They start 1 um inside the west edge of the core, and the last
+VDD strap ends 0.75 um past its east edge, inside the die's margin. The drop is then
+2.44% on VDD and 2.04% on VSS, fed over the M9 pins, with the SRAM power as in section "Power
+grid" (run record "Dense outline: first layouts of comal_mxu_dense").
+
+The fabric clock's tree is built to the core clock's mean insertion delay at the slow corner.
+In ``shift`` both clocks come from one tester clock in phase, and the paths between them then
+meet hold in the tree rather than by buffers added in the ECO stage. Buffers (BUFx4, LVT) are
+added in series between the ``hclk`` port and its tree until the fabric clock's mean latency is
+within 10 ps of the core clock's. This moves every ``hclk`` arc of the dense level's views by the
+added latency, and the integration notes give the figures.
 
 Timing plan
 -----------

@@ -27,6 +27,13 @@ register of rows 0 to 3 above y = 53.19 um and every one of rows 4 to 7 below it
 The placed design reached +106.4 ps of setup slack at the slow corner, with placement
 parasitics.
 
+The row targets of the floorplan check were seen to fail once, on release 1.0's placement read
+with the dense level's targets, which has no fences::
+
+    FAIL rows: PE row 0 above y = 58.320 um: 249 of 730 cells outside
+    FAIL rows: PE row 4 below y = 58.320 um: 424 of 730 cells outside
+    check_floorplan: 2 failed
+
 Clock tree
 ----------
 

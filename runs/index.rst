@@ -96,7 +96,7 @@ decided something.
      - 7,509.3
      - signoff.csv
    * - release 1.0
-     - 5ba4fb5 (v1.0)
+     - 5ba4fb5
      - 5
      - clean checkout to GDS and hand-off, SIGNOFF PASS with the release bars and faults
      - +122.2 (sign-off)

@@ -1,7 +1,7 @@
 Release 1.0 sign-off from a clean checkout
 ==========================================
 
-``make signoff`` ran in a fresh clone of commit 5ba4fb5, tagged ``v1.0``, with an empty build
+``make signoff`` ran in a fresh clone of commit 5ba4fb5, the release commit, with an empty build
 folder. It rebuilt synthesis, the floorplan, placement, the clock tree, routing, the ECO stage,
 the GDS and every hand-off view, ran the power-ratio check and the project's own checks, and
 then the sign-off command with the release bars. The command planted the eleven faults of the
