@@ -670,7 +670,7 @@ have one typical view, which serves every corner, so their figures do not change
 corner. The specification's estimate of 2.0 mW per 256x64 and 2.5 mW per 128x64 (18 mW in all)
 comes on top of the SRAM figures, as the section "Estimates" explains.
 
-.. list-table:: Power of the sustained workload (mW), ``scripts/corner_power.tcl``
+.. list-table:: Power of the sustained workload (mW), release 1.0, ``scripts/corner_power.tcl``
    :header-rows: 1
 
    * - Corner
@@ -697,6 +697,37 @@ comes on top of the SRAM figures, as the section "Estimates" explains.
      - 1.031
      - 30.12
      - 63.76
+
+The dense level draws slightly more, from its longer wires (``make LEVEL=comal_mxu_dense
+corner-power`` on its layout):
+
+.. list-table:: Power of the sustained workload (mW), dense level
+   :header-rows: 1
+
+   * - Corner
+     - Cells, leakage
+     - Cells, total
+     - SRAMs, leakage
+     - SRAMs, total
+     - Block
+   * - slow
+     - 0.571
+     - 21.64
+     - 1.031
+     - 30.12
+     - 51.77
+   * - typical
+     - 0.061
+     - 25.81
+     - 1.031
+     - 30.12
+     - 55.93
+   * - fast
+     - 0.034
+     - 33.91
+     - 1.031
+     - 30.12
+     - 64.03
 
 Estimates
 ---------
