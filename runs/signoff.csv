@@ -18,3 +18,22 @@ comal_mxu,setup_slack_ns,0.122209
 comal_mxu,synth_cells,47763
 comal_mxu,timed_endpoints,45720
 comal_mxu,wire_length_um,225276
+comal_mxu_dense,bench_half_load_cycles,8626
+comal_mxu_dense,bench_mac_efficiency_pct,96.76
+comal_mxu_dense,bench_packing_fill_stalls,458
+comal_mxu_dense,bench_packing_latency_cycles,368
+comal_mxu_dense,bench_window_end_ns,18905.3
+comal_mxu_dense,bench_window_start_ns,94.991
+comal_mxu_dense,cell_area_um2,7498.13
+comal_mxu_dense,core_area_um2,15844.8
+comal_mxu_dense,die_area_um2,16975.1
+comal_mxu_dense,excepted_endpoints,96
+comal_mxu_dense,exceptions,7
+comal_mxu_dense,hold_slack_ns,0.004004
+comal_mxu_dense,max_delays_ns,1
+comal_mxu_dense,period_ns,1.111
+comal_mxu_dense,power_mw,73.4765
+comal_mxu_dense,setup_slack_ns,0.141499
+comal_mxu_dense,synth_cells,47763
+comal_mxu_dense,timed_endpoints,45720
+comal_mxu_dense,wire_length_um,237142
