@@ -265,3 +265,158 @@ LR-1 to LR-7 are the faults found. No target moved, and the RTL changed only for
        picture stays in doc/.
      - ``make readme-picture``.
      - Passed (picture)
+
+Review of the dense outline
+---------------------------
+
+The dense outline was reviewed in the same way by a reader who had no part in it, working from
+the requirements, the plan and the figures of release 1.0. These figures were recomputed and
+held: 15,845 um2 of core at 65%, the west and east gaps of 14.1 and 30.9 um, the fill pins in
+about 8.3 um of the 12 um west span, the cell densities, the crossings and AHB budgets under a
+later hclk tree, shift-mode hold of about +12 ps without buffers once the trees match, and idle
+power rising only a little with a delay chain on hclk. Rows DR-11 to DR-14 are the faults
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 24 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-11
+     - high
+     - Building hclk to clk's insertion delay in the 1.0 outline moves every hclk arc of its
+       committed Liberty views by 60 to 104 ps, so the rebuilt check fails. Committing new views
+       changes a block that a chip has integrated: at the fast corner ``hready``'s hold moves from
+       -7.3 to about +53 ps, and chip AHB paths closed against 1.0 miss hold.
+     - Release 1.0 keeps its tree, layout and views. Only the dense level builds the fabric clock's
+       tree to the core clock's delay, in its own settings, and its integration notes give its hclk
+       latency and AHB hold figures.
+     - The rebuilt check on 1.0's views in every sign-off run; the dense level's views read as chip
+       integration reads them (``scripts/read_views.tcl``).
+     - Passed: release 1.0 rebuilt to the same DEF and views with the dense level's scripts in
+       place, and the rebuilt check passed on them in the release 1.1 run. The dense views read
+       cleanly.
+   * - DR-12
+     - medium
+     - The plan's die of "about 159.6 x 106.4 um, snapped to the grid" rounds the core to 2,876
+       sites, a die of 16,980.8 um2, over a goal of 16,980 um2.
+     - The die is 159.570 x 106.380 um exactly (2,875 sites by 378 rows of core, 16,975 um2), and
+       the goal is at most 17,000 um2.
+     - Sign-off goals check of the dense level.
+     - Passed (goals check, 16,975 um2)
+   * - DR-13
+     - medium
+     - The production die feeds its instances from bumps. The 1.0 bump probe gave 4.80% on VDD at
+       the locked SRAM power, and the dense level's higher power density would raise it, while
+       sign-off, fed over every M9 pin, passes.
+     - The dense grid is also run with the bump probe at both SRAM powers, and its integration
+       notes state the feed that keeps the block within 3%.
+     - Run record "IR drop with bump feeds".
+     - Passed (run record). Eight bumps per rail give 4.58% at the SRAM power that sign-off counts
+       and 1.86% at the specification's alone; a bump on every M9 strap every 58.2 um gives 2.99%.
+   * - DR-14
+     - low
+     - With two levels in one ``make signoff``, the first open row of the dense level makes the
+       whole checkout "not signed off", although 1.0 is.
+     - Release 1.0 is named as signed off at commit 5ba4fb5. The checkout's status follows both
+       levels, and the README says which level holds what.
+     - README and release note of release 1.1.
+     - Passed (README, release note)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was then read as chip integration reads a hand-off. Rows RR-1 to RR-7 are the
+faults found, and RR-8 came up while RR-4 was traced. Release 1.0's layout and views did not
+change for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 24 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - RR-1
+     - medium
+     - A fresh clone of the repository has no tag ``v1.0``, but the README and the release note
+       said that the release was tagged.
+     - Releases are named by commit. No document claims a tag.
+     - Reading of the README, the release note and the run records.
+     - Passed
+   * - RR-2
+     - medium
+     - The 1.0 placement ignores the specification's row order: row 0 lies at mid-height beside the
+       feeder and row 4 partly in the upper half.
+     - The specification's floorplan section says where 1.0's rows lie. The dense level fences the
+       rows into their halves for global placement, and its floorplan check holds every register of
+       each row to its half.
+     - The floorplan check of the dense level in CI and in every layout run; its picture by unit
+       (``doc/floorplan_dense.png``).
+     - Passed: every register in its half on the dense level; the check fails on release 1.0's
+       placement.
+   * - RR-3
+     - low
+     - The README said that with bumps about 52 um apart the drop would exceed 3%, without the
+       1.85% that the same probe gave at the specification's SRAM power, or that the locked power
+       counts the SRAMs twice (model power plus the specification's figures).
+     - Every place that quotes a bump probe gives both SRAM powers and says what each counts.
+     - Reading of the README, the integration notes and the grid records.
+     - Passed
+   * - RR-4
+     - low
+     - The view reader read 113.9 ps of slow setup slack where sign-off read 122.2 ps, and the
+       difference was not traced.
+     - Traced to the parasitics: the hand-off SPEF, from the router's extraction, has 12% more
+       capacitance than sign-off's, and each setup gives the other's slack exactly with the other's
+       SPEF. The integration notes say so for both levels.
+     - Run record "Timing and power of the hand-off views against sign-off".
+     - Passed (run record)
+   * - RR-5
+     - low
+     - The Liberty views carry no power data.
+     - The integration notes give leakage and full-load power per corner for the cells and the
+       SRAMs, from the sustained workload, and name the power reports of the hand-off folder as the
+       power view.
+     - Run record "Timing and power of the hand-off views against sign-off".
+     - Passed (integration notes, both levels)
+   * - RR-6
+     - low
+     - Shift-mode hold between the clocks is repaired by 220 ECO buffers in every 1.0 run, because
+       the hclk tree is about 145 ps shorter than clk's at the slow corner.
+     - Release 1.0 keeps that (DR-11). The dense level builds the hclk tree to clk's mean insertion
+       delay, with six buffers at its root.
+     - The dense level's ECO stage, which finds nothing to repair in either mode (run record "Dense
+       outline: first layouts of comal_mxu_dense").
+     - Passed: no repair in the dense ECO stage, and the hclk mean within 1 ps of clk's at every
+       corner.
+   * - RR-7
+     - low
+     - Sign-off's DRC ran the kit's deck on 44 of the 216 windows, and says that ``--seed`` draws
+       others.
+     - None yet. The drc check's reports do not say which windows it ran, so further seeds cannot
+       show that every window was checked. A run of the same deck over release 1.0's whole die
+       stalled in its latch-up rule and was stopped after 75 minutes.
+     - Run record "DRC coverage of the sampled windows".
+     - Open (tool: the drc check's reports do not name their windows). One more seed on release 1.0
+       found nothing beyond stock rules.
+   * - RR-8
+     - medium
+     - While tracing RR-4: the rule that writes the Liberty views extracts and writes the SPEF but
+       does not read it back, so the views are timed without the block's wires. In 1.0's slow view
+       ``clk`` to ``fill_ready`` is 316 ps against 438 ps with the wires, and the hold arc of
+       ``fill_data[0]`` 69 ps against 113 ps.
+     - The dense level's views are written with the extracted wires. Release 1.0's views stay as
+       released (DR-11), and its integration notes give the arcs with the wires and tell a chip
+       team not to close port paths against the 1.0 views.
+     - The dense level's views read by ``scripts/read_views.tcl``; run record "Timing and power of
+       the hand-off views against sign-off".
+     - Passed for the dense level; release 1.0 keeps its views (DR-11).

@@ -106,3 +106,36 @@ decided something.
      - 0 beyond stock rules
      - 7,509.3
      - signoff_release_1_0.rst
+   * - dense level, first layout
+     - 4bdf9a3
+     - 5
+     - routed, partial sign-off: ir failed (VDD 3.09%)
+     - +141.5 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0 (router)
+     - 7,498.1
+     - dense_outline.rst
+   * - dense level, eight M9 pairs
+     - 8e442ef
+     - 5
+     - routed, sign-off ir and grid checks only
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (router)
+     - 7,498.1
+     - dense_outline.rst
+   * - dense level, sign-off record
+     - layout of 8e442ef, recorded at ca7442b
+     - 5
+     - routed, GDS, hand-off views, SIGNOFF PASS
+     - +141.5 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,498.1
+     - signoff.csv

@@ -1,0 +1,53 @@
+DRC coverage of the sampled windows
+===================================
+
+The sign-off command's drc check runs the flow's KLayout deck for ASAP7 on a sample of 10 um
+windows: 44 of the 216 windows of release 1.0's die, and 36 of the 176 of the dense level's. It
+notes that ``--seed`` draws other windows. These runs tried to cover every window of the die
+once, as the release review asked (review row RR-7), and could not show it.
+
+Further seeds
+-------------
+
+The drc check ran once more on release 1.0's layout with ``--seed 1``, into a folder of its own
+(``signoff run signoff/comal_mxu.toml --only drc --seed 1 -j 3``). It took 25 minutes, and found
+nothing beyond the rules that stock blocks break::
+
+    PASS  drc          3 of 3 items passed, 1488 s
+            note: the deck ran on 44 of the die's 216 windows; --seed draws others
+            note: 16808 markers lie in 13 rules that stock blocks break too, and are not judged
+    figures: drc_violations=0 drc_stock_markers=16808
+
+The default draw of the release run had 16,522 stock markers, so seed 1 drew a different sample.
+Its report, output and logs name the windows only by number (``window0`` to ``window43``), and
+each window's GDS keeps the whole die's boundary, so the runs do not say which part of the die a
+window covered. A window without markers does not appear in ``violations.txt`` at all. The union
+of the windows of several seeds therefore cannot be formed from what the command reports, and no
+number of seeds can show that every window was checked. If the seeds drew their windows
+independently, about 27 runs would be needed to cover 216 windows, some 11 hours on this machine.
+
+The whole die at once
+---------------------
+
+The same deck was then run in KLayout over release 1.0's whole GDS (DEF sha256 553009306880…,
+equal to that of commit 5ba4fb5), read in place and unchanged, with four cores::
+
+    klayout -b -r $FLOW_HOME/platforms/asap7/drc/asap7.lydrc -rd in_gds=build/comal_mxu/final/comal_mxu.gds \
+      -rd report_file=drc.lyrdb
+
+The deck sets deep mode, in which the latch-up rule ACTIVE.LUP.1 grows every transistor's active
+area by 30 um. The 43 rules of the well, fin, gate and active layers ended in 28 minutes, with 44
+markers of GATE.S.1, a stock rule, and none in any other rule. The latch-up step then ran for a
+further 47 minutes without ending, with memory rising to 10.6 GB, and the run was stopped at 75
+minutes. It wrote no report. The dense level was not run, since the same step would stall.
+
+Result
+------
+
+The coverage of the whole die stays open. The drc check of every sign-off run passes, on its own
+sample, with no marker beyond the stock rules, and the extra seed on release 1.0 found none
+either. What is missing is a way to know which windows a run checked, which only the command can
+give, or a whole-die run of the deck that ends. Neither the command nor the deck was changed.
+
+Not checked: the 215 rules from ACTIVE.LUP.1 on over the whole die of either level, further seeds
+on the dense level, and the SRAMs, which have no layout in either GDS.
