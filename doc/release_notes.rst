@@ -1,13 +1,111 @@
-Comal-MXU release 1.0
-=====================
+Comal-MXU releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the dense level, ``comal_mxu_dense``, the Comal-MXU hard macro for the
+production die, which will carry 4,096 instances. It lays out the netlist of release 1.0 in a
+die of 159.570 x 106.380 um (16,975 um2), 16% smaller, at 65% starting utilization. The RTL,
+ports, constraints, modes and limits are release 1.0's. Release 1.0, ``comal_mxu``, stays as
+released at commit 5ba4fb5, and make still builds its layout and its views unchanged.
+
+Contents of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The dense level's settings in ``flow/comal_mxu_dense/config.tcl``, which read release 1.0's
+  and change the outline, the M9 pitch, the placement density, the fences of the PE rows, the
+  fabric clock's insertion delay and the views. ``LEVEL=comal_mxu_dense`` on the make command
+  line builds it from the same synthesized netlist.
+* Fences that hold PE rows 0 to 3 above the middle of the array and rows 4 to 7 below it during
+  global placement, and a floorplan check with each level's targets, which holds every register
+  of each row to its half.
+* The fabric clock's tree built to the core clock's mean insertion delay, so that shift-mode
+  hold between the clocks is met in the tree and the ECO stage has nothing to repair.
+* The dense level's text views in ``views/`` (``comal_mxu_dense.lef``, a Liberty view per
+  corner and an SDC per mode), timed with the extracted wires, and its sign-off configuration
+  ``signoff/comal_mxu_dense.toml`` with the locked limits.
+* ``make signoff``, which builds both levels side by side and runs the sign-off command on each
+  with the release bars, and CI, which places the dense level and runs its early check.
+* The integration notes for both levels, the bump-feed IR probe (``scripts/ir_probe.py``), the
+  power of each corner (``make corner-power``), and the review rows DR-11 to DR-14 and RR-1 to
+  RR-8.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from ``make signoff`` on a clean checkout of commit ca7442b, which built both
+levels and ran the sign-off command on each with the release bars. Both ended SIGNOFF PASS, and
+the project's own checks passed on both in the same run (run record "Release 1.1 sign-off of
+both levels from a clean checkout", which also compares the two levels in full).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``comal_mxu`` (release 1.0)
+     - ``comal_mxu_dense``
+   * - Die
+     - 174.528 x 116.370 um, 20,310 um2
+     - 159.570 x 106.380 um, 16,975 um2
+   * - Setup slack, ``clk`` and ``hclk``, slow corner, ``func``
+     - +122.2 ps and +583.7 ps
+     - +141.5 ps and +583.6 ps
+   * - Hold slack, fast corner, both modes
+     - +8.3 ps
+     - +4.0 ps
+   * - Core-domain skew, slow corner
+     - 23.2 ps
+     - 21.4 ps
+   * - Sustained MAC efficiency
+     - 96.76%
+     - 96.76%
+   * - Idle and half-load power, typical corner
+     - 4.46% and 55.74% of 25.609 mW
+     - 4.91% and 55.76% of 25.810 mW
+   * - Static IR drop, fed over the M9 pins
+     - 2.10% VDD, 1.98% VSS
+     - 2.44% VDD, 2.04% VSS
+   * - Placed cells, SLVT share
+     - 52,924, 0.9%
+     - 53,090, 2.8%
+   * - DRC, LVS, router
+     - nothing beyond a stock block's rules, LVS passes, 0 router violations
+     - nothing beyond a stock block's rules, LVS passes, 0 router violations
+
+Known limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The known limits of release 1.0 below hold for the dense level too, except for the placement
+order of the PE rows, which its fences settle, and the Liberty views, which it writes with the
+wires. In addition:
+
+* Fed from bumps, the dense level needs a bump on every M9 strap at least every 58.2 um along
+  it, which gives 2.99% on VDD with the SRAM power that sign-off counts. Eight bumps per rail
+  about 52 um apart give 4.58% with that power and 1.86% with the specification's SRAM power
+  alone (runs/ir_bump_probe.rst). A chip that feeds the M9 pins along their length gets 2.44%.
+* The dense level's hold slack is 4.0 ps at the fast corner, on a shift-mode path from ``hclk``
+  to ``clk`` into a synchronizer, against 8.3 ps for release 1.0.
+* Every ``hclk`` arc of the dense views is later than release 1.0's, by the fabric clock's added
+  insertion delay and the wires. A chip's AHB master must meet the dense level's hold figures,
+  which the integration notes give.
+* The sign-off drc check samples 36 of the dense die's 176 windows and does not say which, so
+  the coverage of the whole die cannot be shown (runs/drc_windows.rst). No extra seed was run on
+  the dense level.
+* At 1.5:1, the west edge holds the two feeder banks and the fill pins only down to a core
+  height of about 98.3 um, about 70% starting utilization. A denser outline needs another
+  arrangement of the feeder banks (runs/dense_outline.rst).
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the Comal-MXU hard macro as it goes to chip integration: one flat ASAP7 block,
 ``comal_mxu``, with an 8 x 5 array of FP8 processing elements, exact 96-bit accumulation and
-eight SRAM macros, closed at 900 MHz on ``clk`` and 500 MHz on ``hclk``. The release commit is
-tagged ``v1.0``.
+eight SRAM macros, closed at 900 MHz on ``clk`` and 500 MHz on ``hclk``. The release commit is 5ba4fb5.
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 * The RTL, frozen at commit ce3a578 and changed since only by the drain cleanup of review row
   LR-5, with its self-checking testbench, reference model and test cases.
@@ -22,8 +120,8 @@ Contents
 * The specification, the interface, the microarchitecture, the integration notes and the
   review table in ``doc/``, and the run records in ``runs/``.
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from ``make signoff`` on a clean checkout of the release commit 5ba4fb5, which
 ran the sign-off command with the release bars and ended SIGNOFF PASS, and from the project's
@@ -53,8 +151,8 @@ own checks in the same run (run record "Release 1.0 sign-off from a clean checko
    * - DRC, LVS, router
      - nothing beyond a stock block's rules, LVS passes, 0 router violations
 
-Known limits
-------------
+Known limits of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The kit ships no layout for either SRAM. The GDS places them by name and defines no
   structure for them, so chip assembly must supply both before its own DRC, LVS and mask data.
@@ -62,9 +160,14 @@ Known limits
 * The SRAMs have one typical timing view, used at every corner with a 10% derate, and their
   power is the specification's estimate. Every figure on an SRAM path, the power figures and the
   IR drop are estimates until real views exist.
-* The IR drop meets 3% with the supply fed over every M9 pin shape. With bumps about 52 um
-  apart and the SRAM power as the sign-off command counts it, the drop inside the block was
-  estimated at 4.80% (runs/grid_drc_ir.rst). Chip integration must feed the M9 pins densely.
+* The IR drop meets 3% with the supply fed over every M9 pin shape. With eight bumps per rail
+  about 52 um apart, the drop inside the block is 4.80% on VDD with the SRAM power as the
+  sign-off command counts it, which counts the SRAMs twice (their Liberty power and the
+  specification's estimate), and 1.85% with the specification's SRAM power alone
+  (runs/grid_drc_ir.rst, runs/ir_bump_probe.rst). Chip integration must feed the M9 pins densely.
+* The Liberty views were written without the block's wires, so their clock-to-output arcs are up
+  to 122 ps short and their input hold arcs up to 43 ps short. They stay as released, and the
+  integration notes give the arcs with the wires (review row RR-8).
 * The sign-off DRC check runs the kit's deck on 44 of the die's 216 windows.
 * The shift mode takes ``clk`` and ``hclk`` from one tester clock, in phase. Skew between the two
   clock pins at the chip level is not covered, and capture at the functional rate is not

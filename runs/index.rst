@@ -139,3 +139,14 @@ decided something.
      - 0 beyond stock rules
      - 7,498.1
      - signoff.csv
+   * - release 1.1, both levels
+     - ca7442b
+     - 5
+     - clean checkout to GDS and hand-off, SIGNOFF PASS with the release bars on both levels
+     - +122.2 (1.0), +141.5 (dense)
+     - 0
+     - +8.3 (1.0), +4.0 (dense)
+     - 0
+     - 0 beyond stock rules
+     - 7,509.3 (1.0), 7,498.1 (dense)
+     - signoff_release_1_1.rst
