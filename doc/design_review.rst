@@ -406,7 +406,7 @@ change for any of them.
        show that every window was checked. A run of the same deck over release 1.0's whole die
        stalled in its latch-up rule and was stopped after 75 minutes.
      - Run record "DRC coverage of the sampled windows".
-     - Open (tool: the drc check's reports do not name their windows). One more seed on release 1.0
+     - Open (tool: the drc check's reports do not name their windows). One more seed on each level
        found nothing beyond stock rules.
    * - RR-8
      - medium

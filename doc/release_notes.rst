@@ -90,8 +90,8 @@ wires. In addition:
   insertion delay and the wires. A chip's AHB master must meet the dense level's hold figures,
   which the integration notes give.
 * The sign-off drc check samples 36 of the dense die's 176 windows and does not say which, so
-  the coverage of the whole die cannot be shown (runs/drc_windows.rst). No extra seed was run on
-  the dense level.
+  the coverage of the whole die cannot be shown (runs/drc_windows.rst). One further seed on each
+  level found nothing beyond the stock rules.
 * At 1.5:1, the west edge holds the two feeder banks and the fill pins only down to a core
   height of about 98.3 um, about 70% starting utilization. A denser outline needs another
   arrangement of the feeder banks (runs/dense_outline.rst).

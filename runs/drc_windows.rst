@@ -19,6 +19,14 @@ nothing beyond the rules that stock blocks break::
     figures: drc_violations=0 drc_stock_markers=16808
 
 The default draw of the release run had 16,522 stock markers, so seed 1 drew a different sample.
+The same seed on the dense level's layout took 16 minutes and found nothing beyond the stock
+rules either::
+
+    PASS  drc          3 of 3 items passed, 968 s
+            note: the deck ran on 36 of the die's 176 windows; --seed draws others
+            note: 16320 markers lie in 12 rules that stock blocks break too, and are not judged
+
+Its default draw in the release run had 16,670 stock markers.
 Its report, output and logs name the windows only by number (``window0`` to ``window43``), and
 each window's GDS keeps the whole die's boundary, so the runs do not say which part of the die a
 window covered. A window without markers does not appear in ``violations.txt`` at all. The union
@@ -45,9 +53,9 @@ Result
 ------
 
 The coverage of the whole die stays open. The drc check of every sign-off run passes, on its own
-sample, with no marker beyond the stock rules, and the extra seed on release 1.0 found none
+sample, with no marker beyond the stock rules, and the extra seed on each level found none
 either. What is missing is a way to know which windows a run checked, which only the command can
 give, or a whole-die run of the deck that ends. Neither the command nor the deck was changed.
 
-Not checked: the 215 rules from ACTIVE.LUP.1 on over the whole die of either level, further seeds
-on the dense level, and the SRAMs, which have no layout in either GDS.
+Not checked: the 215 rules from ACTIVE.LUP.1 on over the whole die of either level, seeds beyond
+the first on either level, and the SRAMs, which have no layout in either GDS.

@@ -212,5 +212,6 @@ branch, with its six delay buffers, from 0.045 to 0.058 mW (idle groups of the p
 reports). Its setup slack is better, with each row's cells kept together by the fences and a
 narrower array.
 
-Not run: the drc check on further windows of the dense level, and a bump feed other than the
-eight-bump array on release 1.0.
+Not run here: the drc check on further windows, which the run record "DRC coverage of the
+sampled windows" covers as far as it goes, and a bump feed other than the eight-bump array on
+release 1.0.
