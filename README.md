@@ -57,8 +57,8 @@ figures that involve them are estimates.
 
 Closed in release 1.1: the dense level with every target above, its hand-off views with the wires
 in their arcs, the PE rows fenced into the specification's halves, the fabric clock's tree at the
-core clock's delay (no ECO repair in either mode), and the review rows of the dense outline and
-of release 1.0 (`doc/design_review.rst`). Nothing stands in a pending list for either level.
+core clock's delay (no ECO repair in either mode), and the review rows DR-11 to DR-14 and RR-1
+to RR-8 but RR-7 (`doc/design_review.rst`). Nothing stands in a pending list for either level.
 
 Open, and written down in `doc/release_notes.rst`:
 
