@@ -589,8 +589,12 @@ needs at its AHB inputs rises by about 150 ps at the slow corner and 90 ps at th
 
 Part of every difference is the wires, which the release 1.0 views leave out (section "Timing
 and power views"). With the budgets of 1,000 ps on each AHB port, ``hrdata`` still leaves the
-chip 1,590 of the 2,000 ps at the slow corner, and ``haddr[2]`` leaves it 1,993 ps. Read as chip integration reads them, the dense views gave 134.6 ps of worst setup slack
-and 14.0 ps of worst hold slack in ``func`` at the slow corner, with the hand-off SPEF.
+chip 1,590 of the 2,000 ps at the slow corner, and ``haddr[2]`` leaves it 1,993 ps.
+
+Read as chip integration reads them, with the hand-off SPEF, the dense level gives 134.6 ps of
+worst setup slack in ``func`` at the slow corner, where sign-off reads 141.5 ps. The 6.9 ps come
+from the parasitics alone, as for release 1.0: read with sign-off's SPEF, the SDC view gives
+141.5 ps of setup and 17.6 ps of hold slack, sign-off's figures.
 
 Fed over every M9 pin shape, the dense level drops 2.44% (17.0 mV) on VDD and 2.04% on VSS,
 against 2.10% and 1.98% for release 1.0, since the same current comes from 16% less area. Fed

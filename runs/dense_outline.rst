@@ -56,7 +56,8 @@ Routing
 -------
 
 Global routing had no overflow. The hottest place is the west edge between the feeder banks,
-where the fill pins and the feeder channel meet.
+where the fill pins and the feeder channel meet. Nothing was changed for it, since it stayed
+below what detailed routing can fill and the router's check came out clean.
 
 .. list-table::
    :header-rows: 1

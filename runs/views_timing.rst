@@ -315,6 +315,15 @@ Given a missing activity file, the script stopped before any session and exited 
 
     corner_power: FAIL: no file /var/cache/comal_mxu/views_trace/no_such.saif
 
+The dense level
+---------------
+
+The same comparison on the dense level's committed views, at the slow corner in ``func``, with
+``LEVEL=comal_mxu_dense``: the hand-off SPEF gave 134.62 ps of setup and 14.01 ps of hold slack,
+and sign-off's SPEF of the release 1.1 run (``SS.spef``) gave 141.50 and 17.55 ps, the sign-off
+figures (``setup_slack_func_SS_ns`` 0.141499, ``hold_slack_func_SS_ns`` 0.017551). The
+difference again comes from the parasitics alone. The dense views are written with the wires.
+
 What was not checked
 --------------------
 
