@@ -46,13 +46,14 @@ scan-check: $(SCAN_NETLIST) scripts/scan_chains.py scripts/cell_models.py tests/
 	  $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(PROJECT_MODELS) tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chains.txt)
 
 # four-state run of the RTL from an unknown start through both resets
-XPROP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_RTL ?= $(SYNTH_RTL)
+XPROP_DEFINES ?= $(SYNTH_DEFINES)
 XPROP_DIR ?= $(CHECKS_DIR)/xprop
 
 xprop-check: $(XPROP_RTL) tests/xprop/reset_xprop_tb.sv $(PROJECT_MODELS)
-	@test -n "$(XPROP_RTL)" || { echo "reset_xprop: FAIL, no RTL files in design.json"; exit 1; }
+	@test -n "$(XPROP_RTL)" || { echo "reset_xprop: FAIL, no RTL files in $(DESIGN_FILE)"; exit 1; }
 	@mkdir -p $(XPROP_DIR)
-	$(call simulate,reset_xprop,$(XPROP_DIR)/reset_xprop.log,--top reset_xprop_tb \
+	$(call simulate,reset_xprop,$(XPROP_DIR)/reset_xprop.log,--top reset_xprop_tb $(addprefix -D ,$(XPROP_DEFINES)) \
 	  $(XPROP_RTL) $(PROJECT_MODELS) tests/xprop/reset_xprop_tb.sv)
 
 # SLVT share and core utilization of the final layout

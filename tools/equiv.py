@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--remove-output", action="append", default=[], help="output taken off both designs")
     parser.add_argument("--ignore-cell", action="append", default=[], help="physical cell without function")
     parser.add_argument("--flavour", action="append", default=[], help="threshold flavours of the netlist")
+    parser.add_argument("--define", action="append", default=[], help="macro of the design file")
     parser.add_argument("--x-dont-care", action="store_true", help="an x of the RTL may take any value")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock seconds")
@@ -96,6 +97,8 @@ def main():
         reference += ["--lib", library]
     for port in arguments.remove_output:
         reference += ["--remove-port", port]
+    for name in arguments.define:
+        reference += ["-D", name]
     if run(reference + rtl, os.path.join(work, "reference.log")) != 0:
         sys.exit(f"equiv: FAIL, the reference was not written (see {work}/reference.log)")
 

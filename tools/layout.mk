@@ -4,7 +4,7 @@ LAYOUT_TOOL := laypnr
 PICTURE_TOOL := openroad
 STREAM_TOOL := klayout
 LAYOUT_HOOKS := tools/layout_hooks.tcl
-LAYOUT_SCRIPTS := $(wildcard flow/lib/*.tcl) $(sort flow/comal_mxu/config.tcl $(SETTINGS)) flow/comal_mxu/setup.tcl \
+LAYOUT_SCRIPTS := $(wildcard flow/lib/*.tcl) $(sort flow/comal_mxu/config.tcl $(PARENT_SETTINGS) $(SETTINGS)) flow/comal_mxu/setup.tcl \
   $(LAYOUT_HOOKS)
 
 # Read a value from the layout settings

@@ -17,13 +17,16 @@ $(error tools/power.mk needs the cell model settings of tools/checks.mk)
 endif
 
 # bench, the project's models and the folder that the bench runs in
-design_value = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+design_value = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_FILE)")); print($(1))')
 POWER_MODELS ?= $(PROJECT_MODELS)
 POWER_BENCH ?= $(filter-out $(wildcard tb/models/*.sv),$(call design_value," ".join(design["bench"]["files"])))
 POWER_BENCH_TOP ?= $(call design_value,design["bench"]["top"])
 POWER_BENCH_DIR ?= .
 POWER_PERIOD_NS ?= $(call design_value,design["clocks"][0]["period_ns"])
 POWER_SCOPE = $(POWER_BENCH_TOP).dut
+
+# products a cycle at full rate: 8 rows of 5 columns
+POWER_MACS_PER_CYCLE := 40
 
 # workloads and the bench runs that give them
 POWER_WORKLOADS := idle half full
@@ -104,5 +107,7 @@ $(POWER_DIR)/power.pass: $(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(wo
   scripts/power_ratio.py
 	@rm -f $@
 	python3 scripts/power_ratio.py ratios --idle $(POWER_DIR)/idle --half $(POWER_DIR)/half --full $(POWER_DIR)/full \
-	  --netlist $(POWER_NETLIST) --lef $(CHECK_LEFS) --scope $(POWER_SCOPE) --out $(POWER_DIR)/power_ratios.rpt
+	  --netlist $(POWER_NETLIST) --lef $(CHECK_LEFS) --scope $(POWER_SCOPE) --period-ns $(POWER_PERIOD_NS) \
+	  --macs-per-cycle $(POWER_MACS_PER_CYCLE) $(if $(POWER_IDLE_BLOCK_LIMIT_MW),--idle-block-limit-mw $(POWER_IDLE_BLOCK_LIMIT_MW)) \
+	  --out $(POWER_DIR)/power_ratios.rpt
 	touch $@

@@ -10,6 +10,15 @@ if {$top eq "" || $sdc_file eq "" || $out_dir eq "" || ![llength $sources]} {
 file mkdir $out_dir
 puts "synth: $top from [llength $sources] files into $out_dir"
 
+# defines of the level's design file
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend define_options -define $name
+    puts "synth: define $name"
+  }
+}
+
 # slow corner, LVT cells
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 read_liberty [list \
@@ -40,7 +49,7 @@ set_register_policy keep
 set_keep_registers
 
 # design
-read_rtl -top $top -ignore_assertions {*}$sources
+read_rtl -top $top {*}$define_options -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # instantiated clock gates
