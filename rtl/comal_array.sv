@@ -5,6 +5,9 @@ module comal_array
 (
   input  logic [ROWS-1:0]                  row_clk,
   input  logic                             rst_n,
+`ifdef COMAL_LOW_POWER
+  input  logic                             scan_en,
+`endif
 
   // A lanes, one per row
   input  logic [ROWS-1:0][7:0]             a_data,
@@ -95,6 +98,9 @@ module comal_array
       ) u_pe (
         .clk                  (row_clk[row]),
         .rst_n                (rst_n),
+`ifdef COMAL_LOW_POWER
+        .scan_en              (scan_en),
+`endif
         .west_data            (lane_a_data[row][column]),
         .west_valid           (lane_a_valid[row][column]),
         .west_format          (lane_a_format[row][column]),

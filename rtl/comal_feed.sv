@@ -9,6 +9,9 @@ module comal_feed
   input  logic                              rst_n,
   input  logic                              port_reset_n,
   input  logic                              scan_mode,
+`ifdef COMAL_LOW_POWER
+  input  logic                              scan_en,
+`endif
 
   // fill port
   input  logic                              fill_valid,
@@ -265,6 +268,9 @@ module comal_feed
     comal_sram_sp256x64 u_a_bank (
       .clk        (clk),
       .scan_mode  (scan_mode),
+`ifdef COMAL_LOW_POWER
+      .scan_en    (scan_en),
+`endif
       .enable     (a_enable),
       .write      (a_write),
       .address    (a_address),
@@ -275,6 +281,9 @@ module comal_feed
     comal_sram_sp256x64 u_b_bank (
       .clk        (clk),
       .scan_mode  (scan_mode),
+`ifdef COMAL_LOW_POWER
+      .scan_en    (scan_en),
+`endif
       .enable     (b_enable),
       .write      (b_write),
       .address    (b_address),

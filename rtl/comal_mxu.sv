@@ -201,6 +201,9 @@ module comal_mxu
     .rst_n                     (core_reset_n),
     .port_reset_n              (port_reset_n),
     .scan_mode                 (scan_mode),
+`ifdef COMAL_LOW_POWER
+    .scan_en                   (scan_en),
+`endif
     .fill_valid                (fill_valid),
     .fill_ready                (fill_ready),
     .fill_data                 (fill_data),
@@ -238,6 +241,9 @@ module comal_mxu
   comal_array u_array (
     .row_clk        (gated_clock[GATE_ROW0 +: ROWS]),
     .rst_n          (core_reset_n),
+`ifdef COMAL_LOW_POWER
+    .scan_en        (scan_en),
+`endif
     .a_data         (a_data),
     .a_valid        (a_valid),
     .a_format       (a_format),
@@ -267,6 +273,9 @@ module comal_mxu
       .gated_clk          (gated_clock[GATE_RMW0 + unit]),
       .rst_n              (core_reset_n),
       .scan_mode          (scan_mode),
+`ifdef COMAL_LOW_POWER
+      .scan_en            (scan_en),
+`endif
       .sum_valid          (sum_valid[4*unit +: 4]),
       .sum_ready          (sum_ready[4*unit +: 4]),
       .sum_value          (sum_value[4*unit +: 4]),

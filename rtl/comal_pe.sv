@@ -7,6 +7,9 @@ module comal_pe
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+`ifdef COMAL_LOW_POWER
+  input  logic                   scan_en,
+`endif
 
   // A lane from the west
   input  logic [7:0]             west_data,
@@ -130,6 +133,10 @@ module comal_pe
   logic                   move_in;
   logic                   move_across;
   logic                   move_out;
+`ifdef COMAL_LOW_POWER
+  logic                   even_clk;
+  logic                   odd_clk;
+`endif
 
   // The operand registers are also the lane outputs, so each direction has one register per PE.
   always_ff @(posedge clk) begin
@@ -287,6 +294,61 @@ module comal_pe
     end
   end
 
+`ifdef COMAL_LOW_POWER
+  // Each shadow has its own gate, open only on a load or a move. The gates also open while rst_n is low, like
+  // the group gates, so that the gated clocks are known from the first reset edge.
+  comal_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_load | move_in | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  comal_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (odd_load | move_across | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  // load or shift the even shadow
+  always_ff @(posedge even_clk) begin
+    if (even_load) begin
+      even_value <= {stage2_sign, stage2_exponent, stage2_fraction};
+      even_nan <= stage2_nan;
+      even_column <= COLUMN_BITS'(2 * COLUMN);
+      even_slot <= tag_slot;
+      even_tile_first <= tag_tile_first;
+      even_tile_last <= tag_tile_last;
+    end else begin
+      even_value <= chain_in_value;
+      even_nan <= chain_in_nan;
+      even_column <= chain_in_column;
+      even_slot <= chain_in_slot;
+      even_tile_first <= chain_in_tile_first;
+      even_tile_last <= chain_in_tile_last;
+    end
+  end
+
+  // load or shift the odd shadow
+  always_ff @(posedge odd_clk) begin
+    if (odd_load) begin
+      odd_value <= {stage2_sign, stage2_exponent, stage2_fraction};
+      odd_nan <= stage2_nan;
+      odd_column <= COLUMN_BITS'(2 * COLUMN + 1);
+      odd_slot <= tag_slot;
+      odd_tile_first <= tag_tile_first;
+      odd_tile_last <= tag_tile_last;
+    end else begin
+      odd_value <= even_value;
+      odd_nan <= even_nan;
+      odd_column <= even_column;
+      odd_slot <= even_slot;
+      odd_tile_first <= even_tile_first;
+      odd_tile_last <= even_tile_last;
+    end
+  end
+`else
   // load or shift the even shadow
   always_ff @(posedge clk) begin
     if (even_load) begin
@@ -324,6 +386,7 @@ module comal_pe
       odd_tile_last <= even_tile_last;
     end
   end
+`endif
 
   assign chain_out_valid = odd_full;
   assign chain_out_value = odd_value;

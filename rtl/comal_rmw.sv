@@ -7,6 +7,9 @@ module comal_rmw
   input  logic                        gated_clk,
   input  logic                        rst_n,
   input  logic                        scan_mode,
+`ifdef COMAL_LOW_POWER
+  input  logic                        scan_en,
+`endif
 
   // chunk sums from four rows
   input  logic [3:0]                  sum_valid,
@@ -119,6 +122,10 @@ module comal_rmw
 
   // completion counts
   logic [1:0][UNIT_ROWS-1:0][COUNT_BITS-1:0] complete_count;
+`ifdef COMAL_LOW_POWER
+  logic [1:0][UNIT_ROWS-1:0]                 count_load;
+  logic                                      count_clk;
+`endif
 
   // row buffers, two entries each, written only by the row
   for (genvar row = 0; row < UNIT_ROWS; row++) begin : g_row
@@ -157,11 +164,30 @@ module comal_rmw
       end
     end
 
+`ifdef COMAL_LOW_POWER
+    // Each entry has its own gate, open on a push into it. The gates also open while rst_n is low, like the
+    // group gates, so that the gated clocks are known from the first reset edge.
+    for (genvar index = 0; index < 2; index++) begin : g_entry
+      logic entry_clk;
+
+      comal_clock_gate u_entry_gate (
+        .clk         (gated_clk),
+        .enable      ((push[row] & (write_pointer[row] == 1'(index))) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[row][index] <= incoming[row];
+      end
+    end
+`else
     always_ff @(posedge gated_clk) begin
       if (push[row]) begin
         entry[row][write_pointer[row]] <= incoming[row];
       end
     end
+`endif
 
     // check the buffer never overflows
     buffer_overflow: assert property (@(posedge gated_clk) disable iff (rst_n !== 1'b1)
@@ -298,6 +324,9 @@ module comal_rmw
   comal_sram_1r1w128x64 u_low (
     .clk           (clk),
     .scan_mode     (scan_mode),
+`ifdef COMAL_LOW_POWER
+    .scan_en       (scan_en),
+`endif
     .read_enable   (read_enable),
     .read_address  (SRAM_ADDRESS_BITS'(read_address)),
     .read_data     (low_read_data),
@@ -310,6 +339,9 @@ module comal_rmw
   comal_sram_1r1w128x64 u_high (
     .clk           (clk),
     .scan_mode     (scan_mode),
+`ifdef COMAL_LOW_POWER
+    .scan_en       (scan_en),
+`endif
     .read_enable   (read_enable),
     .read_address  (SRAM_ADDRESS_BITS'(read_address)),
     .read_data     (high_read_data),
@@ -318,6 +350,17 @@ module comal_rmw
     .write_data    ({{(63 - HIGH_BITS){1'b0}}, write_nan, write_sum[SUM_BITS-1:64]})
   );
 
+`ifdef COMAL_LOW_POWER
+  // Gate all counts together, and open the gate while rst_n is low too, because a core reset must clear them
+  // in mid-tile and from an unknown start, when no count is written or released.
+  comal_clock_gate u_count_gate (
+    .clk         (gated_clk),
+    .enable      ((|count_load) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+`endif
   // count tile-last sums written, per slot and row
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     for (genvar row = 0; row < UNIT_ROWS; row++) begin : g_count
@@ -328,6 +371,17 @@ module comal_rmw
                            & (write_address[COLUMN_BITS +: 2] == 2'(row));
       assign count_clear = slot_release & (release_slot == 1'(slot));
 
+`ifdef COMAL_LOW_POWER
+      assign count_load[slot][row] = count_written | count_clear;
+
+      always_ff @(posedge count_clk) begin
+        if (!rst_n || count_clear) begin
+          complete_count[slot][row] <= '0;
+        end else if (count_written) begin
+          complete_count[slot][row] <= complete_count[slot][row] + 1'b1;
+        end
+      end
+`else
       always_ff @(posedge gated_clk) begin
         if (!rst_n || count_clear) begin
           complete_count[slot][row] <= '0;
@@ -335,6 +389,7 @@ module comal_rmw
           complete_count[slot][row] <= complete_count[slot][row] + 1'b1;
         end
       end
+`endif
 
       // a row is complete once every column is counted
       assign row_complete[UNIT_ROWS * slot + row] = (complete_count[slot][row] == COUNT_BITS'(OUTS));
