@@ -3,19 +3,35 @@
 DESIGN := comal_mxu
 BUILD := build
 
-# level that the layout targets build: comal_mxu (release 1.0) or comal_mxu_dense, set on the command line
-LEVELS := comal_mxu comal_mxu_dense
+# level that the layout targets build, set on the command line: comal_mxu (release 1.0), comal_mxu_dense
+# (release 1.1) or comal_mxu_lp
+FROZEN_LEVELS := comal_mxu comal_mxu_dense
+LEVELS := $(FROZEN_LEVELS) comal_mxu_lp
 LEVEL := $(DESIGN)
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL $(LEVEL) is not one of $(LEVELS))
 endif
+
+# The frozen levels share the netlist of design.json. The low-power level has a design file of its own,
+# whose define selects its power changes, and is synthesized into its own folder.
+ifeq ($(LEVEL),comal_mxu_lp)
+DESIGN_FILE := designs/$(LEVEL).json
+SYNTH_LEVEL := $(LEVEL)
+POWER_IDLE_BLOCK_LIMIT_MW := 4.0
+else
+DESIGN_FILE := design.json
+SYNTH_LEVEL := $(DESIGN)
+endif
 LEVEL_DIR := $(BUILD)/$(LEVEL)
 SETTINGS := flow/$(LEVEL)/config.tcl
+
+# settings files that a level's own settings read first
+PARENT_SETTINGS := $(if $(filter comal_mxu_lp,$(LEVEL)),flow/comal_mxu_dense/config.tcl)
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-SYNTH_DIR := $(BUILD)/$(DESIGN)/synth
+SYNTH_DIR := $(BUILD)/$(SYNTH_LEVEL)/synth
 LAYOUT_DIR := $(LEVEL_DIR)/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SDC := sdc/$(DESIGN).sdc
@@ -106,7 +122,7 @@ ci:
 # routed block
 FLOORPLAN_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$macro_lefs)
 
-readme-picture: doc/floorplan.png doc/floorplan_dense.png doc/layout.png
+readme-picture: doc/floorplan.png doc/floorplan_dense.png doc/floorplan_lp.png doc/layout.png
 
 # floorplan pictures by unit, committed with these rules as their generator
 doc/floorplan.png: $(BUILD)/comal_mxu/final/comal_mxu.def scripts/unit_picture.py
@@ -115,23 +131,35 @@ doc/floorplan.png: $(BUILD)/comal_mxu/final/comal_mxu.def scripts/unit_picture.p
 doc/floorplan_dense.png: $(BUILD)/comal_mxu_dense/final/comal_mxu_dense.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
-# Every result of both levels from a clean checkout, then the sign-off command on each level with the
-# release bars, which plants the own checks' faults. The levels share the synthesized netlist, so it
-# is built first, and then both levels side by side, and both sign-off runs even when one fails.
-LEVEL_TARGETS := $(addprefix level-,$(LEVELS))
-.PHONY: $(LEVEL_TARGETS)
+doc/floorplan_lp.png: $(BUILD)/comal_mxu_lp/final/comal_mxu_lp.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
-$(LEVEL_TARGETS): level-%: $(NETLIST)
+# Every result of the three levels from a clean checkout, then the sign-off command on each level with the
+# release bars, which plants the own checks' faults. The frozen levels share one netlist, so both netlists
+# are synthesized first and then the frozen levels are built side by side. Their sign-off runs start
+# together with the low-power level's build, and that level's sign-off runs last, because three sign-off
+# runs at once exceed the machine's memory. Every sign-off run goes ahead even when another fails.
+LEVEL_TARGETS := $(addprefix level-,$(LEVELS))
+.PHONY: $(LEVEL_TARGETS) synth-levels
+
+$(LEVEL_TARGETS): level-%:
 	$(MAKE) LEVEL=$* handoff checks
 
-signoff: $(NETLIST)
-	$(MAKE) -j 2 --output-sync=recurse $(LEVEL_TARGETS)
+synth-levels:
+	$(MAKE) synth
+	$(MAKE) LEVEL=comal_mxu_lp synth
+
+signoff: synth-levels
+	$(MAKE) -j 2 --output-sync=recurse $(addprefix level-,$(FROZEN_LEVELS))
 	pids=""; \
-	for level in $(LEVELS); do \
+	for level in $(FROZEN_LEVELS); do \
 	  signoff run signoff/$$level.toml --release -j 6 > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; \
+	$(MAKE) level-comal_mxu_lp > $(BUILD)/level_comal_mxu_lp.log 2>&1 || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(BUILD)/level_comal_mxu_lp.log; \
+	signoff run signoff/comal_mxu_lp.toml --release -j 6 > $(BUILD)/signoff_comal_mxu_lp.log 2>&1 || status=1; \
 	for level in $(LEVELS); do cat $(BUILD)/signoff_$$level.log; done; \
 	exit $$status
 

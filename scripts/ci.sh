@@ -48,6 +48,16 @@ step dense-placement make LEVEL=comal_mxu_dense place
 step dense-early signoff_step comal_mxu_dense build/ci/dense_early.log --early build/comal_mxu_dense/layout/place.def \
   --out build/signoff/ci-dense-early
 
+# the low-power level: its own RTL define, synthesis and placement
+step lp-function signoff_step comal_mxu_lp build/ci/lp_function.log --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-lp-function -j 8
+step lp-xprop make LEVEL=comal_mxu_lp xprop-check
+step lp-placement make LEVEL=comal_mxu_lp place
+step lp-scan make LEVEL=comal_mxu_lp scan-check SCAN_NETLIST=build/comal_mxu_lp/layout/place.v
+step lp-equivalence make LEVEL=comal_mxu_lp equiv-layout
+step lp-early signoff_step comal_mxu_lp build/ci/lp_early.log --early build/comal_mxu_lp/layout/place.def \
+  --out build/signoff/ci-lp-early
+
 # Summarize
 for name in "${failures[@]}"; do
   echo "ci: failed: $name"

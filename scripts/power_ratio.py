@@ -26,6 +26,7 @@ SUM_TOLERANCE = 0.002
 
 WORKLOADS = ("idle", "half", "full")
 FIGURE_PATTERN = re.compile(r"^FIGURE (window_start_ns|window_end_ns) (\S+)\s*$")
+EFFICIENCY_PATTERN = re.compile(r"^FIGURE mac_efficiency_pct (\S+)\s*$")
 BENCH_LINE_PATTERN = re.compile(r"^([0-9]+\.[0-9]+) ns: ")
 SAIF_TOKEN_PATTERN = re.compile(r'\(|\)|"(?:[^"\\]|\\.)*"|(?:\\.|[^\s()\\"])+')
 VERILOG_TOKEN_PATTERN = re.compile(
@@ -83,6 +84,21 @@ def read_window(path):
     if not 0.0 <= start < end:
         raise CheckError(f"{path}: the window from {start} ns to {end} ns is empty or reversed")
     return start, end
+
+
+def read_efficiency(path):
+    """MAC efficiency in percent that a sustained run prints."""
+    found = [EFFICIENCY_PATTERN.match(line) for line in read_text(path).splitlines()]
+    found = [match for match in found if match]
+    if len(found) != 1:
+        raise CheckError(f"{path}: {len(found)} lines of mac_efficiency_pct, one expected")
+    try:
+        value = float(found[0].group(1))
+    except ValueError:
+        raise CheckError(f"{path}: unreadable mac_efficiency_pct {found[0].group(1)!r}")
+    if not 0.0 < value <= 100.0:
+        raise CheckError(f"{path}: mac_efficiency_pct {value} is out of range")
+    return value
 
 
 def print_window(args):
@@ -785,6 +801,22 @@ def report_ratios(args):
     lines.append(f"half-load ratio {half_pct:.2f}% of full load, limit {args.half_limit:g}%: {half_verdict}")
     lines.append(f"share of full load that does not scale with M, 2 x half - 1: {2.0 * half_pct - 100.0:.2f}%")
     lines.append(f"full-load standard-cell power {full:.3f} mW")
+
+    # energy per MAC of the sustained run, with and without the SRAM views
+    efficiency = read_efficiency(pathlib.Path(args.full) / "run.log")
+    macs_per_ns = efficiency / 100.0 * args.macs_per_cycle / args.period_ns
+    block_pj = figures["full"]["power_total_mw"] / macs_per_ns
+    cells_pj = full / macs_per_ns
+    lines.append(f"energy per MAC at full load, {efficiency:g}% of {args.macs_per_cycle} MACs a cycle: "
+                 f"{block_pj:.3f} pJ with the SRAM views, {cells_pj:.3f} pJ in standard cells")
+
+    # idle block power, SRAM views included, where the level sets a limit
+    idle_block_verdict = "met"
+    if args.idle_block_limit_mw is not None:
+        idle_block = figures["idle"]["power_total_mw"]
+        idle_block_verdict = "met" if idle_block <= args.idle_block_limit_mw else "MISSED"
+        lines.append(f"idle block power with the SRAM views {idle_block:.3f} mW, "
+                     f"limit {args.idle_block_limit_mw:g} mW: {idle_block_verdict}")
     lines.append("")
 
     # largest shares of idle power
@@ -825,6 +857,8 @@ def report_ratios(args):
     progress(f"wrote {args.out}")
     if idle_verdict != "met" or half_verdict != "met":
         raise CheckError("a power ratio misses the specification's limit")
+    if idle_block_verdict != "met":
+        raise CheckError("idle block power misses its limit")
 
 
 def main():
@@ -854,6 +888,9 @@ def main():
     ratios.add_argument("--scope", required=True)
     ratios.add_argument("--idle-limit", type=float, default=IDLE_LIMIT_PCT)
     ratios.add_argument("--half-limit", type=float, default=HALF_LIMIT_PCT)
+    ratios.add_argument("--idle-block-limit-mw", type=float, help="limit on idle power with the SRAM views")
+    ratios.add_argument("--period-ns", type=float, required=True)
+    ratios.add_argument("--macs-per-cycle", type=int, required=True)
     ratios.add_argument("--out", required=True)
 
     args = parser.parse_args()

@@ -54,7 +54,7 @@ set port_groups {
   scan_out   {north clk 555}
 }
 set fabric_scan_bit 15
-set die_size [dict get {comal_mxu {174.528 116.370} comal_mxu_dense {159.570 106.380}} $level]
+set die_size [dict get {comal_mxu {174.528 116.370} comal_mxu_dense {159.570 106.380} comal_mxu_lp {159.570 106.380}} $level]
 set edge_layers {west {M4 M6} east {M4 M6} south {M5} north {M5}}
 set supply_layers {M8 M9}
 set corners {slow typical fast}

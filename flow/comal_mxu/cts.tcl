@@ -13,17 +13,48 @@ set_wire_rc -clock -layer $clock_wire_layer
 buffer_ports -buffer_cell $port_buffer
 detailed_placement
 
-# clock gates on the core clock
+# clock gates on the core clock, the SRAM gates apart
 set core_net [clock_port_net $core_clock_name]
 set fabric_net [clock_port_net $fabric_clock_name]
 set gates {}
+set sram_gates {}
 foreach iterm [$core_net getITerms] {
-  if {[is_clock_gate [$iterm getInst]]} {
-    lappend gates [$iterm getInst]
+  set inst [$iterm getInst]
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set drives_macro 0
+  foreach load [[[instance_pin $inst GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  if {$drives_macro} {
+    lappend sram_gates $inst
+  } else {
+    lappend gates $inst
   }
 }
 if {[llength $gates] != $clock_gate_count} {
   error "clock tree: [llength $gates] clock gates on $core_clock_name, $clock_gate_count expected"
+}
+set expected_sram_gates [expr {[info exists sram_gate_count] ? $sram_gate_count : 0}]
+if {[llength $sram_gates] != $expected_sram_gates} {
+  error "clock tree: [llength $sram_gates] SRAM clock gates, $expected_sram_gates expected"
+}
+
+# bank gates behind the group gates
+set bank_gates {}
+foreach gate $gates {
+  foreach iterm [[[instance_pin $gate GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+      lappend bank_gates [$iterm getInst]
+    }
+  }
+}
+set expected_bank_gates [expr {[info exists bank_gate_count] ? $bank_gate_count : 0}]
+if {[llength $bank_gates] != $expected_bank_gates} {
+  error "clock tree: [llength $bank_gates] bank clock gates behind the group gates, $expected_bank_gates expected"
 }
 
 # Take the SRAM clock pins off the core clock. The tree builder would otherwise put them on a
@@ -63,9 +94,20 @@ detailed_placement
 # Bar SLVT while the tree is built, since the builder sizes its cells across every library.
 set_dont_use $repair_only_cells
 
+# The bank gates' subtrees are built first, so that each group's subtree sees the delay behind
+# them and taps them earlier than its own registers.
+set leaf_options {}
+if {[info exists leaf_slew]} {
+  lappend leaf_options -max_slew $leaf_slew
+}
+if {[llength $bank_gates]} {
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $subtree_max_skew \
+    {*}$leaf_options -clk_nets [lmap gate $bank_gates {[[instance_pin $gate GCLK] getNet] getName}]
+}
+
 # a balanced subtree under each gate and each root
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $subtree_max_skew \
-  -clk_nets [lmap net $leaf_nets {$net getName}]
+  {*}$leaf_options -clk_nets [lmap net $leaf_nets {$net getName}]
 
 # hang each SRAM on a branch buffer beside its clock pins
 set branch 0
@@ -74,6 +116,35 @@ dict for {inst iterms} $macro_clock_pins {
   lassign [beside_macro $inst $pin_x $pin_y [expr {$macro_halo + $macro_branch_distance}]] x y
   split_net $core_net $iterms $clock_buffer clock_macro_branch_$branch $x $y
   puts [format "clock tree: %s clocked from a branch at (%.1f, %.1f) um" [plain_name $inst] $x $y]
+  incr branch
+}
+
+# a buffer beside each SRAM clock pin behind its gate
+set lead_buffers {}
+foreach gate $sram_gates {
+  set gated_net [[instance_pin $gate GCLK] getNet]
+  set iterms {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  set inst [[lindex $iterms 0] getInst]
+  lassign [pins_centre $iterms] pin_x pin_y
+  lassign [beside_macro $inst $pin_x $pin_y [expr {$macro_halo + $macro_branch_distance}]] x y
+  set branch_net [split_net $gated_net $iterms $sram_clock_buffer clock_macro_branch_$branch $x $y]
+  puts [format "clock tree: %s gated by %s through a buffer at (%.1f, %.1f) um" [plain_name $inst] \
+          [plain_name $gate] $x $y]
+
+  # Delay buffers stand between the gate and its branch while the trunk is built, so that the
+  # trunk taps the gate early by their delay. They are taken out once the trunk stands.
+  set branch_input [instance_pin [$block findInst clock_macro_branch_${branch}_buffer] A]
+  for {set stage 0} {$stage < $sram_lead_buffers} {incr stage} {
+    set name clock_macro_lead_${branch}_$stage
+    split_net $gated_net [list $branch_input] $sram_lead_buffer $name $x $y
+    set branch_input [instance_pin [$block findInst ${name}_buffer] A]
+    lappend lead_buffers ${name}_buffer
+  }
   incr branch
 }
 detailed_placement
@@ -85,6 +156,45 @@ unset_dont_use $repair_only_cells
 detailed_placement
 global_connect
 puts "clock tree: built in [expr {[clock seconds] - $stage_start}] s"
+
+# Take the delay buffers out again: each SRAM branch now hangs straight on its gate, ahead of the
+# registers by about the delay that the buffers had.
+if {[llength $lead_buffers]} {
+  foreach name $lead_buffers {
+    set buffer [$block findInst $name]
+    set input_net [[instance_pin $buffer A] getNet]
+    set output_net [[instance_pin $buffer Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  detailed_placement
+  set lead_corner [lindex $::env(LAYOUT_CORNERS) 0]
+  estimate_parasitics -placement
+  lassign [spread [dict values [clock_pin_latencies $core_clock_name $lead_corner \
+                                  [register_clock_pins $core_clock_name]]]] - - register_mean
+  foreach gate $sram_gates {
+    set macro_pins {}
+    foreach iterm [[[instance_pin $gate GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+        foreach load [[[instance_pin $inst Y] getNet] getITerms] {
+          if {[[[$load getInst] getMaster] isBlock]} {
+            lappend macro_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          }
+        }
+      }
+    }
+    lassign [spread [dict values [clock_pin_latencies $core_clock_name $lead_corner $macro_pins]]] - - pin_mean
+    puts [format "clock tree: %s pins %.1f ps ahead of the register mean of %.1f ps at the %s corner" \
+            [plain_name $gate] [expr {$register_mean - $pin_mean}] $register_mean $lead_corner]
+  }
+}
 
 # Keep the tree as built. Setup repair would otherwise resize its buffers, to SLVT too.
 set tree_cells [concat [clock_tree_cells $core_net] [clock_tree_cells $fabric_net]]
@@ -150,6 +260,10 @@ report_worst_slack -min -digits 1
 set repair_start [clock seconds]
 set hold_buffers_before [hold_buffer_count]
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists power_recovery_percent]} {
+  repair_timing -recover_power $power_recovery_percent
+  report_worst_slack -max -digits 1
+}
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[hold_buffer_count] - $hold_buffers_before}]
 detailed_placement

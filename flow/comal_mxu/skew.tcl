@@ -133,8 +133,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$register_sinks == 0} {
   error "skew: $corner corner: no register clock pins below $core_clock_name"
 }
-if {[dict size $gates] != $clock_gate_count} {
-  error "skew: $corner corner: [dict size $gates] clock gates on the network, not $clock_gate_count"
+set gate_total $clock_gate_count
+foreach count {sram_gate_count bank_gate_count} {
+  if {[info exists $count]} {
+    incr gate_total [set $count]
+  }
+}
+if {[dict size $gates] != $gate_total} {
+  error "skew: $corner corner: [dict size $gates] clock gates on the network, not $gate_total"
 }
 if {$macro_count == 0 || [dict size $srams] != $macro_count} {
   error "skew: $corner corner: [dict size $srams] of $macro_count SRAMs on the network"

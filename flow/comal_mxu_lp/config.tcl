@@ -1,0 +1,38 @@
+# Comal-MXU low-power level settings
+
+# the dense level's settings, then what the low-power level changes
+source [file join [file dirname [file dirname [file normalize [info script]]]] comal_mxu_dense config.tcl]
+
+## clock gates
+
+# Besides the 13 group gates, the power changes put a gate in front of each SRAM clock pin and of
+# each rarely loaded register bank: two shadow banks in each of the 40 PEs, and in each sum unit
+# eight row-buffer entries and the completion counts.
+set sram_gate_count 12
+set bank_gate_count 98
+
+## clock tree
+
+# Each SRAM gate drives its macro pin through a buffer beside the macro, since the gate cell alone
+# cannot hold the pin's slew.
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# While the trunk is built, two buffers stand behind each SRAM gate and are then taken out, so
+# that the SRAM clock pins arrive about 40 ps ahead of the registers at the slow corner. This
+# gives the SRAM inputs hold margin and the read path more time.
+set sram_lead_buffers 2
+set sram_lead_buffer BUFx2_ASAP7_75t_L
+
+# Leaves aim at a slower edge than the libraries' pace, for fewer and larger leaf clusters. At the
+# slow corner this stays well inside the 60 ps clock-pin slew that sign-off allows at typical.
+set leaf_slew 45
+
+## repair
+
+# Setup slack after the tree is given back as smaller cells.
+set power_recovery_percent 100
+
+# Hold is repaired 5 ps past the check after the tree, half release 1.0's margin, since the ECO
+# stage repairs the last misses on extracted wires. Most buffers that the 10 ps margin placed on
+# scan inputs of the dense level were needed for the margin alone.
+set hold_margin 5
