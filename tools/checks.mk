@@ -80,7 +80,7 @@ skew-check: $(SKEW_DEF) $(foreach corner,$(SKEW_CORNERS),$(SKEW_SPEF_STEM)_$(cor
 	@status=0; \
 	for corner in $(SKEW_CORNERS); do \
 	  echo "skew: $$corner corner, log $(SKEW_DIR)/skew_$$corner.log"; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) SKEW_CORNER=$$corner SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(SKEW_SPEF_STEM)_$$corner.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(LEVEL) SKEW_CORNER=$$corner SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(SKEW_SPEF_STEM)_$$corner.spef \
 	    SKEW_SDC=$(SKEW_SDC) SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REPORT=$(SKEW_DIR)/skew_$$corner.rpt \
 	    $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -exit flow/comal_mxu/skew.tcl > $(SKEW_DIR)/skew_$$corner.log 2>&1 \
 	    || status=1; \
