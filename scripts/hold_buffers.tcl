@@ -254,7 +254,10 @@ proc time_scene {scene} {
       }
       set driver [net_driver [[instance_pin $cell A] getNet]]
     }
-    dict set group_of_gate $gate_name [expr {[regexp {^g_gate\[} $gate_name] ? $gate_name : $upper]}]
+    if {[string match {g_gate\[*} $gate_name]} {
+      set upper $gate_name
+    }
+    dict set group_of_gate $gate_name $upper
   }
   set gates [dict create]
   dict for {name gate} [clock_groups [clock_port_net $core_clock_name]] {
@@ -276,6 +279,35 @@ proc time_scene {scene} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       dict set ::groups [plain_name $inst] SRAM
+    }
+  }
+
+  # A gate's enable is captured on the clock at its input: the trunk for a group gate, the group for
+  # a bank gate, and the SRAM's early tap for an SRAM gate.
+  dict for {gate_name inst} $gate_insts {
+    set upper [dict get $group_of_gate $gate_name]
+    set drives_macro 0
+    foreach load [[[instance_pin $inst GCLK] getNet] getITerms] {
+      set cell [$load getInst]
+      if {[[$cell getMaster] isBlock]} {
+        set drives_macro 1
+      }
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach far [[$output getNet] getITerms] {
+            if {[[[$far getInst] getMaster] isBlock]} {
+              set drives_macro 1
+            }
+          }
+        }
+      }
+    }
+    if {$drives_macro} {
+      dict set ::groups $gate_name SRAM
+    } elseif {$upper eq $gate_name || $upper eq "ungated"} {
+      dict set ::groups $gate_name ungated
+    } elseif {[regexp {^g_gate\[([0-9]+)\]} $upper -> index]} {
+      dict set ::groups $gate_name [lindex $gate_labels $index]
     }
   }
   set ::port_groups [dict create]
@@ -495,9 +527,9 @@ dict for {name row} $rows {
   }
   if {$worst ne ""} {
     lassign [dict get $row $worst] - - - class launch capture - endpoint
-  } elseif {[llength [split $classes ,]] == 1 && [llength [split $launch_groups ,]] == 1
-            && [llength [split $capture_groups ,]] == 1} {
-    set class $classes
+  } elseif {[llength [split $launch_groups ,]] == 1 && [llength [split $capture_groups ,]] == 1} {
+    # an untimed buffer in front of several pin classes of one group keeps them all
+    set class [join [split $classes ,] " and "]
     set launch $launch_groups
     set capture $capture_groups
     set endpoint -

@@ -294,7 +294,9 @@ if {[info exists power_recovery_percent]} {
   repair_timing -recover_power $power_recovery_percent
   report_worst_slack -max -digits 1
 }
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set hold_buffers [expr {[hold_buffer_count] - $hold_buffers_before}]
 detailed_placement
 puts "clock tree: repair took [expr {[clock seconds] - $repair_start}] s, $hold_buffers hold buffers"

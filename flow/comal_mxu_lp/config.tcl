@@ -23,6 +23,10 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_lead_buffers 2
 set sram_lead_buffer BUFx2_ASAP7_75t_L
 
+# A bank gate whose registers come more than this much later than its group's own registers at the
+# slow corner is tapped one level up in the group's subtree, which the builder balances only roughly.
+set bank_gate_tolerance 10
+
 # Leaves aim at a slower edge than the libraries' pace, for fewer and larger leaf clusters. At the
 # slow corner this stays well inside the 60 ps clock-pin slew that sign-off allows at typical.
 set leaf_slew 45
@@ -32,7 +36,9 @@ set leaf_slew 45
 # Setup slack after the tree is given back as smaller cells.
 set power_recovery_percent 100
 
-# Hold is repaired 5 ps past the check after the tree, half release 1.0's margin, since the ECO
-# stage repairs the last misses on extracted wires. Most buffers that the 10 ps margin placed on
-# scan inputs of the dense level were needed for the margin alone.
+# Hold is first repaired at global routing, on wires nearer the final ones than the placement's.
+# In the first layout, repaired after the tree, 1,328 of 3,526 hold buffers were not needed on the
+# extracted wires. The margin is half release 1.0's, since the ECO stage repairs the last misses
+# on extracted wires.
+set cts_hold_repair 0
 set hold_margin 5
