@@ -121,6 +121,7 @@ if {[llength $bank_gates] && [info exists bank_gate_tolerance]} {
     dict lappend by_gate [dict get $groups [string range $pin 0 [expr {[string last / $pin] - 1}]]] $latency
   }
   set moved 0
+  set removed 0
   foreach bank $bank_gates {
     set parent [[net_driver [[instance_pin $bank CLK] getNet]] getInst]
     set group $parent
@@ -131,12 +132,21 @@ if {[llength $bank_gates] && [info exists bank_gate_tolerance]} {
     lassign [spread [dict get $by_gate [plain_name $group]]] - - group_mean
     if {$bank_mean - $group_mean > $bank_gate_tolerance && ![is_clock_gate $parent]} {
       set clock_iterm [instance_pin $bank CLK]
+      set old_net [$clock_iterm getNet]
       $clock_iterm disconnect
       $clock_iterm connect [[instance_pin $parent A] getNet]
       incr moved
+
+      # a buffer left without loads goes
+      if {[$old_net getITermCount] == 1} {
+        odb::dbInst_destroy $parent
+        odb::dbNet_destroy $old_net
+        incr removed
+      }
     }
   }
-  puts "clock tree: $moved of [llength $bank_gates] bank gates tapped one level up in their groups"
+  puts "clock tree: $moved of [llength $bank_gates] bank gates tapped one level up in their groups,\
+        $removed buffers left without loads removed"
 }
 
 # hang each SRAM on a branch buffer beside its clock pins
