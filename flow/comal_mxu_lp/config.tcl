@@ -42,3 +42,8 @@ set power_recovery_percent 100
 # on extracted wires.
 set cts_hold_repair 0
 set hold_margin 5
+
+# The ECO stage repairs hold to 0.5 ps, the difference between its extracted slack and sign-off's on
+# this level's first layout (7.8 against 7.4 ps). On the same routed block it added 688 hold
+# buffers at release 1.0's 2 ps, and 408 at 0.5 ps.
+set eco_hold_margin 0.5
