@@ -25,8 +25,9 @@ endif
 LEVEL_DIR := $(BUILD)/$(LEVEL)
 SETTINGS := flow/$(LEVEL)/config.tcl
 
-# settings files that a level's own settings read first
+# settings files that a level's own settings read first, and the view whose pins it copies
 PARENT_SETTINGS := $(if $(filter comal_mxu_lp,$(LEVEL)),flow/comal_mxu_dense/config.tcl)
+PIN_REFERENCE := $(if $(filter comal_mxu_lp,$(LEVEL)),views/comal_mxu_dense.lef)
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -163,66 +163,104 @@ swap_scan_flops
 # power grid
 source $flow_dir/pdn.tcl
 
-# pin regions between the macros on each edge
-set macro_gap [expr {$macro_halo + 1.0}]
-set west_span [list [expr {$bottom_y + $feed_height + $macro_gap}] [expr {$top_y - $macro_gap}]]
-set east_span [list [expr {$south_y + $sum_height + $macro_gap}] [expr {$north_y - $macro_gap}]]
-set middle_span [list [expr {$feed_east + $macro_gap}] [expr {$west_x - $macro_gap}]]
-set regions [dict create \
-  left   "left:[join $west_span -]" \
-  right  "right:[join $east_span -]" \
-  top    "top:[join $middle_span -]" \
-  bottom "bottom:[join $middle_span -]"]
-set edge_ports [dict create left {} right {} top {} bottom {}]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
+# Where the settings name a reference view, put every signal pin where that view has it, so that the
+# level can stand in for the one the view describes.
+if {[info exists pin_reference_lef]} {
+  set reference_pins [dict create]
+  set pin_name ""
+  set handle [open $pin_reference_lef r]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
+      set pin_name $name
+      set pin_layer ""
+    } elseif {$pin_name ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {$pin_name ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      if {![dict exists $reference_pins $pin_name]} {
+        dict set reference_pins $pin_name [list $pin_layer $x0 $y0 $x1 $y1]
+      }
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin_name} {
+      set pin_name ""
+    }
   }
-  set edge ""
-  foreach {side patterns} $pin_edges {
-    foreach pattern $patterns {
-      if {$edge eq "" && [string match $pattern $name]} {
-        set edge $side
+  close $handle
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $reference_pins $name]} {
+      error "floorplan: port $name has no pin in $pin_reference_lef"
+    }
+    lassign [dict get $reference_pins $name] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
+    incr placed
+  }
+  puts "floorplan: $placed pins placed as in $pin_reference_lef"
+} else {
+  # pin regions between the macros on each edge
+  set macro_gap [expr {$macro_halo + 1.0}]
+  set west_span [list [expr {$bottom_y + $feed_height + $macro_gap}] [expr {$top_y - $macro_gap}]]
+  set east_span [list [expr {$south_y + $sum_height + $macro_gap}] [expr {$north_y - $macro_gap}]]
+  set middle_span [list [expr {$feed_east + $macro_gap}] [expr {$west_x - $macro_gap}]]
+  set regions [dict create \
+    left   "left:[join $west_span -]" \
+    right  "right:[join $east_span -]" \
+    top    "top:[join $middle_span -]" \
+    bottom "bottom:[join $middle_span -]"]
+  set edge_ports [dict create left {} right {} top {} bottom {}]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set edge ""
+    foreach {side patterns} $pin_edges {
+      foreach pattern $patterns {
+        if {$edge eq "" && [string match $pattern $name]} {
+          set edge $side
+        }
       }
     }
+    if {$edge eq ""} {
+      error "port $name has no edge"
+    }
+    dict lappend edge_ports $edge $name
   }
-  if {$edge eq ""} {
-    error "port $name has no edge"
+
+  # Put a pin on the nearest free track of an edge
+  proc place_port_pin {name layer x y} {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
   }
-  dict lappend edge_ports $edge $name
-}
 
-# Put a pin on the nearest free track of an edge
-proc place_port_pin {name layer x y} {
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-}
+  # clock at the middle of the south edge, below the trunk
+  place_port_pin $clock_pin $pin_layer_vertical [expr {$die_width / 2}] 0
 
-# clock at the middle of the south edge, below the trunk
-place_port_pin $clock_pin $pin_layer_vertical [expr {$die_width / 2}] 0
+  # scan pins in chain order along the north edge, each pair above its chain
+  lassign $middle_span scan_x0 scan_x1
+  set scan_step [expr {($scan_x1 - $scan_x0) / $scan_chains}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set x [expr {$scan_x0 + ($chain + 0.5) * $scan_step}]
+    place_port_pin "$scan_in_port\[$chain\]" $pin_layer_vertical [expr {$x - 1.0}] $die_height
+    place_port_pin "$scan_out_port\[$chain\]" $pin_layer_vertical [expr {$x + 1.0}] $die_height
+  }
 
-# scan pins in chain order along the north edge, each pair above its chain
-lassign $middle_span scan_x0 scan_x1
-set scan_step [expr {($scan_x1 - $scan_x0) / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set x [expr {$scan_x0 + ($chain + 0.5) * $scan_step}]
-  place_port_pin "$scan_in_port\[$chain\]" $pin_layer_vertical [expr {$x - 1.0}] $die_height
-  place_port_pin "$scan_out_port\[$chain\]" $pin_layer_vertical [expr {$x + 1.0}] $die_height
-}
-
-# remaining pins by edge
-foreach {edge names} $edge_ports {
-  set free {}
-  foreach name $names {
-    if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
-      lappend free $name
+  # remaining pins by edge
+  foreach {edge names} $edge_ports {
+    set free {}
+    foreach name $names {
+      if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
+        lappend free $name
+      }
+    }
+    if {[llength $free]} {
+      set_io_pin_constraint -pin_names $free -region [dict get $regions $edge]
     }
   }
-  if {[llength $free]} {
-    set_io_pin_constraint -pin_names $free -region [dict get $regions $edge]
-  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # floorplan checks
 check_macros $macro_halo

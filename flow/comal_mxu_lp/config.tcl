@@ -3,6 +3,13 @@
 # the dense level's settings, then what the low-power level changes
 source [file join [file dirname [file dirname [file normalize [info script]]]] comal_mxu_dense config.tcl]
 
+## floorplan
+
+# Every signal pin stands where the dense level's committed view has it, so that this level can take
+# the dense level's place on a die.
+set pin_reference_lef [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+  views comal_mxu_dense.lef]
+
 ## clock gates
 
 # Besides the 13 group gates, the power changes put a gate in front of each SRAM clock pin and of
