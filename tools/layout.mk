@@ -31,7 +31,7 @@ SDC_SHIFT := sdc/$(DESIGN)_shift.sdc
 
 # floorplan, taps, scan flops, power grid and pins
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) \
-  flow/comal_mxu/floorplan.tcl flow/comal_mxu/scan.tcl flow/comal_mxu/pdn.tcl
+  flow/comal_mxu/floorplan.tcl flow/comal_mxu/scan.tcl flow/comal_mxu/pdn.tcl $(PIN_REFERENCE)
 
 $(LAYOUT_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE | $(BUILD)
 	$(call input_stamp,$(FLOORPLAN_INPUTS))
