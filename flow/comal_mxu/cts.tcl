@@ -109,46 +109,6 @@ if {[llength $bank_gates]} {
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $subtree_max_skew \
   {*}$leaf_options -clk_nets [lmap net $leaf_nets {$net getName}]
 
-# The builder balances a bank gate's branch only roughly against its group's own registers. Where
-# the bank's registers come later than the group's by more than the settings allow, tap the bank
-# gate one level further up its group's subtree.
-if {[llength $bank_gates] && [info exists bank_gate_tolerance]} {
-  set tap_corner [lindex $::env(LAYOUT_CORNERS) 0]
-  estimate_parasitics -placement
-  set groups [clock_groups $core_net]
-  set by_gate [dict create]
-  dict for {pin latency} [clock_pin_latencies $core_clock_name $tap_corner [register_clock_pins $core_clock_name]] {
-    dict lappend by_gate [dict get $groups [string range $pin 0 [expr {[string last / $pin] - 1}]]] $latency
-  }
-  set moved 0
-  set removed 0
-  foreach bank $bank_gates {
-    set parent [[net_driver [[instance_pin $bank CLK] getNet]] getInst]
-    set group $parent
-    while {![is_clock_gate $group]} {
-      set group [[net_driver [[instance_pin $group A] getNet]] getInst]
-    }
-    lassign [spread [dict get $by_gate [plain_name $bank]]] - - bank_mean
-    lassign [spread [dict get $by_gate [plain_name $group]]] - - group_mean
-    if {$bank_mean - $group_mean > $bank_gate_tolerance && ![is_clock_gate $parent]} {
-      set clock_iterm [instance_pin $bank CLK]
-      set old_net [$clock_iterm getNet]
-      $clock_iterm disconnect
-      $clock_iterm connect [[instance_pin $parent A] getNet]
-      incr moved
-
-      # a buffer left without loads goes
-      if {[$old_net getITermCount] == 1} {
-        odb::dbInst_destroy $parent
-        odb::dbNet_destroy $old_net
-        incr removed
-      }
-    }
-  }
-  puts "clock tree: $moved of [llength $bank_gates] bank gates tapped one level up in their groups,\
-        $removed buffers left without loads removed"
-}
-
 # hang each SRAM on a branch buffer beside its clock pins
 set branch 0
 dict for {inst iterms} $macro_clock_pins {

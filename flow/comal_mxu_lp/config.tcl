@@ -30,10 +30,6 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_lead_buffers 2
 set sram_lead_buffer BUFx2_ASAP7_75t_L
 
-# A bank gate whose registers come more than this much later than its group's own registers at the
-# slow corner is tapped one level up in the group's subtree, which the builder balances only roughly.
-set bank_gate_tolerance 10
-
 # Leaves aim at a slower edge than the libraries' pace, for fewer and larger leaf clusters. At the
 # slow corner this stays well inside the 60 ps clock-pin slew that sign-off allows at typical.
 set leaf_slew 45
