@@ -1,6 +1,39 @@
 Comal-MXU releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the low-power level, ``comal_mxu_lp``, a revision of the production block that
+draws less power at the same function and targets. It is the frozen RTL with
+``COMAL_LOW_POWER`` defined, laid out in the dense level's outline with its pins, macro places,
+clocks, modes, constraints and limits, and two power goals added at full load. Release 1.0
+(``comal_mxu``) and release 1.1's dense level (``comal_mxu_dense``) stay as released: make still
+builds their layouts to the same DEF and their committed views unchanged.
+
+Contents of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The power changes in the RTL under ``COMAL_LOW_POWER``: a clock gate at each of the 12 SRAM
+  clock pins, enabled by the registered enable that the pin samples, and 98 gates on the PE
+  shadow registers, the RMW row-buffer entries and the RMW completion counts, each enabled by
+  its load or the registered reset. The design file ``designs/comal_mxu_lp.json`` sets the
+  define, and the level is synthesized into its own folder.
+* The level's settings in ``flow/comal_mxu_lp/config.tcl``: pins where the dense level's view
+  has them, SRAM clock pins clocked about 40 ps ahead of the registers through a buffer beside
+  each macro, bank gates' subtrees built before their groups', leaves at a 45 ps slew,
+  power recovery after setup repair, and hold repaired first at global routing.
+* The level's text views in ``views/`` (``comal_mxu_lp.lef``, a Liberty view per corner and an
+  SDC per mode) and its sign-off configuration ``signoff/comal_mxu_lp.toml``.
+* The power check's energy per MAC, its SRAM and standard-cell power of each workload, and the
+  low-power level's limit of 4.0 mW on idle block power. The hold-buffer breakdown
+  ``scripts/hold_buffers.tcl``.
+* ``make signoff`` with the third level, whose sign-off runs after the frozen levels', and CI
+  with the level's function checks, synthesis, placement, scan shift, equivalence and early run.
+* The specification's section "Low-power level", the level's gates in the microarchitecture,
+  its integration notes, the run record "Low-power level: layouts of comal_mxu_lp" and the review
+  rows DR-15 to DR-18.
+
 Release 1.1
 -----------
 

@@ -386,9 +386,12 @@ A balanced trunk brings clk to every gate with the same insertion delay, and eac
 beside its group and drives a short balanced subtree of its own (DR-7). The 245 ungated
 registers of the sequencer and the feeder hang under two roots, one at the centre of each unit's
 registers. Each SRAM clock pin hangs on a branch buffer beside its SRAM. Left to the tree
-builder, the SRAM pins would get a tree of their own that clocks them well before the registers,
-which costs hold buffers at the SRAM inputs. The trunk is built last and balances the gates,
-the roots and the SRAM branches by the delay behind each. The tree uses LVT buffers
+builder, the SRAM pins would get a tree of their own that clocks them well before the registers.
+An early SRAM clock eases hold at the SRAM inputs and gives the read path more time. It takes the
+same time from the paths into the SRAM inputs, and it counts against the skew limit, which
+includes the SRAM pins. The trunk is built last and balances the gates, the roots and the SRAM
+branches by the delay behind each, so release 1.0 and the dense level clock the SRAM pins with
+the registers. The low-power level clocks them about 40 ps early (section "Low-power level"). The tree uses LVT buffers
 (BUFx12_ASAP7_75t_L) and routes on M4 to M7.
 
 Core-domain skew must stay within 80 ps, and the tree is built to this budget:
@@ -654,6 +657,129 @@ meet hold in the tree rather than by buffers added in the ECO stage. Buffers (BU
 added in series between the ``hclk`` port and its tree until the fabric clock's mean latency is
 within 10 ps of the core clock's. This moves every ``hclk`` arc of the dense level's views by the
 added latency, and the integration notes give the figures.
+
+Low-power level
+---------------
+
+The production die's 4,096 instances make power the next limit, so a third level,
+``comal_mxu_lp``, cuts the dense level's power without changing what the block does. It has the
+dense level's outline, pins, macro places, clocks, modes, constraints and limits, and its limits
+add two power goals at full load in the sign-off power check's terms: standard-cell power (its
+sequential, combinational and clock groups) at most 22.9 mW, about 10% under the dense level's
+25.3 mW, and block power at most 63.0 mW, 14% under its 73.5 mW. Block power as sign-off counts it adds the
+SRAM views' own power and the SRAM power of section "Power grid" (18.0 mW). The power check of
+the project adds a third: idle block power with the SRAM views at most 4.0 mW.
+
+The level's RTL is the frozen RTL with ``COMAL_LOW_POWER`` defined, which its design file
+``designs/comal_mxu_lp.json`` sets. It is synthesized into ``build/comal_mxu_lp/synth``, so the
+frozen levels never read its netlist. Its settings, ``flow/comal_mxu_lp/config.tcl``, read the
+dense level's and change only what is given below. You build it with ``LEVEL=comal_mxu_lp`` on the
+make command line.
+
+Where the dense level's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power check of the dense level's release layout, at the typical corner with the sustained
+workload, gave 25.81 mW of standard cells and 30.12 mW in the SRAM views, and 31.35 mW with
+nothing queued, of which 30.09 mW was SRAM views. The kit's SRAM views charge 1.345 pJ on each
+edge of each clock pin whatever the enables, and the 128x64 has two clock pins, so chip enables
+do not keep an idle SRAM quiet in these views. Of the standard-cell power, 11.89 mW was in the
+8,845 scan flops and 5.05 mW in the clock network. The flops split by register bank as follows,
+and the changes below were chosen from this split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 38
+
+   * - Bank
+     - Flops
+     - Full load
+     - Loads on
+   * - PE shadow registers and their tags (``even_*``, ``odd_*``)
+     - 1,920
+     - 2.10 mW
+     - 2c + 1 and 2c + 2 of every 64 cycles in column c, 2% to 16%
+   * - RMW row-buffer entries (``entry``)
+     - 384
+     - 0.42 mW
+     - 5 of every 64 cycles each
+   * - RMW completion counts (``complete_count``)
+     - 64
+     - 0.07 mW
+     - about 2% of cycles
+   * - RMW pipeline, address and sum registers (``pick_sum`` to ``write_sum``)
+     - 688
+     - 1.02 mW
+     - 40 of every 64 cycles
+   * - Feeder registers
+     - 745
+     - 1.14 mW
+     - every cycle of compute at 5 columns
+   * - Drain registers
+     - 692
+     - 0.06 mW
+     - only while a slot is read, behind the drain's gate
+
+Power changes
+~~~~~~~~~~~~~
+
+The define adds 110 clock gates to the thirteen group gates. The Comal-MXU microarchitecture
+lists each with its enable.
+
+* SRAM clock gates. Each of the 12 SRAM clock pins gets a gate in its wrapper, enabled by the
+  registered enable that its port samples on that edge: the chip enable of a 256x64, and the
+  read or write enable of a 128x64's ``rclk`` or ``wclk``. The enables come straight from
+  registers, so the gate passes exactly the edges on which the macro would have sampled its
+  enable high, and the macro sees the same operations. In ``shift`` the gates open on
+  ``scan_en``, and ``scan_mode`` keeps the chip enables low as before.
+* Bank gates. A bank of at least eight flops that loads in well under half of the full-load
+  cycles gets its own gate: each PE's two shadow registers with their tags, each RMW row-buffer
+  entry and each RMW unit's completion counts, 98 gates in all. The RMW pipeline registers load
+  on 62% of the cycles and the feeder's registers on every cycle of compute, so they keep their
+  hold multiplexers. The drain's registers already stand behind the drain's gate. A bank gate's
+  enable is its bank's load condition or the registered reset, like the group gates' (DR-15),
+  and its test input is ``scan_en``. A shadow register or an entry then loads on every gated
+  edge, without its hold multiplexer. The eight counts of a unit share one gate and keep their own
+  conditions.
+
+None of the changes touches function, and the locked testbench runs unchanged on the new RTL.
+Synthesis gives 45,450 cells (47,771 without the define) and 9,996.2 um2 (10,211.5 um2), since
+the 2,304 flops of the shadow registers and the row-buffer entries lose their hold multiplexers.
+
+The SRAM part of the saving rests on the kit's SRAM views, which charge every clock edge whatever
+the enables. A compiled SRAM that gates its own clock behind its chip enable would show much
+less of it. The standard-cell saving is given apart in every figure of this level.
+
+Clock tree
+~~~~~~~~~~
+
+Each SRAM gate stands in the trunk like a group gate. The gate cell is ICGx1, which cannot drive
+a macro clock pin within the clock slew limit, so it drives its pin through a buffer
+(BUFx4_ASAP7_75t_L) beside the macro (DR-16). While the trunk is built, two more buffers
+(BUFx2_ASAP7_75t_L) stand between each gate and its branch buffer, and the trunk balances the
+gate with them. They are then taken out, so the SRAM pins arrive about one such pair of buffers
+ahead of the registers, about 20 to 40 ps at the slow corner. The SRAM inputs, which need 50 ps
+of hold in the SRAM views and are driven by registers with about 30 ps of clock-to-output at the
+fast corner, then have hold margin without buffers, and the read path into the 96-bit add gains
+that time (DR-17). The skew check counts the SRAM pins against the 80 ps limit.
+
+The bank gates' subtrees are built before their groups' subtrees, so that a group's subtree
+sees the delay behind each bank gate. The tree builder balances these branches only roughly, and
+the bank gates and the SRAM lead take the core clock's skew from about 20 ps on the dense level
+to about 50 ps, within the 80 ps limit. Leaves aim at a clock-pin slew of 45 ps at the slow
+corner, against the libraries' pace of 32.6 ps, for fewer and larger leaf clusters.
+
+Repair
+~~~~~~
+
+After setup repair on the built tree, the setup slack is given back for power
+(``repair_timing -recover_power``), which sizes down the cells that have slack. Hold is then
+repaired first at global routing, whose wires are nearer the final ones. On the level's first
+layout, which repaired hold on the placement's wires after the tree, 1,328 of the 3,526 hold
+buffers met hold without them on the extracted wires. The ECO stage repairs the last misses to
+0.5 ps on the extracted wires, the difference that the first layout showed between its slack and
+sign-off's. The hold buffers of each layout are broken down by capturing pin, clock group and the
+scenes that need them by ``scripts/hold_buffers.tcl``.
 
 Timing plan
 -----------

@@ -135,7 +135,7 @@ set congestion_file $results_dir/eco_congestion.rpt
 file delete $congestion_file
 global_route -end_incremental -congestion_report_file $congestion_file
 set overflows [report_entries $congestion_file]
-if {$overflows > 0} {
+if {$overflows > ([info exists route_overflow_limit] ? $route_overflow_limit : 0)} {
   error "eco: global route overflows in $overflows gcells, see $congestion_file"
 }
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -15,13 +15,15 @@ global_route -congestion_report_file $congestion_file -verbose
 puts "routing: global route took [expr {[clock seconds] - $stage_start}] s"
 
 # Stop on overflow. The router writes the report only where demand passes the adjusted capacity, one
-# entry for each such gcell, and detailed routing is not worth starting then.
+# entry for each such gcell, and detailed routing is not worth starting then. A level's settings may
+# let a few such gcells pass to detailed routing, whose check still stops on any fault.
+set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
 set overflows [report_entries $congestion_file]
-if {$overflows > 0} {
+if {$overflows > $overflow_limit} {
   write_db $results_dir/route_overflow.odb
   error "routing: global route overflows in $overflows gcells, see $congestion_file"
 }
-puts "routing: global route without overflow"
+puts "routing: global route with $overflows gcells over capacity"
 
 # timing on global routes
 estimate_parasitics -global_routing
@@ -40,7 +42,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 check_legal_placement
 set overflows [report_entries $congestion_file]
-if {$overflows > 0} {
+if {$overflows > $overflow_limit} {
   write_db $results_dir/route_overflow.odb
   error "routing: global route overflows in $overflows gcells after repair, see $congestion_file"
 }

@@ -34,6 +34,14 @@ set sram_lead_buffer BUFx2_ASAP7_75t_L
 # slow corner this stays well inside the 60 ps clock-pin slew that sign-off allows at typical.
 set leaf_slew 45
 
+## routing
+
+# With the dense level's pins, global routing left one gcell over the inner B feeder bank one
+# track over its three on M6, the only horizontal layer that crosses the macro there: a trunk
+# branch to the feeder channel and a scan net. Detailed routing has room for it nearby, and its
+# check still stops on any fault.
+set route_overflow_limit 4
+
 ## repair
 
 # Setup slack after the tree is given back as smaller cells.
