@@ -136,6 +136,31 @@ foreach tie_pin $tie_pins {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Legalization may push a PE cell one row across the middle edge once the fences are gone. Move each
+# such cell three rows into its own half, clear of the full rows at the edge, and legalize again.
+if {[info exists row_regions]} {
+  set middle_dbu [expr {round($middle_y * $dbu)}]
+  set returned 0
+  dict for {region rows} $row_regions {
+    foreach row $rows {
+      foreach inst [instances_matching [format $row_pattern $row]] {
+        set box [$inst getBBox]
+        if {$region eq "upper" && [$box yMin] < $middle_dbu} {
+          $inst setLocation [$box xMin] [expr {$middle_dbu + 2 * [$box dy]}]
+          incr returned
+        } elseif {$region eq "lower" && [$box yMax] > $middle_dbu} {
+          $inst setLocation [$box xMin] [expr {$middle_dbu - 3 * [$box dy]}]
+          incr returned
+        }
+      }
+    }
+  }
+  if {$returned > 0} {
+    detailed_placement
+  }
+  puts "placement: $returned PE cells moved back into their halves"
+}
 global_connect
 
 # legalized clock gates against their centroids
