@@ -52,6 +52,13 @@ proc print_figures {title figures} {
 
 # parasitics of the routed wires
 extract_parasitics -ext_model_file $extraction_rules -for_timing
+
+# Where the settings ask for it, read the constraints again on the extracted wires, as sign-off
+# reads them, so that the port budgets refer to the clock tree as extracted.
+if {[info exists eco_constraints_on_extraction] && $eco_constraints_on_extraction} {
+  read_constraints $::env(LAYOUT_SDC) $::env(LAYOUT_MODE)
+  read_constraints $::env(ECO_SHIFT_SDC) shift
+}
 set before [timing_figures $scenes]
 print_figures "before, extracted" $before
 

@@ -54,7 +54,8 @@ set power_recovery_percent 100
 set cts_hold_repair 0
 set hold_margin 5
 
-# The ECO stage repairs hold to 0.5 ps, the difference between its extracted slack and sign-off's on
-# this level's first layout (7.8 against 7.4 ps). On the same routed block it added 688 hold
-# buffers at release 1.0's 2 ps, and 408 at 0.5 ps.
-set eco_hold_margin 0.5
+# The ECO stage reads the constraints again on the extracted wires, as sign-off does, so that the
+# port budgets refer to the extracted tree. Read before extraction, they gave +1.7 ps of hold on
+# the layout of a8a5c85, where sign-off read -3.4 ps on 26 input-port paths. Read after, the ECO
+# stage reads -2.3 ps, and it repairs to release 1.0's margin of 2 ps.
+set eco_constraints_on_extraction 1
