@@ -164,7 +164,8 @@ swap_scan_flops
 source $flow_dir/pdn.tcl
 
 # Where the settings name a reference view, put every signal pin where that view has it, so that the
-# level can stand in for the one the view describes.
+# level can stand in for the one the view describes. The shapes are copied exactly, since a pin
+# placed by its centre rounds an odd width outward, past the die's edge.
 if {[info exists pin_reference_lef]} {
   set reference_pins [dict create]
   set pin_name ""
@@ -194,8 +195,13 @@ if {[info exists pin_reference_lef]} {
       error "floorplan: port $name has no pin in $pin_reference_lef"
     }
     lassign [dict get $reference_pins $name] layer x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x0 * $dbu)}] \
+      [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
     incr placed
   }
   puts "floorplan: $placed pins placed as in $pin_reference_lef"
