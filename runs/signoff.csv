@@ -37,3 +37,23 @@ comal_mxu_dense,setup_slack_ns,0.141499
 comal_mxu_dense,synth_cells,47763
 comal_mxu_dense,timed_endpoints,45720
 comal_mxu_dense,wire_length_um,237142
+comal_mxu_lp,bench_half_load_cycles,8626
+comal_mxu_lp,bench_mac_efficiency_pct,96.76
+comal_mxu_lp,bench_packing_fill_stalls,458
+comal_mxu_lp,bench_packing_latency_cycles,368
+comal_mxu_lp,bench_window_end_ns,18905.3
+comal_mxu_lp,bench_window_start_ns,94.991
+comal_mxu_lp,cell_area_um2,7317.72
+comal_mxu_lp,core_area_um2,15844.8
+comal_mxu_lp,die_area_um2,16975.1
+comal_mxu_lp,excepted_endpoints,96
+comal_mxu_lp,exceptions,7
+comal_mxu_lp,hold_slack_ns,0.007101
+comal_mxu_lp,max_delays_ns,1
+comal_mxu_lp,period_ns,1.111
+comal_mxu_lp,power_mw,59.849
+comal_mxu_lp,setup_slack_ns,0.037002
+comal_mxu_lp,std_cell_power_mw,22.0024
+comal_mxu_lp,synth_cells,45442
+comal_mxu_lp,timed_endpoints,45432
+comal_mxu_lp,wire_length_um,232287
