@@ -328,6 +328,81 @@ shown.
      - README and release note of release 1.1.
      - Passed (README, release note)
 
+Review of the low-power level
+-----------------------------
+
+The plan of the low-power level was reviewed in the same way by one reader who had no part in
+it, working from the requirements, the plan, the project's RTL, specification and run records,
+and the SRAM views. These figures were recomputed and held: about 9.9 mW saved in the SRAM
+views at full load (7.5 mW at the RMW pins, 2.4 mW in the feeder), about 61 mW of block power
+once the standard-cell goal is met, about 2.4 mW of idle block power and half load near 56.5%.
+The plan's sentence on the feeder's SRAMs was wrong at five columns (the A banks run in half of
+the cycles in both roles, the B banks in every cycle) with the same total, and its
+standard-cell figure was the project's power check's (25.81 mW), so the goal was set against
+the sign-off power check's groups. Rows DR-15 to DR-18 are the faults shown. The power reports
+are the reason for every RTL change of the level (section "Low-power level" of the
+specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 24 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-15
+     - high
+     - A bank gate enabled by its load condition alone. The RMW unit's 32-flop completion counts
+       load on about 2% of cycles. A core reset in mid-tile leaves slot 0 at a count of 6, so the
+       next tile reads complete after 4 writes and the drain sends stale sums. From an all-ones
+       start in gate-level simulation the counts are never cleared and the drain never starts.
+     - Every bank gate's enable is its load condition or the registered reset, as for the group
+       gates, and its test input is ``scan_en``.
+     - The core-reset run in mid-tile and the gate-level runs from three random starts and from all
+       ones, on the low-power level's synthesized and final netlists; the four-state reset run.
+     - Passed (sign-off bench and gate-level checks of the low-power level). A copy of the netlist
+       without the reset term on the count gate failed all 12 gate-level runs. The four-state run
+       passes on that copy too, because its clock-gate model turns an unknown enable into edges,
+       so it does not cover this row.
+   * - DR-16
+     - high
+     - The gate cell is ICGx1, the only gate that synthesis keeps. Driving a 25 fF SRAM clock pin
+       alone, its output slews about 173 ps at the typical corner and 268 ps at the slow one, over
+       the 60 ps sign-off limit and the macros' 227 ps table, and the tree builder may leave a net
+       of so few sinks without a buffer.
+     - Each SRAM gate drives its pin through a BUFx4 beside the macro, and the trunk balances the
+       gate by the delay behind it.
+     - Sign-off clocks and electrical checks of the low-power level; the skew check, which counts
+       the SRAM pins.
+     - Passed (sign-off clocks and electrical; skew check)
+   * - DR-17
+     - medium
+     - Cutting hold buffers by skew between gated subtrees. Most of the dense level's hold buffers
+       sit on the SRAM inputs, which need 50 ps of hold in the SRAM views and are driven by
+       registers with about 30 ps of clock-to-output at the fast corner, and a gate in front of each
+       SRAM pin adds about 59 ps there. The specification's sentence that an early SRAM clock costs
+       hold buffers had the direction reversed.
+     - The SRAM clock pins arrive ahead of the registers that drive them, within the 80 ps skew
+       limit, and the rest are cut by cause. The specification's sentence is corrected.
+     - The hold-buffer breakdown by capturing pin, clock group and scene, before and after (run
+       record "Low-power level"); sign-off hold and setup on the SRAM inputs and the read path.
+     - Open in part: the SRAM inputs' hold buffers fell from 1,574 to 604, and sign-off hold and
+       setup pass, but the bank gates spread the register skew and scan and register paths took
+       more, 3,523 in all against 3,472 (run record). The specification's sentence is corrected.
+   * - DR-18
+     - medium
+     - A third level in the release run. Starting every level's sign-off at once with six threads
+       each, three levels of 53,000 cells exceed the machine's memory and a check crashes.
+       Synthesis writes one netlist per top module, which the dense level reads, so the low-power
+       netlist would overwrite it, or the new level would be laid out without its define.
+     - The new level is synthesized from its own design file into its own folder, and its sign-off
+       runs after the two frozen levels', while its layout is built beside them.
+     - The release run on a clean checkout, with each level's DEF hash and rebuilt views; CI's log.
+     - See the run record of the release 1.2 sign-off.
+
 Review of release 1.0
 ---------------------
 

@@ -600,6 +600,155 @@ Fed over every M9 pin shape, the dense level drops 2.44% (17.0 mV) on VDD and 2.
 against 2.10% and 1.98% for release 1.0, since the same current comes from 16% less area. Fed
 from bumps it needs a denser feed than release 1.0, as the section "Supply" explains.
 
+Low-power level
+---------------
+
+The low-power level, ``comal_mxu_lp``, is the dense level's block with the power changes of the
+specification's section "Low-power level". It has the dense level's die, core, macro places and
+orientations, ports, port budgets, modes, scan chains, reset behaviour and register map, and
+every signal pin stands where the dense level's LEF view has it, on the same layer and with the
+same shape. It can therefore take the dense level's place on a die with no change to the chip's
+routing to its pins. Its views in ``views/`` are named ``comal_mxu_lp.lef``,
+``comal_mxu_lp_slow.lib`` and so on, and describe the cell ``comal_mxu``. Its figures come from its
+layout at commit a3754e9.
+
+Its clocks differ from the dense level's in two ways. The SRAM clock pins are gated, each behind
+its own gate and a buffer beside the macro, and they are clocked ahead of the registers, so that
+their input pins have hold margin. The bank gates behind the group gates spread the register
+latencies wider than on the dense level. The figures come from the skew check with the extracted
+parasitics of each corner, and count the SRAM pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 12 12 16
+
+   * - Corner
+     - clk registers, least to greatest
+     - SRAM clock pins
+     - clk register mean
+     - clk skew with the SRAM pins
+     - hclk mean
+   * - slow
+     - 255.5 to 288.3 ps
+     - 235.8 to 253.0 ps
+     - 270.4 ps
+     - 52.5 ps
+     - 278.8 ps
+   * - typical
+     - 186.9 to 215.4 ps
+     - 169.3 to 182.7 ps
+     - 198.4 ps
+     - 46.1 ps
+     - 205.9 ps
+   * - fast
+     - 148.3 to 174.6 ps
+     - 131.3 to 143.7 ps
+     - 157.9 ps
+     - 43.4 ps
+     - 162.6 ps
+
+The pin capacitance of ``clk`` is 7.948, 8.038 and 8.178 fF at the slow, typical and fast
+corners, and that of ``hclk`` 0.778, 0.807 and 0.853 fF.
+
+The fabric clock's tree is built to the core clock's mean insertion delay, as on the dense level.
+The port budgets are the dense level's.
+
+The arcs below move the most against the dense level. Close your AHB master's hold against
+the low-power level's views when you place this level: the hold that the block needs at its AHB
+inputs rises by up to about 45 ps at the slow corner and 30 ps at the fast corner against the
+dense level's.
+
+.. list-table:: Arcs of the Liberty views (ps), read by ``scripts/read_views.tcl``
+   :header-rows: 1
+
+   * - Arc
+     - Dense slow
+     - Dense fast
+     - Low-power slow
+     - Low-power fast
+   * - ``hready`` hold
+     - 144.75
+     - 90.72
+     - 170.69
+     - 107.77
+   * - ``haddr[2]`` hold
+     - 165.53
+     - 100.71
+     - 211.92
+     - 128.95
+   * - ``haddr[2]`` setup
+     - 6.95
+     - -6.11
+     - -19.89
+     - -22.89
+   * - ``hclk`` to ``hrdata[0]``
+     - 409.81
+     - 223.12
+     - 455.94
+     - 250.62
+   * - ``clk`` to ``res_valid``
+     - 432.55
+     - 245.31
+     - 452.64
+     - 250.97
+   * - ``fill_data[0]`` hold
+     - 109.14
+     - 78.28
+     - 123.19
+     - 87.17
+
+With the budgets of 1,000 ps on each AHB port, ``hrdata`` leaves the chip 1,544 of the 2,000 ps at
+the slow corner. Read as chip integration reads them, with the hand-off SPEF, the views give
+27.9 ps of worst setup slack in ``func`` at the slow corner and 6.4 ps of hold slack at the fast
+corner.
+
+The sustained workload draws the following at each corner (``make LEVEL=comal_mxu_lp
+corner-power`` on its layout). The SRAM figures come from the kit's typical SRAM views at every
+corner, which charge every clock edge whatever the enables, so the SRAM gates save more in these
+figures than they would with a compiled SRAM that gates its own clock.
+
+.. list-table:: Power of the sustained workload (mW), low-power level
+   :header-rows: 1
+
+   * - Corner
+     - Cells, leakage
+     - Cells, total
+     - SRAMs, leakage
+     - SRAMs, total
+     - Block
+   * - slow
+     - 0.566
+     - 18.93
+     - 1.031
+     - 19.81
+     - 38.75
+   * - typical
+     - 0.060
+     - 22.49
+     - 1.031
+     - 19.81
+     - 42.30
+   * - fast
+     - 0.033
+     - 29.59
+     - 1.031
+     - 19.81
+     - 49.40
+
+With nothing queued and the clock running, the block draws 2.08 mW at the typical corner, 1.03
+mW of it SRAM leakage (the power check's idle run).
+
+The grid is the dense level's. Fed over every M9 pin shape, the low-power level drops less than
+the dense level, since it draws less (the sign-off ir check of the layout of a3754e9, figures in
+the README). Fed from bumps, with the base feed of eight bumps per rail about 52 um apart, it drops
+3.45% on VDD and 2.76% on VSS at the SRAM power that sign-off counts, and 1.73% and 1.46% at the
+specification's SRAM power alone (run record "IR drop fed from bumps"). At the SRAM power that
+sign-off counts, the base feed is therefore not enough, as for the dense level. A bump column on every M9 pair, pads 21.4 um apart
+in x and 29.1 um in y with eight feed points under each, gives 2.24% on VDD and 2.07% on VSS at
+that power, within 3%. This is the feed that the dense level needs too, and the low-power level's
+lower current leaves it 0.75 points more margin. A chip that feeds the M9 pins along their length
+gets 1.82% on VDD and 1.52% on VSS.
+
 Timing and power views
 ----------------------
 

@@ -221,3 +221,56 @@ operation the enables are:
 
 The SRAM clock pins are not gated. Chip enables keep idle SRAMs quiet, and ``scan_mode``
 holds every chip enable low.
+
+Gates of the low-power level
+----------------------------
+
+The low-power level (``comal_mxu_lp``) is built from the same RTL with ``COMAL_LOW_POWER``
+defined. It adds 110 gates to the thirteen above and changes no function. Every added gate is
+a ``comal_clock_gate`` with ``scan_en`` on its test input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Clock in
+     - Enable
+     - Drives
+   * - ``u_clock_gate`` in each 256x64 wrapper
+     - 4
+     - ``clk``
+     - the chip enable, ``enable & ~scan_mode``
+     - the macro's ``clk``
+   * - ``u_read_clock_gate`` and ``u_write_clock_gate`` in each 128x64 wrapper
+     - 8
+     - ``clk``
+     - the port's enable, ``read_enable & ~scan_mode`` or ``write_enable & ~scan_mode``
+     - ``rclk`` or ``wclk``
+   * - ``u_even_gate`` and ``u_odd_gate`` in each PE
+     - 80
+     - the row's clock
+     - ``even_load | move_in | ~rst_n``, ``odd_load | move_across | ~rst_n``
+     - the 24 flops of that shadow register and its tags
+   * - ``g_row[r].g_entry[i].u_entry_gate`` in each RMW unit
+     - 16
+     - the unit's clock
+     - a push into that entry, or ``~rst_n``
+     - the 24 flops of the entry
+   * - ``u_count_gate`` in each RMW unit
+     - 2
+     - the unit's clock
+     - any completion count written or cleared, or ``~rst_n``
+     - the unit's 32 count flops
+
+Each SRAM enable, address and data pin is driven straight from a register, and the enable net
+that the macro samples also feeds its gate. The latch in the gate therefore passes exactly the
+edges on which the macro would have sampled its enable high, and the macro sees the same
+operations as without the gate. A read port that is not clocked keeps its output, as it does
+with its enable low.
+
+A bank gate opens on the cycle that its bank loads, so the bank's registers load without a hold
+multiplexer. The ``~rst_n`` term keeps every gate open during a core reset. The completion
+counts need it, because a core reset in mid-tile must clear them when nothing writes them,
+and so must the first reset after power-up (DR-15). The shadow registers and the entries have
+no reset of their own and take whatever their inputs hold while the gate is open.

@@ -34,6 +34,84 @@ Contents of release 1.2
   its integration notes, the run record "Low-power level: layouts of comal_mxu_lp" and the review
   rows DR-15 to DR-18.
 
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power level's figures come from its sign-off run with ``--record`` on the layout of
+commit a3754e9, which ended SIGNOFF PASS with 29 checks, and from the project's own checks on the
+same layout (run record "Low-power level: layouts of comal_mxu_lp"). The release run of all three levels from a clean checkout is
+recorded in the run record "Release 1.2 sign-off of the three levels from a clean checkout".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``comal_mxu_dense``
+     - ``comal_mxu_lp``
+   * - Standard-cell power at full load, sign-off groups (goal at most 22.9 mW)
+     - 25.32 mW
+     - 22.00 mW
+   * - Block power at full load as sign-off counts it (goal at most 63.0 mW)
+     - 73.48 mW
+     - 59.85 mW
+   * - SRAM views at full load and at idle, power check
+     - 30.12 and 30.09 mW
+     - 19.81 and 1.03 mW
+   * - Idle block power with the SRAM views (limit 4.0 mW)
+     - 31.35 mW
+     - 2.08 mW
+   * - Idle and half-load ratios, typical corner
+     - 4.91% and 55.76% of 25.810 mW
+     - 4.66% and 56.08% of 22.485 mW
+   * - Energy per MAC at full load, with the SRAM views
+     - 1.606 pJ
+     - 1.214 pJ
+   * - Setup slack, ``clk``, slow corner, ``func``
+     - +141.5 ps
+     - +37.0 ps
+   * - Hold slack, fast corner, both modes
+     - +4.0 ps
+     - +7.1 ps
+   * - Core-domain skew, slow corner, with the SRAM pins
+     - 21.4 ps
+     - 52.5 ps
+   * - Hold buffers
+     - 3,472
+     - 3,523
+   * - Static IR drop, fed over the M9 pins
+     - 2.44% VDD, 2.04% VSS
+     - 1.82% VDD, 1.52% VSS
+   * - Placed cells, SLVT share
+     - 53,090, 2.8%
+     - 51,138, 3.5%
+   * - DRC, LVS, router
+     - nothing beyond a stock block's rules, LVS passes, 0 router violations
+     - nothing beyond a stock block's rules, LVS passes, 0 router violations
+
+Known limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The known limits of the dense level below hold for the low-power level too, except the bump feed
+and the hold margin, which are given here. In addition:
+
+* The SRAM part of the saving, 10.3 mW at full load and 29.1 mW at idle, rests on the kit's SRAM
+  views, which charge every clock edge whatever the enables. A compiled SRAM that gates its own
+  clock behind its enables would show much less of it. The standard-cell saving alone is 3.3 mW
+  in the sign-off power check's groups.
+* The hold buffers were not cut. The SRAM inputs' buffers fell from 1,574 to 604, but the bank
+  gates spread the register skew from about 20 ps to 35 to 52 ps, and scan and register paths
+  took as many more (3,523 against 3,472).
+* The setup slack is 37.0 ps, since the power recovery gave the rest for smaller cells.
+* Fed from eight bumps per rail about 52 um apart, the drop is 3.45% on VDD with the SRAM power
+  that sign-off counts (1.73% at the specification's SRAM power alone). A bump column on every M9
+  pair gives 2.24%, and a feed along the pins 1.82%.
+* The four-state reset run does not cover review row DR-15, since its clock-gate model turns an
+  unknown enable into edges. The gate-level runs from all ones cover it.
+* Control mutant 109 (the trailing BUSY cycles of the sequencer) survives on the low-power level's
+  draw, and the testbench is locked (runs/mutants.rst).
+* The skew check's table of groups names the two clock pins of a 128x64 SRAM under one of their
+  two gates. The skew figure itself counts each pin.
+
 Release 1.1
 -----------
 

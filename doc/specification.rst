@@ -674,7 +674,8 @@ The level's RTL is the frozen RTL with ``COMAL_LOW_POWER`` defined, which its de
 ``designs/comal_mxu_lp.json`` sets. It is synthesized into ``build/comal_mxu_lp/synth``, so the
 frozen levels never read its netlist. Its settings, ``flow/comal_mxu_lp/config.tcl``, read the
 dense level's and change only what is given below. You build it with ``LEVEL=comal_mxu_lp`` on the
-make command line.
+make command line. Every signal pin is placed where the dense level's committed LEF view has it,
+so the level can take the dense level's place on a die without a change to the chip's routing.
 
 Where the dense level's power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -769,17 +770,26 @@ the bank gates and the SRAM lead take the core clock's skew from about 20 ps on 
 to about 50 ps, within the 80 ps limit. Leaves aim at a clock-pin slew of 45 ps at the slow
 corner, against the libraries' pace of 32.6 ps, for fewer and larger leaf clusters.
 
-Repair
-~~~~~~
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+Legalization after the fences can push a PE cell one row across the middle edge. Placement
+moves such a cell three rows into its own half and legalizes again, so that the floorplan check
+finds every PE cell in its half.
 
 After setup repair on the built tree, the setup slack is given back for power
 (``repair_timing -recover_power``), which sizes down the cells that have slack. Hold is then
 repaired first at global routing, whose wires are nearer the final ones. On the level's first
 layout, which repaired hold on the placement's wires after the tree, 1,328 of the 3,526 hold
-buffers met hold without them on the extracted wires. The ECO stage repairs the last misses to
-0.5 ps on the extracted wires, the difference that the first layout showed between its slack and
-sign-off's. The hold buffers of each layout are broken down by capturing pin, clock group and the
-scenes that need them by ``scripts/hold_buffers.tcl``.
+buffers met hold without them on the extracted wires. The ECO stage repairs the last misses on
+the extracted wires. The hold buffers of each layout are broken down by capturing pin, clock
+group and the scenes that need them by ``scripts/hold_buffers.tcl``.
+
+Global routing may pass up to four gcells over capacity to detailed routing, whose own check
+still stops on any fault. The final layout left two, which detailed routing cleared with no
+violation. The ECO stage reads the constraints again once it has extracted the wires, as
+sign-off reads them, so that the port budgets refer to the extracted tree, and repairs hold to
+2 ps.
 
 Timing plan
 -----------

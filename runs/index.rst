@@ -150,3 +150,91 @@ decided something.
      - 0 beyond stock rules
      - 7,509.3 (1.0), 7,498.1 (dense)
      - signoff_release_1_1.rst
+   * - low-power level, first layout
+     - e7cc4e8
+     - 5
+     - routed, GDS, hand-off views, sign-off run without a record: every other check passed
+     - +27.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,287.5
+     - low_power_level.rst
+   * - low-power level, hold repaired from global routing
+     - da7ef6a
+     - 5
+     - routed; the skew check refused 14 clock nets without loads
+     - +33.0 (ECO stage)
+     - 0
+     - +2.6 (ECO stage)
+     - 0
+     - 0 (router)
+     - not recorded
+     - low_power_level.rst
+   * - low-power level, ECO hold margin 0.5 ps
+     - ea751e5
+     - 5
+     - routed, GDS, hand-off views, own checks
+     - +22.0 (ECO stage)
+     - 0
+     - +7.3 (ECO stage)
+     - 0
+     - 0 (router)
+     - not recorded
+     - low_power_level.rst
+   * - low-power level, the dense level's pins
+     - b8971c8
+     - 5
+     - clock tree: skew 95.8 ps, over the limit
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - not recorded
+     - low_power_level.rst
+   * - low-power level, no bank-gate tap
+     - 155bfab
+     - 5
+     - global route: one gcell over capacity, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 1 gcell
+     - not routed
+     - not recorded
+     - low_power_level.rst
+   * - low-power level, a PE cell moved back into its half
+     - a8a5c85
+     - 5
+     - routed, GDS, sign-off run with a record: slack failed, hold -3.4 ps on 26 input-port paths
+     - +22.2 (ECO stage)
+     - 0
+     - -3.4 (sign-off)
+     - 0
+     - 0 (router)
+     - not recorded
+     - low_power_level.rst
+   * - low-power level, constraints read again in the ECO stage
+     - 53f1ef7
+     - 5
+     - routed, GDS; the view reader refused M6 pins on the east edge, 1 nm past the die's edge
+     - +22.2 (ECO stage)
+     - 0
+     - +2.0 (ECO stage)
+     - 0
+     - 0 (router)
+     - not recorded
+     - low_power_level.rst
+   * - low-power level, sign-off record
+     - a3754e9, recorded at b355dd9
+     - 5
+     - routed, GDS, hand-off views, SIGNOFF PASS
+     - +37.0 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 2 gcells, cleared by detailed routing
+     - 0 beyond stock rules
+     - 7,317.7
+     - low_power_level.rst, signoff.csv

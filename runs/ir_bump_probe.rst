@@ -227,3 +227,50 @@ no configuration (``ir_probe: no configuration signoff/comal_mxu_sparse.toml``, 
 refused nine points 1.8 um apart, whose end point fell off the strap below the bottom row
 (``feed point (7.560, 2.340) lies off the strap, which runs 2.151 to 104.229``). The probe
 configurations and SRAM view copies stay in the build folder and are not committed.
+
+The low-power level
+-------------------
+
+The probe ran on the low-power level's layout of commit a3754e9, whose grid and pins are the
+dense level's and whose block draws 59.8 mW at (a) as sign-off counts it, against 73.5 mW for the
+dense level. Each run folder lies under ``/var/cache/comal_mxu/ir_probe/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 8 52
+
+   * - Feed
+     - SRAM power
+     - VDD
+     - VSS
+     - Run
+   * - every M9 pin shape (sign-off)
+     - (a)
+     - 1.82%
+     - 1.52%
+     - the level's sign-off run with ``--record``
+   * - base bumps
+     - (a)
+     - 3.45%
+     - 2.76%
+     - ``comal_mxu_lp-bumps43_2x29_1-pad16-5pt-signoff``
+   * - base bumps
+     - (b)
+     - 1.73%
+     - 1.46%
+     - ``comal_mxu_lp-bumps43_2x29_1-pad16-5pt-spec``
+   * - a column on every M9 pair, 21.4 x 29.1 um, eight points 1.8 um apart under each pad
+     - (a)
+     - 2.24%
+     - 2.07%
+     - ``comal_mxu_lp-bumps21_4x29_1-pad16-8pt-at5_76x9_54-signoff``
+
+From the reports::
+
+    comal_mxu_lp-bumps43_2x29_1-pad16-5pt-signoff
+    fail drop/VDD: 3.4504 % (at most 3), 24.2 mV at g_rmw[1].u_rmw.u_high.u_macro (152.896, 19.104)
+
+The hot spot is again the south-east RMW SRAM. The base feed stays over 3% at (a), though 1.1
+points below the dense level, and the column on every M9 pair, which the dense level needs, keeps
+the low-power level at 2.24%.
+

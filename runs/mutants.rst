@@ -109,3 +109,24 @@ under 50 of the 64 cycles before the next chunk ends, and result back-pressure n
 row, because the RMW arbiter takes a sum in every cycle and a tile that would reuse an undrained
 slot waits before compute. A probe across all twelve runs found no wait in which the west slot
 differed, and the mutant passes every run with identical logs.
+
+The low-power level
+-------------------
+
+The low-power level's RTL has the same text plus the blocks under ``COMAL_LOW_POWER``, so its
+draw differs. A run of ``signoff run signoff/comal_mxu_lp.toml --only mutants -j 8`` on the RTL
+of commit e57fc6d caught 30 of 30 over all modules (mutant 16 proved equal and redrawn) and 18 of
+20 in control logic, both over their bars. Neither survivor lies in the code that the define
+adds.
+
+Survivor 92 is the arbiter mutant above, drawn again.
+
+Survivor 109 holds ``quiet_done`` at 1 in the sequencer, so ``core_busy`` falls as soon as the
+work ends, without the trailing cycles that keep BUSY at 1 until DONE has counted the last tile
+(review row SR-3). A host that polls STATUS in every fabric cycle around the end of a tile could
+then read BUSY 0 and LEVEL 0 with DONE one tile short. The testbench checks the idle rule on every
+STATUS read and polls in every cycle around descriptor takes, but not around the end of a tile,
+and the mutant passes. The testbench is locked for this release, so the test that would catch
+it, polling STATUS back to back around each tile's last beat and holding the first BUSY 0 to a
+DONE equal to the tiles sent, is not added. The sign-off command's proof did not decide whether
+the mutant changes an output, so it stays a survivor, and the RTL is not changed for it.

@@ -105,3 +105,34 @@ the load. The fault therefore uses HB1xp67, which gives 111.5 ps at the slow cor
 typical, 53.0 ps fast). These figures come from trial runs of the faults group on the layout of
 commit 056db56 with the drain change; the release run in runs/ gives the verdict on the release
 layout.
+
+Checks added with the low-power level
+-------------------------------------
+
+The low-power level brought three changes to the own checks. Each was seen failing on a bad or
+unfinished input before it passed on the level's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input and what it printed
+   * - Idle block power with the SRAM views at most 4.0 mW (``make power-check``, low-power
+       level only)
+     - The dense level's power folder of the release 1.1 layout, read with the limit: "idle block
+       power with the SRAM views 31.354 mW, limit 4 mW: MISSED", exit 1
+   * - Skew check with the level's clock gates (``make skew-check``)
+     - The first run on the low-power level read release 1.0's settings: "123 clock gates on the
+       network, not 13". On the layout of commit da7ef6a it refused 14 clock nets whose buffers had
+       lost their loads when bank gates moved up their groups' subtrees: "14 of 623 clock nets
+       have no parasitics, such as clknet_leaf_2__009396_". The flow now removes such buffers.
+   * - Hold-buffer breakdown (``scripts/hold_buffers.tcl``)
+     - The dense level's placed DEF, which has no hold buffer: "no hold buffer (no cell named
+       hold<N>)" in every scene, exit 1. On the low-power level's first layout it stopped on
+       buffers in front of the SRAM gates' enables, whose group it did not know, until the gates
+       were given the group of their clock.
+
+The energy per MAC that the power check now reports comes from the sustained run's
+``mac_efficiency_pct``, and the check stops if that line is missing or repeated. The low-power
+level's power folder with that line taken out of the sustained run's log gave
+"run.log: 0 lines of mac_efficiency_pct, one expected", exit 1.
