@@ -302,3 +302,50 @@ themselves: the layout of a8a5c85, whose tree had 482 cells and 2,992 hold buffe
 Half load rose a little, to 56.08%, since the share that does not scale with M (twice the
 half-load ratio less one) rose from 11.52% to 12.16% as the array's power fell. Idle power is the trunk, the gate enables, the
 sequencer and the AHB slave, as before, and 1.03 mW of SRAM leakage.
+
+Sign-off
+--------
+
+The sign-off command ran on the first layout (e7cc4e8) without a record row, and every check but
+``record`` passed: setup +27.9 ps, hold +7.4 ps, standard-cell power 21.889 mW and block power
+59.737 mW. On the final layout, ``signoff run signoff/comal_mxu_lp.toml --record -j 6`` ended::
+
+    SIGNOFF PASS comal_mxu_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    figures: ... cell_area_um2=7317.7 ... power_mw=59.849 period_ns=1.111 setup_slack_ns=0.037002
+      hold_slack_ns=0.007101 ... std_cell_power_mw=22.002
+
+Its power groups against the dense level's release run (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Dense level
+     - Low-power level
+   * - Sequential
+     - 11.826
+     - 9.502
+   * - Combinational
+     - 8.539
+     - 8.153
+   * - Clock
+     - 4.954
+     - 4.347
+   * - Standard cells (goal at most 22.9)
+     - 25.318
+     - 22.002
+   * - Macros, views and the specification's SRAM power
+     - 48.158
+     - 37.847
+   * - Block (goal at most 63.0)
+     - 73.477
+     - 59.849
+
+Its clocks check read 34.6 ps of skew over the registers and at most 17.3 ps between a port
+register and the mean, within 55.6 ps, and its ir check 1.82% on VDD and 1.52% on VSS. The drc check
+ran the kit's deck on 36 of the 176 windows, as on the dense level, and found nothing beyond the
+stock rules.
+
+Not covered here: the shift-mode hold between the clocks at the chip level, dynamic IR drop, and
+real SRAM views. The skew check's table of groups files the two clock pins of a 128x64 SRAM under
+one of their gates, although its skew figure counts each pin.
