@@ -267,6 +267,48 @@ and sustained runs. By kind of cell, at full load (mW):
      - 22.485
      - -3.325
 
+By gated bank, in the flops themselves and in the bank's gates (mW at full load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Gates
+     - Flops
+     - Dense level
+     - Low-power level, flops
+     - Gates
+   * - PE even shadows and tags
+     - 40
+     - 960
+     - 1.041
+     - 0.131
+     - 0.051 with the odd gates
+   * - PE odd shadows and tags
+     - 40
+     - 960
+     - 1.057
+     - 0.165
+     -
+   * - RMW row-buffer entries
+     - 16
+     - 384
+     - 0.422
+     - 0.060
+     - 0.010
+   * - RMW completion counts
+     - 2
+     - 64
+     - 0.071
+     - 0.002
+     - 0.001
+   * - SRAM clock pins
+     - 12
+     - none
+     - 30.123 in the SRAM views
+     - 19.813 in the SRAM views
+     - 0.015
+
 The SRAM gates gave the SRAM saving, 10.3 mW at full load and 29.1 mW at idle, which the plan
 put at about 9.9 mW. It rests on the kit's SRAM views, which charge every clock edge whatever
 the enables. The bank gates gave 2.2 mW in their flops and most of the 0.8 mW in the clock
@@ -340,6 +382,36 @@ Its power groups against the dense level's release run (mW):
    * - Block (goal at most 63.0)
      - 73.477
      - 59.849
+
+Against the dense level's release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Dense level
+     - Low-power level
+   * - Placed cells, cell area
+     - 53,090, 7,498.1 um2
+     - 51,138, 7,317.7 um2
+   * - Hold buffers
+     - 3,472
+     - 3,523
+   * - Setup slack, slow corner, ``func``
+     - +141.5 ps
+     - +37.0 ps
+   * - Hold slack, fast corner
+     - +4.0 ps
+     - +7.1 ps
+   * - Skew over the registers, sign-off
+     - 16.1 ps
+     - 34.6 ps
+   * - Skew with the SRAM pins, skew check, slow corner
+     - 21.4 ps
+     - 52.5 ps
+   * - IR drop fed over the M9 pins, VDD and VSS
+     - 2.44%, 2.04%
+     - 1.82%, 1.52%
 
 Its clocks check read 34.6 ps of skew over the registers and at most 17.3 ps between a port
 register and the mean, within 55.6 ps, and its ir check 1.82% on VDD and 1.52% on VSS. The drc check
