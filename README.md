@@ -34,31 +34,32 @@ COLS = 5:
 The low-power level is **signed off** on its own: its sign-off run with `--record` on the layout
 of commit `a3754e9` ended SIGNOFF PASS with 29 checks, and the project's own checks passed on the
 same layout (`runs/low_power_level.rst`). The figures below come from that run and those checks,
-and the dense level's from the release 1.1 run (`runs/signoff_release_1_1.rst`). The release run
-of all three levels from a clean checkout is recorded in `runs/signoff_release_1_2.rst`.
+and those of the frozen levels from the release 1.1 run (`runs/signoff_release_1_1.rst`). Their
+energy per MAC and idle block power were read from that run's power reports by the present power
+check. The release run of all three levels from a clean checkout is recorded in
+`runs/signoff_release_1_2.rst`.
 
-| Target | Limit | `comal_mxu_dense` (release 1.1) | `comal_mxu_lp` | Run |
-|---|---|---|---|---|
-| Core clock `clk`, setup, SS 0.63 V 100 C | 1.111 ns, slack >= 0 | +141.5 ps `func`, +5,547.3 ps `shift` | +37.0 ps `func`, +5,403.7 ps `shift` | sign-off slack check |
-| Fabric clock `hclk`, setup | 2.0 ns, slack >= 0 | +583.6 ps `func` | +403.7 ps `func` | sign-off slack reports |
-| Crossings between the clocks | at most 1 ns | +542.6 ps against the bound | +587.3 ps against the bound | sign-off slack reports |
-| Hold, fast corner, both modes | slack >= 0 | `clk` +5.8 ps, `hclk` +8.8 ps, `hclk` to `clk` in `shift` +4.0 ps | `clk` +7.1 ps, `hclk` +8.2 ps | sign-off slack reports |
-| Core-domain clock skew | 80 ps | 21.4 ps slow (16.1 ps in sign-off) | 52.5 ps slow with the SRAM pins (34.6 ps over the registers in sign-off) | `make skew-check`; sign-off clocks check |
-| Sustained MAC efficiency, M = 8, K = 1024 | at least 95% | 96.76% | 96.76% | bench run `test=sustained` |
-| Standard-cell power at full load, typical corner | at most 22.9 mW (low-power level) | 25.32 mW | 22.00 mW | sign-off goals check |
-| Block power at full load, SRAM estimates included | at most 63.0 mW (low-power level) | 73.48 mW | 59.85 mW | sign-off goals check |
-| Idle block power with the SRAM views | at most 4.0 mW (low-power level) | 31.35 mW | 2.08 mW | `make power-check` |
-| Idle power | at most 12% of full load | 4.91% of 25.810 mW | 4.66% of 22.485 mW | `make power-check` |
-| Half-load power, M = 4 | at most 60% of full load | 55.76% | 56.08% | `make power-check` |
-| Energy per MAC at full load, with the SRAM views and in standard cells | none | 1.606 pJ, 0.741 pJ | 1.214 pJ, 0.645 pJ | `make power-check` |
-| Static IR drop, typical corner, fed over the M9 pins | 3% per rail | 2.44% VDD, 2.04% VSS | 1.82% VDD, 1.52% VSS | sign-off ir check |
-| Outline | 1.5:1; die at most 17,000 um2 | 159.570 x 106.380 um, 16,975 um2, 65.0% at the floorplan | the same die, pins and macro places | sign-off goals check; floorplan check |
-| Placed cells | about 50,000 | 53,090, cell area 7,498.1 um2 | 51,138, cell area 7,317.7 um2 | sign-off placement check |
-| SLVT share | at most 35% of cells | 2.8% | 3.5% | `make vt-check` |
-| Routing layers | signals to M7, supply on M8 and M9 | M2 to M7; 0 router violations | M2 to M7; 0 router violations | sign-off routing check |
-| DRC and LVS | no error class beyond a stock block's | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | sign-off drc and lvs checks |
+| Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | Run |
+|---|---|---|---|---|---|
+| Core clock `clk`, setup, SS 0.63 V 100 C | 1.111 ns, slack >= 0 | +122.2 ps `func`, +5,545.7 ps `shift` | +141.5 ps `func`, +5,547.3 ps `shift` | +37.0 ps `func`, +5,403.7 ps `shift` | sign-off slack check |
+| Fabric clock `hclk`, setup | 2.0 ns, slack >= 0 | +583.7 ps `func` | +583.6 ps `func` | +403.7 ps `func` | sign-off slack reports |
+| Crossings between the clocks | at most 1 ns | +373.9 ps against the bound | +542.6 ps against the bound | +587.3 ps against the bound | sign-off slack reports |
+| Hold, fast corner, both modes | slack >= 0 | `clk` +8.3 ps, `hclk` +10.4 ps | `clk` +5.8 ps, `hclk` +8.8 ps, `hclk` to `clk` in `shift` +4.0 ps | `clk` +7.1 ps, `hclk` +8.2 ps | sign-off slack reports |
+| Core-domain clock skew, with the SRAM pins | 80 ps | 23.2 ps slow (22.0 ps over the registers in sign-off) | 21.4 ps slow (16.1 ps in sign-off) | 52.5 ps slow (34.6 ps in sign-off) | `make skew-check`; sign-off clocks check |
+| Sustained MAC efficiency, M = 8, K = 1024 | at least 95% | 96.76% | 96.76% | 96.76% | bench run `test=sustained` |
+| Standard-cell power at full load, typical corner, sign-off groups | at most 22.9 mW (low-power level) | 25.18 mW | 25.32 mW | 22.00 mW | sign-off goals check |
+| Block power at full load, SRAM estimates included | at most 63.0 mW (low-power level) | 73.34 mW | 73.48 mW | 59.85 mW | sign-off goals check |
+| Idle block power with the SRAM views | at most 4.0 mW (low-power level) | 31.23 mW | 31.35 mW | 2.08 mW | `make power-check` |
+| Idle power | at most 12% of full load | 4.46% of 25.609 mW | 4.91% of 25.810 mW | 4.66% of 22.485 mW | `make power-check` |
+| Half-load power, M = 4 | at most 60% of full load | 55.74% | 55.76% | 56.08% | `make power-check` |
+| Energy per MAC at full load, with the SRAM views and in standard cells | none | 1.600 pJ, 0.735 pJ | 1.606 pJ, 0.741 pJ | 1.214 pJ, 0.645 pJ | `make power-check` |
+| Static IR drop, typical corner, fed over the M9 pins | 3% per rail | 2.10% VDD, 1.98% VSS | 2.44% VDD, 2.04% VSS | 1.82% VDD, 1.52% VSS | sign-off ir check |
+| Outline | 1.5:1; die at most 20,310 um2 (1.0), 17,000 um2 (dense, low-power) | 174.528 x 116.370 um, 20,310 um2, 54.0% at the floorplan | 159.570 x 106.380 um, 16,975 um2, 65.0% at the floorplan | the dense level's die, pins and macro places | sign-off goals check; floorplan check |
+| Placed cells | about 50,000 | 52,924, cell area 7,509.3 um2 | 53,090, cell area 7,498.1 um2 | 51,138, cell area 7,317.7 um2 | sign-off placement check |
+| SLVT share | at most 35% of cells | 0.9% | 2.8% | 3.5% | `make vt-check` |
+| Routing layers | signals to M7, supply on M8 and M9 | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | sign-off routing check |
+| DRC and LVS | no error class beyond a stock block's | none beyond stock rules (44 of 216 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | sign-off drc and lvs checks |
 
-Release 1.0's figures stand in `doc/release_notes.rst`; its layout and views rebuild unchanged.
 SRAM timing and power rest on typical-only views and the specification's power figures, so the
 figures that involve them are estimates. The SRAM part of the low-power level's saving rests on
 the kit's SRAM views, which charge every clock edge whatever the enables, and a compiled SRAM
