@@ -20,7 +20,7 @@ Contents of release 1.2
   its load or the registered reset. The design file ``designs/comal_mxu_lp.json`` sets the
   define, and the level is synthesized into its own folder.
 * The level's settings in ``flow/comal_mxu_lp/config.tcl``: pins where the dense level's view
-  has them, SRAM clock pins clocked about 40 ps ahead of the registers through a buffer beside
+  has them, SRAM clock pins clocked 17 to 35 ps ahead of the registers through a buffer beside
   each macro, bank gates' subtrees built before their groups', leaves at a 45 ps slew,
   power recovery after setup repair, and hold repaired first at global routing.
 * The level's text views in ``views/`` (``comal_mxu_lp.lef``, a Liberty view per corner and an

@@ -391,8 +391,8 @@ An early SRAM clock eases hold at the SRAM inputs and gives the read path more t
 same time from the paths into the SRAM inputs, and it counts against the skew limit, which
 includes the SRAM pins. The trunk is built last and balances the gates, the roots and the SRAM
 branches by the delay behind each, so release 1.0 and the dense level clock the SRAM pins with
-the registers. The low-power level clocks them about 40 ps early (section "Low-power level"). The tree uses LVT buffers
-(BUFx12_ASAP7_75t_L) and routes on M4 to M7.
+the registers. The low-power level clocks them 17 to 35 ps early (section "Low-power level").
+The tree uses LVT buffers (BUFx12_ASAP7_75t_L) and routes on M4 to M7.
 
 Core-domain skew must stay within 80 ps, and the tree is built to this budget:
 
@@ -759,7 +759,7 @@ a macro clock pin within the clock slew limit, so it drives its pin through a bu
 (BUFx4_ASAP7_75t_L) beside the macro (DR-16). While the trunk is built, two more buffers
 (BUFx2_ASAP7_75t_L) stand between each gate and its branch buffer, and the trunk balances the
 gate with them. They are then taken out, so the SRAM pins arrive about one such pair of buffers
-ahead of the registers, about 20 to 40 ps at the slow corner. The SRAM inputs, which need 50 ps
+ahead of the registers, 17 to 35 ps at the slow corner on the final layout. The SRAM inputs, which need 50 ps
 of hold in the SRAM views and are driven by registers with about 30 ps of clock-to-output at the
 fast corner, then have hold margin without buffers, and the read path into the 96-bit add gains
 that time (DR-17). The skew check counts the SRAM pins against the 80 ps limit.
@@ -767,7 +767,7 @@ that time (DR-17). The skew check counts the SRAM pins against the 80 ps limit.
 The bank gates' subtrees are built before their groups' subtrees, so that a group's subtree
 sees the delay behind each bank gate. The tree builder balances these branches only roughly, and
 the bank gates and the SRAM lead take the core clock's skew from about 20 ps on the dense level
-to about 50 ps, within the 80 ps limit. Leaves aim at a clock-pin slew of 45 ps at the slow
+to 52.5 ps with the SRAM pins on the final layout, within the 80 ps limit. Leaves aim at a clock-pin slew of 45 ps at the slow
 corner, against the libraries' pace of 32.6 ps, for fewer and larger leaf clusters.
 
 Placement and repair
