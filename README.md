@@ -104,7 +104,7 @@ placed netlist against the RTL, and the sign-off command's early run on the plac
 then places the dense level with its floorplan check and runs the early check on it. For the
 low-power level it runs the function checks on its RTL, the four-state reset run, its synthesis
 and placement with the floorplan check, the scan shift, the equivalence proof and the early
-check. It ends with a line giving the passed and failed steps, and took about 30 minutes.
+check. It ends with a line giving the passed and failed steps, and took about 24 minutes.
 
 The layout targets build release 1.0 by default. `LEVEL=comal_mxu_dense` on the make command line
 builds the dense level instead, in `build/comal_mxu_dense/`, from the same synthesized netlist.
