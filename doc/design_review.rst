@@ -401,7 +401,9 @@ specification).
      - The new level is synthesized from its own design file into its own folder, and its sign-off
        runs after the two frozen levels', while its layout is built beside them.
      - The release run on a clean checkout, with each level's DEF hash and rebuilt views; CI's log.
-     - See the run record of the release 1.2 sign-off.
+     - Passed: ``make signoff`` on a clean checkout of b355dd9 built the three levels, rebuilt
+       the frozen levels' DEFs and views unchanged, and ended SIGNOFF PASS on each level in 86
+       minutes (run record "Release 1.2 sign-off of the three levels from a clean checkout").
 
 Review of release 1.0
 ---------------------

@@ -39,8 +39,11 @@ Figures of release 1.2
 
 The low-power level's figures come from its sign-off run with ``--record`` on the layout of
 commit a3754e9, which ended SIGNOFF PASS with 29 checks, and from the project's own checks on the
-same layout (run record "Low-power level: layouts of comal_mxu_lp"). The release run of all three levels from a clean checkout is
-recorded in the run record "Release 1.2 sign-off of the three levels from a clean checkout".
+same layout (run record "Low-power level: layouts of comal_mxu_lp"). ``make signoff`` on a clean
+checkout of commit b355dd9 then built all three levels and ended SIGNOFF PASS on each with the
+release bars, in 86 minutes. It gave the low-power level's figures again exactly, and rebuilt the
+frozen levels to their released DEFs and views (run record "Release 1.2 sign-off of the three
+levels from a clean checkout").
 
 .. list-table::
    :header-rows: 1

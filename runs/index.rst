@@ -238,3 +238,14 @@ decided something.
      - 0 beyond stock rules
      - 7,317.7
      - low_power_level.rst, signoff.csv
+   * - release 1.2, three levels
+     - b355dd9
+     - 5
+     - clean checkout to GDS and hand-off, SIGNOFF PASS with the release bars on all three levels
+     - +122.2 (1.0), +141.5 (dense), +37.0 (low-power)
+     - 0
+     - +8.3 (1.0), +4.0 (dense), +7.1 (low-power)
+     - 0
+     - 0 beyond stock rules
+     - 7,509.3 (1.0), 7,498.1 (dense), 7,317.7 (low-power)
+     - signoff_release_1_2.rst

@@ -31,13 +31,16 @@ COLS = 5:
   register banks, in the dense level's outline with its pins, macro places, constraints and limits,
   and two power goals added.
 
-The low-power level is **signed off** on its own: its sign-off run with `--record` on the layout
-of commit `a3754e9` ended SIGNOFF PASS with 29 checks, and the project's own checks passed on the
-same layout (`runs/low_power_level.rst`). The figures below come from that run and those checks,
-and those of the frozen levels from the release 1.1 run (`runs/signoff_release_1_1.rst`). Their
-energy per MAC and idle block power were read from that run's power reports by the present power
-check. The release run of all three levels from a clean checkout is recorded in
-`runs/signoff_release_1_2.rst`.
+All three levels are **signed off**. `make signoff` on a clean checkout of commit `b355dd9`, with
+an empty build folder, built the three levels, ran the project's own checks on each, and ran the
+sign-off command on each level with the release bars: SIGNOFF PASS for `comal_mxu` (31 checks,
+with the eleven planted faults of the project's own checks), `comal_mxu_dense` (30 checks) and
+`comal_mxu_lp` (30 checks), in 86 minutes (`runs/signoff_release_1_2.rst`). The frozen levels
+rebuilt to their released DEFs and views. Later commits change only documents. The low-power
+level's figures below come from its record run on the same layout, which the release run gave
+again exactly (`runs/low_power_level.rst`), and those of the frozen levels from the release 1.1
+run (`runs/signoff_release_1_1.rst`). Their energy per MAC and idle block power were read from
+that run's power reports by the present power check.
 
 | Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | Run |
 |---|---|---|---|---|---|
@@ -68,8 +71,9 @@ that gates its own clock would show less of it. The standard-cell saving is give
 while the SRAM views went from 30.12 to 19.81 mW.
 
 Closed in release 1.2: the low-power level with every target of the dense level and both
-power goals, its hand-off views, pins equal to the dense level's, and the review rows DR-15, DR-16
-and DR-18 (`doc/design_review.rst`). Nothing stands in a pending list for any level.
+power goals, its hand-off views, pins equal to the dense level's, the release run of the three
+levels, and the review rows DR-15, DR-16 and DR-18 (`doc/design_review.rst`). Nothing stands in a
+pending list for any level.
 
 Open, and written down in `doc/release_notes.rst`:
 
