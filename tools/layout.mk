@@ -176,10 +176,13 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 
 # Write the constraints of one mode against the built tree
+MODE_SDC_func := $(SDC_FUNC)
+MODE_SDC_shift := $(SDC_SHIFT)
+
 define mode_constraints
-$(FINAL_DIR)/$(LEVEL)_$(1).sdc: $(FINAL_DIR)/final.odb sdc/$(DESIGN)_$(1).sdc $(CONSTRAINTS) $(LAYOUT_SCRIPTS) \
+$(FINAL_DIR)/$(LEVEL)_$(1).sdc: $(FINAL_DIR)/final.odb $(MODE_SDC_$(1)) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) \
   flow/comal_mxu/constraints.tcl
-	$(LAYOUT_ENV) LAYOUT_CORNERS="$(CORNERS)" LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=sdc/$(DESIGN)_$(1).sdc \
+	$(LAYOUT_ENV) LAYOUT_CORNERS="$(CORNERS)" LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=$(MODE_SDC_$(1)) \
 	  LAYOUT_DATABASE=$(FINAL_DIR)/final.odb LAYOUT_CONSTRAINTS=$$@ \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(FINAL_DIR)/constraints_$(1).log flow/comal_mxu/constraints.tcl
 endef
