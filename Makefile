@@ -4,17 +4,19 @@ DESIGN := comal_mxu
 BUILD := build
 
 # level that the layout targets build, set on the command line: comal_mxu (release 1.0), comal_mxu_dense
-# (release 1.1) or comal_mxu_lp
+# (release 1.1), comal_mxu_lp (release 1.2) or comal_mxu_1100
 FROZEN_LEVELS := comal_mxu comal_mxu_dense
-LEVELS := $(FROZEN_LEVELS) comal_mxu_lp
+RELEASED_LEVELS := $(FROZEN_LEVELS) comal_mxu_lp
+LEVELS := $(RELEASED_LEVELS) comal_mxu_1100
 LEVEL := $(DESIGN)
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL $(LEVEL) is not one of $(LEVELS))
 endif
 
-# The frozen levels share the netlist of design.json. The low-power level has a design file of its own,
-# whose define selects its power changes, and is synthesized into its own folder.
-ifeq ($(LEVEL),comal_mxu_lp)
+# The frozen levels share the netlist of design.json. The low-power level and the speed grade have design
+# files of their own, whose defines select their changes, and each is synthesized into its own folder.
+OWN_NETLIST_LEVELS := comal_mxu_lp comal_mxu_1100
+ifneq ($(filter $(LEVEL),$(OWN_NETLIST_LEVELS)),)
 DESIGN_FILE := designs/$(LEVEL).json
 SYNTH_LEVEL := $(LEVEL)
 POWER_IDLE_BLOCK_LIMIT_MW := 4.0
@@ -26,8 +28,10 @@ LEVEL_DIR := $(BUILD)/$(LEVEL)
 SETTINGS := flow/$(LEVEL)/config.tcl
 
 # settings files that a level's own settings read first, and the view whose pins it copies
-PARENT_SETTINGS := $(if $(filter comal_mxu_lp,$(LEVEL)),flow/comal_mxu_dense/config.tcl)
-PIN_REFERENCE := $(if $(filter comal_mxu_lp,$(LEVEL)),views/comal_mxu_dense.lef)
+PARENT_SETTINGS_comal_mxu_lp := flow/comal_mxu_dense/config.tcl
+PARENT_SETTINGS_comal_mxu_1100 := flow/comal_mxu_dense/config.tcl flow/comal_mxu_lp/config.tcl
+PARENT_SETTINGS := $(PARENT_SETTINGS_$(LEVEL))
+PIN_REFERENCE := $(if $(filter comal_mxu_lp comal_mxu_1100,$(LEVEL)),views/comal_mxu_dense.lef)
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -35,8 +39,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SYNTH_DIR := $(BUILD)/$(SYNTH_LEVEL)/synth
 LAYOUT_DIR := $(LEVEL_DIR)/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-SDC := sdc/$(DESIGN).sdc
-SDC_FUNC := sdc/$(DESIGN)_func.sdc
+# The speed grade has constraints of its own at its faster core clock; shift mode is shared.
+CONSTRAINT_STEM := $(if $(filter comal_mxu_1100,$(LEVEL)),$(DESIGN)_1100,$(DESIGN))
+SDC := sdc/$(CONSTRAINT_STEM).sdc
+SDC_FUNC := sdc/$(CONSTRAINT_STEM)_func.sdc
+SYNTH_SDC := $(SDC)
 LIMITS := signoff/$(LEVEL).limits.toml
 
 SHELL := bash
