@@ -130,7 +130,7 @@ ci:
 # routed block
 FLOORPLAN_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$macro_lefs)
 
-readme-picture: doc/floorplan.png doc/floorplan_dense.png doc/floorplan_lp.png doc/layout.png
+readme-picture: doc/floorplan.png doc/floorplan_dense.png doc/floorplan_lp.png doc/floorplan_1100.png doc/layout.png
 
 # floorplan pictures by unit, committed with these rules as their generator
 doc/floorplan.png: $(BUILD)/comal_mxu/final/comal_mxu.def scripts/unit_picture.py
@@ -142,11 +142,16 @@ doc/floorplan_dense.png: $(BUILD)/comal_mxu_dense/final/comal_mxu_dense.def scri
 doc/floorplan_lp.png: $(BUILD)/comal_mxu_lp/final/comal_mxu_lp.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
-# Every result of the three levels from a clean checkout, then the sign-off command on each level with the
-# release bars, which plants the own checks' faults. The frozen levels share one netlist, so both netlists
-# are synthesized first and then the frozen levels are built side by side. Their sign-off runs start
-# together with the low-power level's build, and that level's sign-off runs last, because three sign-off
-# runs at once exceed the machine's memory. Every sign-off run goes ahead even when another fails.
+doc/floorplan_1100.png: $(BUILD)/comal_mxu_1100/final/comal_mxu_1100.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
+
+# Every result of the four levels from a clean checkout, then the sign-off command on each level with the
+# release bars, which plants the own checks' faults. The frozen levels share one netlist, so the three
+# netlists are synthesized first and then the frozen levels are built side by side. Their sign-off runs
+# start together with the builds of the low-power level and the speed grade, whose sign-off runs follow
+# side by side, because four sign-off runs at once exceed the machine's memory. Every sign-off run goes
+# ahead even when another fails.
+LATE_LEVELS := comal_mxu_lp comal_mxu_1100
 LEVEL_TARGETS := $(addprefix level-,$(LEVELS))
 .PHONY: $(LEVEL_TARGETS) synth-levels
 
@@ -155,7 +160,7 @@ $(LEVEL_TARGETS): level-%:
 
 synth-levels:
 	$(MAKE) synth
-	$(MAKE) LEVEL=comal_mxu_lp synth
+	for level in $(OWN_NETLIST_LEVELS); do $(MAKE) LEVEL=$$level synth; done
 
 signoff: synth-levels
 	$(MAKE) -j 2 --output-sync=recurse $(addprefix level-,$(FROZEN_LEVELS))
@@ -164,10 +169,14 @@ signoff: synth-levels
 	  signoff run signoff/$$level.toml --release -j 6 > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; \
-	$(MAKE) level-comal_mxu_lp > $(BUILD)/level_comal_mxu_lp.log 2>&1 || status=1; \
+	$(MAKE) -j 2 --output-sync=recurse $(addprefix level-,$(LATE_LEVELS)) > $(BUILD)/level_late.log 2>&1 || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	cat $(BUILD)/level_comal_mxu_lp.log; \
-	signoff run signoff/comal_mxu_lp.toml --release -j 6 > $(BUILD)/signoff_comal_mxu_lp.log 2>&1 || status=1; \
+	cat $(BUILD)/level_late.log; \
+	pids=""; \
+	for level in $(LATE_LEVELS); do \
+	  signoff run signoff/$$level.toml --release -j 6 > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do cat $(BUILD)/signoff_$$level.log; done; \
 	exit $$status
 

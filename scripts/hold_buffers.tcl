@@ -23,6 +23,14 @@ set ::env(CONFIG) [file normalize [setting CONFIG $root/flow/$level/config.tcl]]
 set ::env(HOLD_DEF) [file normalize [setting HOLD_DEF $root/build/$level/final/$level.def]]
 set ::env(HOLD_SPEF_STEM) [file normalize [setting HOLD_SPEF_STEM $root/build/$level/handoff/$level]]
 set ::env(HOLD_SDC_STEM) [file normalize [setting HOLD_SDC_STEM $root/sdc/$design]]
+
+# The speed grade has functional constraints of its own.
+set func_sdc $::env(HOLD_SDC_STEM)_func.sdc
+if {$level eq "comal_mxu_1100"} {
+  set func_sdc $root/sdc/comal_mxu_1100_func.sdc
+}
+set ::env(HOLD_SDC_func) [file normalize [setting HOLD_SDC_func $func_sdc]]
+set ::env(HOLD_SDC_shift) [file normalize [setting HOLD_SDC_shift $::env(HOLD_SDC_STEM)_shift.sdc]]
 set ::env(HOLD_OUT) [file normalize [setting HOLD_OUT $root/build/hold_buffers/$level]]
 set modes [setting HOLD_MODES {func shift}]
 set corners [setting HOLD_CORNERS {fast slow}]
@@ -188,7 +196,7 @@ proc time_scene {scene} {
   }
   set def $::env(HOLD_DEF)
   set spef $::env(HOLD_SPEF_STEM)_$corner.spef
-  set sdc $::env(HOLD_SDC_STEM)_$mode.sdc
+  set sdc $::env(HOLD_SDC_$mode)
   foreach path [list $def $spef $sdc] {
     need_file $path
   }
@@ -423,7 +431,7 @@ set openroad [setting OPENROAD_EXE openroad]
 set scenes {}
 foreach mode $modes {
   foreach corner $corners {
-    need_file $::env(HOLD_SDC_STEM)_$mode.sdc
+    need_file $::env(HOLD_SDC_$mode)
     need_file $::env(HOLD_SPEF_STEM)_$corner.spef
     lappend scenes ${mode}_$corner
   }
@@ -653,7 +661,7 @@ set handle [open $report w]
 set cells [lmap {cell count} [lsort -stride 2 -index 0 $by_cell] {format "%s %d" $cell $count}]
 puts $handle "Hold buffers of $::env(HOLD_DEF)"
 puts $handle "  parasitics   $::env(HOLD_SPEF_STEM)_<corner>.spef, corners [join $corners {, }]"
-puts $handle "  constraints  $::env(HOLD_SDC_STEM)_<mode>.sdc, modes [join $modes {, }]"
+puts $handle "  constraints  [join [lmap mode $modes {set ::env(HOLD_SDC_$mode)}] {, }]"
 puts $handle "  buffers      [dict size $classified] ([join $cells {, }])"
 puts $handle ""
 puts $handle "Each buffer is traced through hold buffers and logic to the capturing pins it reaches (register D, SI and SE"

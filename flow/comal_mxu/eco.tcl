@@ -62,116 +62,235 @@ if {[info exists eco_constraints_on_extraction] && $eco_constraints_on_extractio
 set before [timing_figures $scenes]
 print_figures "before, extracted" $before
 
-# Pass the database on unchanged when nothing fails
-if {[violations $before] == 0} {
+# Write every endpoint's hold slack at the fast corner in functional mode on the extracted wires,
+# to compare with the listing that routing wrote on the global routes.
+report_checks -path_delay min -scenes fast -format end -group_path_count 100000 -endpoint_path_count 1 \
+  -digits 2 > $results_dir/eco_hold_endpoints.rpt
+
+# Pass the database on unchanged when nothing fails, unless the settings ask for hold buffers to be
+# taken out
+set removing [info exists eco_hold_removal_margin]
+if {[violations $before] == 0 && !$removing} {
   puts "eco: no violation in either mode at either corner, nothing to change"
   write_db $eco_database
   puts "eco: done in [expr {[clock seconds] - $stage_start}] s"
   exit 0
 }
 
-# Keep each cell's master and placement status, to find what repair changes
-set masters [dict create]
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set statuses [$inst getName] [$inst getPlacementStatus]
-}
-
-# repair by sizing and buffering only, within an incremental route
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
-  -skip_buffer_removal -skip_cell_moves
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
-
-# cells that repair added or resized
-set changed {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend changed $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    lappend resized "$name [dict get $masters $name] -> [[$inst getMaster] getName]"
+# Each cell's placement status, to put back once the changed cells are legalized
+proc placement_statuses {} {
+  set statuses [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
   }
-}
-set added [expr {[llength $changed] - [llength $resized]}]
-puts "eco: repair added $added cells and resized [llength $resized]"
-foreach line $resized {
-  puts "  resized $line"
+  return $statuses
 }
 
-# Legalize only the new and resized cells, every other cell stays where it is routed
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $statuses $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [dict get $statuses $name]
-  }
-}
-check_legal_placement
+# Legalize the changed cells alone, route every net of a changed cell and the nets given again, fill
+# the rows, and return the router's markers and the wiring faults
+proc route_changes {changed statuses extra_nets} {
+  global results_dir route_overflow_limit signal_layers filler_cells slvt_share_limit
+  set block [ord::get_db_block]
 
-# Take the wires off every net of a changed cell, whose pins have moved, and route them again
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # Legalize only the new and resized cells, every other cell stays where it is routed
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-set rewired 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [dict get $statuses $name]
+    }
   }
-}
-puts "eco: [dict size $touched] nets touched, $rewired wires taken off"
-set congestion_file $results_dir/eco_congestion.rpt
-file delete $congestion_file
-global_route -end_incremental -congestion_report_file $congestion_file
-set overflows [report_entries $congestion_file]
-if {$overflows > ([info exists route_overflow_limit] ? $route_overflow_limit : 0)} {
-  error "eco: global route overflows in $overflows gcells, see $congestion_file"
-}
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $results_dir/eco_drc.rpt -skip_antennas -verbose 1
+  check_legal_placement
 
-# fill the rows again and tie every cell to the supplies
-filler_placement $filler_cells
-global_connect
-check_legal_placement
-check_supplies {VDD VSS} 0
-check_slvt_share eco $slvt_share_limit
+  # Take the wires off every net of a changed cell, whose pins have moved, and route them again
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net $extra_nets {
+    dict set touched [$net getName] $net
+  }
+  set rewired 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rewired
+    }
+  }
+  puts "eco: [dict size $touched] nets touched, $rewired wires taken off"
+  set congestion_file $results_dir/eco_congestion.rpt
+  file delete $congestion_file
+  global_route -end_incremental -congestion_report_file $congestion_file
+  set overflows [report_entries $congestion_file]
+  if {$overflows > ([info exists route_overflow_limit] ? $route_overflow_limit : 0)} {
+    error "eco: global route overflows in $overflows gcells, see $congestion_file"
+  }
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $results_dir/eco_drc.rpt -skip_antennas -verbose 1
 
-# the router's own check, and opens by metal
-set check_file $results_dir/eco_check.rpt
-file delete $check_file
-drt::check_drc -output_file $check_file
-if {![file exists $check_file]} {
-  error "eco: the router's check wrote no report"
+  # fill the rows again and tie every cell to the supplies
+  filler_placement $filler_cells
+  global_connect
+  check_legal_placement
+  check_supplies {VDD VSS} 0
+  check_slvt_share eco $slvt_share_limit
+
+  # the router's own check, and opens by metal
+  set check_file $results_dir/eco_check.rpt
+  file delete $check_file
+  drt::check_drc -output_file $check_file
+  if {![file exists $check_file]} {
+    error "eco: the router's check wrote no report"
+  }
+  set markers [report_entries $check_file]
+  set wiring_faults [wiring_faults]
+  puts "eco: $markers markers of the router's check, $wiring_faults wiring faults"
+  return [list $markers $wiring_faults]
 }
-set markers [report_entries $check_file]
-set wiring_faults [wiring_faults]
-puts "eco: $markers markers of the router's check, $wiring_faults wiring faults"
 
-# figures after the repair, on wires extracted again
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-set after [timing_figures $scenes]
-print_figures "before, extracted" $before
-print_figures "after, extracted" $after
+set after $before
+set markers 0
+set wiring_faults 0
+if {[violations $before] > 0} {
+  # Keep each cell's master and placement status, to find what repair changes
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set statuses [placement_statuses]
+
+  # repair by sizing and buffering only, within an incremental route
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
+    -skip_buffer_removal -skip_cell_moves
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+
+  # cells that repair added or resized
+  set changed {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend changed $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      lappend resized "$name [dict get $masters $name] -> [[$inst getMaster] getName]"
+    }
+  }
+  set added [expr {[llength $changed] - [llength $resized]}]
+  puts "eco: repair added $added cells and resized [llength $resized]"
+  foreach line $resized {
+    puts "  resized $line"
+  }
+  lassign [route_changes $changed $statuses {}] markers wiring_faults
+
+  # figures after the repair, on wires extracted again
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  set after [timing_figures $scenes]
+  print_figures "before, extracted" $before
+  print_figures "after, extracted" $after
+}
+
+# Where the settings ask for it, take out the hold buffers that the final extraction shows are not
+# needed, then route and time again. Repair placed most of them on the estimates of global routing.
+# Each buffer goes alone, and only while the worst hold path through it, in every scene, keeps the
+# removal margin once the buffer's own delay is taken off, so that buffers of one chain, or on paths
+# to one capture, are judged on the timing that the earlier removals leave.
+if {$removing && $markers == 0 && $wiring_faults == 0} {
+  set removal_start [clock seconds]
+  set statuses [placement_statuses]
+  remove_fillers
+  global_route -start_incremental
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      lappend candidates [$inst getName]
+    }
+  }
+  set removed 0
+  set untimed 0
+  set joined [dict create]
+  foreach name $candidates {
+    set keep 0
+    set timed 0
+    foreach scene {fast slow shift_fast shift_slow} {
+      foreach end [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes $scene \
+                     -group_path_count 1 -endpoint_path_count 1] {
+        incr timed
+        set input_arrival ""
+        set output_arrival ""
+        foreach point [get_property $end points] {
+          set pin_name [get_full_name [get_property $point pin]]
+          if {$pin_name eq "$name/A"} {
+            set input_arrival [get_property $point arrival]
+          } elseif {$pin_name eq "$name/Y"} {
+            set output_arrival [get_property $point arrival]
+          }
+        }
+        if {$input_arrival eq "" || $output_arrival eq ""
+            || [get_property $end slack] - ($output_arrival - $input_arrival) < $eco_hold_removal_margin} {
+          set keep 1
+          break
+        }
+      }
+      if {$keep} {
+        break
+      }
+    }
+    if {$timed == 0} {
+      incr untimed
+      continue
+    }
+    if {$keep} {
+      continue
+    }
+
+    # Note both nets, since the removal joins them into one that is routed again.
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set joined [$net getName] 1
+      }
+    }
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL"} {
+      error "eco: hold buffer $name was not taken out"
+    }
+    incr removed
+  }
+  puts [format "eco: took out %d of %d hold buffers that keep %.1f ps of hold without them in every scene,\
+    %d on no hold path, in %d s" $removed [llength $candidates] $eco_hold_removal_margin $untimed \
+    [expr {[clock seconds] - $removal_start}]]
+  set joined_nets {}
+  dict for {name -} $joined {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend joined_nets $net
+    }
+  }
+  lassign [route_changes {} $statuses $joined_nets] markers wiring_faults
+
+  # figures after the removal, on wires extracted again
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  set removal $after
+  set after [timing_figures $scenes]
+  print_figures "before removal, extracted" $removal
+  print_figures "after removal, extracted" $after
+}
 
 # database for the hand-off views, kept for inspection even with faults
 write_db $eco_database

@@ -11,10 +11,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # one density.
 set fences {}
 if {[info exists row_regions]} {
+  set bands [expr {[info exists row_bands] && $row_bands}]
   set seeds {}
   dict for {region rows} $row_regions {
     foreach row $rows {
-      lappend seeds [format $row_pattern $row] $region
+      lappend seeds [format $row_pattern $row] [expr {$bands ? "row$row" : $region}]
     }
   }
   lappend seeds *.* other
@@ -22,8 +23,8 @@ if {[info exists row_regions]} {
   set unit_area [dict create]
   dict for {name unit} $units {
     set master [[$block findInst $name] getMaster]
-    dict incr unit_area [expr {[dict exists $row_regions $unit] ? "array" : "other"}] \
-      [expr {[$master getWidth] * [$master getHeight]}]
+    set in_array [expr {[dict exists $row_regions $unit] || [string match row* $unit]}]
+    dict incr unit_area [expr {$in_array ? "array" : "other"}] [expr {[$master getWidth] * [$master getHeight]}]
   }
 
   # free area of the core, less the macros and their halos
@@ -59,9 +60,30 @@ if {[info exists row_regions]} {
   set fence_boxes [dict create \
     upper [list $fence_x0 $middle_y $fence_x1 $core_y1] \
     lower [list $fence_x0 $core_y0 $fence_x1 $middle_y]]
+
+  # With row bands, each PE row takes its own band of the fence, row 0 at the top and row 7 at the
+  # bottom, each band a whole number of rows. A row's drain chain then ends at the array's east edge
+  # beside its sum unit, and the sum unit's row buffers are not drawn west to a row's far end.
+  if {$bands} {
+    set row_count [llength [concat {*}[dict values $row_regions]]]
+    set site_rows [expr {round(($core_y1 - $core_y0) / $row_height)}]
+    for {set row 0} {$row < $row_count} {incr row} {
+      set band_y1 [expr {$core_y1 - round($site_rows * $row / double($row_count)) * $row_height}]
+      set band_y0 [expr {$core_y1 - round($site_rows * ($row + 1) / double($row_count)) * $row_height}]
+      dict set fence_boxes row$row [list $fence_x0 $band_y0 $fence_x1 $band_y1]
+    }
+  }
+
   dict for {region rows} $row_regions {
-    set members [dict keys [dict filter $units value $region]]
-    lappend fences [create_fence $region [dict get $fence_boxes $region] $members]
+    if {$bands} {
+      foreach row $rows {
+        set members [dict keys [dict filter $units value row$row]]
+        lappend fences [create_fence row$row [dict get $fence_boxes row$row] $members]
+      }
+    } else {
+      set members [dict keys [dict filter $units value $region]]
+      lappend fences [create_fence $region [dict get $fence_boxes $region] $members]
+    }
   }
 }
 

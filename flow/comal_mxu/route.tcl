@@ -55,6 +55,11 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# Write every endpoint's hold slack at the fast corner on the global routes, which the ECO stage's
+# listing on the extracted wires is compared with.
+report_checks -path_delay min -scenes fast -format end -group_path_count 100000 -endpoint_path_count 1 \
+  -digits 2 > $results_dir/route_hold_endpoints.rpt
+
 # detailed route
 set detail_start [clock seconds]
 lassign [split $signal_layers -] bottom_layer top_layer

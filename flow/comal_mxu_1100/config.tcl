@@ -3,6 +3,14 @@
 # the low-power level's settings, then what the speed grade changes
 source [file join [file dirname [file dirname [file normalize [info script]]]] comal_mxu_lp config.tcl]
 
+## placement
+
+# Each PE row is fenced into its own band of the array for global placement, in row order. With
+# the halves alone, the low-power placement left rows 6 and 7 with their last column at the array's
+# west side, and drew unit 1's row buffers and their gates 80 um west of the unit, so its clock
+# tree crossed an SRAM with a root branch that overflowed global routing at 909 ps.
+set row_bands 1
+
 ## routing
 
 # Global routing must end without overflow before detailed routing.
@@ -12,3 +20,17 @@ set route_overflow_limit 0
 
 # Setup slack is kept for the faster clock rather than given back as smaller cells.
 unset power_recovery_percent
+
+# Hold is repaired at global routing 5 ps past the check. On the first routed layout at 909 ps, of
+# the 7,314 endpoints within 20 ps of hold on the global routes, 99% lost at most 4.8 ps of hold
+# slack once the wires were extracted, and the median gained 0.2 ps. The ECO stage repairs the last
+# 1% on the extracted wires.
+set hold_margin 5
+
+## ECO
+
+# The ECO stage takes out the hold buffers that the final extraction shows are not needed in any
+# mode or at either corner, keeping the repair's hold margin on every path without each, and times
+# again. On the first routed layout 1,073 of 3,669 hold buffers met hold with that margin without
+# any hold buffer on their paths.
+set eco_hold_removal_margin 5
