@@ -50,7 +50,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place check-floorplan picture readme-picture cts route eco eco-trial final handoff views ci \
-  corner-power \
+  corner-power netlist-hashes netlist-check \
   signoff signoff-record FORCE
 
 all: place
@@ -125,6 +125,20 @@ corner-power: handoff scripts/corner_power.tcl
 # integration checks, the README's test command
 ci:
 	bash scripts/ci.sh
+
+# The released levels are frozen, so a fresh synthesis must give each released netlist again, byte for byte.
+# Run netlist-hashes only for a new release, and commit the file that it writes.
+RELEASED_NETLIST_HASHES := designs/released_netlists.sha256
+released_netlist = $(BUILD)/$(if $(filter $(1),$(OWN_NETLIST_LEVELS)),$(1),$(DESIGN))/synth/$(DESIGN).v
+RELEASED_NETLISTS := $(foreach level,$(RELEASED_LEVELS),$(level)=$(call released_netlist,$(level)))
+
+# write the reference hashes from fresh netlists
+netlist-hashes: synth-levels scripts/netlist_hashes.py
+	python3 scripts/netlist_hashes.py write --reference $(RELEASED_NETLIST_HASHES) $(RELEASED_NETLISTS)
+
+# compare each fresh netlist with its reference hash
+netlist-check: synth-levels scripts/netlist_hashes.py
+	python3 scripts/netlist_hashes.py check --reference $(RELEASED_NETLIST_HASHES) $(RELEASED_NETLISTS)
 
 # pictures for the README and the documents: the placed cells of each level by unit, and release 1.0's
 # routed block
