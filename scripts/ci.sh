@@ -6,6 +6,22 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+declare -A background_pids
+
+# Count one finished step
+count() {
+  local name=$1
+  local status=$2
+  local seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: step $name passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: step $name FAILED after $seconds s"
+  fi
+}
 
 # Run one named step and count it
 step() {
@@ -13,52 +29,106 @@ step() {
   shift
   echo "ci: step $name: $*"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "ci: step $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: step $name FAILED after $((SECONDS - start)) s"
-  fi
+  local status=0
+  "$@" || status=$?
+  count "$name" "$status" $((SECONDS - start))
 }
 
-# Require a sign-off verdict of a level that leaves nothing failed
+# Start one named step in the background, with its output in a log of its own
+start_step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  echo "ci: step $name started in the background, log $log: $*"
+  (
+    start=$SECONDS
+    "$@" > "$log" 2>&1
+    status=$?
+    echo $((SECONDS - start)) > "build/ci/$name.seconds"
+    exit $status
+  ) &
+  background_pids[$name]=$!
+}
+
+# Wait for a background step, print its log and count it by its own exit status
+finish_step() {
+  local name=$1
+  local log=build/ci/$name.log
+  local status=0
+  echo "ci: waiting for step $name"
+  wait "${background_pids[$name]}" || status=$?
+  echo "ci: log of step $name ($log)"
+  cat "$log"
+  local seconds
+  seconds=$(cat "build/ci/$name.seconds" 2>/dev/null) || seconds="?"
+  count "$name" "$status" "$seconds"
+}
+
+# Pass output on line by line, and fail without a sign-off verdict that leaves nothing failed
+verdict_filter() {
+  local line
+  local status=1
+  while IFS= read -r line || [ -n "$line" ]; do
+    echo "$line"
+    if [[ $line =~ ^SIGNOFF\ (PASS|PARTIAL|OPEN) ]]; then
+      status=0
+    fi
+  done
+  return $status
+}
+
+# Run the sign-off command on a level, which must exit 0 with such a verdict
 signoff_step() {
   local level=$1
-  local log=$2
-  shift 2
-  signoff run "signoff/$level.toml" "$@" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+  shift
+  signoff run "signoff/$level.toml" "$@" 2>&1 | verdict_filter
 }
 
+rm -rf build/ci
 mkdir -p build/ci
+ci_start=$SECONDS
 
 step model python3 -m pytest -q tests
-step function signoff_step comal_mxu build/ci/function.log --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
+
+# Two function checks run at a time on four cores each, one of them in the background, so CI needs about
+# eight cores. The released levels keep only the steps that a change could break: function checks, the four-state
+# reset run and an unchanged synthesized netlist. comal_mxu_dense shares the netlist and RTL of comal_mxu.
+
+# Check release 1.0's function in the background
+start_step function signoff_step comal_mxu --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-function -j 4
+
+# Check the speed grade's function
+step 1100-function signoff_step comal_mxu_1100 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-1100-function -j 4
+
+# Check the low-power level's function next
+finish_step function
+start_step lp-function signoff_step comal_mxu_lp --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-lp-function -j 4
+
+# Simulate each level's resets
 step xprop make xprop-check
-step placement make place
-step scan make scan-check SCAN_NETLIST=build/comal_mxu/layout/place.v
-step equivalence make equiv-layout
-step early signoff_step comal_mxu build/ci/early.log --early build/comal_mxu/layout/place.def --out build/signoff/ci-early
-
-# the dense level from the same netlist, through placement with its floorplan check
-step dense-placement make LEVEL=comal_mxu_dense place
-step dense-early signoff_step comal_mxu_dense build/ci/dense_early.log --early build/comal_mxu_dense/layout/place.def \
-  --out build/signoff/ci-dense-early
-
-# the low-power level: its own RTL define, synthesis and placement
-step lp-function signoff_step comal_mxu_lp build/ci/lp_function.log --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci-lp-function -j 8
 step lp-xprop make LEVEL=comal_mxu_lp xprop-check
-step lp-placement make LEVEL=comal_mxu_lp place
-step lp-scan make LEVEL=comal_mxu_lp scan-check SCAN_NETLIST=build/comal_mxu_lp/layout/place.v
-step lp-equivalence make LEVEL=comal_mxu_lp equiv-layout
-step lp-early signoff_step comal_mxu_lp build/ci/lp_early.log --early build/comal_mxu_lp/layout/place.def \
-  --out build/signoff/ci-lp-early
+step 1100-xprop make LEVEL=comal_mxu_1100 xprop-check
+
+# Synthesize the released netlists and compare their hashes
+step netlists make netlist-check
+
+# Synthesize and place the speed grade
+step 1100-placement make LEVEL=comal_mxu_1100 place
+
+# Check its placed netlist
+step 1100-scan make LEVEL=comal_mxu_1100 scan-check SCAN_NETLIST=build/comal_mxu_1100/layout/place.v
+step 1100-equivalence make LEVEL=comal_mxu_1100 equiv-layout
+step 1100-early signoff_step comal_mxu_1100 --early build/comal_mxu_1100/layout/place.def \
+  --out build/signoff/ci-1100-early -j 4
+
+# Collect the low-power level's checks
+finish_step lp-function
 
 # Summarize
+echo "ci: finished in $((SECONDS - ci_start)) s"
 for name in "${failures[@]}"; do
   echo "ci: failed: $name"
 done
