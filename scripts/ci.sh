@@ -82,6 +82,14 @@ signoff_step() {
   local level=$1
   shift
   signoff run "signoff/$level.toml" "$@" 2>&1 | verdict_filter
+  local statuses=("${PIPESTATUS[@]}")
+  if [ "${statuses[0]}" -ne 0 ]; then
+    echo "ci: the sign-off command exited with ${statuses[0]}"
+  fi
+  if [ "${statuses[1]}" -ne 0 ]; then
+    echo "ci: no sign-off verdict that leaves nothing failed"
+  fi
+  [ "${statuses[0]}" -eq 0 ] && [ "${statuses[1]}" -eq 0 ]
 }
 
 rm -rf build/ci
