@@ -101,14 +101,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's function checks (lock, design, bench,
-coverage, mutants), the four-state reset run, the flow through placement with its floorplan
-check, a scan shift through every chain of the placed netlist, the equivalence proof of the
-placed netlist against the RTL, and the sign-off command's early run on the placed design. It
-then places the dense level with its floorplan check and runs the early check on it. For the
-low-power level it runs the function checks on its RTL, the four-state reset run, its synthesis
-and placement with the floorplan check, the scan shift, the equivalence proof and the early
-check. It ends with a line giving the passed and failed steps, and took about 24 minutes.
+It runs the reference model's tests and, for every level, the sign-off command's function checks
+(lock, design, bench, coverage, mutants) and the four-state reset run. Those of `comal_mxu` also
+cover `comal_mxu_dense`, which has the same design file and RTL. For the released levels it
+synthesizes both netlists again and requires each to equal its released SHA-256 in
+`designs/released_netlists.sha256` (`make netlist-check`). Their placement, scan shift,
+equivalence proofs and early runs are left to the release run (`make signoff`). For the speed
+grade `comal_mxu_1100` it runs its synthesis and placement with the floorplan check, a scan shift
+through every chain of the placed netlist, the equivalence proof of the placed netlist against the
+RTL, and the sign-off command's early run on the placed design. Two function checks run at a time
+on four cores each, one in the background with its own log in `build/ci/`. It ends with a line
+giving the passed and failed steps, and took about 12 minutes on eight cores.
 
 The layout targets build release 1.0 by default. `LEVEL=comal_mxu_dense` on the make command line
 builds the dense level instead, in `build/comal_mxu_dense/`, from the same synthesized netlist.
@@ -130,6 +133,8 @@ which `designs/comal_mxu_lp.json` synthesizes with the define `COMAL_LOW_POWER`.
 | `make views` | the hand-off folder, and the level's committed text views in `views/` rewritten from it |
 | `make readme-picture` | `doc/floorplan.png`, `doc/floorplan_dense.png`, `doc/floorplan_lp.png` and `doc/layout.png` |
 | `make signoff-record` | the level's results, then the sign-off command with `--record`, which renews its rows of `runs/signoff.csv` |
+| `make netlist-check` | both released netlists synthesized again and compared with their hashes in `designs/released_netlists.sha256` |
+| `make netlist-hashes` | that file written anew from fresh netlists, for a new release only |
 | `make signoff` | every result of the three levels from a clean checkout to GDS and the hand-off folders, the project's own checks on each, then the sign-off command on each level with the release bars, the low-power level's last |
 
 Each stage is redone only when the contents of its inputs change. `scripts/read_views.tcl` reads a
