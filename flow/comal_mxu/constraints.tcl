@@ -2,6 +2,16 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
+# Where the settings ask for it, read the constraints again on the extracted wires, so that the
+# register that the port budgets name stands nearest the mean arrival of the extracted tree at both
+# corners, as sign-off picks it at each. Read on the unextracted tree, the speed grade's views named
+# a register 4.2 ps ahead of the mean at the fast corner, and read with them the fill port's hold
+# showed -0.22 ps, where sign-off found no miss.
+if {[info exists views_constraints_on_extraction] && $views_constraints_on_extraction} {
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  read_constraints $::env(LAYOUT_SDC)
+}
+
 # port budgets refer to the register nearest the mean arrival, by name
 set constraints_file $::env(LAYOUT_CONSTRAINTS)
 write_sdc $constraints_file

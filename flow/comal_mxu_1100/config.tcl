@@ -34,3 +34,8 @@ set hold_margin 5
 # again. On the first routed layout 1,073 of 3,669 hold buffers met hold with that margin without
 # any hold buffer on their paths.
 set eco_hold_removal_margin 5
+
+## hand-off views
+
+# The constraint views name the register for the port budgets on the extracted tree.
+set views_constraints_on_extraction 1
