@@ -54,11 +54,20 @@ set port_groups {
   scan_out   {north clk 555}
 }
 set fabric_scan_bit 15
-set die_size [dict get {comal_mxu {174.528 116.370} comal_mxu_dense {159.570 106.380} comal_mxu_lp {159.570 106.380}} $level]
+set die_size [dict get {comal_mxu {174.528 116.370} comal_mxu_dense {159.570 106.380} comal_mxu_lp {159.570 106.380}
+                        comal_mxu_1100 {159.570 106.380}} $level]
 set edge_layers {west {M4 M6} east {M4 M6} south {M5} north {M5}}
 set supply_layers {M8 M9}
 set corners {slow typical fast}
 set mode_clocks {func {clk 1111 hclk 2000} shift {clk 10000 hclk 10000}}
+
+# The speed grade runs clk at 909 ps, and its other core ports keep half of that.
+if {$level eq "comal_mxu_1100"} {
+  set mode_clocks {func {clk 909 hclk 2000} shift {clk 10000 hclk 10000}}
+  foreach base {rst_n scan_in scan_out} {
+    dict set port_groups $base [lreplace [dict get $port_groups $base] 2 2 455]
+  }
+}
 
 set failures {}
 
