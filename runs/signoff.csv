@@ -18,6 +18,26 @@ comal_mxu,setup_slack_ns,0.122209
 comal_mxu,synth_cells,47763
 comal_mxu,timed_endpoints,45720
 comal_mxu,wire_length_um,225276
+comal_mxu_1100,bench_half_load_cycles,8626
+comal_mxu_1100,bench_mac_efficiency_pct,96.76
+comal_mxu_1100,bench_packing_fill_stalls,458
+comal_mxu_1100,bench_packing_latency_cycles,368
+comal_mxu_1100,bench_window_end_ns,15483.5
+comal_mxu_1100,bench_window_start_ns,93.173
+comal_mxu_1100,cell_area_um2,7232.41
+comal_mxu_1100,core_area_um2,15844.8
+comal_mxu_1100,die_area_um2,16975.1
+comal_mxu_1100,excepted_endpoints,96
+comal_mxu_1100,exceptions,7
+comal_mxu_1100,hold_slack_ns,0.001773
+comal_mxu_1100,max_delays_ns,0.909
+comal_mxu_1100,period_ns,0.909
+comal_mxu_1100,power_mw,72.5686
+comal_mxu_1100,setup_slack_ns,0.046307
+comal_mxu_1100,std_cell_power_mw,26.5001
+comal_mxu_1100,synth_cells,46867
+comal_mxu_1100,timed_endpoints,45432
+comal_mxu_1100,wire_length_um,224043
 comal_mxu_dense,bench_half_load_cycles,8626
 comal_mxu_dense,bench_mac_efficiency_pct,96.76
 comal_mxu_dense,bench_packing_fill_stalls,458
