@@ -184,6 +184,19 @@ proc timer_group {name} {
   return [expr {[dict exists $::groups $inst] ? [dict get $::groups $inst] : ""}]
 }
 
+# Worst setup slack through a pin at the slow corner, where setup binds, or - elsewhere or on no path
+# A search for paths frees the path ends of the one before, so call this only once they are read.
+proc setup_through {pin corner} {
+  if {$corner ne "slow"} {
+    return -
+  }
+  set ends [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return -
+  }
+  return [format %.2f [tcl::mathfunc::min {*}[lmap path_end $ends {get_property $path_end slack}]]]
+}
+
 # Time every hold buffer in one mode at one corner, and write one line each
 proc time_scene {scene} {
   global gate_labels
@@ -378,7 +391,7 @@ proc time_scene {scene} {
                [join [lsort -unique [dict values $captures]] ,] [join [lsort -unique [dict values $launches]] ,] \
                [join $capture_groups ,]]
     if {[llength $ends] == 0} {
-      puts $handle [join [concat $row {- - - - - - - -}] \t]
+      puts $handle [join [concat $row {- - - - - - - -} [list [setup_through $through $wanted]]] \t]
       continue
     }
     incr timed
@@ -413,7 +426,8 @@ proc time_scene {scene} {
       fail "$scene: the path through $name from $launch to $capture is in no group"
     }
     puts $handle [join [concat $row [list [format %.2f $slack] [format %.2f $delay] [dict size $on_path] \
-                                       [dict get $captures $capture] $launch_group $capture_group $launch $capture]] \t]
+                                       [dict get $captures $capture] $launch_group $capture_group $launch $capture \
+                                       [setup_through $through $wanted]]] \t]
   }
   close $handle
   note "$scene: $timed of [llength $holds] buffers on timed hold paths, done in [expr {[clock seconds] - $start}] s"
@@ -493,7 +507,7 @@ foreach scene $scenes {
   set handle [open $::env(HOLD_OUT)/$scene.tsv]
   while {[gets $handle line] >= 0} {
     set fields [split $line \t]
-    if {[llength $fields] != 15} {
+    if {[llength $fields] != 16} {
       fail "$scene: unparsed line '$line'"
     }
     set name [lindex $fields 0]
@@ -572,7 +586,7 @@ set handle [open $listing w]
 set header {buffer cell capture_class launch_group capture_group needed_by least_slack_without_ps endpoint
             endpoints launch_points endpoint_classes launch_groups capture_groups}
 foreach scene $scenes {
-  lappend header ${scene}_slack_ps ${scene}_hold_delay_ps ${scene}_hold_cells
+  lappend header ${scene}_slack_ps ${scene}_hold_delay_ps ${scene}_hold_cells ${scene}_setup_slack_ps
 }
 puts $handle [join $header \t]
 foreach name [lsort -dictionary [dict keys $classified]] {
@@ -581,7 +595,7 @@ foreach name [lsort -dictionary [dict keys $classified]] {
   set line [list $name $cell $class $launch $capture $need [expr {$least eq "" ? "-" : [format %.2f $least]}] \
               $endpoint $endpoints $launches $classes $launch_groups $capture_groups]
   foreach scene $scenes {
-    lappend line {*}[lrange [dict get $rows $name $scene] 0 2]
+    lappend line {*}[lrange [dict get $rows $name $scene] 0 2] [lindex [dict get $rows $name $scene] 8]
   }
   puts $handle [join $line \t]
 }
@@ -655,6 +669,44 @@ foreach scene $scenes {
                          $scene $timed $needed $worst $least]
 }
 
+# setup slack through the buffers at the slow corner, by bands
+set setup_bands {25 50 100}
+set setup_lines {}
+foreach scene $scenes {
+  if {![string match *_slow $scene]} {
+    continue
+  }
+  set timed 0
+  set least ""
+  set least_name ""
+  set counts [lrepeat [llength $setup_bands] 0]
+  dict for {name row} $rows {
+    set setup [lindex [dict get $row $scene] 8]
+    if {$setup eq "-"} {
+      continue
+    }
+    incr timed
+    if {$least eq "" || $setup < $least} {
+      set least $setup
+      set least_name $name
+    }
+    foreach band $setup_bands index [lsearch -all $setup_bands *] {
+      if {$setup < $band} {
+        lset counts $index [expr {[lindex $counts $index] + 1}]
+      }
+    }
+  }
+  if {$timed == 0} {
+    fail "$scene: no hold buffer on a timed setup path"
+  }
+  set bands [lmap band $setup_bands count $counts {format "%d under %d ps" $count $band}]
+  lappend setup_lines [format "  %-12s %5d on timed setup paths, least setup slack %.1f ps (%s), %s" \
+                         $scene $timed $least $least_name [join $bands {, }]]
+}
+if {[llength $setup_lines] == 0} {
+  fail "no scene at the slow corner, so setup through the buffers is not timed"
+}
+
 # report
 set report $::env(HOLD_OUT)/hold_buffers.txt
 set handle [open $report w]
@@ -677,6 +729,11 @@ puts $handle "scene that needs a chain may need only part of it."
 puts $handle ""
 puts $handle "Scenes"
 foreach line $scene_lines {
+  puts $handle $line
+}
+puts $handle ""
+puts $handle "Setup slack of the worst setup path through each buffer, at the slow corner"
+foreach line $setup_lines {
   puts $handle $line
 }
 set columns [concat pins $columns]
