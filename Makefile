@@ -33,7 +33,8 @@ PARENT_SETTINGS_comal_mxu_1100 := flow/comal_mxu_dense/config.tcl flow/comal_mxu
 PARENT_SETTINGS := $(PARENT_SETTINGS_$(LEVEL))
 PIN_REFERENCE := $(if $(filter comal_mxu_lp comal_mxu_1100,$(LEVEL)),views/comal_mxu_dense.lef)
 THREADS := 8
-FLOW_HOME ?= /opt/orfs/flow
+# The flow installation, which synthesis and the layout scripts read from the environment
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 SYNTH_DIR := $(BUILD)/$(SYNTH_LEVEL)/synth
