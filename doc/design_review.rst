@@ -405,6 +405,82 @@ specification).
        the frozen levels' DEFs and views unchanged, and ended SIGNOFF PASS on each level in 86
        minutes (run record "Release 1.2 sign-off of the three levels from a clean checkout").
 
+Review of the speed grade
+-------------------------
+
+The plan of the speed grade was reviewed in the same way by one reader who had no part in it,
+hunting failures against the budgets, from the requirements, the plan, the low-power level's
+locked limits, the project's RTL, constraints, committed views and run records. These figures
+were recomputed and held: the stage budget of about 715 ps, the power goals (29.6 mW of cells,
+about 24.3 mW in the SRAM views and 22.0 mW of SRAM estimates against 76.0 mW), idle block power
+near 2.3 mW, static IR near 2.3%, about 300 cycles of margin above 95% sustained efficiency, and
+hold, skew and the spread of the port registers, which do not depend on the period. Rows DR-19
+to DR-22 are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 24 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-19
+     - high
+     - Input ports that fan out. In the low-power level's slow view ``rst_n`` has a 187.8 ps setup
+       arc, because the raw pin reaches the 13 gate-enable registers, ``res_ready`` 195.4 ps into
+       258 enable loads and ``fill_valid`` 152.7 ps. At 909 ps from the 270.4 ps mean insertion
+       delay, ``rst_n`` misses by 37 ps at its 455 ps budget and ``res_ready`` keeps 10 ps before
+       the derate. The plan's figures inside the block left out the 33 ps of uncertainty.
+     - The port paths are listed with their budgets (476 ps and 431 ps inside the block). If the
+       level's timing reports show the miss, the gate enables take the registered reset and
+       ``res_ready`` is registered at the port or drives a buffer tree beside the result
+       registers, under ``COMAL_SPEED``.
+     - Sign-off slack on every port path in both modes, by port group, in the run record; the
+       core-reset runs of the locked bench on the level's netlists.
+     - Passed without RTL change: the level's reports did not call for one. On the final layout
+       at the slow corner in ``func``, ``rst_n`` keeps +112.7 ps, ``res_ready`` +144.8 ps, the fill
+       inputs +102.6 ps, ``fill_ready`` +202.2 ps and the result outputs +248.4 ps, and every port
+       group keeps over 5.5 ns in ``shift`` (run record "Speed grade"). The sign-off run's bench
+       and gate-level checks passed on the level's netlists.
+   * - DR-20
+     - medium
+     - The starting slack came from the wrong netlist. The plan's 141.5 ps is the dense level's.
+       The speed grade starts from the low-power netlist, which signed off with +37.0 ps (1,089.2
+       ps minimum period), so the gap to 909 ps is about 180 ps, not 60 ps.
+     - The plan starts from the low-power level, and closure first wins back its power recovery and
+       bank-gate skew.
+     - A first placement at 909 ps, with worst slack by path class before and after each step.
+     - Passed: the first placement at 909 ps read -33.2 ps at ideal clocks, on the RMW arbiter's
+       entry state into the read address, with no power recovery and no bank-gate tap. Fencing
+       each PE row in its own band took it to +37.6 ps, and no RTL change was needed. Worst slack
+       by path class at placement, clock tree, routing and ECO stage is in the run record "Speed
+       grade".
+   * - DR-21
+     - medium
+     - CI time. CI aims at 20 minutes and already took about 24 with the low-power level's steps.
+       A fourth level's function checks, synthesis, placement and early run add about eight
+       minutes more.
+     - CI keeps the new level's steps and, for the released levels, their function checks and a
+       check that each synthesized netlist is unchanged. Their placement, scan, equivalence and
+       early runs move to the release run, and the README says so.
+     - CI's log and its time in the README.
+     - Passed: CI on a clean checkout of 6bcac28, with an empty home folder and no environment
+       but the command path, ran its 12 steps in 736 s (about 12 minutes) on eight cores, and the
+       README gives that time and the steps left to the release run.
+   * - DR-22
+     - low
+     - The RMW read was named as a limiting path. Its read data are registered beside the SRAM
+       pins, with 723 ps of setup slack in release 1.0. The limiting stage is the 96-bit add from
+       the stored sum to the write sum.
+     - The add stage is named as the path to close, and placed compactly.
+     - Worst slack by path class in the run record.
+     - Passed: the RMW add stage kept +145.6 ps of setup slack at the slow corner after routing
+       and the ECO stage, the RMW arbiter +147.7 ps and the PE align-and-add +46.3 ps, which is
+       the level's worst register class (run record "Speed grade").
+
 Review of release 1.0
 ---------------------
 

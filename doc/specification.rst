@@ -791,6 +791,94 @@ violation. The ECO stage reads the constraints again once it has extracted the w
 sign-off reads them, so that the port budgets refer to the extracted tree, and repairs hold to
 2 ps.
 
+Speed grade
+-----------
+
+The production die also wants a faster part, so a fourth level, ``comal_mxu_1100``, closes the
+low-power level's netlist at 909 ps (1.1 GHz) at the same slow corner, with the same
+uncertainties and derates. It has the low-power level's die, core, macro places, pins, modes,
+scan chains and register map, so a chip can take either block. Its design file,
+``designs/comal_mxu_1100.json``, gives clk a period of 0.909 ns and defines ``COMAL_LOW_POWER``,
+and the level is synthesized at 909 ps into ``build/comal_mxu_1100/synth``. Its settings,
+``flow/comal_mxu_1100/config.tcl``, read the low-power level's and change only what is given
+below. You build it with ``LEVEL=comal_mxu_1100`` on the make command line.
+
+The RTL is the low-power level's. The plan allowed RTL changes under a second define,
+``COMAL_SPEED``, each only where a timing report of this level called for it: the gate enables'
+reset term taken from the first reset register, ``res_ready`` registered at the port, and splits
+of the drain's rounding and of the RMW unit's 96-bit add. No report did, since the layout below
+met 909 ps with margin on every path class and port group, so the define is not used and the
+netlist differs from the low-power level's only by synthesis at the shorter period.
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Item
+     - 1,111 ps
+     - 909 ps
+   * - Setup uncertainty
+     - 33
+     - 33
+   * - OCV (5% on the launch and capture clock paths)
+     - about 65
+     - about 55
+   * - Scan flop clock-to-output and setup (SDFHx1 at SS)
+     - about 105
+     - about 105
+   * - Logic in a stage within one clock group
+     - about 900
+     - about 715
+
+The port budgets outside the block are absolute and stay as in section "Port budgets", since the
+NoC router beside the block does not get faster: 400 ps on ``fill_valid``, ``fill_data`` and
+``res_ready``, 445 ps on ``fill_ready``, ``res_valid`` and ``res_data``, and 1,000 ps on the AHB
+ports at 2,000 ps. Inside the block a fill input then keeps 909 - 400 - 33 = 476 ps and a result
+output 431 ps, both counted from the mean clock arrival. The other core ports (``rst_n``,
+``scan_en``, ``scan_mode`` and the core scan chains) keep half the period, 455 ps, and the
+fabric chain's ``scan_in[15]`` and ``scan_out[15]`` half the hclk period, 1,000 ps. The crossings
+between the clocks are bounded to 909 ps, one period of the faster clock, so that a Gray pointer
+cannot change twice within the bound. The level's functional constraints are
+``sdc/comal_mxu_1100_func.sdc``, and shift mode keeps ``sdc/comal_mxu_shift.sdc``.
+
+Synthesis at 909 ps gives 46,875 cells and 10,143.6 um2 with the SRAMs, against 45,450 cells and
+9,996.2 um2 at 1,111 ps, since the mapper builds the long stages faster.
+
+Placement
+~~~~~~~~~
+
+Each PE row is fenced into its own band of the array for global placement, row 0 at the top and
+row 7 at the bottom, each band a whole number of cell rows. The dense and low-power levels fence
+the rows only into halves, and the order inside a half is then free. At 909 ps that left rows 6
+and 7 with their last column at the array's west side, so RMW unit 1's row buffers, their gates
+and its completion counts were drawn 80 um west of the unit. The unit's arbiter then missed by
+33.2 ps at ideal clocks, and its clock tree crossed the south-east SRAM with a root branch that
+overflowed global routing by one track. With the bands, every row drains at the array's east
+edge beside its unit, the worst placed slack at ideal clocks is +37.6 ps, and global routing ends
+with no overflow, which this level requires before detailed routing.
+
+Repair and hold
+~~~~~~~~~~~~~~~
+
+Setup slack is kept for the clock, so the power recovery of the low-power level is left out.
+Repair uses SLVT cells on the critical paths, 9.4% of the cells on the final layout.
+
+Hold is repaired at global routing 5 ps past the check. On the first routed layout, of the 7,314
+endpoints within 20 ps of hold on the global routes, 99% lost at most 4.8 ps of hold slack once
+the wires were extracted and the median gained 0.2 ps (``scripts/hold_gap.py`` on the endpoint
+listings that routing and the ECO stage write), so 5 ps covers all but the last 1%, which the ECO
+stage repairs on the extracted wires. The ECO stage then takes out every hold buffer that the
+final extraction shows is not needed: one at a time, each only while the worst hold path through
+it keeps 5 ps of hold at both corners and in both modes without the buffer's own delay. It routes
+the joined nets again and times the block once more. On the final layout this took the hold
+buffers from 3,669 to 1,425, and of those, 13 meet hold with that margin without any hold buffer
+on their paths, against 1,073 before. Hold buffers stay off the setup-critical paths: the worst
+setup path through any of them keeps 102.6 ps at the slow corner, where the level's worst path
+keeps 36.1 ps in the same reading (``scripts/hold_buffers.tcl``).
+
 Timing plan
 -----------
 
