@@ -249,3 +249,58 @@ decided something.
      - 0 beyond stock rules
      - 7,509.3 (1.0), 7,498.1 (dense), 7,317.7 (low-power)
      - signoff_release_1_2.rst
+   * - speed grade, first placement, PE rows fenced in halves
+     - 16d41c3
+     - 5
+     - placement and global route: one gcell over capacity, stopped
+     - -33.2 (placed, ideal clocks)
+     - not recorded
+     - not reached
+     - 1 gcell
+     - not routed
+     - not recorded
+     - speed_grade.rst
+   * - speed grade, each PE row in its own band
+     - 77aec55
+     - 5
+     - routed, GDS, ECO stage with the hold-buffer removal step
+     - +35.9 (router's extraction)
+     - 0
+     - +2.4 (router's extraction)
+     - 0
+     - 0 (router)
+     - 7,232.4
+     - speed_grade.rst
+   * - speed grade, sign-off record
+     - 77aec55, recorded at c4b0e9c
+     - 5
+     - routed, GDS, hand-off views, SIGNOFF PASS
+     - +46.3 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,232.4
+     - speed_grade.rst, signoff.csv
+   * - speed grade, views written on the extracted tree
+     - 40baadb
+     - 5
+     - hand-off views read back as chip integration reads them, every step passing
+     - +36.1 (views, slow)
+     - 0
+     - +3.9 (views, fast; -0.22 before)
+     - 0
+     - 0 (router)
+     - 7,232.4
+     - speed_grade.rst
+   * - release 1.3, four levels
+     - c4b0e9c
+     - 5
+     - clean checkout to GDS and hand-off, SIGNOFF PASS with the release bars on all four levels
+     - +122.2 (1.0), +141.5 (dense), +37.0 (low-power), +46.3 (speed grade)
+     - 0
+     - +8.3 (1.0), +4.0 (dense), +7.1 (low-power), +1.8 (speed grade)
+     - 0
+     - 0 beyond stock rules
+     - 7,509.3 (1.0), 7,498.1 (dense), 7,317.7 (low-power), 7,232.4 (speed grade)
+     - signoff_release_1_3.rst

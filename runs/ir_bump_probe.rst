@@ -274,3 +274,57 @@ The hot spot is again the south-east RMW SRAM. The base feed stays over 3% at (a
 points below the dense level, and the column on every M9 pair, which the dense level needs, keeps
 the low-power level at 2.24%.
 
+
+The speed grade
+---------------
+
+The probe ran again on the speed grade's layout (DEF 304e124a, commit 77aec55), whose grid and
+pins are the low-power level's and whose block draws 72.6 mW at (a) as sign-off counts it, with
+the SRAM power at 1.1 GHz from the level's limits (2.45 mW per 256x64 and 3.06 mW per 128x64 at
+(b)). The runs were made with the commit that records them, and each run folder lies under
+``/var/cache/comal_mxu/ir_probe/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 8 52
+
+   * - Feed
+     - SRAM power
+     - VDD
+     - VSS
+     - Run
+   * - every M9 pin shape (sign-off)
+     - (a)
+     - 2.22%
+     - 1.85%
+     - the level's release sign-off run
+   * - base bumps
+     - (a)
+     - 4.20%
+     - 3.35%
+     - ``comal_mxu_1100-bumps43_2x29_1-pad16-5pt-signoff``
+   * - base bumps
+     - (b)
+     - 2.30%
+     - 1.72%
+     - ``comal_mxu_1100-bumps43_2x29_1-pad16-5pt-spec``
+   * - a column on every M9 pair, 21.4 x 29.1 um, eight points 1.8 um apart under each pad
+     - (a)
+     - 2.73%
+     - 2.51%
+     - ``comal_mxu_1100-bumps21_4x29_1-pad16-8pt-at5_76x9_54-signoff``
+
+From the reports::
+
+    comal_mxu_1100-bumps43_2x29_1-pad16-5pt-signoff
+    fail drop/VDD: 4.2043 % (at most 3), 29.4 mV at g_rmw[1].u_rmw.u_high.u_macro (152.896, 19.104)
+    fail drop/VSS: 3.3501 % (at most 3), 23.5 mV at g_rmw[0].u_rmw.u_high.u_macro (152.896, 87.168)
+    comal_mxu_1100-bumps21_4x29_1-pad16-8pt-at5_76x9_54-signoff
+    drop/VDD 2.7273 % (at most 3), 19.1 mV at g_rmw[1].u_rmw.u_high.u_macro (152.896, 19.104)
+    drop/VSS 2.5133 % (at most 3), 17.6 mV at g_rmw[0].u_rmw.u_high.u_macro (152.896, 87.168)
+
+The base feed fails on both rails at (a), and the hot spots are the RMW units' upper SRAMs at
+the east edge, as on the other levels. The column on every M9 pair, which the dense and
+low-power levels need too, keeps the speed grade within 3% on both rails, with 0.27 points of
+margin on VDD. That is the feed the speed grade needs, and a denser feed or a redistribution
+strap along each M9 pin is safer. At the specification's SRAM power alone the base feed passes.

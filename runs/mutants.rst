@@ -130,3 +130,11 @@ and the mutant passes. The testbench is locked for this release, so the test tha
 it, polling STATUS back to back around each tile's last beat and holding the first BUSY 0 to a
 DONE equal to the tiles sent, is not added. The sign-off command's proof did not decide whether
 the mutant changes an output, so it stays a survivor, and the RTL is not changed for it.
+
+The speed grade
+---------------
+
+The speed grade has the low-power level's RTL and defines, so the sign-off command draws the
+same mutants. Its run in the release 1.3 sign-off of commit c4b0e9c passed the mutants check with
+the same two survivors, 92 and 109, and neither test above was added, since the testbench is
+locked.
