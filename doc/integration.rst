@@ -12,7 +12,10 @@ The block comes in two layouts of the same netlist, ports and constraints. Relea
 describe a cell named ``comal_mxu``, so a chip reads one set or the other. The sections below
 describe release 1.0. The section "Dense level" gives what differs for the dense level. Unless a
 figure names another run, a release 1.0 figure comes from the layout run at commit 79c1c49,
-which later runs rebuilt unchanged up to release 1.0, and the checks made on that layout.
+which later runs rebuilt unchanged up to release 1.0, and the checks made on that layout. Two
+more layouts for the production die share the dense level's die and pins: the low-power level
+(``comal_mxu_lp``) and its speed grade at 1.1 GHz (``comal_mxu_1100``), each in a section of its
+own below.
 
 Outline and placement
 ---------------------
@@ -748,6 +751,150 @@ in x and 29.1 um in y with eight feed points under each, gives 2.24% on VDD and 
 that power, within 3%. This is the feed that the dense level needs too, and the low-power level's
 lower current leaves it 0.75 points more margin. A chip that feeds the M9 pins along their length
 gets 1.82% on VDD and 1.52% on VSS.
+
+Speed grade
+-----------
+
+The speed grade, ``comal_mxu_1100``, is the low-power level's block closed at a core clock of
+909 ps (1.1 GHz) at the same slow corner. It has the low-power level's die, core, macro places,
+ports, modes, scan chains, reset behaviour and register map, and every signal pin stands where
+the dense and low-power levels' LEF views have it, on the same layer and with the same shape, so
+a chip can take any of the three in one place. Its views in ``views/`` are named
+``comal_mxu_1100.lef``, ``comal_mxu_1100_slow.lib`` and so on, and describe the cell
+``comal_mxu``. Its figures come from its layout of commit 77aec55, which later commits build
+unchanged.
+
+Run ``clk`` at 909 ps and ``hclk`` at 2,000 ps. The port budgets outside the block are the other
+levels' in picoseconds (400 ps on the fill inputs and ``res_ready``, 445 ps on ``fill_ready`` and
+the result outputs, 1,000 ps on the AHB ports), so the chip's fill source and result sink must
+meet them at the faster clock. ``rst_n``, ``scan_en``, ``scan_mode`` and the core scan chains get
+455 ps, half the period, and the fabric chain half of ``hclk``'s, as before. The SDC views hold the
+crossings between the two clocks to 909 ps.
+
+The clock figures come from the skew check with the extracted parasitics of each corner, and
+count the SRAM pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 12 12 16
+
+   * - Corner
+     - clk registers, least to greatest
+     - SRAM clock pins
+     - clk register mean
+     - clk skew with the SRAM pins
+     - hclk mean
+   * - slow
+     - 246.2 to 287.7 ps
+     - 218.5 to 242.0 ps
+     - 263.3 ps
+     - 69.2 ps
+     - 280.9 ps
+   * - typical
+     - 177.3 to 212.9 ps
+     - 157.3 to 175.8 ps
+     - 192.4 ps
+     - 55.6 ps
+     - 207.0 ps
+   * - fast
+     - 138.9 to 171.4 ps
+     - 122.3 to 138.2 ps
+     - 152.9 ps
+     - 49.1 ps
+     - 163.4 ps
+
+The pin capacitance of ``clk`` is 7.168, 7.258 and 7.398 fF at the slow, typical and fast
+corners, and that of ``hclk`` 0.811, 0.840 and 0.888 fF.
+
+The arcs below move the most against the low-power level. The block needs more hold at its fill
+inputs, about 56 ps more at the slow corner and 28 ps at the fast corner, so close the fill
+source's hold against these views. The AHB inputs need up to 28 ps more setup and up to 28 ps
+more hold at the slow corner, and the clock-to-output arcs are about 40 ps shorter.
+
+.. list-table:: Arcs of the Liberty views (ps), read by ``scripts/read_views.tcl``
+   :header-rows: 1
+
+   * - Arc
+     - Low-power slow
+     - Low-power fast
+     - Speed grade slow
+     - Speed grade fast
+   * - ``fill_data[0]`` hold
+     - 123.19
+     - 87.17
+     - 179.25
+     - 115.12
+   * - ``hready`` hold
+     - 170.69
+     - 107.77
+     - 199.01
+     - 123.11
+   * - ``haddr[2]`` hold
+     - 211.92
+     - 128.95
+     - 222.91
+     - 134.22
+   * - ``haddr[2]`` setup
+     - -19.89
+     - -22.89
+     - 8.02
+     - -7.90
+   * - ``hclk`` to ``hrdata[0]``
+     - 455.94
+     - 250.62
+     - 410.86
+     - 230.30
+   * - ``clk`` to ``res_valid``
+     - 452.64
+     - 250.97
+     - 412.81
+     - 227.32
+
+Read as chip integration reads them, with the hand-off SPEF, the views give 36.1 ps of worst
+setup slack in ``func`` at the slow corner and 3.9 ps of hold slack at the fast corner.
+
+The sustained workload draws the following at each corner (``make LEVEL=comal_mxu_1100
+corner-power`` on its layout), with the SRAM figures from the kit's typical SRAM views as for the
+low-power level.
+
+.. list-table:: Power of the sustained workload (mW), speed grade
+   :header-rows: 1
+
+   * - Corner
+     - Cells, leakage
+     - Cells, total
+     - SRAMs, leakage
+     - SRAMs, total
+     - Block
+   * - slow
+     - 0.658
+     - 22.70
+     - 1.031
+     - 23.99
+     - 46.68
+   * - typical
+     - 0.076
+     - 26.90
+     - 1.031
+     - 23.99
+     - 50.89
+   * - fast
+     - 0.044
+     - 35.38
+     - 1.031
+     - 23.99
+     - 59.36
+
+With nothing queued and the clock running, the block draws 2.24 mW at the typical corner, 1.03
+mW of it SRAM leakage (the power check's idle run).
+
+The grid is the low-power level's. Fed from bumps, the speed grade needs more than the base feed
+of eight bumps per rail about 52 um apart: that drops 4.20% on VDD and 3.35% on VSS at the SRAM
+power that sign-off counts (2.30% and 1.72% at the specification's SRAM power at 1.1 GHz alone).
+Feed it with a bump column on every M9 pair, pads 21.4 um apart in x and 29.1 um in y with eight
+feed points under each, which gives 2.73% on VDD and 2.51% on VSS at that power, or more densely,
+since that leaves only 0.27 points of margin (run record "IR drop fed from bumps"). A chip that
+feeds the M9 pins along their length gets 2.22% on VDD and 1.85% on VSS.
 
 Timing and power views
 ----------------------
