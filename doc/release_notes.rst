@@ -1,6 +1,114 @@
 Comal-MXU releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the speed grade, ``comal_mxu_1100``, the production block at a core clock of
+909 ps (1.1 GHz) at the same slow corner, uncertainties and derates. It is the low-power level's
+RTL, with ``COMAL_LOW_POWER`` defined and no further change, synthesized at 909 ps and laid out in
+the same die with the same pins and macro places, so a chip can take any of the three production
+layouts in one place. Releases 1.0, 1.1 and 1.2 (``comal_mxu``, ``comal_mxu_dense`` and
+``comal_mxu_lp``) stay as released: make still builds their layouts to the same DEFs, their
+committed views are unchanged, and synthesis gives their netlists byte for byte.
+
+Contents of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The design file ``designs/comal_mxu_1100.json`` (clk at 0.909 ns, ``COMAL_LOW_POWER``), the
+  functional constraints ``sdc/comal_mxu_1100_func.sdc`` with the crossings bounded to 909 ps and
+  the reset and core scan ports at half the period, and the sign-off configuration
+  ``signoff/comal_mxu_1100.toml`` with the level's limits.
+* The level's settings in ``flow/comal_mxu_1100/config.tcl``: each PE row fenced in its own band,
+  no power recovery, hold repaired at global routing with a 5 ps margin, no global-routing
+  overflow allowed, and the ECO stage's step that takes out hold buffers that the final
+  extraction shows unneeded.
+* The level's text views in ``views/`` (``comal_mxu_1100.lef``, a Liberty view per corner and an
+  SDC per mode), with pins equal to the dense and low-power levels'.
+* ``scripts/path_classes.tcl``, the worst setup slack of each path class on a saved layout,
+  ``scripts/hold_gap.py``, which compares each endpoint's hold slack at global routing with the
+  final extraction's, and the setup slack through each hold buffer in
+  ``scripts/hold_buffers.tcl``.
+* ``make signoff`` with the fourth level, and CI with the level's function checks, placement,
+  scan shift, equivalence and early run, while the released levels keep their function checks
+  and a check of their netlists' hashes (``make netlist-check``).
+* The specification's section "Speed grade", the level's integration notes, the run record
+  "Speed grade: layouts of comal_mxu_1100" and the review rows DR-19 to DR-22.
+
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade's figures come from its sign-off run with ``--record`` on the layout of DEF
+304e124a (commit 77aec55), which ended SIGNOFF PASS with 29 checks, and from the project's own
+checks on the same layout (run record "Speed grade: layouts of comal_mxu_1100").
+``make signoff`` on a clean checkout of commit c4b0e9c then built all four levels and ended
+SIGNOFF PASS on each with the release bars, in 93 minutes. It gave the speed grade's figures again
+exactly, and rebuilt the three released levels to their released DEFs and views (run record
+"Release 1.3 sign-off of the four levels from a clean checkout").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``comal_mxu_lp``, 1,111 ps
+     - ``comal_mxu_1100``, 909 ps
+   * - Setup slack, ``clk``, slow corner, ``func``
+     - +37.0 ps
+     - +46.3 ps
+   * - Hold slack, fast corner, both modes
+     - +7.1 ps
+     - +1.8 ps
+   * - Core-domain skew, slow corner, with the SRAM pins
+     - 52.5 ps
+     - 69.2 ps
+   * - Standard-cell power at full load, sign-off groups (goal at the speed grade 29.6 mW)
+     - 22.00 mW
+     - 26.50 mW
+   * - Block power at full load as sign-off counts it (goal at the speed grade 76.0 mW)
+     - 59.85 mW
+     - 72.57 mW
+   * - Idle block power with the SRAM views (limit 4.0 mW)
+     - 2.08 mW
+     - 2.24 mW
+   * - Idle and half-load ratios, typical corner
+     - 4.66% and 56.08% of 22.485 mW
+     - 4.49% and 56.06% of 26.900 mW
+   * - Energy per MAC at full load, with the SRAM views and in standard cells
+     - 1.214 pJ, 0.645 pJ
+     - 1.195 pJ, 0.632 pJ
+   * - Hold buffers, and those not needed at the final extraction
+     - 3,523, 1,073
+     - 1,425, 13
+   * - Placed cells, SLVT share
+     - 51,138, 3.5%
+     - 50,259, 9.4%
+   * - Static IR drop, fed over the M9 pins
+     - 1.82% VDD, 1.52% VSS
+     - 2.22% VDD, 1.85% VSS
+   * - DRC, LVS, router
+     - nothing beyond a stock block's rules, LVS passes, 0 router violations
+     - nothing beyond a stock block's rules, LVS passes, 0 router violations
+
+Known limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The known limits of the low-power level hold for the speed grade, except those on hold buffers,
+setup slack and the bump feed, which are given here. In addition:
+
+* Hold at the fast corner is met with 1.8 ps in sign-off, the least of the four levels. The
+  views read 3.9 ps. A chip that times the block flat should expect a few picoseconds less
+  inside it than the block alone shows.
+* The layout's own extraction, which the routing and ECO stages time and which writes the
+  hand-off SPEF, reads the worst setup path about 10 ps worse than sign-off (+35.9 and +36.1 ps
+  against +46.3 ps). The cause was not traced.
+* Fed from eight bumps per rail about 52 um apart, the drop is 4.20% on VDD and 3.35% on VSS
+  with the SRAM power that sign-off counts (2.30% and 1.72% at the specification's SRAM power
+  alone). A bump column on every M9 pair gives 2.73% and 2.51%, with 0.27 points of margin, and
+  a feed along the pins 2.22% and 1.85%.
+* The saving that power recovery would give was not measured, since the level leaves it out.
+* ``COMAL_SPEED`` is not defined anywhere: no timing report of the level called for the RTL
+  changes that the plan allowed under it.
+
 Release 1.2
 -----------
 
