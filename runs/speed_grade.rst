@@ -24,7 +24,7 @@ Synthesis at 909 ps
      - 9,996.2 um2
      - 10,143.6 um2
 
-The mapper's layout estimate (FLOW-040) missed 909 ps by 7 ps, so the stage budget of the
+Synthesis's own estimate of the layout missed 909 ps by 7 ps, so the stage budget of the
 specification was close enough to go on without RTL changes and to judge the need for them at
 placement.
 
