@@ -59,3 +59,17 @@ give, or a whole-die run of the deck that ends. Neither the command nor the deck
 
 Not checked: the 215 rules from ACTIVE.LUP.1 on over the whole die of either level, seeds beyond
 the first on either level, and the SRAMs, which have no layout in either GDS.
+
+Windows in the release 1.3 run
+------------------------------
+
+The sentence above that a window's GDS does not say which part of the die it covers is wrong. The
+GDS keeps the die's boundary, but its shapes on the device layers are cut to the window. In the
+speed grade's drc check of the release 1.3 run (36 of 176 windows), the bounding box of layer 35
+in each window's GDS is about 11 by 11 um, ``window0`` from 99.14 to 110.32 um in x and 47.76 to
+58.60 um in y, and the 36 boxes stand on a grid of about 10.0 by 9.7 um, which divides the die
+into 16 by 11 windows. These places were read with KLayout's Python module from the run's own
+window files. The command's help states that an ASAP7 die of more than 36 windows is checked on
+36 of them or a fifth, whichever is more, so the sample is the command's design. The coverage of
+the whole die therefore still needs other draws of the command (about 23 for 176 windows, if
+they are independent), which were not run, and the item stays open with the command.
