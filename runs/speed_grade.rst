@@ -288,8 +288,63 @@ the functional constraints and with ``sdc/comal_mxu_shift.sdc``):
 
 In shift mode the script ended with a failure, because its SRAM input class matched no timed
 path: the shift constraints hold ``scan_mode`` high, which holds the SRAM chip enables low. Every
-other class was timed in both modes. Hold at the ports is in the sign-off run below, which
-passed hold in both modes at every corner.
+other class was timed in both modes.
+
+The sign-off command's own timing of the same layout in the release 1.3 run lists the slack of
+each endpoint with its startpoint for each mode and corner. Grouped by the same ports, its worst
+slacks are these (setup at the slow corner, hold at the fast corner, ps):
+
+.. list-table:: Port groups in sign-off
+   :header-rows: 1
+
+   * - Port group
+     - ``func`` setup
+     - ``func`` hold
+     - ``shift`` setup
+     - ``shift`` hold
+   * - from the fill port
+     - 108.6
+     - 2.8
+     - 5,599.6
+     - 2.8
+   * - to ``fill_ready``
+     - 207.3
+     - 91.5
+     - 5,743.3
+     - 91.5
+   * - from ``res_ready``
+     - 148.6
+     - 3.2
+     - 5,639.6
+     - 3.2
+   * - to the result port
+     - 250.7
+     - 46.0
+     - 5,786.7
+     - 46.0
+   * - from ``rst_n``
+     - 114.5
+     - 7.9
+     - 5,660.5
+     - 7.9
+   * - from the AHB inputs
+     - 549.8
+     - 5.3
+     - 5,549.8
+     - 5.3
+   * - to the AHB outputs
+     - 790.8
+     - 54.5
+     - 5,790.8
+     - 54.5
+   * - scan ports
+     - 243.6
+     - 3.7
+     - 5,610.5
+     - 3.7
+
+Hold at the ports reads the same in both modes, and the fill and ``res_ready`` inputs come
+closest, with 2.8 and 3.2 ps.
 
 The fan-out ports that the review named (DR-19) meet without RTL changes: ``rst_n`` reaches the
 13 gate-enable registers with 112.7 ps to spare, and ``res_ready`` its 258 enable loads with
