@@ -42,12 +42,12 @@ with the eleven planted faults of the project's own checks), `comal_mxu_dense`, 
 `comal_mxu_1100` (30 checks each), in 93 minutes (`runs/signoff_release_1_3.rst`). The released
 levels rebuilt to their released DEFs and views, and the speed grade to the layout of its record
 run. Later commits change documents, the hold-buffer report and the Makefile's export of the flow
-folder, and none of them changes a build result. The speed grade's figures below come from its
-record run on that layout, which the release run gave again exactly, those of the low-power level
-from its record run (`runs/low_power_level.rst`), and those of the frozen levels from the release
-1.1 run (`runs/signoff_release_1_1.rst`).
+folder, and none of them changes a build result. The speed grade's figures below come from the
+release run, which gave the figures of its record run on that layout again exactly, those of the
+low-power level from its record run (`runs/low_power_level.rst`), and those of the frozen levels
+from the release 1.1 run (`runs/signoff_release_1_1.rst`).
 
-| Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | `comal_mxu_1100`, `--record` run on the layout of `77aec55` | Run |
+| Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | `comal_mxu_1100`, layout of `77aec55`, release 1.3 run of `c4b0e9c` | Run |
 |---|---|---|---|---|---|---|
 | Core clock `clk`, setup, SS 0.63 V 100 C | 1.111 ns (0.909 ns for `comal_mxu_1100`), slack >= 0 | +122.2 ps `func`, +5,545.7 ps `shift` | +141.5 ps `func`, +5,547.3 ps `shift` | +37.0 ps `func`, +5,403.7 ps `shift` | +46.3 ps `func`, +5,549.8 ps `shift` | sign-off slack check |
 | Fabric clock `hclk`, setup | 2.0 ns, slack >= 0 | +583.7 ps `func` | +583.6 ps `func` | +403.7 ps `func` | +549.8 ps `func` | sign-off slack reports |
