@@ -4,10 +4,11 @@ DESIGN := comal_mxu
 BUILD := build
 
 # level that the layout targets build, set on the command line: comal_mxu (release 1.0), comal_mxu_dense
-# (release 1.1), comal_mxu_lp (release 1.2) or comal_mxu_1100
+# (release 1.1), comal_mxu_lp (release 1.2), comal_mxu_1100 (release 1.3), or the mask revisions comal_mxu_a0
+# and comal_mxu_a1
 FROZEN_LEVELS := comal_mxu comal_mxu_dense
-RELEASED_LEVELS := $(FROZEN_LEVELS) comal_mxu_lp
-LEVELS := $(RELEASED_LEVELS) comal_mxu_1100
+RELEASED_LEVELS := $(FROZEN_LEVELS) comal_mxu_lp comal_mxu_1100
+LEVELS := $(RELEASED_LEVELS) comal_mxu_a0
 LEVEL := $(DESIGN)
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL $(LEVEL) is not one of $(LEVELS))
@@ -15,7 +16,7 @@ endif
 
 # The frozen levels share the netlist of design.json. The low-power level and the speed grade have design
 # files of their own, whose defines select their changes, and each is synthesized into its own folder.
-OWN_NETLIST_LEVELS := comal_mxu_lp comal_mxu_1100
+OWN_NETLIST_LEVELS := comal_mxu_lp comal_mxu_1100 comal_mxu_a0
 ifneq ($(filter $(LEVEL),$(OWN_NETLIST_LEVELS)),)
 DESIGN_FILE := designs/$(LEVEL).json
 SYNTH_LEVEL := $(LEVEL)
@@ -30,8 +31,9 @@ SETTINGS := flow/$(LEVEL)/config.tcl
 # settings files that a level's own settings read first, and the view whose pins it copies
 PARENT_SETTINGS_comal_mxu_lp := flow/comal_mxu_dense/config.tcl
 PARENT_SETTINGS_comal_mxu_1100 := flow/comal_mxu_dense/config.tcl flow/comal_mxu_lp/config.tcl
+PARENT_SETTINGS_comal_mxu_a0 := $(PARENT_SETTINGS_comal_mxu_1100) flow/comal_mxu_1100/config.tcl
 PARENT_SETTINGS := $(PARENT_SETTINGS_$(LEVEL))
-PIN_REFERENCE := $(if $(filter comal_mxu_lp comal_mxu_1100,$(LEVEL)),views/comal_mxu_dense.lef)
+PIN_REFERENCE := $(if $(filter comal_mxu_lp comal_mxu_1100 comal_mxu_a0,$(LEVEL)),views/comal_mxu_dense.lef)
 THREADS := 8
 # The flow installation, which synthesis and the layout scripts read from the environment
 export FLOW_HOME ?= /opt/orfs/flow
@@ -40,8 +42,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SYNTH_DIR := $(BUILD)/$(SYNTH_LEVEL)/synth
 LAYOUT_DIR := $(LEVEL_DIR)/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-# The speed grade has constraints of its own at its faster core clock; shift mode is shared.
-CONSTRAINT_STEM := $(if $(filter comal_mxu_1100,$(LEVEL)),$(DESIGN)_1100,$(DESIGN))
+# The speed grade has constraints of its own at its faster core clock, which the mask revisions share; shift
+# mode is shared by every level.
+SPEED_LEVELS := comal_mxu_1100 comal_mxu_a0
+CONSTRAINT_STEM := $(if $(filter $(SPEED_LEVELS),$(LEVEL)),$(DESIGN)_1100,$(DESIGN))
 SDC := sdc/$(CONSTRAINT_STEM).sdc
 SDC_FUNC := sdc/$(CONSTRAINT_STEM)_func.sdc
 SYNTH_SDC := $(SDC)
@@ -137,9 +141,12 @@ RELEASED_NETLISTS := $(foreach level,$(RELEASED_LEVELS),$(level)=$(call released
 netlist-hashes: synth-levels scripts/netlist_hashes.py
 	python3 scripts/netlist_hashes.py write --reference $(RELEASED_NETLIST_HASHES) $(RELEASED_NETLISTS)
 
-# compare each fresh netlist with its reference hash
+# Compare each fresh netlist with its reference hash. The base revision keeps the speed grade's netlist.
+SAME_NETLISTS := $(call released_netlist,comal_mxu_a0)=$(call released_netlist,comal_mxu_1100)
+
 netlist-check: synth-levels scripts/netlist_hashes.py
-	python3 scripts/netlist_hashes.py check --reference $(RELEASED_NETLIST_HASHES) $(RELEASED_NETLISTS)
+	python3 scripts/netlist_hashes.py check --reference $(RELEASED_NETLIST_HASHES) \
+	  $(addprefix --same ,$(SAME_NETLISTS)) $(RELEASED_NETLISTS)
 
 # pictures for the README and the documents: the placed cells of each level by unit, and release 1.0's
 # routed block

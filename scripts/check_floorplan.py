@@ -16,6 +16,7 @@ LEVELS = {
     "comal_mxu_dense": {"utilization": 0.65, "row_halves": True},
     "comal_mxu_lp": {"utilization": 0.65, "row_halves": True},
     "comal_mxu_1100": {"utilization": 0.65, "row_halves": True},
+    "comal_mxu_a0": {"utilization": 0.65, "row_halves": True},
 }
 ROW_PATTERN = re.compile(r"u_array\.g_row\\?\[(\d)\\?\]\.")
 ROW_COUNT = 8

@@ -60,7 +60,7 @@ def write(reference, netlists):
     print(f"netlists: wrote {reference}")
 
 
-def check(reference, netlists):
+def check(reference, netlists, same=()):
     if not Path(reference).is_file():
         print(f"netlists: FAIL, no reference file {reference}")
         return 1
@@ -96,11 +96,25 @@ def check(reference, netlists):
         print(f"netlists: {' '.join(levels)}: {path}: reference line for no released level")
         failed += 1
 
+    # Compare each level that must keep another level's netlist with that netlist
+    for pair in same:
+        level, other = pair
+        paths = [netlist for netlist in (level, other) if Path(netlist).is_file()]
+        if len(paths) != 2:
+            print(f"netlists: {level} against {other}: a netlist is missing")
+            failed += 1
+            continue
+        equal = Path(level).read_bytes() == Path(other).read_bytes()
+        print(f"netlists: {level}: {file_hash(level)}, {'equal to' if equal else 'DIFFERENT from'} {other}")
+        if not equal:
+            failed += 1
+
     if failed:
         noun = "fault" if failed == 1 else "faults"
         print(f"netlists: FAIL, {failed} {noun} against {reference}")
         return 1
-    print(f"netlists: PASS, {len(netlists)} released netlists equal their reference hashes")
+    print(f"netlists: PASS, {len(netlists)} released netlists equal their reference hashes"
+          f"{f', and {len(same)} equal the netlist that they keep' if same else ''}")
     return 0
 
 
@@ -108,13 +122,21 @@ def main():
     parser = argparse.ArgumentParser(description="Write or check the hashes of the released netlists.")
     parser.add_argument("action", choices=["write", "check"])
     parser.add_argument("--reference", required=True, help="hash file")
+    parser.add_argument("--same", action="append", default=[], metavar="PATH=PATH",
+                        help="with check: a netlist that must equal another one byte for byte")
     parser.add_argument("netlists", nargs="+", metavar="LEVEL=PATH")
     arguments = parser.parse_args()
     netlists = parse_netlists(arguments.netlists)
+    same = []
+    for pair in arguments.same:
+        level, separator, other = pair.partition("=")
+        if not separator or not level or not other:
+            sys.exit(f"netlists: FAIL, argument {pair!r} is not PATH=PATH")
+        same.append((level, other))
     if arguments.action == "write":
         write(arguments.reference, netlists)
         return 0
-    return check(arguments.reference, netlists)
+    return check(arguments.reference, netlists, same)
 
 
 if __name__ == "__main__":

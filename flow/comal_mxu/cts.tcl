@@ -69,12 +69,15 @@ foreach iterm [$core_net getITerms] {
 }
 puts "clock tree: [dict size $macro_clock_pins] SRAMs taken off $core_clock_name"
 
-# ungated registers by unit
+# ungated registers by unit, spare flops by their quarter of the core
 set ungated [dict create]
 foreach iterm [$core_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && ![is_clock_gate $inst]} {
     set unit [lindex [split [plain_name $inst] .] 0]
+    if {[info exists spare_prefix] && [string match ${spare_prefix}* $unit]} {
+      set unit [spare_clock_group $inst]
+    }
     dict lappend ungated $unit $iterm
   }
 }

@@ -25,12 +25,21 @@ proc timing_figures {scenes} {
   return $figures
 }
 
-# Count what a repair must mend: negative slack in any scene, or a broken limit
+# Count what a repair must mend: negative setup slack in any scene, hold slack under the settings'
+# floor (zero by default), or a broken limit
 proc violations {figures} {
+  set floor [expr {[info exists ::eco_hold_floor] ? $::eco_hold_floor : 0}]
   set count 0
   dict for {label values} $figures {
     dict for {kind value} $values {
-      if {$label eq "limits" ? $value > 0 : $value < 0} {
+      if {$label eq "limits"} {
+        set failing [expr {$value > 0}]
+      } elseif {$kind eq "hold"} {
+        set failing [expr {$value < $floor}]
+      } else {
+        set failing [expr {$value < 0}]
+      }
+      if {$failing} {
         incr count
       }
     }
@@ -222,6 +231,7 @@ if {$removing && $markers == 0 && $wiring_faults == 0} {
     }
   }
   set removed 0
+  set refused {}
   set untimed 0
   set joined [dict create]
   foreach name $candidates {
@@ -267,14 +277,20 @@ if {$removing && $markers == 0 && $wiring_faults == 0} {
       }
     }
     remove_buffers $name
+    # The resizer keeps a buffer whose removal would join a net that stays as built, such as the
+    # scan enable tree's input, and says so. Such a buffer stays.
     if {[$block findInst $name] ne "NULL"} {
-      error "eco: hold buffer $name was not taken out"
+      lappend refused $name
+      continue
     }
     incr removed
   }
   puts [format "eco: took out %d of %d hold buffers that keep %.1f ps of hold without them in every scene,\
     %d on no hold path, in %d s" $removed [llength $candidates] $eco_hold_removal_margin $untimed \
     [expr {[clock seconds] - $removal_start}]]
+  if {[llength $refused]} {
+    puts "eco: kept [llength $refused] hold buffers that the resizer would not take out: [join $refused {, }]"
+  }
   set joined_nets {}
   dict for {name -} $joined {
     set net [$block findNet $name]

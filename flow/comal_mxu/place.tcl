@@ -147,6 +147,21 @@ foreach gate $gates {
           [expr {$driver eq "NULL" ? "logic" : [plain_name [$driver getInst]]}]]
 }
 
+# Where the settings plan spare cells, add their clusters now, so that the spare flops join the scan
+# chains of their clocks. Clusters in the array keep to the row band of their anchor.
+set spare_cells [dict create]
+if {[info exists spare_prefix]} {
+  set bands {}
+  if {[info exists fence_boxes]} {
+    dict for {name box} $fence_boxes {
+      if {[string match row* $name]} {
+        lappend bands $box
+      }
+    }
+  }
+  set spare_cells [place_spare_clusters [spare_clusters $bands]]
+}
+
 # scan chains by location
 source $flow_dir/scan.tcl
 stitch_scan_chains
@@ -154,6 +169,9 @@ stitch_scan_chains
 # a tie cell beside each tied pin, then electrical repair and legal placement
 foreach tie_pin $tie_pins {
   repair_tie_fanout */$tie_pin
+}
+if {[dict size $spare_cells]} {
+  tie_spare_inputs $spare_cells
 }
 estimate_parasitics -placement
 repair_design
