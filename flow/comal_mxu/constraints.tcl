@@ -8,7 +8,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 # a register 4.2 ps ahead of the mean at the fast corner, and read with them the fill port's hold
 # showed -0.22 ps, where sign-off found no miss.
 if {[info exists views_constraints_on_extraction] && $views_constraints_on_extraction} {
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  extract_for_timing [file rootname $::env(LAYOUT_CONSTRAINTS)]
   read_constraints $::env(LAYOUT_SDC)
 }
 

@@ -60,7 +60,7 @@ proc print_figures {title figures} {
 }
 
 # parasitics of the routed wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing [file rootname $eco_database]
 
 # Where the settings ask for it, read the constraints again on the extracted wires, as sign-off
 # reads them, so that the port budgets refer to the clock tree as extracted.
@@ -208,7 +208,7 @@ if {[violations $before] > 0} {
   lassign [route_changes $changed $statuses {}] markers wiring_faults
 
   # figures after the repair, on wires extracted again
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  extract_for_timing [file rootname $eco_database]
   set after [timing_figures $scenes]
   print_figures "before, extracted" $before
   print_figures "after, extracted" $after
@@ -301,11 +301,38 @@ if {$removing && $markers == 0 && $wiring_faults == 0} {
   lassign [route_changes {} $statuses $joined_nets] markers wiring_faults
 
   # figures after the removal, on wires extracted again
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  extract_for_timing [file rootname $eco_database]
   set removal $after
   set after [timing_figures $scenes]
   print_figures "before removal, extracted" $removal
   print_figures "after removal, extracted" $after
+}
+
+# Each buffer is judged on the timing before the others went, so a removal can leave an end under
+# the settings' floor. Repair hold once more where it does, with the same margin.
+if {$removing && $markers == 0 && $wiring_faults == 0 && [violations $after] > 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set statuses [placement_statuses]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  puts "eco: repair after the removal changed [llength $changed] cells"
+  lassign [route_changes $changed $statuses {}] markers wiring_faults
+  extract_for_timing [file rootname $eco_database]
+  set removal $after
+  set after [timing_figures $scenes]
+  print_figures "after removal, extracted" $removal
+  print_figures "after the last repair, extracted" $after
 }
 
 # database for the hand-off views, kept for inspection even with faults

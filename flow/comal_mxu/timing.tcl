@@ -12,7 +12,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  extract_for_timing [file rootname $report]
+
+  # Where the settings ask for timing as sign-off reads it, read the constraints again on the
+  # extracted wires, so that the port budgets refer to the extracted tree.
+  if {[timing_as_signoff]} {
+    read_constraints $::env(LAYOUT_SDC)
+  }
 } else {
   estimate_parasitics -placement
 }

@@ -5,8 +5,12 @@ set final_dir $::env(FINAL_DIR)
 set corner $::env(LAYOUT_CORNERS)
 
 # parasitics of the routed wires
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $final_dir/${level}_$corner.spef
+if {[timing_as_signoff]} {
+  extract_as_signoff $final_dir/${level}_$corner.spef
+} else {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $final_dir/${level}_$corner.spef
+}
 
 # Time the model with the extracted wires where the settings ask for it. Release 1.0's views were
 # written without them and stay as released, since a chip has integrated them.
