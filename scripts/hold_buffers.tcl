@@ -26,7 +26,7 @@ set ::env(HOLD_SDC_STEM) [file normalize [setting HOLD_SDC_STEM $root/sdc/$desig
 
 # The speed grade has functional constraints of its own.
 set func_sdc $::env(HOLD_SDC_STEM)_func.sdc
-if {$level eq "comal_mxu_1100"} {
+if {$level in {comal_mxu_1100 comal_mxu_a0 comal_mxu_a1}} {
   set func_sdc $root/sdc/comal_mxu_1100_func.sdc
 }
 set ::env(HOLD_SDC_func) [file normalize [setting HOLD_SDC_func $func_sdc]]

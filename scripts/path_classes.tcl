@@ -36,8 +36,9 @@ proc elapsed {} {
 
 # Register stages are classed by the instances that capture them, as pairs of name and master patterns, and
 # timed from the core clock's own registers and macros, so that port paths and crossings count only in their
-# own classes. Port classes take the paths that start or end at their ports, crossings the paths between two
-# clocks, and the rest of a clock its other registers.
+# own classes. A stage that names its launching registers too is timed from them alone. Port classes take the
+# paths that start or end at their ports, crossings the paths between two clocks, and the rest of a clock its
+# other registers.
 set pe {u_array.g_row\[*\].g_column\[*\].u_pe}
 set rmw {g_rmw\[*\].u_rmw}
 set classes [list \
@@ -49,7 +50,9 @@ set classes [list \
                                     "$rmw.read_enable*" * "$rmw.read_for_drain*" *] \
   {drain read issue}        stage {u_drain.read_* * u_drain.reads_done* * u_drain.beats_in_flight* * \
                                    u_drain.drain_read_request* *} \
-  {drain rounding}          stage {u_drain.u_convert.* * u_drain.lanes* *} \
+  {drain rounding}          stage {u_drain.u_convert.magnitude* * u_drain.u_convert.normal_* * \
+                                   u_drain.u_convert.out_valid* * u_drain.lanes* *} \
+  {drain increment}         stage {u_drain.u_convert.out_value* *} \
   {gate enables}            stage {u_seq.gate_enable* * * ICG*} \
   {SRAM inputs}             stage {* fakeram_256x64 * fakeregfile_128x64} \
   {from fill port}          ports {from {fill_valid fill_data[*]}} \
@@ -65,6 +68,16 @@ set classes [list \
   {rest of clk}             rest clk \
   {rest of hclk}            rest hclk]
 
+# launching registers of the stages that name them
+set launch_patterns [dict create \
+  {drain increment} {u_drain.u_convert.normal_* *}]
+
+# Classes that a mode holds off by design, each with the SRAM pins that must be held low and the reason.
+# With the chip enables held low no SRAM input is checked, and the class has no timed path in that mode.
+set held_off [dict create \
+  shift [dict create {SRAM inputs} [list {fakeram_256x64 ce_in fakeregfile_128x64 ren_in fakeregfile_128x64 wen_in} \
+                                      "scan_mode holds every SRAM enable low"]]]
+
 # read the settings
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set ::env(PLATFORM_DIR) [file normalize [setting PLATFORM_DIR $flow_home/platforms/asap7]]
@@ -75,8 +88,12 @@ if {$database eq ""} {
 }
 set database [file normalize $database]
 set spef [setting PATHS_SPEF ""]
-set sdc_stem [expr {$level eq "comal_mxu_1100" ? "comal_mxu_1100" : $design}]
+set sdc_stem [expr {$level in {comal_mxu_1100 comal_mxu_a0 comal_mxu_a1} ? "comal_mxu_1100" : $design}]
 set sdc [file normalize [setting PATHS_SDC $root/sdc/${sdc_stem}_func.sdc]]
+set mode [setting PATHS_MODE [expr {[string match *_shift [file rootname [file tail $sdc]]] ? "shift" : "func"}]]
+if {$mode ni {func shift}} {
+  fail "PATHS_MODE is $mode, not func or shift"
+}
 set clock_tree [setting PATHS_CLOCK_TREE 0]
 set threads [setting THREADS 4]
 set config $root/flow/$level/config.tcl
@@ -99,7 +116,7 @@ file mkdir [file dirname $out]
 file delete $out
 set start [clock seconds]
 note "level $level, corner $corner, database $database"
-note "constraints $sdc, clock tree [expr {$clock_tree ? "built" : "ideal"}], $threads threads"
+note "constraints $sdc in $mode mode, clock tree [expr {$clock_tree ? "built" : "ideal"}], $threads threads"
 
 # read the layout with the corner's views
 # The kit's SLVT library has timing groups on output pins, which the reader skips with a warning.
@@ -246,6 +263,23 @@ foreach {class kind spec} $classes {
     }
   }
 }
+set launchers [dict create]
+dict for {class spec} $launch_patterns {
+  dict set launchers $class {}
+  foreach {pattern master_pattern} $spec {
+    set count 0
+    foreach entry $sequential {
+      lassign $entry name master_name db_name
+      if {[string match $pattern $name] && [string match $master_pattern $master_name]} {
+        incr count
+        dict lappend launchers $class [sta::find_instance $db_name]
+      }
+    }
+    if {$count == 0} {
+      lappend faults "$class: no launching register matches $pattern of $master_pattern"
+    }
+  }
+}
 foreach {class kind spec} $classes {
   if {$kind eq "ports"} {
     foreach {side patterns} $spec {
@@ -287,6 +321,30 @@ proc time_class {arguments} {
   return [list $worst $failing]
 }
 
+# Pins of the named masters that are not held low, as faults; a master without instances is one too
+proc held_low_faults {master_pins} {
+  set faults {}
+  foreach {master_name pin_name} $master_pins {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} {
+        continue
+      }
+      incr count
+      set pin [sta::find_pin "[$inst getName]/$pin_name"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        lappend faults "[plain_name $inst] has no pin $pin_name"
+      } elseif {[sta::pin_sim_logic_value $pin] ne "0"} {
+        lappend faults "[plain_name $inst]/$pin_name is not held low"
+      }
+    }
+    if {$count == 0} {
+      lappend faults "no $master_name holds $pin_name low"
+    }
+  }
+  return $faults
+}
+
 # time each class
 set rows {}
 set faults {}
@@ -294,7 +352,11 @@ foreach {class kind spec} $classes {
   set queries {}
   switch $kind {
     stage {
-      lappend queries [list -from [dict get $launches $core_clock_name] -to [dict get $members $class]]
+      set from [dict get $launches $core_clock_name]
+      if {[dict exists $launchers $class]} {
+        set from [dict get $launchers $class]
+      }
+      lappend queries [list -from $from -to [dict get $members $class]]
     }
     ports {
       foreach {side patterns} $spec {
@@ -324,6 +386,24 @@ foreach {class kind spec} $classes {
     }
     lappend failing {*}$query_failing
   }
+  set holding_off [expr {[dict exists $held_off $mode] && [dict exists [dict get $held_off $mode] $class]}]
+  if {$holding_off} {
+    lassign [dict get $held_off $mode $class] enable_pins reason
+    if {$worst ne ""} {
+      lappend faults "$class: held off in $mode by design, but a path is timed to [lindex $worst 1]"
+      note [format "%-28s timed, though held off in %s by design" $class $mode]
+      continue
+    }
+    set unheld [held_low_faults $enable_pins]
+    if {[llength $unheld] > 0} {
+      lappend faults "$class: held off in $mode by design, but [lindex $unheld 0]"
+      note [format "%-28s no timed path, and %s" $class [lindex $unheld 0]]
+      continue
+    }
+    lappend rows [list $class held_off 0 - - $reason]
+    note [format "%-28s held off in %s mode: %s" $class $mode $reason]
+    continue
+  }
   if {$worst eq ""} {
     lappend faults "$class: no timed path"
     note [format "%-28s no timed path" $class]
@@ -331,16 +411,19 @@ foreach {class kind spec} $classes {
   }
   lassign $worst slack endpoint startpoint
   set count [llength [lsort -unique $failing]]
-  lappend rows [list $class [format %.1f $slack] $count $endpoint $startpoint]
+  lappend rows [list $class [format %.1f $slack] $count $endpoint $startpoint ""]
   note [format "%-28s %8.1f ps %6d failing  %s (from %s)" $class $slack $count $endpoint $startpoint]
 }
 if {[llength $faults] > 0} {
-  fail "[llength $faults] classes match no timed path: [join [lmap fault $faults {lindex [split $fault :] 0}] {, }]"
+  foreach fault $faults {
+    note "  $fault"
+  }
+  fail "[llength $faults] classes without a timed path or a hold-off by design: [join [lmap fault $faults {lindex [split $fault :] 0}] {, }]"
 }
 
 # write the table
 set handle [open $out w]
-puts $handle [join {class worst_slack_ps failing_endpoints worst_endpoint worst_startpoint} \t]
+puts $handle [join {class worst_slack_ps failing_endpoints worst_endpoint worst_startpoint note} \t]
 foreach row $rows {
   puts $handle [join $row \t]
 }
