@@ -51,18 +51,26 @@ set spare_control_clusters {
   rmw1_control {{g_rmw\[1\].u_rmw.pick_*} {g_rmw\[1\].u_rmw.add_valid*}} clk 2
 }
 
+## parasitics
+
+# Routed wires are extracted as sign-off extracts them, since the router's own extraction read the
+# speed grade's worst setup path 10 ps below sign-off (35.9 against 46.3 ps) and its hold 2.2 ps
+# above it.
+set timing_as_signoff 1
+
 ## repair
 
 # The sign-off goal holds 6 ps of hold at the fast corner in both modes, the margin that a chip's
-# flat timing needs inside the block. Global routing repairs hold 5 ps past it, the speed grade's
-# measured loss from global routing to the final extraction.
-set hold_margin 11
+# flat timing needs inside the block. Global routing repairs hold 4 ps past it: on the first layout
+# extracted as sign-off extracts it, 99% of the endpoints within 20 ps of hold at global routing lost
+# at most 3.6 ps of hold slack on the extracted wires.
+set hold_margin 10
 
 ## ECO
 
-# The ECO stage repairs every end under 9 ps on the extracted wires to 10 ps, since its extraction
-# read the speed grade's hold 2.2 ps above sign-off (4.0 against 1.8 ps), and it keeps a hold
-# buffer unless every path through it keeps 11 ps without it.
-set eco_hold_floor 9
-set eco_hold_margin 10
-set eco_hold_removal_margin 11
+# On the extracted wires the ECO stage repairs every end under 6.5 ps to 7 ps. It keeps a hold
+# buffer unless every path through it keeps 8 ps without it, and repairs again what the removal
+# leaves under 6.5 ps, since its estimate of a path read up to 3.6 ps above the extraction after it.
+set eco_hold_floor 6.5
+set eco_hold_margin 7
+set eco_hold_removal_margin 8
