@@ -8,7 +8,7 @@ BUILD := build
 # and comal_mxu_a1
 FROZEN_LEVELS := comal_mxu comal_mxu_dense
 RELEASED_LEVELS := $(FROZEN_LEVELS) comal_mxu_lp comal_mxu_1100
-LEVELS := $(RELEASED_LEVELS) comal_mxu_a0
+LEVELS := $(RELEASED_LEVELS) comal_mxu_a0 comal_mxu_a1
 LEVEL := $(DESIGN)
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL $(LEVEL) is not one of $(LEVELS))
@@ -16,7 +16,7 @@ endif
 
 # The frozen levels share the netlist of design.json. The low-power level and the speed grade have design
 # files of their own, whose defines select their changes, and each is synthesized into its own folder.
-OWN_NETLIST_LEVELS := comal_mxu_lp comal_mxu_1100 comal_mxu_a0
+OWN_NETLIST_LEVELS := comal_mxu_lp comal_mxu_1100 comal_mxu_a0 comal_mxu_a1
 ifneq ($(filter $(LEVEL),$(OWN_NETLIST_LEVELS)),)
 DESIGN_FILE := designs/$(LEVEL).json
 SYNTH_LEVEL := $(LEVEL)
@@ -32,6 +32,7 @@ SETTINGS := flow/$(LEVEL)/config.tcl
 PARENT_SETTINGS_comal_mxu_lp := flow/comal_mxu_dense/config.tcl
 PARENT_SETTINGS_comal_mxu_1100 := flow/comal_mxu_dense/config.tcl flow/comal_mxu_lp/config.tcl
 PARENT_SETTINGS_comal_mxu_a0 := $(PARENT_SETTINGS_comal_mxu_1100) flow/comal_mxu_1100/config.tcl
+PARENT_SETTINGS_comal_mxu_a1 := $(PARENT_SETTINGS_comal_mxu_a0) flow/comal_mxu_a0/config.tcl
 PARENT_SETTINGS := $(PARENT_SETTINGS_$(LEVEL))
 PIN_REFERENCE := $(if $(filter comal_mxu_lp comal_mxu_1100 comal_mxu_a0,$(LEVEL)),views/comal_mxu_dense.lef)
 THREADS := 8
@@ -44,7 +45,7 @@ LAYOUT_DIR := $(LEVEL_DIR)/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 # The speed grade has constraints of its own at its faster core clock, which the mask revisions share; shift
 # mode is shared by every level.
-SPEED_LEVELS := comal_mxu_1100 comal_mxu_a0
+SPEED_LEVELS := comal_mxu_1100 comal_mxu_a0 comal_mxu_a1
 CONSTRAINT_STEM := $(if $(filter $(SPEED_LEVELS),$(LEVEL)),$(DESIGN)_1100,$(DESIGN))
 SDC := sdc/$(CONSTRAINT_STEM).sdc
 SDC_FUNC := sdc/$(CONSTRAINT_STEM)_func.sdc
@@ -75,6 +76,31 @@ endif
 
 # the build link comes before anything is written below it
 $(NETLIST): | $(BUILD)
+
+# The revision comal_mxu_a1 is an ECO on the frozen design: its RTL, model and tests are copies of the
+# frozen ones with the patch in eco/ applied, below the build folder, where its design file lists them.
+# The copy is made again whenever the patch or a frozen file changes in content.
+ECO_LEVEL := comal_mxu_a1
+ECO_PATCH := eco/$(ECO_LEVEL).patch
+ECO_SOURCE_DIR := $(BUILD)/$(ECO_LEVEL)/source
+ECO_SOURCE_FOLDERS := rtl model tb tests
+ECO_SOURCE_INPUTS := $(ECO_PATCH) $(sort $(shell find $(ECO_SOURCE_FOLDERS) -type f -not -name '*.pyc'))
+.PHONY: eco-source
+
+eco-source: $(ECO_SOURCE_DIR)/applied
+
+$(ECO_SOURCE_DIR).inputs: $(ECO_SOURCE_INPUTS) FORCE | $(BUILD)
+	$(call input_stamp,$(ECO_SOURCE_INPUTS))
+
+$(ECO_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR).inputs
+	rm -rf $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)
+	cp -r $(ECO_SOURCE_FOLDERS) $(ECO_SOURCE_DIR)/
+	patch --quiet --forward --no-backup-if-mismatch -p1 -d $(ECO_SOURCE_DIR) < $(ECO_PATCH)
+	touch $@
+
+# the patched copies that the revision's design file lists
+$(filter $(ECO_SOURCE_DIR)/%,$(SYNTH_RTL)): $(ECO_SOURCE_DIR)/applied
 
 # floorplan, power grid, scan and placement
 include tools/layout.mk
@@ -152,7 +178,8 @@ netlist-check: synth-levels scripts/netlist_hashes.py
 # routed block
 FLOORPLAN_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$macro_lefs)
 
-readme-picture: doc/floorplan.png doc/floorplan_dense.png doc/floorplan_lp.png doc/floorplan_1100.png doc/layout.png
+readme-picture: doc/floorplan.png doc/floorplan_dense.png doc/floorplan_lp.png doc/floorplan_1100.png \
+  doc/floorplan_a0.png doc/floorplan_a1.png doc/layout.png
 
 # floorplan pictures by unit, committed with these rules as their generator
 doc/floorplan.png: $(BUILD)/comal_mxu/final/comal_mxu.def scripts/unit_picture.py
@@ -167,13 +194,23 @@ doc/floorplan_lp.png: $(BUILD)/comal_mxu_lp/final/comal_mxu_lp.def scripts/unit_
 doc/floorplan_1100.png: $(BUILD)/comal_mxu_1100/final/comal_mxu_1100.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
-# Every result of the four levels from a clean checkout, then the sign-off command on each level with the
-# release bars, which plants the own checks' faults. The frozen levels share one netlist, so the three
-# netlists are synthesized first and then the frozen levels are built side by side. Their sign-off runs
-# start together with the builds of the low-power level and the speed grade, whose sign-off runs follow
-# side by side, because four sign-off runs at once exceed the machine's memory. Every sign-off run goes
-# ahead even when another fails.
+# The mask revisions add their spare cells, and A1 its patched nets with the spares that the patch connects.
+doc/floorplan_a0.png: $(BUILD)/comal_mxu_a0/final/comal_mxu_a0.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
+
+doc/floorplan_a1.png: $(BUILD)/comal_mxu_a1/final/comal_mxu_a1.def $(BUILD)/comal_mxu_a1/layout/patch_nets.txt \
+  scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --mark-nets $(word 2,$^) --output $@
+
+# Every result of the six levels from a clean checkout, then the sign-off command on each level with the
+# release bars, which plants the own checks' faults. The frozen levels share one netlist, so the netlists
+# are synthesized first and then the frozen levels are built side by side. Their sign-off runs start
+# together with the builds of the low-power level and the speed grade, whose sign-off runs start together
+# with the builds of the base revision and then of the metal-only revision, which starts from the base
+# revision's final layout. The two revisions' sign-off runs come last, side by side, because more than two
+# sign-off runs at once exceed the machine's memory. Every sign-off run goes ahead even when another fails.
 LATE_LEVELS := comal_mxu_lp comal_mxu_1100
+REVISION_LEVELS := comal_mxu_a0 comal_mxu_a1
 LEVEL_TARGETS := $(addprefix level-,$(LEVELS))
 .PHONY: $(LEVEL_TARGETS) synth-levels
 
@@ -184,20 +221,28 @@ synth-levels:
 	$(MAKE) synth
 	for level in $(OWN_NETLIST_LEVELS); do $(MAKE) LEVEL=$$level synth; done
 
+# Start the sign-off runs of the levels named in $(1) in the background, adding their process numbers to pids
+signoff_start = for level in $(1); do \
+	  signoff run signoff/$$level.toml --release -j 6 > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done
+
 signoff: synth-levels
 	$(MAKE) -j 2 --output-sync=recurse $(addprefix level-,$(FROZEN_LEVELS))
-	pids=""; \
-	for level in $(FROZEN_LEVELS); do \
-	  signoff run signoff/$$level.toml --release -j 6 > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
-	done; \
 	status=0; \
+	pids=""; \
+	$(call signoff_start,$(FROZEN_LEVELS)); \
 	$(MAKE) -j 2 --output-sync=recurse $(addprefix level-,$(LATE_LEVELS)) > $(BUILD)/level_late.log 2>&1 || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(BUILD)/level_late.log; \
 	pids=""; \
-	for level in $(LATE_LEVELS); do \
-	  signoff run signoff/$$level.toml --release -j 6 > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	$(call signoff_start,$(LATE_LEVELS)); \
+	for level in $(REVISION_LEVELS); do \
+	  $(MAKE) level-$$level >> $(BUILD)/level_revisions.log 2>&1 || status=1; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(BUILD)/level_revisions.log; \
+	pids=""; \
+	$(call signoff_start,$(REVISION_LEVELS)); \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do cat $(BUILD)/signoff_$$level.log; done; \
 	exit $$status
