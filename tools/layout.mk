@@ -29,6 +29,11 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(LEVEL) LAYOUT_DIR=$(LA
 CONSTRAINTS := $(sort $(SDC) $(SDC_FUNC))
 SDC_SHIFT := sdc/$(DESIGN)_shift.sdc
 
+# timing corners: setup is repaired at the first, hold at the second
+CORNERS := slow fast
+VIEW_CORNERS := slow fast typical
+
+ifneq ($(LEVEL),$(ECO_LEVEL))
 # floorplan, taps, scan flops, power grid and pins
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) \
   flow/comal_mxu/floorplan.tcl flow/comal_mxu/scan.tcl flow/comal_mxu/pdn.tcl $(PIN_REFERENCE)
@@ -79,10 +84,6 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/comal_mxu/picture.tcl
 	  $(PICTURE_TOOL) -no_init -no_splash -gui -exit -log $(LAYOUT_DIR)/picture.log flow/comal_mxu/picture.tcl
 	test -s $@
 
-# timing corners: setup is repaired at the first, hold at the second
-CORNERS := slow fast
-VIEW_CORNERS := slow fast typical
-
 # clock tree, with setup and hold repair
 CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) flow/comal_mxu/cts.tcl
 
@@ -128,6 +129,70 @@ eco-trial: $(LAYOUT_DIR)/route.odb tests/eco/plant_hold_violation.tcl flow/comal
 	  LAYOUT_MODE=func ECO_SHIFT_SDC=$(SDC_SHIFT) LAYOUT_DATABASE=$(ECO_TRIAL_DIR)/planted.odb \
 	  ECO_DATABASE=$(ECO_TRIAL_DIR)/eco.odb \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_TRIAL_DIR)/eco.log flow/comal_mxu/eco.tcl
+
+else
+# The metal-only revision starts from the base revision's final routed database. Its netlist patch
+# joins spare cells to the design, a scratch session from the patched DEF routes only the touched nets
+# while every other net is held as special wiring, their wiring is spliced into the patched DEF, and the
+# spliced layout is checked and timed. No cell is added, removed, moved or resized.
+METAL_BASE_LEVEL := comal_mxu_a0
+METAL_BASE_DATABASE := $(BUILD)/$(METAL_BASE_LEVEL)/layout/eco.odb
+METAL_BASE_DEF := $(BUILD)/$(METAL_BASE_LEVEL)/final/$(METAL_BASE_LEVEL).def
+METAL_PATCH := eco/$(LEVEL).tcl
+
+# netlist patch on the base revision's database
+PATCH_INPUTS := $(METAL_BASE_DATABASE) $(METAL_PATCH) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES)
+
+$(LAYOUT_DIR)/patch.inputs: $(PATCH_INPUTS) FORCE | $(BUILD)
+	$(call input_stamp,$(PATCH_INPUTS))
+
+$(LAYOUT_DIR)/patch.def: $(LAYOUT_DIR)/patch.inputs
+	$(LAYOUT_ENV) LAYOUT_SDC=$(SDC_FUNC) LAYOUT_DATABASE=$(METAL_BASE_DATABASE) \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/patch.log $(METAL_PATCH)
+
+$(LAYOUT_DIR)/patch_nets.txt $(LAYOUT_DIR)/patch.v: $(LAYOUT_DIR)/patch.def
+
+# route of the touched nets in a scratch session
+METAL_ROUTE_INPUTS := $(LAYOUT_DIR)/patch.def $(LAYOUT_DIR)/patch_nets.txt $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) \
+  flow/comal_mxu/metal_setup.tcl flow/comal_mxu/metal_route.tcl
+
+$(LAYOUT_DIR)/metal_route.inputs: $(METAL_ROUTE_INPUTS) FORCE
+	$(call input_stamp,$(METAL_ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/metal_routed.def: $(LAYOUT_DIR)/metal_route.inputs
+	$(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/patch.def METAL_TOUCHED_NETS=$(LAYOUT_DIR)/patch_nets.txt \
+	  METAL_ROUTED_DEF=$@ \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/metal_route.log flow/comal_mxu/metal_route.tcl
+
+# the touched nets' wiring spliced into the patched DEF, every other net as the base revision has it
+$(LAYOUT_DIR)/metal.def: $(LAYOUT_DIR)/metal_routed.def $(METAL_BASE_DEF) scripts/splice_def.py
+	python3 scripts/splice_def.py splice --patched $(LAYOUT_DIR)/patch.def --routed $(LAYOUT_DIR)/metal_routed.def \
+	  --touched $(LAYOUT_DIR)/patch_nets.txt --original $(METAL_BASE_DEF) --out $@
+
+# checks of the spliced layout
+METAL_CHECK_INPUTS := $(LAYOUT_DIR)/metal.def $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) flow/comal_mxu/metal_setup.tcl \
+  flow/comal_mxu/metal_check.tcl
+
+$(LAYOUT_DIR)/metal_check.inputs: $(METAL_CHECK_INPUTS) FORCE
+	$(call input_stamp,$(METAL_CHECK_INPUTS))
+
+$(LAYOUT_DIR)/metal.odb: $(LAYOUT_DIR)/metal_check.inputs
+	$(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/metal.def METAL_DATABASE=$@ \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/metal_check.log flow/comal_mxu/metal_check.tcl
+
+# timing of the spliced layout in both modes at both corners, which the hand-off views are written from
+ECO_INPUTS := $(LAYOUT_DIR)/metal.odb $(CONSTRAINTS) $(SDC_SHIFT) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) \
+  flow/comal_mxu/metal_eco.tcl
+
+$(LAYOUT_DIR)/eco.inputs: $(ECO_INPUTS) FORCE
+	$(call input_stamp,$(ECO_INPUTS))
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.inputs
+	$(LAYOUT_ENV) LAYOUT_CORNERS="$(CORNERS)" LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=$(SDC_FUNC) LAYOUT_MODE=func \
+	  ECO_SHIFT_SDC=$(SDC_SHIFT) LAYOUT_DATABASE=$(LAYOUT_DIR)/metal.odb ECO_DATABASE=$@ \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/eco.log flow/comal_mxu/metal_eco.tcl
+
+endif
 
 # Write functional timing of a stage at one corner, in a session of its own as sign-off reads it
 define corner_timing
