@@ -38,6 +38,26 @@ comal_mxu_1100,std_cell_power_mw,26.5001
 comal_mxu_1100,synth_cells,46867
 comal_mxu_1100,timed_endpoints,45432
 comal_mxu_1100,wire_length_um,224043
+comal_mxu_a0,bench_half_load_cycles,8626
+comal_mxu_a0,bench_mac_efficiency_pct,96.76
+comal_mxu_a0,bench_packing_fill_stalls,458
+comal_mxu_a0,bench_packing_latency_cycles,368
+comal_mxu_a0,bench_window_end_ns,15483.5
+comal_mxu_a0,bench_window_start_ns,93.173
+comal_mxu_a0,cell_area_um2,7464.41
+comal_mxu_a0,core_area_um2,15844.8
+comal_mxu_a0,die_area_um2,16975.1
+comal_mxu_a0,excepted_endpoints,96
+comal_mxu_a0,exceptions,7
+comal_mxu_a0,hold_slack_ns,0.008844
+comal_mxu_a0,max_delays_ns,0.909
+comal_mxu_a0,period_ns,0.909
+comal_mxu_a0,power_mw,73.2989
+comal_mxu_a0,setup_slack_ns,0.045318
+comal_mxu_a0,std_cell_power_mw,27.23
+comal_mxu_a0,synth_cells,46867
+comal_mxu_a0,timed_endpoints,45624
+comal_mxu_a0,wire_length_um,226131
 comal_mxu_dense,bench_half_load_cycles,8626
 comal_mxu_dense,bench_mac_efficiency_pct,96.76
 comal_mxu_dense,bench_packing_fill_stalls,458
