@@ -86,6 +86,6 @@ reason = "Gray-coded queue pointers and completed-tile count, the busy level, an
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.queue_entries", "u_regs.queue_round"]
-to = ["u_seq.head_a_format", "u_seq.head_b_format", "u_seq.head_last_chunk", "u_seq.head_more", "u_seq.head_rest", "u_seq.head_round", "u_seq.head_rows"]
-reason = "Descriptor entries and their rounding-mode bits are written before the write pointer that shows them, and the core loads its head registers only from an entry that the synchronized write pointer shows, so each word is stable while it is read"
+from = ["u_regs.queue_entries", "spare_regs_queue_flop_0", "spare_regs_queue_flop_1", "spare_regs_queue_flop_2", "spare_regs_queue_flop_3"]
+to = ["u_seq.head_a_format", "u_seq.head_b_format", "u_seq.head_last_chunk", "u_seq.head_more", "u_seq.head_rest", "spare_seq_head_flop_0", "u_seq.head_rows"]
+reason = "Descriptor entries and their rounding-mode bits, which the spare flops spare_regs_queue_flop_0 to 3 hold as queue_round[0..3] and spare_seq_head_flop_0 as head_round, are written before the write pointer that shows them, and the core loads its head registers only from an entry that the synchronized write pointer shows, so each word is stable while it is read"

@@ -33,7 +33,7 @@ foreach {scene label} $scenes {
 }
 set limits [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
               fanout [sta::max_fanout_violation_count]]
-puts "  limits      [join $limits {, }]"
+puts "  limits      [join [lmap {kind count} $limits {list $kind $count}] {, }]"
 dict for {kind count} $limits {
   if {$count > 0} {
     lappend failing "$count $kind limits"
