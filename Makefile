@@ -125,6 +125,22 @@ final: eco $(addprefix $(FINAL_DIR)/$(LEVEL),.def .v .lef .gds .png) \
   $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(LEVEL)_$(corner).lib $(FINAL_DIR)/$(LEVEL)_$(corner).spef) \
   $(foreach mode,$(MODES),$(FINAL_DIR)/$(LEVEL)_$(mode).sdc)
 
+# The metal and via layers whose masks the metal-only revision changes against the base revision's GDS,
+# which must leave every base layer as it is
+CHANGED_MASKS := $(FINAL_DIR)/changed_masks.txt
+.PHONY: changed-masks
+
+changed-masks: $(CHANGED_MASKS)
+
+$(CHANGED_MASKS): $(FINAL_DIR)/$(LEVEL).gds $(BUILD)/comal_mxu_a0/final/comal_mxu_a0.gds scripts/changed_masks.py
+	python3 scripts/changed_masks.py $(BUILD)/comal_mxu_a0/final/comal_mxu_a0.gds $(FINAL_DIR)/$(LEVEL).gds \
+	  --technology $(STREAM_TECHNOLOGY) --threads 4 --out $@.new
+	mv -f $@.new $@
+
+ifeq ($(LEVEL),$(ECO_LEVEL))
+checks: changed-masks
+endif
+
 # equivalence of the placed netlist with the RTL
 EQUIV_LAYOUT_NETLIST ?= $(LAYOUT_DIR)/place.v
 include tools/equiv.mk
