@@ -100,7 +100,8 @@ step model python3 -m pytest -q tests
 
 # Two function checks run at a time on four cores each, one of them in the background, so CI needs about
 # eight cores. The released levels keep only the steps that a change could break: function checks, the four-state
-# reset run and an unchanged synthesized netlist. comal_mxu_dense shares the netlist and RTL of comal_mxu.
+# reset run and an unchanged synthesized netlist. comal_mxu_dense shares the netlist and RTL of comal_mxu, and the
+# base revision comal_mxu_a0 those of the speed grade comal_mxu_1100.
 
 # Check release 1.0's function in the background
 start_step function signoff_step comal_mxu --only lock,design,bench,coverage,mutants \
@@ -115,22 +116,31 @@ finish_step function
 start_step lp-function signoff_step comal_mxu_lp --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-lp-function -j 4
 
-# Simulate each level's resets
+# Check the metal-only revision's function on its patched copy, with the rounding-mode bench
+step a1-source make LEVEL=comal_mxu_a1 eco-source
+step a1-function signoff_step comal_mxu_a1 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-a1-function -j 4
+
+# Simulate each RTL's resets
 step xprop make xprop-check
 step lp-xprop make LEVEL=comal_mxu_lp xprop-check
 step 1100-xprop make LEVEL=comal_mxu_1100 xprop-check
+step a1-xprop make LEVEL=comal_mxu_a1 xprop-check
 
-# Synthesize the released netlists and compare their hashes
+# Synthesize the released netlists and the base revision's, and compare them with their hashes
 step netlists make netlist-check
 
-# Synthesize and place the speed grade
-step 1100-placement make LEVEL=comal_mxu_1100 place
+# Synthesize the metal-only revision's patched copy
+step a1-synthesis make LEVEL=comal_mxu_a1 synth
+
+# Place the base revision, with its spare cells
+step a0-placement make LEVEL=comal_mxu_a0 place
 
 # Check its placed netlist
-step 1100-scan make LEVEL=comal_mxu_1100 scan-check SCAN_NETLIST=build/comal_mxu_1100/layout/place.v
-step 1100-equivalence make LEVEL=comal_mxu_1100 equiv-layout
-step 1100-early signoff_step comal_mxu_1100 --early build/comal_mxu_1100/layout/place.def \
-  --out build/signoff/ci-1100-early -j 4
+step a0-scan make LEVEL=comal_mxu_a0 scan-check SCAN_NETLIST=build/comal_mxu_a0/layout/place.v
+step a0-equivalence make LEVEL=comal_mxu_a0 equiv-layout
+step a0-early signoff_step comal_mxu_a0 --early build/comal_mxu_a0/layout/place.def \
+  --out build/signoff/ci-a0-early -j 4
 
 # Collect the low-power level's checks
 finish_step lp-function
