@@ -818,6 +818,37 @@ foreach {register spare clock} $new_registers {
 }
 fail_on_faults "patched nets and spares" $faults
 
+## register names
+
+# Name the net that each new register drives after the register as synthesis names it. The spare
+# flops keep their spare names, and the equivalence checks pair a register by its instance or by its
+# output net, so without the names they find no partner for a register that no reset sets. The
+# register table of the revision's synthesis gives each register's instance name.
+set synthesized [dict create]
+set handle [open $::env(PATCH_REGISTER_TABLE) r]
+foreach line [split [read $handle] \n] {
+  set fields [split $line \t]
+  if {[llength $fields] >= 3 && [lindex $fields 1] eq "kept"} {
+    dict set synthesized [lindex $fields 0] [lindex $fields 2]
+  }
+}
+close $handle
+foreach {register spare clock} $new_registers {
+  if {![dict exists $synthesized $register]} {
+    error "patch: the register table of synthesis lists no $register"
+  }
+  set name [string map {\[ \\[ \] \\]} [dict get $synthesized $register]]
+  if {[$block findNet $name] ne "NULL"} {
+    error "patch: a net named $name exists already"
+  }
+  set net [[instance_pin [$block findInst $spare] QN] getNet]
+  set old [$net getName]
+  $net rename $name
+  dict unset touched $old
+  dict set touched $name 1
+  puts "patch: $spare/QN drives $name, which takes the register's name in place of $old"
+}
+
 ## results
 
 # count spares by cluster and kind
@@ -848,8 +879,8 @@ puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
 
 # list each new register's flop
-# The flops keep their spare names and store the inverse of the register, which the equivalence and
-# crossing checks must be told.
+# The flops keep their spare names and store the inverse of the register, and their output nets take
+# the registers' names.
 set handle [open $results_dir/patch_registers.txt w]
 foreach {register spare clock} $new_registers {
   puts $handle "$register $spare $clock inverse"
