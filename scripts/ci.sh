@@ -130,8 +130,9 @@ step a1-xprop make LEVEL=comal_mxu_a1 xprop-check
 # Synthesize the released netlists and the base revision's, and compare them with their hashes
 step netlists make netlist-check
 
-# Synthesize the metal-only revision's patched copy
+# Synthesize the metal-only revision's patched copy and prove it equal to its RTL
 step a1-synthesis make LEVEL=comal_mxu_a1 synth
+step a1-equivalence make LEVEL=comal_mxu_a1 equiv-synth
 
 # Place the base revision, with its spare cells
 step a0-placement make LEVEL=comal_mxu_a0 place
