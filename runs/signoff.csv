@@ -58,6 +58,26 @@ comal_mxu_a0,std_cell_power_mw,27.23
 comal_mxu_a0,synth_cells,46867
 comal_mxu_a0,timed_endpoints,45624
 comal_mxu_a0,wire_length_um,226131
+comal_mxu_a1,bench_half_load_cycles,8626
+comal_mxu_a1,bench_mac_efficiency_pct,96.76
+comal_mxu_a1,bench_packing_fill_stalls,458
+comal_mxu_a1,bench_packing_latency_cycles,368
+comal_mxu_a1,bench_window_end_ns,15483.5
+comal_mxu_a1,bench_window_start_ns,93.173
+comal_mxu_a1,cell_area_um2,7464.41
+comal_mxu_a1,core_area_um2,15844.8
+comal_mxu_a1,die_area_um2,16975.1
+comal_mxu_a1,excepted_endpoints,98
+comal_mxu_a1,exceptions,7
+comal_mxu_a1,hold_slack_ns,0.009
+comal_mxu_a1,max_delays_ns,0.909
+comal_mxu_a1,period_ns,0.909
+comal_mxu_a1,power_mw,73.303
+comal_mxu_a1,setup_slack_ns,0.045318
+comal_mxu_a1,std_cell_power_mw,27.234
+comal_mxu_a1,synth_cells,46363
+comal_mxu_a1,timed_endpoints,45648
+comal_mxu_a1,wire_length_um,227309
 comal_mxu_dense,bench_half_load_cycles,8626
 comal_mxu_dense,bench_mac_efficiency_pct,96.76
 comal_mxu_dense,bench_packing_fill_stalls,458
