@@ -481,6 +481,89 @@ to DR-22 are the faults shown.
        and the ECO stage, the RMW arbiter +147.7 ps and the PE align-and-add +46.3 ps, which is
        the level's worst register class (run record "Speed grade").
 
+Review of the mask revisions
+----------------------------
+
+The plan of the mask revisions was reviewed in the same way by one reader who had no part in it,
+from the requirements, the plan, the project's RTL, interface, locked testbench, run records and
+the sign-off command's notes on ECOs. These figures were recomputed and held: the served slot's
+flag cannot change while that slot drains, gating the increment gives round toward zero because
+the converter rounds the magnitude, resets, descriptor errors and tiles of mixed modes work as
+planned, 500 spares take 0.5 to 0.8% of the core, the crossing and AHB budgets cover the new
+paths, a 6 ps hold goal costs about 55 um2 and 0.1 to 0.2 mW, a 25 um grid leaves every register
+within about 18 um of a cluster, and CI and the release run stay near 20 minutes and 2.5 hours.
+The plan's spare clock power was wrong (0.1 to 0.3 mW, not microwatts) and was corrected. Rows
+DR-23 to DR-26 are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 24 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-23
+     - high
+     - The rounding mode in a reserved bit of ``DESC``. The locked testbench's random runs set
+       random values in ``DESC`` bits 31:30 and 15:4 of every descriptor, and its register run
+       writes 0x0001_0008 to 0x010, 0x014, 0x020 and five more unlisted addresses, expecting no
+       effect. With ``ROUND`` in bit 30, about half of those tiles round toward zero, and the
+       bench, the gate-level runs and the mutants fail on A1.
+     - ``ROUND`` is bit 0 of a new read-write register ``MODE`` at 0x018, which no transfer of the
+       locked testbench reaches, and each ``DESC`` write takes its value into the queue entry.
+       Reserved bits keep their meaning.
+     - The locked testbench on A1's RTL and netlists; the rounding-mode bench, with ``MODE``
+       written between ``DESC`` writes and read back.
+     - Passed: ``MODE`` stands at 0x018. On A1's RTL the locked testbench passes its 12 runs
+       unchanged and the rounding-mode bench its six (``--record`` run of A1); the gate-level runs
+       on A1's synthesized and final netlists pass (24 of 24); coverage 100% of lines and
+       branches, mutants 30 of 30 and 18 of 20 in control logic.
+   * - DR-24
+     - medium
+     - Incremental routing of the patched nets also moves neighbours and clock trunks, which moved
+       slack by up to 7 ps, while A0 closes hold just above 6 ps and A1 may repair only with spare
+       buffers. The frozen kinds planned check no signal wire, so hold fails while frozen passes,
+       and the changed masks grow to most signal layers.
+     - Only the patched nets are routed: every untouched net is held as special wiring in a scratch
+       session from A0's DEF and the new wiring is spliced back. The frozen layers list holds every
+       layer that the patch does not need, M8 and M9 with their vias at least.
+     - The frozen check of A1 with its layers; A1's hold slack against A0's endpoint by endpoint;
+       the list of changed masks.
+     - Passed: only the 113 touched nets were routed again, every other net byte for byte as in
+       A0's DEF. The frozen check found 0 changes in base layers, clock tree, ports, pins, pin
+       order, outline, V7, M8, V8 and M9, with 0 cells added, removed, resized or moved. Of 18,552
+       hold endpoints, 99% moved by 0.16 ps or less against A0's, the most lost 4.27 ps, and the
+       worst stays +8.9 ps. The change costs M2 to M7 and V1 to V6 (run record "Mask
+       revisions").
+   * - DR-25
+     - medium
+     - The rounding path's budget. The 52 ps of the drain's rounding class is its normalize stage,
+       not the increment stage, and the plan put two spare cells in series there (the slot select
+       by ``serve_slot`` and the gate on the increment). A spare reached by a 30 um detour costs 35
+       to 50 ps at the slow corner, and a metal-only change cannot resize to win it back.
+     - The drain registers the served slot's flag when it starts a slot, so one gate enters the
+       increment stage. A0 times the ``normal_*`` to ``out_value`` stage alone and places a spare
+       cluster beside ``normal_guard`` and a spare flop near the drain's slot logic.
+     - A0's and A1's slack of that stage in their run records; A1's sign-off setup.
+     - Passed: ``drain_round`` stands beside ``normal_guard`` with its two flops, one of which
+       holds the flag, and one spare AO22 enters the increment stage. That stage keeps +202.7 ps
+       on A0 and +167.6 ps on A1 from ``normal_guard`` (+156.1 ps from the flag). The drain's slot
+       registers are placed in the west, so the served slot's select stands there and a spare
+       buffer drives its wire east; that path keeps +204.2 ps.
+   * - DR-26
+     - low
+     - The plan put the change in the shared RTL under a define. The requirements ask that an ECO
+       leave the frozen design's RTL and scripts as they are, with the RTL and test changes as a
+       patch in ``eco/`` that make applies to a copy.
+     - The change is a patch in ``eco/``, applied by make to a copy that A1's design file lists.
+     - A1's design file and make's ECO target; the released netlists' hash check.
+     - Passed: the change is ``eco/comal_mxu_a1.patch``, which ``make eco-source`` applies to
+       ``build/comal_mxu_a1/source``, the design file that A1 lists. Every released netlist equals
+       its hash, and A0's the speed grade's (``make netlist-check``, CI).
+
 Review of release 1.0
 ---------------------
 

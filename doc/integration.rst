@@ -896,6 +896,72 @@ feed points under each, which gives 2.73% on VDD and 2.51% on VSS at that power,
 since that leaves only 0.27 points of margin (run record "IR drop fed from bumps"). A chip that
 feeds the M9 pins along their length gets 2.22% on VDD and 1.85% on VSS.
 
+Mask revisions
+--------------
+
+The base revision ``comal_mxu_a0`` is the speed grade with 581 spare cells, and the metal-only
+revision ``comal_mxu_a1`` is A0 with a rounding mode made from some of those spares. Both have
+the speed grade's die, core, macro places, ports, pins (in place, layer and shape), modes, scan
+chains and constraints, and run ``clk`` at 909 ps and ``hclk`` at 2,000 ps with the speed grade's
+port budgets. A1's base layers (devices, gates and contacts) and its M1, M8, M9, V7 and V8 equal
+A0's, so a die can move from A0 to A1 with new masks for M2 to M7 and V1 to V6 alone. Their views
+in ``views/`` are ``comal_mxu_a0.lef``, ``comal_mxu_a0_slow.lib`` and so on, and
+``comal_mxu_a1.lef``, ``comal_mxu_a1_slow.lib`` and so on. Both describe the cell ``comal_mxu``,
+so a chip instantiates either under one name. Their SPEF views are extracted as sign-off extracts
+them, so they read the worst setup path as sign-off does, where the speed grade's read it 10 ps
+worse.
+
+The blocks hold at least 6 ps of hold at the fast corner in both modes, where the speed grade
+held 1.8 ps, because a chip that times the block flat reads hold inside it 4 to 6 ps worse than
+the block alone. Read as chip integration reads them, A0's views give +45.3 ps of worst setup
+slack in ``func`` at the slow corner and +8.8 ps of hold at the fast corner, and A1's
++45.3 ps and +9.0 ps. A1's arcs are within 1 ps of A0's (``fill_data[0]`` hold 186.1 ps and
+``hready`` hold 241.7 ps at the slow corner), and its clock figures equal A0's below.
+
+.. list-table:: Clock figures of A0 from the skew check, with the SRAM pins (ps)
+   :header-rows: 1
+
+   * - Corner
+     - clk registers, least to greatest
+     - SRAM clock pins
+     - clk register mean
+     - clk skew with the SRAM pins
+     - hclk mean
+   * - slow
+     - 259.6 to 306.9
+     - 245.3 to 255.6
+     - 278.5
+     - 61.6
+     - 307.4
+   * - typical
+     - 189.8 to 228.4
+     - 176.6 to 183.8
+     - 204.4
+     - 51.9
+     - 226.8
+   * - fast
+     - 148.6 to 186.1
+     - 137.5 to 144.5
+     - 162.9
+     - 48.6
+     - 179.2
+
+``hclk`` arrives about 29 ps after ``clk`` at the slow corner, against 18 ps on the speed grade,
+so the AHB arcs move: ``hready`` needs 241.1 ps of hold at the slow corner (speed grade 199.0 ps)
+and ``haddr[2]`` 245.6 ps. The fill inputs need 185.7 ps of hold (speed grade 179.3 ps). Close the
+AHB master's and the fill source's hold against these views.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, their timing and every register of the speed grade are the same on both revisions, and
+``ID`` reads 0x434D0105 on both. A1 adds one register, ``MODE`` at 0x018, whose bit 0 selects
+round toward zero for the tiles queued after it is written, and which ``hresetn`` clears (section
+"Registers" of the interface description). On A0, 0x018 is not listed: a write there has no
+effect and a read returns 0. Software tells the two apart by the chip's own revision register,
+which the die's metal revision sets, not by the block's ``ID``. A tile queued with ``MODE`` at 0,
+the value after every fabric reset, gives the same results on both.
+
 Timing and power views
 ----------------------
 

@@ -172,6 +172,12 @@ not listed reads as 0 and ignores writes, with an OKAY response.
      - ``DONE``
      - RO
      - Bits 15:0 count completed tiles, modulo 65,536.
+   * - 0x018
+     - ``MODE``
+     - RW
+     - Level ``comal_mxu_a1`` only. Bit 0 ``ROUND`` selects the rounding of the FP32 results of
+       the tiles queued after it is written: 0 to nearest with ties to even, 1 toward zero.
+       ``hresetn`` clears it to 0. On the other levels 0x018 is not listed.
 
 Responses
 ~~~~~~~~~
@@ -201,6 +207,16 @@ sent, and ``DONE`` includes it.
 
 ``DONE`` increments by one when the last result beat of a tile is taken at the result port.
 It is core state, cleared only by a core reset.
+
+Rounding mode
+~~~~~~~~~~~~~
+
+On level ``comal_mxu_a1`` the rounding mode belongs to the tile. Each ``DESC`` write takes the
+``ROUND`` that ``MODE`` holds at that moment into the queued descriptor, so you can queue tiles of
+both modes back to back and write ``MODE`` while tiles run. Transfers take effect in bus order:
+a ``MODE`` write applies to every ``DESC`` write after it on the bus, even the next transfer,
+and never to one before it. A read of ``MODE`` right behind a write to it returns the written
+value.
 
 Resets
 ------
@@ -232,14 +248,15 @@ A core reset alone:
   its old value or 0, never any other value. The core clears its count only after the fabric
   side has acknowledged the request, and the fabric side reads 0 from when it sees the request
   until the handshake ends;
-* leaves ``fill_ready`` at 0 until a new descriptor is queued after the handshake.
+* leaves ``fill_ready`` at 0 until a new descriptor is queued after the handshake;
+* leaves ``MODE`` as it was, so the next descriptor takes the mode written before the reset.
 
 A fabric reset alone:
 
-* clears the register file, including ``DROPPED``, and empties the queue. ``DROPPED`` is not
-  set by a fabric reset;
-* lets a tile that the core has already taken complete and send its results, and counts it in
-  ``DONE``, which it does not clear.
+* clears the register file, including ``DROPPED`` and ``MODE``, and empties the queue.
+  ``DROPPED`` is not set by a fabric reset;
+* lets a tile that the core has already taken complete and send its results, in the rounding
+  mode that it was queued with, and counts it in ``DONE``, which it does not clear.
 
 After both resets have ended and ``FLUSHING`` reads 0, the block behaves as after power-up.
 
@@ -291,6 +308,11 @@ Tile sums
 The chunk sums of an output are added exactly, as 96-bit two's-complement integers in units of
 2^-39. The FP32 result is that sum rounded to nearest with ties to even. It is never
 subnormal, infinite or -0, and an exact zero is sent as 0x00000000.
+
+A tile queued with ``ROUND`` = 1 rounds toward zero instead: the magnitude of the sum is cut to
+24 significant bits and the sign is kept, so the result never exceeds the sum in magnitude and
+never carries into the next exponent. The chunk sums round to nearest with ties to even in both
+modes, and NaN outputs and exact zeros are sent as in the other mode.
 
 NaN and infinity
 ~~~~~~~~~~~~~~~~

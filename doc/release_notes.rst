@@ -1,6 +1,141 @@
 Comal-MXU releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 adds two mask revisions of the speed grade for the production die, whose base layers
+are ordered before its metal layers. ``comal_mxu_a0``, the base revision, is the speed grade's
+netlist byte for byte with 581 spare cells added after global placement, in the same die with the
+same pins, macro places, row bands, clocks, modes and constraints at 909 ps, and it holds at least
+6 ps of hold at the fast corner in both modes. ``comal_mxu_a1`` is a metal-only revision of A0
+that adds a rounding mode chosen per tile: a register ``MODE`` at 0x018 whose bit ``ROUND`` makes
+the tiles queued after it round their FP32 results toward zero. Its base layers equal A0's, and it
+changes the masks of M2 to M7 and V1 to V6 alone. The four released levels stay as released: make
+builds them to their DEFs, their views are unchanged and their netlists equal their hashes, which
+now include the speed grade's.
+
+Contents of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* A0's design file ``designs/comal_mxu_a0.json``, settings ``flow/comal_mxu_a0/config.tcl`` and
+  sign-off configuration, and the spare-cell plan in ``flow/lib/spares.tcl``: a grid of 24
+  clusters and ten clusters at the control units' registers, each of AO22, NAND2, NOR2, INV, BUF,
+  XOR2, AOI22 and OAI22 gates tied low and kept from repair, with 64 scan flops on the chains of
+  their clocks.
+* The extraction of routed wires as sign-off extracts it, for the levels that ask
+  (``timing_as_signoff``), which closes the 10 ps by which the layout read the speed grade's worst
+  setup path below sign-off; and an ECO stage that repairs hold to a floor from the settings and
+  repairs again what taking out hold buffers leaves under it.
+* A1's change as a patch on the frozen sources, ``eco/comal_mxu_a1.patch``, which make applies to
+  a copy in ``build/comal_mxu_a1/source``, with the reference model's rounding mode and the
+  rounding-mode bench; A1's netlist patch ``eco/comal_mxu_a1.tcl`` on A0's routed database; the
+  route of the touched nets alone in a scratch session and the splice of their wiring
+  (``flow/comal_mxu/metal_*.tcl``, ``scripts/splice_def.py``); and the list of changed masks
+  (``make LEVEL=comal_mxu_a1 changed-masks``).
+* Both levels' text views in ``views/``, and ``doc/floorplan_a0.png`` and ``doc/floorplan_a1.png``.
+* The drain's increment stage as a path class of its own, and the SRAM input class reported as
+  held off in shift mode (``scripts/path_classes.tcl``).
+* ``make signoff`` with six levels, and CI with A0's placement, scan shift, equivalence and early
+  run in place of the speed grade's, and A1's function checks and synthesis.
+* The specification's section "Mask revisions", the interface's ``MODE`` register, the
+  integration notes' section "Mask revisions", the run records "Mask revisions: layouts of
+  comal_mxu_a0 and comal_mxu_a1" and "Setup gap between the layout's extraction and sign-off",
+  and the review rows DR-23 to DR-26.
+
+Figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from each revision's sign-off run with ``--record`` on its layout (A0 on the
+layout of commit 6f25485, DEF sha256 53e1ff96…; A1 on the layout of commit 46c29ad, DEF sha256
+edb55df7…) and from the project's own checks on the same layouts (run record "Mask revisions:
+layouts of comal_mxu_a0 and comal_mxu_a1"). The release's ``make signoff`` run of the six levels
+on a clean checkout has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``comal_mxu_1100``
+     - ``comal_mxu_a0``
+     - ``comal_mxu_a1``
+   * - Verdict of the run
+     - SIGNOFF PASS (release 1.3 run)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF OPEN, 29 checks passed, ``rtl`` pending
+   * - Setup slack, ``clk``, slow corner, ``func``
+     - +46.3 ps
+     - +45.3 ps
+     - +45.3 ps
+   * - Hold slack, fast corner, both modes (goal at least 6 ps for the revisions)
+     - +1.8 ps
+     - +8.8 ps
+     - +9.0 ps
+   * - Core-domain skew with the SRAM pins, slow corner
+     - 69.2 ps
+     - 61.6 ps
+     - 61.6 ps
+   * - Standard-cell power at full load, sign-off groups (at most 29.6 mW)
+     - 26.50 mW
+     - 27.23 mW
+     - 27.23 mW
+   * - Block power at full load (at most 76.0 mW)
+     - 72.57 mW
+     - 73.30 mW
+     - 73.30 mW
+   * - Idle, half load
+     - 4.49%, 56.06%
+     - 5.81%, 56.98%
+     - 5.82%, 56.99%
+   * - Idle block power with the SRAM views (at most 4.0 mW)
+     - 2.24 mW
+     - 2.62 mW
+     - 2.63 mW
+   * - Static IR drop over the pins, VDD and VSS
+     - 2.22%, 1.85%
+     - 2.22%, 1.86%
+     - 2.22%, 1.86%
+   * - Spare cells, in use
+     - none
+     - 581 in 34 clusters, none in use
+     - 581, 52 in use
+   * - Hold buffers, not needed at the final extraction
+     - 1,425, 13
+     - 3,398, 74
+     - A0's
+   * - Masks changed against A0
+     - 
+     - 
+     - M2 to M7, V1 to V6
+
+Both revisions meet 96.76% sustained MAC efficiency, keep their SLVT share at 11.1%, route their
+signals on M2 to M7 with no router violation, and show no DRC class beyond a stock block's, and
+LVS passes. A1's frozen check found 0 cells added, removed, resized or moved and counted 125 nets routed
+again (the patch lists 113 touched nets and renames 12 of them), and no change in its base layers, clock tree, ports, pins, pin order, outline, V7, M8, V8
+or M9.
+
+Known limits of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.4's ``make signoff`` run of the six levels from a clean checkout has not been run, so
+  the release is not yet released. The four released levels keep the figures of their own release
+  runs.
+* A1's ``rtl`` check fails and stands in ``signoff/pending``. Ten of its twelve new registers are
+  spare flops that keep their spare names and store the register's inverse, and the check finds
+  no partner for them. The equiv check proves A1's final netlist equal to its synthesized netlist,
+  and the project's equivalence run proves that netlist equal to A1's RTL. It closes with spares
+  at the polarity that synthesis gives each register, under the register's names.
+* The mask revisions need the speed grade's bump feed, a column on every M9 pair. The bump probe
+  was not run on them again, since their grid is the speed grade's and their block power 1.0% above it.
+* The spares add 0.38 mW idle and 0.73 mW at full load, above the plan's 0.1 to 0.3 mW, mostly
+  the clock branches of the 46 core-clock spare flops.
+* A1 costs twelve masks, M2 to M7 and V1 to V6. The touched nets are routed under the clock
+  trunk's double spacing and climb to M7, and a touched existing net's old wiring comes off
+  whichever layers it used.
+* The remaining limits of release 1.3 stand: the DRC windows that sign-off samples (tool), no
+  SRAM layouts in the GDS, two control mutants on each level, and release 1.0's views without
+  wires.
+
 Release 1.3
 -----------
 

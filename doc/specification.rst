@@ -879,6 +879,265 @@ on their paths, against 1,073 before. Hold buffers stay off the setup-critical p
 setup path through any of them keeps 102.6 ps at the slow corner, where the level's worst path
 keeps 36.1 ps in the same reading (``scripts/hold_buffers.tcl``).
 
+Mask revisions
+--------------
+
+The production die orders its base layers (devices, gates and contacts) before its metal layers,
+so a change that arrives after the base layers must be made in metal alone, with spare cells that
+the layout already holds. Two levels serve this. ``comal_mxu_a0``, the base revision, is the speed
+grade with spare cells: its design file ``designs/comal_mxu_a0.json`` gives the speed grade's
+netlist byte for byte, which the netlist check compares, in the same die with the same pins, macro
+places, row bands, clocks, modes and constraints at 909 ps. ``comal_mxu_a1`` is a metal-only
+revision of it that adds a rounding mode. Its base layers equal the base revision's, and it is
+signed off at 909 ps with every target of the base revision.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are added after global placement, so that they stand where the placement leaves
+the logic that they may join, and before the scan chains are stitched. A change in control logic
+takes a few registers and the gates that load and select them, so each cluster holds these kinds,
+all LVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Kind
+     - Per cluster
+     - Use
+   * - ``AO22x1`` (two-input multiplexer with an inverter)
+     - 2
+     - load and select logic
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - decodes and enables
+   * - ``INVx1``
+     - 2
+     - polarity, since a scan flop gives only QN
+   * - ``BUFx2``
+     - 2
+     - long wires, and hold repair of a metal-only change
+   * - ``XOR2x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - compares and muxes
+   * - ``SDFHx1`` scan flop
+     - 1 to 6
+     - registers
+
+Every gate input and every spare flop's data input is tied low through a tie cell of its cluster,
+at most 16 inputs a tie cell, and the outputs are left open. The gates and tie cells are kept
+from repair. The spare flops are left free, since the clock tree builder stops at a kept flop,
+and are held by their place in the scan chains: each joins a chain of its own clock by location,
+so full scan and every chain's shift still pass. The core clock's spares hang on the ungated
+branch, under four roots of their own, one for each quarter of the core, because a spare in a
+gated group would capture only while that group runs. The fabric clock's spares stand in the
+register file's region.
+
+The clusters stand on a grid of 6 by 4 over the core, 25.9 um by 25.5 um apart, so that every
+register is within about 18 um of one, and ten more stand at the centroid of the registers that
+a change in control logic is likeliest to touch. A cluster that would fall on a macro or its halo
+moves out by the shortest way, and a cluster in the array keeps to the row band of its anchor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 10 10
+
+   * - Cluster
+     - Registers at its centroid
+     - Clock
+     - Flops
+   * - 24 grid clusters
+     - none
+     - clk
+     - 1 each
+   * - ``regs_queue``
+     - ``u_regs.queue_entries``
+     - hclk
+     - 6
+   * - ``regs_read``
+     - ``u_regs.hrdata``
+     - hclk
+     - 6
+   * - ``regs_write``
+     - ``u_regs.desc_pending``, ``write_count``, ``hresp``
+     - hclk
+     - 6
+   * - ``seq_head``
+     - ``u_seq.head_*``
+     - clk
+     - 4
+   * - ``seq_segments``
+     - ``u_seq.fill_*``, ``compute_*``
+     - clk
+     - 4
+   * - ``seq_slots``
+     - ``u_seq.slot_*``, ``next_slot``
+     - clk
+     - 4
+   * - ``drain_slot``
+     - ``u_drain.serve_slot``, ``slot_release``, ``release_slot``
+     - clk
+     - 4
+   * - ``drain_round``
+     - ``u_drain.u_convert.normal_guard``
+     - clk
+     - 2
+   * - ``rmw0_control``, ``rmw1_control``
+     - each unit's ``pick_*`` and ``add_valid``
+     - clk
+     - 2 each
+
+This gives 34 clusters of 442 gates, 64 flops (46 on clk, 18 on hclk, three times the six that a
+per-tile mode bit takes on hclk) and 75 tie cells: 581 cells and 71.2 um2, 0.45% of the core and
+1.1% of the placed cells. The spares are placed after the floorplan, so the starting utilization
+stays the speed grade's 65.0%. The drain's slot registers stand in the west beside the sequencer,
+about 110 um from the rounding stage in the east, so ``drain_round`` holds two flops of its own
+beside ``normal_guard``: a flag that gates the rounding increment is registered there, and only
+one spare gate enters that stage.
+
+Hold
+~~~~
+
+The base revision holds 6 ps of hold at the fast corner in both modes, since a chip that times
+the block flat reads hold inside it 4 to 6 ps worse than the block alone. Its routed wires are
+extracted as sign-off extracts them (``timing_as_signoff``), because the layout's own extraction
+read 11.6% more wire capacitance, which put the speed grade's worst setup path 10 ps below
+sign-off's and its hold 2.2 ps above. Global routing repairs hold to 10 ps: on the level's first
+layout extracted that way, 99% of the endpoints within 20 ps of hold on the global routes lost at
+most 3.6 ps once extracted. The ECO stage repairs every end under 6.5 ps to 7 ps on the extracted
+wires, takes out each hold buffer whose paths all keep 8 ps without it, and repairs again what
+the removal leaves under 6.5 ps.
+
+Rounding mode
+~~~~~~~~~~~~~
+
+Level ``comal_mxu_a1`` lets you choose, per tile, how the FP32 results are rounded. Nothing else
+changes: the ports and their timing, ``ID``, ``DESC``, ``STATUS``, ``DONE``, the reserved bits and
+the NaN handling are the speed grade's. Its RTL is the speed grade's with the patch
+``eco/comal_mxu_a1.patch``, which make applies to a copy in ``build/comal_mxu_a1/source``, so the
+frozen RTL of the other levels stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 68
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x018
+     - ``MODE``
+     - RW
+     - Bit 0 ``ROUND``: 0 rounds to nearest with ties to even, 1 rounds toward zero. Cleared by
+       a fabric reset, kept by a core reset.
+
+Every ``DESC`` write takes the ``ROUND`` of that moment into its queue entry, so tiles of both
+modes run back to back and ``MODE`` can change while tiles run. The bit travels with the tile as
+the formats do: a fifth field of each queue entry, held in a register of its own beside the
+entry, the sequencer's captured descriptor and its segments, and a flag beside each result
+slot's row count. The drain registers the flag of the slot that it starts, and that register
+alone removes the rounding increment in the converter. The converter rounds the magnitude of
+the 96-bit sum, so without the increment the result is the magnitude cut to 24 significant bits
+with the sign kept, which is rounding toward zero. The chunk sums round to nearest even in both
+modes, and NaN outputs and exact zeros do not change.
+
+A fabric reset clears ``MODE`` and empties the queue, and a tile that the core has already taken
+completes in the mode that it was queued with. A core reset discards tiles of either mode and
+leaves ``MODE`` alone. The ``MODE`` field of a queue entry crosses into clk under the Gray write
+pointer, like the rest of the descriptor.
+
+The rounding-mode testbench (``tests/rounding/comal_rounding_tb.sv``) runs beside the top-level
+testbench on the level's RTL. Its expected results come from the reference model in both modes,
+through ``tests/rounding/rounding.hex``, which ``model/make_cases.py`` writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Contents
+   * - Guard bit
+     - Tiles of every format pair whose sums sit exactly on a tie at the FP32 guard bit, just
+       above and just below it, with odd and even LSBs, of both signs, and sums that carry into
+       the next exponent, and two tiles with NaN and infinity outputs. Each tile runs in both modes
+       back to back, with ``MODE`` written right before each ``DESC`` write.
+   * - Mixed
+     - Random tiles in random modes with fill gaps and result back-pressure, two seeds.
+       ``MODE`` written twice between two ``DESC`` writes and read back while tiles run.
+   * - Registers
+     - ``MODE`` read back, its reserved bits, a read right behind a write, transfers that are
+       not words, and the addresses beside 0x018, which must not reach ``MODE``.
+   * - Core reset
+     - A core reset with a mode-1 tile in flight and one queued, then a tile with ``MODE`` as
+       it stood. A core reset while mode-1 results wait, then tiles of both modes.
+   * - Fabric reset
+     - A fabric reset with a mode-1 tile taken and one queued, which falls in the data phase
+       of a ``MODE`` write. ``MODE`` writes are driven through the reset and ``MODE`` is read
+       in the first cycle after it. A one-cycle fabric reset while a mode-1 tile runs.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A1 is built from A0's final routed database, never from its own netlist, so its base layers,
+clock tree, ports, pins, pin order and outline are A0's, and so are the supply layers M8 and M9
+with their vias. No tool computes the patch. A0's and A1's synthesized netlists differ in the
+twelve new registers and in the cones of ``u_regs.hrdata[0]`` and the drain's ``out_value``, and
+``eco/comal_mxu_a1.tcl`` maps those cones onto spare cells by hand: it names each spare that it
+uses and each connection that it makes or breaks, finds every existing signal from a named port,
+register or clock gate, and checks that no cell is added, removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Register
+     - Spare flop
+     - Loads when
+   * - ``u_regs.mode_write_pending``
+     - ``spare_regs_read_flop_0``
+     - a word write to 0x018 starts
+   * - ``u_regs.mode_round``
+     - ``spare_regs_read_flop_1``
+     - the data phase of that write
+   * - ``u_regs.queue_round[0..3]``
+     - ``spare_regs_queue_flop_0`` to ``3``
+     - the entry's fields load
+   * - ``u_seq.head_round``
+     - ``spare_seq_head_flop_0``
+     - the head loads
+   * - ``u_seq.pair_round[1:0]``
+     - ``spare_seq_segments_flop_0``, ``1``
+     - the pair's fields load
+   * - ``u_seq.slot_round[1:0]``
+     - ``spare_seq_slots_flop_0``, ``1``
+     - a tile's first segment starts on the slot
+   * - ``u_drain.toward_zero``
+     - ``spare_drain_round_flop_0``
+     - the drain wakes for a slot while its clock gate is enabled
+
+Each spare flop stores the inverse of its register, since the scan flop gives only QN, and holds
+its value through an ``AO22`` or ``AOI22`` beside it while it does not load. The flops keep their
+spare names, because the frozen check holds the clock tree's sinks by name, and the net that each
+drives takes the name that A1's synthesis gives the register's cell (``u_drain.toward_zero$_DFFE_PP_``),
+so that the equivalence check pairs it with the synthesized netlist. ``toward_zero``
+stands on the drain's gated clock in the RTL but on the free core clock in the layout, so its load
+also needs the drain gate's enable. The increment stage takes one spare gate, an ``AO22`` beside
+``normal_guard`` that gives the guard's inverse or ``toward_zero`` to the rounding loads alone, so
+the guard reads as clear while a tile rounds toward zero. The patch uses 12 spare flops and 40
+spare gates of the ``regs_*``, ``seq_*``, ``drain_slot`` and ``drain_round`` clusters, and touches
+113 nets.
+
+Only the touched nets are routed again, since an incremental route of the whole database also
+moves neighbours and clock trunks. A scratch session from the patched DEF holds every other net as
+special wiring with its own shapes, takes the wiring off the touched nets and routes them under
+the clock tree's spacing rule, and ``scripts/splice_def.py`` puts their wiring into the patched
+DEF, failing if any other net changed. The spliced layout is checked (the router's check, opens,
+antennas, legal placement, supplies) and timed in both modes at both corners on sign-off's
+extraction. The stage stops on any end under 6.5 ps of hold, since a metal-only change may repair
+hold only with spare buffers, which the patch script would then have to name. A1 needed none. The masks that the change costs are listed by ``scripts/changed_masks.py`` from the two
+GDS files (``make LEVEL=comal_mxu_a1 changed-masks``).
+
 Timing plan
 -----------
 

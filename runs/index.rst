@@ -304,3 +304,69 @@ decided something.
      - 0 beyond stock rules
      - 7,509.3 (1.0), 7,498.1 (dense), 7,317.7 (low-power), 7,232.4 (speed grade)
      - signoff_release_1_3.rst
+   * - base revision, first layout, router's extraction
+     - 0628b28
+     - 5
+     - routed, sign-off slack check
+     - +44.8 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 (router)
+     - not recorded
+     - mask_revisions.rst
+   * - base revision, second layout, sign-off's extraction
+     - 0b9679a, with settings of the run record's table, never committed
+     - 5
+     - ECO stage stopped: 5.4 ps of hold after the removal
+     - +44.8 (ECO stage)
+     - 0
+     - +5.4 (ECO stage)
+     - 0
+     - 0 (router)
+     - not recorded
+     - mask_revisions.rst
+   * - base revision, third layout, repair after the removal
+     - 0b9679a, with settings of the run record's table, never committed
+     - 5
+     - routed, sign-off slack check
+     - +44.8 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (router)
+     - not recorded
+     - mask_revisions.rst
+   * - base revision, final layout
+     - 6f25485
+     - 5
+     - routed, GDS, hand-off views, SIGNOFF PASS (``--record``)
+     - +45.3 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,464.4
+     - mask_revisions.rst, signoff.csv
+   * - metal-only revision, spare names
+     - bcc48bf
+     - 5
+     - patched, routed again, GDS, views; SIGNOFF FAIL on equiv and rtl, 28 checks passed
+     - +45.3 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,464.4
+     - mask_revisions.rst
+   * - metal-only revision, output nets named after synthesis's cells
+     - 46c29ad
+     - 5
+     - patched, routed again, GDS, views; SIGNOFF OPEN (``--record``), 29 checks passed, ``rtl`` pending
+     - +45.3 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,464.4
+     - mask_revisions.rst, signoff.csv, pending

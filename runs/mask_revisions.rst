@@ -1,0 +1,557 @@
+Mask revisions: layouts of comal_mxu_a0 and comal_mxu_a1
+========================================================
+
+The base revision ``comal_mxu_a0`` is the speed grade's netlist with spare cells, and the
+metal-only revision ``comal_mxu_a1`` joins some of those spares to add a rounding mode (section
+"Mask revisions" of the specification). These runs took A0 from the speed grade's netlist to a
+signed-off layout with at least 6 ps of hold, and A1 from A0's final routed database to a
+signed-off layout whose base layers equal A0's. Every layout stage ran with 8 threads.
+
+Base revision: spare cells
+--------------------------
+
+Synthesis from A0's own design file gives the speed grade's netlist byte for byte (sha256
+6cd6f541…, ``make netlist-check``). The placement script adds the clusters after global
+placement and before the scan chains are stitched:
+
+.. list-table:: Spare cells of the final layout
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Area (um2)
+   * - ``AO22x1``
+     - 68
+     - 8.92
+   * - ``NAND2x1``, ``NOR2x1``
+     - 68 each
+     - 5.95 each
+   * - ``INVx1``
+     - 68
+     - 2.97
+   * - ``BUFx2``
+     - 68
+     - 4.96
+   * - ``XOR2x1``, ``AOI22x1``, ``OAI22x1``
+     - 34 each
+     - 5.95, 4.96, 4.96
+   * - ``SDFHx1`` scan flop (one sized to ``SDFHx2`` by repair)
+     - 64
+     - 23.34
+   * - ``TIELOx1``
+     - 75
+     - 3.28
+   * - All
+     - 581
+     - 71.24
+
+The 64 flops are 46 on ``clk`` (one in each of the 24 grid clusters, four each in
+``seq_head``, ``seq_segments``, ``seq_slots`` and ``drain_slot``, two each in ``drain_round``,
+``rmw0_control`` and ``rmw1_control``) and 18 on ``hclk`` (six each in ``regs_queue``,
+``regs_read`` and ``regs_write``). The spares take 0.45% of the core and 1.1% of the placed cells.
+The starting utilization at the floorplan stays 65.0%, since the spares come after it, and the
+final core utilization is 72.4% (``make checks``, against 72.2% on the speed grade's layout).
+The control clusters stand within about 1.2 um of their registers' centroids. The grid clusters
+of the west and east columns moved up to 11.5 um off the grid, out of the SRAM halos, and four of
+them stand in the channels between SRAMs, where the feeder and RMW logic is. ``drain_slot`` stands
+in the west beside the sequencer, where placement puts the drain's slot registers, about 111 um
+from ``drain_round`` (``doc/floorplan_a0.png``).
+
+The clock tree puts the core clock's spare flops under four roots, one for each quarter of the
+core. The first layout gave 62.0 ps of skew with the SRAM pins at the slow corner in the skew
+check, and the final one 61.6 ps, against 69.2 ps on the speed grade. The spares widen no group.
+The equivalence proof of the placed netlist against the RTL, with the spares in it, passes
+(``make LEVEL=comal_mxu_a0 equiv-layout``), and the scan shift passes all 16 chains.
+
+Base revision: hold at 6 ps
+---------------------------
+
+.. list-table:: Layouts of the base revision
+   :header-rows: 1
+
+   * - Run
+     - Extraction of the layout stages
+     - Hold margin at global routing
+     - ECO floor, repair, removal margin
+     - Hold buffers, final
+     - Setup, hold in sign-off
+   * - 1
+     - router's
+     - 11 ps
+     - 9, 10, 11 ps
+     - 3,235
+     - +44.8, +6.6 ps (slack check)
+   * - 2
+     - as sign-off
+     - 11 ps
+     - 6.5, 7.5, 9 ps
+     - failed: 5.4 ps after the removal
+     - not run
+   * - 3
+     - as sign-off
+     - 11 ps
+     - 6.5, 7.5, 9 ps, repair after the removal
+     - 3,648
+     - +44.8, +9.3 ps (slack check)
+   * - 4, final
+     - as sign-off
+     - 10 ps
+     - 6.5, 7, 8 ps, repair after the removal
+     - 3,398
+     - +45.3, +8.8 ps (``--record`` run)
+
+The first layout repaired hold on the router's extraction, which read the speed grade's hold
+2.2 ps above sign-off, so its ECO stage aimed at 9 ps and sign-off read 6.6 ps. From the second
+layout on, the routed wires are extracted as sign-off extracts them (section "Extraction gap"
+below), and the ECO stage reads what sign-off reads: +44.8 and +9.3 ps on the third layout in
+both. The second layout's ECO stage stopped, since taking out hold buffers left 5.4 ps at the
+fast corner: each buffer is judged on the timing before the others go, and the joined nets are
+routed only after. The stage now repairs hold once more when the removal leaves an end under its
+floor. On the third layout ``scripts/hold_gap.py`` compared each endpoint's hold slack at global
+routing with the extraction's: of the 6,379 endpoints within 20 ps of hold at global routing,
+99% lost at most 3.6 ps once extracted, and the median gained 0.2 ps. The final layout repairs
+at global routing to 10 ps, 4 ps past the goal.
+
+In the final layout's ECO stage, global routing's repair left 4,157 hold buffers, the ECO stage's
+first repair took the fast corner from +4.9 to +8.9 ps in ``func`` and from -16.9 to +8.9 ps in
+``shift``, the removal took out 2,596 of 5,105 hold buffers (one, on the scan enable tree's
+input, the resizer would not take out), and the last repair brought the ends that the removal left
+at +4.5 ps back to +8.9 ps. ``scripts/hold_buffers.tcl`` on the final layout:
+
+.. list-table:: Hold buffers of the final layout by need
+   :header-rows: 1
+
+   * - Needed by
+     - Buffers
+   * - A scene in both modes, or in one
+     - 1,935
+   * - Only for the 10 ps margin of global routing's repair
+     - 1,386
+   * - Not needed, meeting hold with that margin without any hold buffer
+     - 74
+   * - On no timed hold path
+     - 3
+
+So 74 of 3,398 hold buffers (2.2%) meet hold with the margin without any hold buffer on their
+paths, against the target of 10%. 1,386 are there for the margin alone: without them a path keeps
+between 0 and 10 ps of hold in every scene. Most hold buffers stand on scan inputs (2,109) and
+register data (823). The worst setup path through any hold buffer keeps +108.7 ps at the slow
+corner in ``func`` (``hold8041``), and none lies on a path with less than 100 ps of setup slack.
+
+Extraction gap
+--------------
+
+On the speed grade's final layout, the ECO stage and the hand-off SPEF read the worst setup path
+at +35.9 and +36.1 ps where sign-off reads +46.3 ps. The cause is the extractor, not a project
+setting: with the same SPEF the layout's timer and sign-off's agree within 0.2 ps, while the
+router's extractor reads 37.02 pF of wire capacitance where the extractor that sign-off uses
+reads 33.18 pF, from the same rules and cut resistances, which adds 10.4 ps to that path's data
+arrival. Analysis type, cut resistances, corners in a session, the extraction model and the order
+of constraints and extraction each moved it by 0.0 ps. The record "Setup gap between the
+layout's extraction and sign-off" gives the experiments. The mask revisions set
+``timing_as_signoff``, so their layout stages and hand-off SPEF extract as sign-off does, and the
+released levels keep the router's extraction and rebuild unchanged.
+
+Worst setup slack by path class
+-------------------------------
+
+``scripts/path_classes.tcl`` at the slow corner in ``func``. The placed column is at ideal clocks,
+the tree column on placement's estimates, the routed column on OpenROAD's extraction of the
+routed DEF, and the final columns on the hand-off SPEF, which is sign-off's extraction. The speed
+grade's column times its final layout with sign-off's SPEF.
+
+.. list-table:: Worst setup slack (ps)
+   :header-rows: 1
+
+   * - Class
+     - A0 placed
+     - A0 tree
+     - A0 routed
+     - A0 final
+     - A1 final
+     - Speed grade final
+   * - PE multiplier
+     - 86.4
+     - 59.0
+     - 70.9
+     - 70.9
+     - 70.9
+     - 56.5
+   * - PE align and add
+     - 35.7
+     - 38.9
+     - 45.2
+     - 45.3
+     - 45.3
+     - 46.3
+   * - PE normalize
+     - 89.9
+     - 56.7
+     - 63.0
+     - 63.0
+     - 63.0
+     - 116.9
+   * - RMW add
+     - 121.4
+     - 95.8
+     - 116.8
+     - 116.8
+     - 116.8
+     - 145.8
+   * - RMW arbiter
+     - 131.8
+     - 69.8
+     - 82.4
+     - 118.6
+     - 118.6
+     - 148.5
+   * - drain read issue
+     - 141.9
+     - 24.1
+     - 84.6
+     - 84.5
+     - 84.7
+     - 139.7
+   * - drain rounding (to the ``normal_*`` registers)
+     - 69.3
+     - 63.4
+     - 68.3
+     - 68.1
+     - 68.1
+     - 59.8
+   * - drain increment (``normal_*`` to ``out_value``)
+     - 124.3
+     - 198.4
+     - 202.6
+     - 202.7
+     - 167.6
+     - 154.8
+   * - gate enables
+     - 37.2
+     - 95.7
+     - 140.8
+     - 140.1
+     - 124.8
+     - 164.2
+   * - SRAM inputs
+     - 562.2
+     - 450.7
+     - 474.1
+     - 534.8
+     - 534.7
+     - 551.9
+   * - from the fill port
+     - 192.7
+     - 131.0
+     - 109.5
+     - 148.3
+     - 149.8
+     - 108.6
+   * - from ``rst_n``
+     - 56.6
+     - 81.3
+     - 116.8
+     - 116.7
+     - 117.8
+     - 114.5
+   * - from the AHB inputs
+     - 508.0
+     - 536.7
+     - 503.6
+     - 496.0
+     - 484.4
+     - 549.8
+   * - hclk to clk, bound 909 ps
+     - 460.8
+     - 458.7
+     - 452.5
+     - 452.7
+     - 452.9
+     - 455.9
+   * - rest of hclk
+     - 1,196.9
+     - 1,224.3
+     - 1,228.2
+     - 1,228.2
+     - 1,185.7
+     - 1,228.5
+
+In shift mode every class meets by over 5.4 ns, and the SRAM input class is reported as held off,
+with every SRAM enable held low by ``scan_mode``. The increment stage keeps more on A0 than on
+the speed grade (+202.7 against +154.8 ps), since its worst path is ``normal_guard`` to
+``out_value[30]`` in both and the layout of the drain moved. On A1 the gate enables class keeps
++124.8 ps against +140.1 ps on A0, since the drain gate's enable now also loads
+``toward_zero``, and the gated increment +167.6 ps.
+
+Base revision: power
+--------------------
+
+.. list-table:: Power at full load, typical corner (mW), sign-off's groups and the project's power check
+   :header-rows: 1
+
+   * - Figure
+     - Speed grade
+     - A0
+   * - Sequential (sign-off)
+     - 11.62
+     - 11.70
+   * - Combinational (sign-off)
+     - 9.57
+     - 9.81
+   * - Clock (sign-off)
+     - 5.31
+     - 5.72
+   * - Standard cells, goal at most 29.6 (sign-off)
+     - 26.50
+     - 27.23
+   * - Block with the SRAM estimates, goal at most 76.0 (sign-off)
+     - 72.57
+     - 73.30
+   * - Standard cells at full load (power check)
+     - 26.900
+     - 27.398
+   * - Standard cells idle (power check)
+     - 1.209, 4.49%
+     - 1.593, 5.81%
+   * - Half load (power check)
+     - 56.06%
+     - 56.98%
+   * - Idle block power with the SRAM views, limit 4.0
+     - 2.240
+     - 2.624
+   * - Energy per MAC, with the SRAM views and in standard cells
+     - 1.195 pJ, 0.632 pJ
+     - 1.207 pJ, 0.643 pJ
+
+The spares cost 0.73 mW at full load in sign-off's groups, and 0.38 mW idle, where the plan
+expected 0.1 to 0.3 mW. In the idle run the clock branch of the top-level registers, which holds
+the four roots of the 46 core-clock spares, draws 0.328 mW, and the trunk 0.264 mW against the speed
+grade's 0.193 mW, so the idle ratio rises from 4.49% to 5.81%, within the 12% limit. The rest of
+the rise at full load is the 1,973 more hold buffers of the 6 ps goal (3,398 against 1,425).
+
+Metal-only revision: the patch
+------------------------------
+
+A1's synthesized netlist (46,363 cells and 8,857 registers at 909 ps, against A0's 46,867 and
+8,845) differs from A0's in the twelve new registers and in the cones of ``u_regs.hrdata[0]`` and
+the drain's ``out_value``. ``u_drain.read_column[2]`` also showed another cone, with no change in
+its RTL, which synthesis restructured, and the patch leaves it alone. ``eco/comal_mxu_a1.tcl`` maps
+the cones onto spares of the clusters beside the logic:
+
+.. list-table:: Spares that the patch uses
+   :header-rows: 1
+
+   * - Cluster
+     - Spares
+     - Logic
+   * - ``regs_read``
+     - 2 flops, 2 AO22, 2 NAND2, 2 NOR2, INV, BUF
+     - ``mode_write_pending``, ``mode_round``, the ``MODE`` decode, ``hrdata[0]``
+   * - ``regs_write``
+     - 2 AO22, 2 NAND2, 2 NOR2, AOI22
+     - the address decode, ``mode_round``'s next value
+   * - ``regs_queue``
+     - 4 flops, 2 AO22, 2 INV, AOI22, OAI22
+     - ``queue_round[0..3]``
+   * - ``seq_head``
+     - 1 flop, 2 AO22, AOI22
+     - ``head_round``
+   * - ``seq_segments``
+     - 2 flops, AO22, AOI22, OAI22
+     - ``pair_round[1:0]``, part of the head's 4:1 select
+   * - ``seq_slots``
+     - 2 flops, AO22, 2 NAND2, 2 INV, AOI22, OAI22
+     - ``slot_round[1:0]``
+   * - ``drain_slot``
+     - AO22, BUF
+     - the served slot's select, and a buffer for its wire to the east
+   * - ``drain_round``
+     - 1 flop, 2 AO22, INV, AOI22
+     - ``toward_zero`` and the increment gate
+
+That is 52 spares (12 flops, 40 gates) of 581, 166 connections made and 126 broken (122 spare
+inputs taken off their ties, ``hrdata[0]``'s D pin and three loads of ``normal_guard``), and 113
+touched nets. Several spares stand in for gates that no spare kind matches: an AO22 with one pair
+tied low serves as an AND2, with its pairs joined as an OR2, and an AOI22 with its pairs joined as
+a NOR2. A spare buffer delays ``haddr[4]`` into ``mode_write_pending``, whose path was the shortest
+from an AHB input, at +5.2 ps of hold at the fast corner on estimated wires.
+
+The scratch session routed the 113 nets in 2,151.6 um of wire (M2 60.4, M3 129.7, M4 279.1, M5
+523.6, M6 761.7, M7 398.8 um) with 4,182 vias, the longest 137.0 um, and every other net stayed
+byte for byte as in A0's DEF (54,248 nets, 741 clock nets). The router's check found no marker,
+open or antenna fault. The GDS of A1 against A0's (``make LEVEL=comal_mxu_a1 changed-masks``):
+
+::
+
+    changed masks: metal and via layers that differ: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+    changed masks: base layers that differ: none
+    changed masks: PASS
+
+The change therefore costs the masks of M2 to M7 and V1 to V6, twelve of them. M1, V7, M8, V8 and
+M9 and every base layer are unchanged. The touched nets are routed under the clock trunk's
+spacing rule, so short nets climb to M5 to M7, and the old wiring of a touched existing net comes
+off whichever layers it used, so a narrower layer range would not have saved the upper masks.
+
+Metal-only revision: equivalence
+--------------------------------
+
+The sign-off command pairs each register of the final netlist with one of the synthesized netlist
+(``equiv``) and of the RTL (``rtl``) by its instance or its output net. The new registers are spare
+flops under their spare names, which store the register's inverse. Five layouts of the same patch,
+each checked with ``--only frozen,equiv,rtl`` or a whole run, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Names of the twelve spare flops
+     - frozen
+     - equiv
+     - rtl
+   * - Spare names, output nets as the scan chains named them (first ``--record`` run)
+     - pass
+     - fail: 10 registers unpaired, 31 ``out_value`` bits with them
+     - fail: the same
+   * - Output nets under the RTL's names (``u_drain.toward_zero``)
+     - not run
+     - fail: 10 unpaired
+     - pass, 6 of 6
+   * - Output nets under synthesis's cell names (``u_drain.toward_zero$_DFFE_PP_``)
+     - not run
+     - pass, 6 of 6
+     - fail: 10 unpaired
+   * - The same, with the ten RTL registers under ``[[retimed]]``
+     - not run
+     - pass
+     - error: no random cycle moves what they feed, since random inputs never run the drain
+   * - Instances under synthesis's cell names, listed under the frozen check's ``except``
+     - pass, 11 of 11
+     - fail: ``mode_round``, ``mode_write_pending``, ``hrdata[0]`` and 31 ``out_value`` bits differ,
+       paired at the wrong polarity
+     - not finished
+
+The two registers that paired in the first run, ``mode_write_pending`` and ``mode_round``, have a
+synchronous reset. A renamed instance counts in the frozen clock-tree check as a sink removed and
+one added, and a paired instance is compared at its stored polarity, which the spares invert. So
+the patch names each new register's output net as synthesis names the register's cell: ``equiv``
+proves the final netlist equal to A1's synthesized netlist, and ``make LEVEL=comal_mxu_a1
+equiv-synth`` proves that netlist equal to A1's RTL (EQUIVALENT, exit 0), which CI runs at every
+landing. The ``rtl`` check stays failing, listed in ``signoff/pending``. It closes with a patch
+whose spare flops store each register at the polarity that synthesis gives it, under the
+register's names.
+
+Metal-only revision: timing
+---------------------------
+
+The spliced layout's timing stage, on sign-off's extraction, reads the same worst paths as A0's
+final layout: setup +45.3 ps at the slow corner and hold +8.9 ps at the fast corner in both modes,
+with no slew, capacitance or fanout miss, so no hold repair with spare buffers was needed.
+
+.. list-table:: The new registers' worst paths on A1's final layout, ``func`` (ps)
+   :header-rows: 1
+
+   * - Register (spare flop)
+     - Setup into it, slow
+     - Setup from it, slow
+     - Hold into it, fast
+   * - ``mode_write_pending`` (``spare_regs_read_flop_0``)
+     - +597.4
+     - +1,710.1 (to ``hrdata[0]``, hclk)
+     - +16.2
+   * - ``mode_round`` (``spare_regs_read_flop_1``)
+     - +737.7
+     - +1,686.4
+     - +17.1
+   * - ``queue_round[0..3]`` (``spare_regs_queue_flop_0`` to ``3``)
+     - +494.0 to +510.2
+     - +684.7 to +696.3 (into ``head_round``, crossing bound)
+     - +32.1 to +43.4
+   * - ``head_round`` (``spare_seq_head_flop_0``)
+     - +684.7
+     - +711.6
+     - +37.5
+   * - ``pair_round[1:0]`` (``spare_seq_segments_flop_0``, ``1``)
+     - +159.8, +205.2
+     - +679.4, +684.0
+     - +24.9, +26.6
+   * - ``slot_round[1:0]`` (``spare_seq_slots_flop_0``, ``1``)
+     - +209.1, +209.2
+     - +600.7, +605.1
+     - +32.4, +36.4
+   * - ``toward_zero`` (``spare_drain_round_flop_0``)
+     - +204.2
+     - +156.1 (to ``out_value[30]``)
+     - +29.1
+
+The gated increment keeps +156.1 ps from ``toward_zero`` and +167.6 ps from ``normal_guard``,
+against +202.7 ps on A0, so the spare AO22 beside ``normal_guard`` costs about 35 ps of that
+stage. The served slot's flag crosses from the sequencer's corner to ``drain_round`` through a
+spare buffer in ``drain_slot`` and keeps +204.2 ps.
+
+Endpoint by endpoint, A1's hold slack at the fast corner in ``func`` against A0's final layout,
+both on sign-off's extraction (``scripts/hold_gap.py``): of 18,552 endpoints in both, 99% moved by
+0.16 ps or less, and the most that any lost is 4.27 ps, on ``scan_out[15]`` (90.84 to 86.57 ps).
+``normal_guard``'s D pin lost 3.06 ps (44.63 to 41.57 ps) and ``hrdata[3]`` 2.24 ps. The 12 new
+endpoints keep at least +16.06 ps. The worst hold of the block stays +8.9 ps.
+
+Metal-only revision: sign-off
+-----------------------------
+
+The rounding-mode bench ran on the unpatched RTL too and failed all six runs, and on A1's RTL it
+passes all six beside the locked testbench's twelve. On A1's RTL coverage reaches 100% of lines
+and branches, and mutants 30 of 30 and 18 of 20 in control logic; the survivors are the speed
+grade's 92 (``comal_rmw.sv``, RMW unit 1's arbiter candidate stuck at 0, which only reorders the
+picks) and 109 (``comal_seq.sv``, ``quiet_done`` stuck at 1, which lets ``BUSY`` fall one cycle
+after ``DONE`` moves instead of five). The default draw put no mutant in the new logic, so the
+rounding bench's own planted faults stand for it: 13 of 14 were caught, and the fourteenth (the
+queue bit taking ``MODE``'s next value) is equal by construction, since a ``DESC`` write never
+shares a cycle with a ``MODE`` data phase. The mask script failed on a copy of a GDS with one
+``NAND2`` moved by a site (14 base layers differing), and on a missing, a truncated and a text
+file.
+
+The sign-off run with ``--record`` on the layout of commit 46c29ad (DEF sha256 edb55df7…) ended
+SIGNOFF OPEN with 29 checks passed and ``rtl`` on the pending list, and wrote A1's rows of
+``runs/signoff.csv``. The frozen check counts 125 nets rerouted, 12 more than the patch's 113
+touched nets, the number of output nets that the patch renames. Its report reads::
+
+    frozen: base_layers 0 changes; clock_tree 0 changes; ports, pins, pin_order, outline 0 changes
+    frozen: layer/V7, layer/M8, layer/V8, layer/M9 0 changes
+    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 125
+    setup/func/SS | 0.045318 ns (at least 0), u_array.g_row[7].g_column[3].u_pe.stage2_exponent[0]$_DFF_P_/QN to u_array.g_row[7].g_column[3].u_pe.stage1_magnitude[13]$_DFF_P_/D
+    hold/func/FF | 0.009 ns (at least 0), u_array.g_row[1].g_column[1].u_pe.product_exponent[0]$_DFF_P_/QN to u_array.g_row[1].g_column[0].u_pe.stage2_exponent[3]$_DFF_P_/SI
+    equiv registers | 8909 of 8909 registers' next states proved equal to the synthesised netlist
+    rtl registers | 31 of 8899 registers' next states differ from the RTL: u_drain.u_convert.out_value[0], ...
+    drop/VDD | 2.2204 % (at most 3), 15.5 mV at g_rmw[0].u_rmw.u_high.u_macro (152.896, 87.552)
+    std_cell_power_mw | 27.234 (at most 29.6)
+    power_mw | 73.303 (at most 76)
+    hold_slack_ns | 0.009 (at least 0.006)
+    SIGNOFF OPEN comal_mxu_a1 (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+
+The base revision's run with ``--record`` on the layout of commit 6f25485 (DEF sha256
+53e1ff96…) ended SIGNOFF PASS with 29 checks (commit 87ead6f), and its report reads::
+
+    setup/func/SS | 0.045318 ns (at least 0), u_array.g_row[7].g_column[3].u_pe.stage2_exponent[0]$_DFF_P_/QN to u_array.g_row[7].g_column[3].u_pe.stage1_magnitude[13]$_DFF_P_/D
+    hold/func/FF | 0.008844 ns (at least 0), spare_regs_queue_flop_0/QN to spare_regs_queue_flop_1/SI
+    setup/shift/SS | 5.496 ns (at least 0), hwdata[20] to u_regs.queue_entries[18]$_DFFE_PP_/D
+    port_skew/func/SS/clk | 0.024594 ns (at most 0.04545), u_feed.b_data[26]$_DFFE_PP_/CLK at 0.3032, mean 0.2786; 0 of 478 port registers over
+    drop/VDD | 2.2204 % (at most 3), 15.5 mV at g_rmw[0].u_rmw.u_high.u_macro (152.896, 87.552)
+    drop/VSS | 1.8569 % (at most 3), 13 mV at g_rmw[0].u_rmw.u_high.u_macro (152.896, 87.168)
+    equiv registers | 8902 of 8902 registers' next states proved equal to the synthesised netlist
+    std_cell_power_mw | 27.23 (at most 29.6)
+    power_mw | 73.299 (at most 76)
+    hold_slack_ns | 0.008844 (at least 0.006)
+    SIGNOFF PASS comal_mxu_a0: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Not checked
+-----------
+
+* Release 1.4's ``make signoff`` run of the six levels from a clean checkout, which was not run.
+  The released levels were not rebuilt this time except the speed grade, whose DEF came out as
+  released (304e124a…) with the changed scripts.
+* A1's ``rtl`` check, pending (section "Metal-only revision: equivalence").
+* The bump probe on the mask revisions.
+* Hold inside the block when a chip times it flat; the revisions keep 8.8 and 9.0 ps for it.
+* The project's own equivalence run of A1's final netlist against its RTL: ``eqcheck`` with the
+  flow's job found no pairing for the new registers and gave no answer (exit 2), so the proof of
+  A1 rests on sign-off's ``equiv`` and the project's ``equiv-synth``.
+* Why the router's extractor and sign-off's differ, beyond the 1.6 ps that the cells' obstructions
+  explain (run record "Setup gap between the layout's extraction and sign-off").

@@ -1,7 +1,8 @@
 # Comal-MXU
 
 Comal-MXU is an FP8 matrix unit with exact accumulation, built as an ASAP7 hard macro for 900 MHz,
-with a speed grade at 1.1 GHz.
+with a speed grade at 1.1 GHz and two mask revisions of it for a die that orders its base layers
+before its metal.
 An output-stationary array of 8 rows by 5 columns of processing elements multiplies OCP E4M3 or
 E5M2 operands exactly, sums each output over chunks of 32 in a 16-bit float, and adds every chunk
 sum into an exact 96-bit fixed-point accumulator, so results do not depend on summation order. Each
@@ -9,17 +10,20 @@ output is rounded once, to FP32, when the tile is sent. Operands arrive on a 128
 fill port, results leave on a 128-bit valid/ready result port, and tiles are queued over a 32-bit
 AHB-Lite slave on its own 500 MHz clock.
 
-![Placed cells of the speed grade by unit, with the SRAMs and the pin sides](doc/floorplan_1100.png)
+![Placed cells of the metal-only revision by unit, with the spare cells, the patched nets and the spares that they join](doc/floorplan_a1.png)
 
-The picture shows the speed grade's routed block, each placed cell coloured by its unit
-(`make readme-picture`, which also draws release 1.0's picture `doc/floorplan.png`, the dense
-level's `doc/floorplan_dense.png`, the low-power level's `doc/floorplan_lp.png` and release 1.0's
-routed picture `doc/layout.png`). Flops and clock gates keep their hierarchical names through
-synthesis, and every other cell takes the unit of its neighbours on signal nets.
+The picture shows the metal-only revision's routed block, each placed cell coloured by its unit,
+the base revision's spare cells in black (flops in magenta) with each cluster framed, and the
+patch's 113 routed-again nets and 52 spares in use in green (`make readme-picture`, which also
+draws the base revision's `doc/floorplan_a0.png`, the speed grade's `doc/floorplan_1100.png`,
+release 1.0's `doc/floorplan.png`, the dense level's `doc/floorplan_dense.png`, the low-power
+level's `doc/floorplan_lp.png` and release 1.0's routed picture `doc/layout.png`). Flops and clock
+gates keep their hierarchical names through synthesis, and every other cell takes the unit of its
+neighbours on signal nets.
 
-## Release 1.3
+## Release 1.4
 
-The repository holds four levels of one design, whose RTL was frozen at commit `ce3a578` with
+The repository holds six levels of one design, whose RTL was frozen at commit `ce3a578` with
 COLS = 5:
 
 - `comal_mxu`, release 1.0, the block for the test chip at 54% starting utilization. It was
@@ -31,62 +35,76 @@ COLS = 5:
   with the define `COMAL_LOW_POWER`, which gates every SRAM clock pin and 98 rarely loaded
   register banks, in the dense level's outline with its pins and macro places. It was signed off
   at commit `b355dd9` and stays as released.
-- `comal_mxu_1100`, new in release 1.3, the speed grade of the production block: the low-power
-  level's RTL closed at a core clock of 909 ps (1.1 GHz) at the same slow corner, in the same die
-  with the same pins and macro places, so a chip can take either block. No RTL change was needed.
+- `comal_mxu_1100`, release 1.3, the speed grade of the production block: the low-power level's
+  RTL closed at a core clock of 909 ps (1.1 GHz) in the same die with the same pins and macro
+  places. It was signed off at commit `c4b0e9c` and stays as released.
+- `comal_mxu_a0`, new in release 1.4, the base revision of the production block for a die whose
+  base layers are ordered before its metal: the speed grade's netlist byte for byte with 581
+  spare cells in 34 clusters, and at least 6 ps of hold at the fast corner.
+- `comal_mxu_a1`, new in release 1.4, a metal-only revision of A0 that adds a rounding mode per
+  tile (register `MODE` at 0x018, bit `ROUND`: toward zero). It is made from A0's final routed
+  database with 52 of its spare cells and changes the masks of M2 to M7 and V1 to V6 alone.
 
-All four levels are **signed off**. `make signoff` on a clean checkout of commit `c4b0e9c`, with
-an empty build folder, built the four levels, ran the project's own checks on each, and ran the
-sign-off command on each level with the release bars: SIGNOFF PASS for `comal_mxu` (31 checks,
-with the eleven planted faults of the project's own checks), `comal_mxu_dense`, `comal_mxu_lp` and
-`comal_mxu_1100` (30 checks each), in 93 minutes (`runs/signoff_release_1_3.rst`). The released
-levels rebuilt to their released DEFs and views, and the speed grade to the layout of its record
-run. Later commits change documents, the hold-buffer report and the Makefile's export of the flow
-folder, and none of them changes a build result. The speed grade's figures below come from the
-release run, which gave the figures of its record run on that layout again exactly, those of the
-low-power level from its record run (`runs/low_power_level.rst`), and those of the frozen levels
-from the release 1.1 run (`runs/signoff_release_1_1.rst`).
+The four released levels stay as released: the netlist check gives their netlists byte for byte,
+and the layout scripts' changes for the mask revisions are behind settings that no released level
+sets (the speed grade rebuilt to its released DEF `304e124a` with them). Release 1.4 is **not yet
+released**: its `make signoff` run of the six levels on a clean checkout, which the release needs,
+has not been run. Each mask revision was signed off on its own layout by a sign-off run with
+`--record`:
 
-| Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | `comal_mxu_1100`, layout of `77aec55`, release 1.3 run of `c4b0e9c` | Run |
-|---|---|---|---|---|---|---|
-| Core clock `clk`, setup, SS 0.63 V 100 C | 1.111 ns (0.909 ns for `comal_mxu_1100`), slack >= 0 | +122.2 ps `func`, +5,545.7 ps `shift` | +141.5 ps `func`, +5,547.3 ps `shift` | +37.0 ps `func`, +5,403.7 ps `shift` | +46.3 ps `func`, +5,549.8 ps `shift` | sign-off slack check |
-| Fabric clock `hclk`, setup | 2.0 ns, slack >= 0 | +583.7 ps `func` | +583.6 ps `func` | +403.7 ps `func` | +549.8 ps `func` | sign-off slack reports |
-| Crossings between the clocks | at most 1 ns (0.909 ns for `comal_mxu_1100`) | +373.9 ps against the bound | +542.6 ps against the bound | +587.3 ps against the bound | +455.9 ps against the bound | sign-off slack reports |
-| Hold, fast corner, both modes | slack >= 0 | `clk` +8.3 ps, `hclk` +10.4 ps | `clk` +5.8 ps, `hclk` +8.8 ps, `hclk` to `clk` in `shift` +4.0 ps | `clk` +7.1 ps, `hclk` +8.2 ps | `clk` +1.8 ps, `hclk` +5.3 ps | sign-off slack reports |
-| Core-domain clock skew, with the SRAM pins | 80 ps | 23.2 ps slow (22.0 ps over the registers in sign-off) | 21.4 ps slow (16.1 ps in sign-off) | 52.5 ps slow (34.6 ps in sign-off) | 69.2 ps slow (42.3 ps in sign-off) | `make skew-check`; sign-off clocks check |
-| Sustained MAC efficiency, M = 8, K = 1024 | at least 95% | 96.76% | 96.76% | 96.76% | 96.76% | bench run `test=sustained` |
-| Standard-cell power at full load, typical corner, sign-off groups | at most 22.9 mW (low-power level), 29.6 mW (speed grade) | 25.18 mW | 25.32 mW | 22.00 mW | 26.50 mW | sign-off goals check |
-| Block power at full load, SRAM estimates included | at most 63.0 mW (low-power level), 76.0 mW (speed grade) | 73.34 mW | 73.48 mW | 59.85 mW | 72.57 mW | sign-off goals check |
-| Idle block power with the SRAM views | at most 4.0 mW (low-power level and speed grade) | 31.23 mW | 31.35 mW | 2.08 mW | 2.24 mW | `make power-check` |
-| Idle power | at most 12% of full load | 4.46% of 25.609 mW | 4.91% of 25.810 mW | 4.66% of 22.485 mW | 4.49% of 26.900 mW | `make power-check` |
-| Half-load power, M = 4 | at most 60% of full load | 55.74% | 55.76% | 56.08% | 56.06% | `make power-check` |
-| Energy per MAC at full load, with the SRAM views and in standard cells | none | 1.600 pJ, 0.735 pJ | 1.606 pJ, 0.741 pJ | 1.214 pJ, 0.645 pJ | 1.195 pJ, 0.632 pJ | `make power-check` |
-| Static IR drop, typical corner, fed over the M9 pins | 3% per rail | 2.10% VDD, 1.98% VSS | 2.44% VDD, 2.04% VSS | 1.82% VDD, 1.52% VSS | 2.22% VDD, 1.85% VSS | sign-off ir check |
-| Outline | 1.5:1; die at most 20,310 um2 (1.0), 17,000 um2 (the other levels) | 174.528 x 116.370 um, 20,310 um2, 54.0% at the floorplan | 159.570 x 106.380 um, 16,975 um2, 65.0% at the floorplan | the dense level's die, pins and macro places | the dense level's die, pins and macro places | sign-off goals check; floorplan check |
-| Placed cells | about 50,000 | 52,924, cell area 7,509.3 um2 | 53,090, cell area 7,498.1 um2 | 51,138, cell area 7,317.7 um2 | 50,259, cell area 7,232.4 um2 | sign-off placement check |
-| SLVT share | at most 35% of cells | 0.9% | 2.8% | 3.5% | 9.4% | `make vt-check` |
-| Routing layers | signals to M7, supply on M8 and M9 | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | sign-off routing check |
-| DRC and LVS | no error class beyond a stock block's | none beyond stock rules (44 of 216 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | sign-off drc and lvs checks |
+- `comal_mxu_a0`: SIGNOFF PASS with 29 checks, on the layout of commit `6f25485` (DEF sha256 `53e1ff96…`)
+  (`runs/mask_revisions.rst`).
+- `comal_mxu_a1`: SIGNOFF OPEN with 29 checks passed and `rtl` pending, on the layout of commit
+  `46c29ad` (DEF sha256 `edb55df7…`). Its new registers are spare flops that keep their spare
+  names, so the RTL check finds no partner for ten of them. The equiv check proves A1's final netlist equal to its
+  synthesized netlist, and `make LEVEL=comal_mxu_a1 equiv-synth` proves that netlist equal to A1's
+  RTL (`signoff/pending`).
+
+| Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | `comal_mxu_1100`, release 1.3 run of `c4b0e9c` | `comal_mxu_a0`, `--record` run on the layout of `6f25485` | `comal_mxu_a1`, `--record` run on the layout of `46c29ad` | Run |
+|---|---|---|---|---|---|---|---|---|
+| Core clock `clk`, setup, SS 0.63 V 100 C | 1.111 ns (0.909 ns for the speed grade and the mask revisions), slack >= 0 | +122.2 ps `func`, +5,545.7 ps `shift` | +141.5 ps `func`, +5,547.3 ps `shift` | +37.0 ps `func`, +5,403.7 ps `shift` | +46.3 ps `func`, +5,549.8 ps `shift` | +45.3 ps `func`, +5,496.0 ps `shift` | +45.3 ps `func`, +5,484.4 ps `shift` | sign-off slack check |
+| Fabric clock `hclk`, setup | 2.0 ns, slack >= 0 | +583.7 ps `func` | +583.6 ps `func` | +403.7 ps `func` | +549.8 ps `func` | +496.0 ps `func` | +484.4 ps `func` | sign-off slack reports |
+| Crossings between the clocks | at most 1 ns (0.909 ns at 909 ps) | +373.9 ps against the bound | +542.6 ps against the bound | +587.3 ps against the bound | +455.9 ps against the bound | +452.7 ps against the bound | +452.9 ps against the bound | sign-off slack reports |
+| Hold, fast corner, both modes | slack >= 0 (at least 6 ps for the mask revisions) | `clk` +8.3 ps, `hclk` +10.4 ps | `clk` +5.8 ps, `hclk` +8.8 ps, `hclk` to `clk` in `shift` +4.0 ps | `clk` +7.1 ps, `hclk` +8.2 ps | `clk` +1.8 ps, `hclk` +5.3 ps | `clk` +9.0 ps, `hclk` +8.8 ps | `clk` +9.0 ps, `hclk` +9.2 ps | sign-off slack reports |
+| Core-domain clock skew, with the SRAM pins | 80 ps | 23.2 ps slow (22.0 ps over the registers in sign-off) | 21.4 ps slow (16.1 ps in sign-off) | 52.5 ps slow (34.6 ps in sign-off) | 69.2 ps slow (42.3 ps in sign-off) | 61.6 ps slow (47.1 ps in sign-off) | 61.6 ps slow (47.0 ps in sign-off) | `make skew-check`; sign-off clocks check |
+| Sustained MAC efficiency, M = 8, K = 1024 | at least 95% | 96.76% | 96.76% | 96.76% | 96.76% | 96.76% | 96.76% | bench run `test=sustained` |
+| Standard-cell power at full load, typical corner, sign-off groups | at most 22.9 mW (low-power level), 29.6 mW (speed grade, mask revisions) | 25.18 mW | 25.32 mW | 22.00 mW | 26.50 mW | 27.23 mW | 27.23 mW | sign-off goals check |
+| Block power at full load, SRAM estimates included | at most 63.0 mW (low-power level), 76.0 mW (speed grade, mask revisions) | 73.34 mW | 73.48 mW | 59.85 mW | 72.57 mW | 73.30 mW | 73.30 mW | sign-off goals check |
+| Idle block power with the SRAM views | at most 4.0 mW (low-power level onwards) | 31.23 mW | 31.35 mW | 2.08 mW | 2.24 mW | 2.62 mW | 2.63 mW | `make power-check` |
+| Idle power | at most 12% of full load | 4.46% of 25.609 mW | 4.91% of 25.810 mW | 4.66% of 22.485 mW | 4.49% of 26.900 mW | 5.81% of 27.398 mW | 5.82% of 27.402 mW | `make power-check` |
+| Half-load power, M = 4 | at most 60% of full load | 55.74% | 55.76% | 56.08% | 56.06% | 56.98% | 56.99% | `make power-check` |
+| Energy per MAC at full load, with the SRAM views and in standard cells | none | 1.600 pJ, 0.735 pJ | 1.606 pJ, 0.741 pJ | 1.214 pJ, 0.645 pJ | 1.195 pJ, 0.632 pJ | 1.207 pJ, 0.643 pJ | 1.207 pJ, 0.644 pJ | `make power-check` |
+| Static IR drop, typical corner, fed over the M9 pins | 3% per rail | 2.10% VDD, 1.98% VSS | 2.44% VDD, 2.04% VSS | 1.82% VDD, 1.52% VSS | 2.22% VDD, 1.85% VSS | 2.22% VDD, 1.86% VSS | 2.22% VDD, 1.86% VSS | sign-off ir check |
+| Outline | 1.5:1; die at most 20,310 um2 (1.0), 17,000 um2 (the other levels) | 174.528 x 116.370 um, 20,310 um2, 54.0% at the floorplan | 159.570 x 106.380 um, 16,975 um2, 65.0% at the floorplan | the dense level's die, pins and macro places | the dense level's die, pins and macro places | the dense level's die, pins and macro places, 65.0% at the floorplan | A0's outline, pins and pin order (sign-off frozen check) | sign-off goals check; floorplan check |
+| Placed cells | about 50,000 | 52,924, cell area 7,509.3 um2 | 53,090, cell area 7,498.1 um2 | 51,138, cell area 7,317.7 um2 | 50,259, cell area 7,232.4 um2 | 52,868 with 581 spares, cell area 7,464.4 um2 | A0's cells, none added, removed, moved or resized | sign-off placement and frozen checks; `make vt-check` |
+| SLVT share | at most 35% of cells | 0.9% | 2.8% | 3.5% | 9.4% | 11.1% | 11.1% | `make vt-check` |
+| Routing layers | signals to M7, supply on M8 and M9 | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 113 nets routed again (125 in the frozen check's count), 0 router violations | sign-off routing check |
+| DRC and LVS | no error class beyond a stock block's | none beyond stock rules (44 of 216 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | sign-off drc and lvs checks |
+| Masks changed against A0 | M8, M9 and their vias and every base layer kept | | | | | | M2 to M7 and V1 to V6; base layers, M1, V7, M8, V8, M9 unchanged | `make changed-masks`; sign-off frozen check |
 
 SRAM timing and power rest on typical-only views and the specification's power figures, so the
 figures that involve them are estimates. The SRAM part of the low-power level's saving rests on
 the kit's SRAM views, which charge every clock edge whatever the enables, and a compiled SRAM
 that gates its own clock would show less of it.
 
-Closed in release 1.3: the speed grade with every target of the low-power level at 909 ps and
-both of its power goals, with no RTL change and no global-routing overflow, its hold buffers cut
-from 3,669 to 1,425 with 13 (0.9%) not needed at the final extraction, its hand-off views with
-the dense level's pins, the release run of the four levels, and the review rows DR-19 to DR-22
-(`doc/design_review.rst`). Nothing stands in a pending list for any level.
+Closed for release 1.4: the base revision with 581 spare cells at every target of the speed grade
+and 6 ps of hold (+8.8 ps), its 10 ps setup gap traced to the router's extractor and closed by
+extracting as sign-off does, 74 of its 3,398 hold buffers (2.2%) not needed at the final
+extraction, the metal-only revision with 52 spares and 113 routed-again nets, no cell added,
+removed, moved or resized, and its frozen check, masks, rounding-mode bench, coverage and mutants,
+and CI with both revisions in 1,343 s (`doc/design_review.rst`, rows DR-23 to DR-26).
 
 Open, and written down in `doc/release_notes.rst`:
 
-- Speed grade: hold at the fast corner is met with 1.8 ps in sign-off, and the layout's own
-  extraction reads the worst setup path about 10 ps worse than sign-off, for a cause not traced
-  (`runs/speed_grade.rst`).
-- Speed grade: fed from eight bumps per rail about 52 um apart it drops 4.20% on VDD and 3.35%
-  on VSS with the SRAM power that sign-off counts, and needs a bump column on every M9 pair,
-  which gives 2.73% on VDD (`runs/ir_bump_probe.rst`).
+- Release 1.4's run of `make signoff` on a clean checkout with the six levels, which has not been
+  run. The four released levels' figures above come from their own release runs.
+- Metal-only revision: the `rtl` check, pending. Its closing needs the spare flops at the polarity
+  that synthesis gives each register, under the register's names.
+- Mask revisions: the bump feed was not probed again. Their grid is the speed grade's and their
+  block power 1.0% above it, and the speed grade needs a bump column on every M9 pair
+  (`runs/ir_bump_probe.rst`).
+- Speed grade: hold at the fast corner is met with 1.8 ps in sign-off, which the mask revisions
+  raise to 8.8 and 9.0 ps.
 - Low-power level: its hold buffers were not cut at their cause (review row DR-17), and it
   needs the same bump column (2.24%).
 - Every level: the sign-off drc check samples its windows and does not report which, so the
@@ -96,8 +114,8 @@ Open, and written down in `doc/release_notes.rst`:
 - Release 1.0 only: its Liberty views leave out the wires, and its rows are not in the
   specification's order. It stays as released.
 
-The run table and the records of each run that decided something are in `runs/`. The speed
-grade's record is `runs/speed_grade.rst`, and the low-power level's `runs/low_power_level.rst`.
+The run table and the records of each run that decided something are in `runs/`. The mask
+revisions' record is `runs/mask_revisions.rst`, and the speed grade's `runs/speed_grade.rst`.
 
 ## Using the repository
 
@@ -105,47 +123,58 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests and, for every level, the sign-off command's function checks
+It runs the reference model's tests and, for every RTL, the sign-off command's function checks
 (lock, design, bench, coverage, mutants) and the four-state reset run. Those of `comal_mxu` also
-cover `comal_mxu_dense`, which has the same design file and RTL. For the released levels it
-synthesizes both netlists again and requires each to equal its released SHA-256 in
-`designs/released_netlists.sha256` (`make netlist-check`). Their placement, scan shift,
-equivalence proofs and early runs are left to the release run (`make signoff`). For the speed
-grade `comal_mxu_1100` it runs its synthesis and placement with the floorplan check, a scan shift
-through every chain of the placed netlist, the equivalence proof of the placed netlist against the
-RTL, and the sign-off command's early run on the placed design. Two function checks run at a time
-on four cores each, one in the background with its own log in `build/ci/`. It ends with a line
-giving the passed and failed steps, and took about 12 minutes on eight cores.
+cover `comal_mxu_dense`, which has the same design file and RTL, and those of `comal_mxu_1100` also
+cover the base revision `comal_mxu_a0`, which has the same RTL. For the metal-only revision
+`comal_mxu_a1` it applies the revision's patch to its copy of the sources and runs the function
+checks with the rounding-mode bench, and synthesizes the patched copy. For the released levels it
+synthesizes their netlists again and requires each to equal its released SHA-256 in
+`designs/released_netlists.sha256`, and the base revision's to equal the speed grade's
+(`make netlist-check`). Their placement, scan shift, equivalence proofs and early runs are left to
+the release run (`make signoff`). For the base revision it runs its placement with the spare cells
+and the floorplan check, a scan shift through every chain of the placed netlist, the equivalence
+proof of the placed netlist against the RTL, and the sign-off command's early run on the placed
+design. Two function checks run at a time on four cores each, one in the background with its own
+log in `build/ci/`. It ends with a line giving the passed and failed steps. On a clean checkout
+with an empty home folder it ran its 16 steps in 1,343 s (about 22 minutes) on a machine that ran
+a sign-off run beside it.
 
 The layout targets build release 1.0 by default. `LEVEL=comal_mxu_dense` on the make command line
 builds the dense level instead, in `build/comal_mxu_dense/`, from the same synthesized netlist.
 `LEVEL=comal_mxu_lp` builds the low-power level in `build/comal_mxu_lp/`, from its own netlist,
-which `designs/comal_mxu_lp.json` synthesizes with the define `COMAL_LOW_POWER`, and
+which `designs/comal_mxu_lp.json` synthesizes with the define `COMAL_LOW_POWER`,
 `LEVEL=comal_mxu_1100` builds the speed grade in `build/comal_mxu_1100/`, from the netlist that
-`designs/comal_mxu_1100.json` synthesizes with the same define at 909 ps.
+`designs/comal_mxu_1100.json` synthesizes with the same define at 909 ps, and `LEVEL=comal_mxu_a0`
+builds the base revision, the same netlist with spare cells. `LEVEL=comal_mxu_a1` builds the
+metal-only revision from the base revision's final routed database: `make LEVEL=comal_mxu_a1 eco`
+runs its netlist patch (`eco/comal_mxu_a1.tcl`), routes the touched nets alone, splices their
+wiring into the patched DEF, checks the result and times it, after which `final`, `views`,
+`checks` and the other targets work as for every level. Build the base revision first.
 
 | Target | Result |
 |---|---|
-| `make synth` | synthesized netlist in `build/comal_mxu/synth/`, or `build/LEVEL/synth/` for the low-power level and the speed grade |
+| `make synth` | synthesized netlist in `build/comal_mxu/synth/`, or `build/LEVEL/synth/` for the other levels but the dense one |
+| `make eco-source` | the metal-only revision's copy of the sources with its patch applied, in `build/comal_mxu_a1/source/` |
 | `make place` | floorplan, power grid, scan and placement in `build/LEVEL/layout/`, with the floorplan check |
 | `make route` | clock tree and routing |
 | `make eco` | the ECO stage on the routed block: both modes at both corners, repair by sizing and buffering |
 | `make eco-trial` | the ECO stage on a copy of the routed block with a planted hold violation |
 | `make final` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/LEVEL/final/` |
-| `make checks` | scan shift, four-state reset run, SLVT share and core-domain skew |
-| `make power-check` | power of the idle, half-load and sustained workloads at the typical corner, SRAMs apart, the two ratios, energy per MAC, and for the low-power level and the speed grade idle block power |
+| `make checks` | scan shift, four-state reset run, SLVT share and core-domain skew, and for the metal-only revision the masks that it changes (`make changed-masks`) |
+| `make power-check` | power of the idle, half-load and sustained workloads at the typical corner, SRAMs apart, the two ratios, energy per MAC, and for the low-power level, the speed grade and the mask revisions idle block power |
 | `make corner-power` | power of the sustained workload at the slow, typical and fast corners |
 | `make handoff` | the hand-off folder `build/LEVEL/handoff/`, with `MANIFEST.txt` naming each file's rule and the commit |
 | `make views` | the hand-off folder, and the level's committed text views in `views/` rewritten from it |
-| `make readme-picture` | `doc/floorplan.png`, `doc/floorplan_dense.png`, `doc/floorplan_lp.png`, `doc/floorplan_1100.png` and `doc/layout.png` |
+| `make readme-picture` | `doc/floorplan.png`, `doc/floorplan_dense.png`, `doc/floorplan_lp.png`, `doc/floorplan_1100.png`, `doc/floorplan_a0.png`, `doc/floorplan_a1.png` and `doc/layout.png` |
 | `make signoff-record` | the level's results, then the sign-off command with `--record`, which renews its rows of `runs/signoff.csv` |
-| `make netlist-check` | both released netlists synthesized again and compared with their hashes in `designs/released_netlists.sha256` |
+| `make netlist-check` | the released netlists synthesized again and compared with their hashes in `designs/released_netlists.sha256`, and the base revision's with the speed grade's |
 | `make netlist-hashes` | that file written anew from fresh netlists, for a new release only |
-| `make signoff` | every result of the four levels from a clean checkout to GDS and the hand-off folders, the project's own checks on each, then the sign-off command on each level with the release bars, the low-power level's and the speed grade's last |
+| `make signoff` | every result of the six levels from a clean checkout to GDS and the hand-off folders, the project's own checks on each, then the sign-off command on each level with the release bars, two at a time, the mask revisions' last |
 
 Each stage is redone only when the contents of its inputs change. `scripts/read_views.tcl` reads a
-level's committed views as chip integration would (`LEVEL=comal_mxu_dense`, `comal_mxu_lp` or
-`comal_mxu_1100` for the other levels), `scripts/ir_probe.py` runs the sign-off command's IR check
+level's committed views as chip integration would (`LEVEL=comal_mxu_dense`, `comal_mxu_lp`,
+`comal_mxu_1100`, `comal_mxu_a0` or `comal_mxu_a1` for the other levels), `scripts/ir_probe.py` runs the sign-off command's IR check
 with a bump feed in place of the pin feed, `scripts/hold_buffers.tcl` breaks a layout's hold
 buffers down by the pins that they serve, the clock groups and the scenes that need them, with the
 setup slack through each, `scripts/hold_gap.py` compares each endpoint's hold slack at global
@@ -157,8 +186,9 @@ each class of paths on a saved layout.
 The project needs these installed tools: the `signoff` command, which is the project's sign-off
 (only its SIGNOFF PASS counts as signed off); synthesis, the router, the simulator and the
 equivalence checker, whose names, versions and invocations are all in `tools/` (see
-`tools/README.rst`); OpenROAD for pictures, KLayout for the GDS merge, Verilator, and Python 3 with
-pytest. The ASAP7 platform is read in place from the flow installation.
+`tools/README.rst`); OpenROAD for pictures, the power reports and the mask revisions' extraction,
+KLayout for the GDS merge and the list of changed masks, Verilator, the patch tool, and Python 3
+with pytest. The ASAP7 platform is read in place from the flow installation.
 
 ## Documents
 
@@ -167,4 +197,4 @@ pytest. The ASAP7 platform is read in place from the flow installation.
 - `doc/microarchitecture.rst`: units and the signals between them
 - `doc/integration.rst`: notes for chip integration, for every level
 - `doc/design_review.rst`: the review table and the test or run that covers each case
-- `doc/release_notes.rst`: what releases 1.3, 1.2, 1.1 and 1.0 contain, their figures and their known limits
+- `doc/release_notes.rst`: what releases 1.4, 1.3, 1.2, 1.1 and 1.0 contain, their figures and their known limits
