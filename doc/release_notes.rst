@@ -127,8 +127,9 @@ Known limits of release 1.4
   at the polarity that synthesis gives each register, under the register's names.
 * The mask revisions need the speed grade's bump feed, a column on every M9 pair. The bump probe
   was not run on them again, since their grid is the speed grade's and their block power 1.0% above it.
-* The spares add 0.38 mW idle and 0.73 mW at full load, above the plan's 0.1 to 0.3 mW, mostly
-  the clock branches of the 46 core-clock spare flops.
+* A0 draws 0.38 mW more idle and 0.73 mW more at full load than the speed grade, above the plan's
+  0.1 to 0.3 mW for the spares. Idle, most of it is the clock branches of the 46 core-clock spare
+  flops, and at full load the hold buffers of the 6 ps goal add to it.
 * A1 costs twelve masks, M2 to M7 and V1 to V6. The touched nets are routed under the clock
   trunk's double spacing and climb to M7, and a touched existing net's old wiring comes off
   whichever layers it used.

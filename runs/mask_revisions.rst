@@ -4,8 +4,8 @@ Mask revisions: layouts of comal_mxu_a0 and comal_mxu_a1
 The base revision ``comal_mxu_a0`` is the speed grade's netlist with spare cells, and the
 metal-only revision ``comal_mxu_a1`` joins some of those spares to add a rounding mode (section
 "Mask revisions" of the specification). These runs took A0 from the speed grade's netlist to a
-signed-off layout with at least 6 ps of hold, and A1 from A0's final routed database to a
-signed-off layout whose base layers equal A0's. Every layout stage ran with 8 threads.
+signed-off layout with at least 6 ps of hold, and A1 from A0's final routed database to a layout
+whose base layers equal A0's, which sign-off leaves open on its RTL check alone. Every layout stage ran with 8 threads.
 
 Base revision: spare cells
 --------------------------
@@ -50,7 +50,7 @@ The 64 flops are 46 on ``clk`` (one in each of the 24 grid clusters, four each i
 ``rmw0_control`` and ``rmw1_control``) and 18 on ``hclk`` (six each in ``regs_queue``,
 ``regs_read`` and ``regs_write``). The spares take 0.45% of the core and 1.1% of the placed cells.
 The starting utilization at the floorplan stays 65.0%, since the spares come after it, and the
-final core utilization is 72.4% (``make checks``, against 72.2% on the speed grade's layout).
+final core utilization is 72.4% (``make checks``).
 The control clusters stand within about 1.2 um of their registers' centroids. The grid clusters
 of the west and east columns moved up to 11.5 um off the grid, out of the SRAM halos, and four of
 them stand in the channels between SRAMs, where the feeder and RMW logic is. ``drain_slot`` stands
@@ -59,7 +59,7 @@ from ``drain_round`` (``doc/floorplan_a0.png``).
 
 The clock tree puts the core clock's spare flops under four roots, one for each quarter of the
 core. The first layout gave 62.0 ps of skew with the SRAM pins at the slow corner in the skew
-check, and the final one 61.6 ps, against 69.2 ps on the speed grade. The spares widen no group.
+check, and the final one 61.6 ps, against 69.2 ps on the speed grade.
 The equivalence proof of the placed netlist against the RTL, with the spares in it, passes
 (``make LEVEL=comal_mxu_a0 equiv-layout``), and the scan shift passes all 16 chains.
 
@@ -109,7 +109,7 @@ fast corner: each buffer is judged on the timing before the others go, and the j
 routed only after. The stage now repairs hold once more when the removal leaves an end under its
 floor. On the third layout ``scripts/hold_gap.py`` compared each endpoint's hold slack at global
 routing with the extraction's: of the 6,379 endpoints within 20 ps of hold at global routing,
-99% lost at most 3.6 ps once extracted, and the median gained 0.2 ps. The final layout repairs
+99% lost at most 3.6 ps once extracted, and the median lost 0.2 ps. The final layout repairs
 at global routing to 10 ps, 4 ps past the goal.
 
 In the final layout's ECO stage, global routing's repair left 4,157 hold buffers, the ECO stage's
@@ -323,11 +323,12 @@ Base revision: power
      - 1.195 pJ, 0.632 pJ
      - 1.207 pJ, 0.643 pJ
 
-The spares cost 0.73 mW at full load in sign-off's groups, and 0.38 mW idle, where the plan
-expected 0.1 to 0.3 mW. In the idle run the clock branch of the top-level registers, which holds
-the four roots of the 46 core-clock spares, draws 0.328 mW, and the trunk 0.264 mW against the speed
-grade's 0.193 mW, so the idle ratio rises from 4.49% to 5.81%, within the 12% limit. The rest of
-the rise at full load is the 1,973 more hold buffers of the 6 ps goal (3,398 against 1,425).
+A0 draws 0.73 mW more than the speed grade at full load in sign-off's groups and 0.38 mW more
+idle, where the plan expected 0.1 to 0.3 mW for the spares. In the idle run the clock branch of the
+top-level registers, which holds the four roots of the 46 core-clock spares, draws 0.328 mW, and
+the trunk 0.264 mW against the speed grade's 0.193 mW, so the idle ratio rises from 4.49% to
+5.81%, within the 12% limit. At full load the hold buffers of the 6 ps goal add to it as well:
+3,398 against the speed grade's 1,425. The power split was not broken down further.
 
 Metal-only revision: the patch
 ------------------------------
