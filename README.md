@@ -92,7 +92,7 @@ and 6 ps of hold (+8.8 ps), its 10 ps setup gap traced to the router's extractor
 extracting as sign-off does, 74 of its 3,398 hold buffers (2.2%) not needed at the final
 extraction, the metal-only revision with 52 spares and 113 routed-again nets, no cell added,
 removed, moved or resized, and its frozen check, masks, rounding-mode bench, coverage and mutants,
-and CI with both revisions in 1,343 s (`doc/design_review.rst`, rows DR-23 to DR-26).
+and CI with both revisions in 1,309 s (`doc/design_review.rst`, rows DR-23 to DR-26).
 
 Open, and written down in `doc/release_notes.rst`:
 
@@ -136,9 +136,11 @@ the release run (`make signoff`). For the base revision it runs its placement wi
 and the floorplan check, a scan shift through every chain of the placed netlist, the equivalence
 proof of the placed netlist against the RTL, and the sign-off command's early run on the placed
 design. Two function checks run at a time on four cores each, one in the background with its own
-log in `build/ci/`. It ends with a line giving the passed and failed steps. On a clean checkout
-with an empty home folder it ran its 16 steps in 1,343 s (about 22 minutes) on a machine that ran
-a sign-off run beside it.
+log in `build/ci/`. It ends with a line giving the passed and failed steps. It proves A1's
+synthesized netlist equal to its RTL as well (`make LEVEL=comal_mxu_a1 equiv-synth`), the proof
+that stands in while A1's rtl check is pending. On a clean checkout of commit `fa2b1b7` with an
+empty home folder and only the command path in the environment, it ran its 17 steps in 1,309 s
+(about 22 minutes) on eight cores, 17 passed and 0 failed.
 
 The layout targets build release 1.0 by default. `LEVEL=comal_mxu_dense` on the make command line
 builds the dense level instead, in `build/comal_mxu_dense/`, from the same synthesized netlist.
