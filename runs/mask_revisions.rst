@@ -546,8 +546,10 @@ Not checked
 -----------
 
 * Release 1.4's ``make signoff`` run of the six levels from a clean checkout, which was not run.
-  The released levels were not rebuilt this time except the speed grade, whose DEF came out as
-  released (304e124a…) with the changed scripts.
+  Of the released levels only the speed grade was laid out again: at commit fa2b1b7 it gave its
+  released DEF (sha256 304e124a…) and, below their generated headers, its committed views. Release
+  1.0, the dense level and the low-power level were not laid out again; their netlists equal their
+  hashes.
 * A1's ``rtl`` check, pending (section "Metal-only revision: equivalence").
 * The bump probe on the mask revisions.
 * Hold inside the block when a chip times it flat; the revisions keep 8.8 and 9.0 ps for it.

@@ -47,7 +47,8 @@ COLS = 5:
 
 The four released levels stay as released: the netlist check gives their netlists byte for byte,
 and the layout scripts' changes for the mask revisions are behind settings that no released level
-sets (the speed grade rebuilt to its released DEF `304e124a` with them). Release 1.4 is **not yet
+sets. Laid out again at commit `fa2b1b7`, the speed grade gave its released DEF (`304e124a…`) and
+views; the other three released levels were not laid out again. Release 1.4 is **not yet
 released**: its `make signoff` run of the six levels on a clean checkout, which the release needs,
 has not been run. Each mask revision was signed off on its own layout by a sign-off run with
 `--record`:
