@@ -50,16 +50,16 @@ and the layout scripts' changes for the mask revisions are behind settings that 
 sets. Laid out again at commit `fa2b1b7`, the speed grade gave its released DEF (`304e124a…`) and
 views; the other three released levels were not laid out again. Release 1.4 is **not yet
 released**: its `make signoff` run of the six levels on a clean checkout, which the release needs,
-has not been run. Each mask revision was signed off on its own layout by a sign-off run with
-`--record`:
+has not been run. Each mask revision had a sign-off run with `--record` on its own layout:
 
-- `comal_mxu_a0`: SIGNOFF PASS with 29 checks, on the layout of commit `6f25485` (DEF sha256 `53e1ff96…`)
-  (`runs/mask_revisions.rst`).
+- `comal_mxu_a0`: SIGNOFF PASS with 29 checks, on the layout of commit `6f25485` (DEF sha256
+  `53e1ff96…`, `runs/mask_revisions.rst`). It is signed off on its own run.
 - `comal_mxu_a1`: SIGNOFF OPEN with 29 checks passed and `rtl` pending, on the layout of commit
-  `46c29ad` (DEF sha256 `edb55df7…`). Its new registers are spare flops that keep their spare
-  names, so the RTL check finds no partner for ten of them. The equiv check proves A1's final netlist equal to its
-  synthesized netlist, and `make LEVEL=comal_mxu_a1 equiv-synth` proves that netlist equal to A1's
-  RTL (`signoff/pending`).
+  `46c29ad` (DEF sha256 `edb55df7…`), so it is **not signed off**. Its new registers are spare
+  flops that keep their spare names, and the RTL check finds no partner for ten of them. The
+  equiv check proves A1's final netlist equal to its synthesized netlist, and
+  `make LEVEL=comal_mxu_a1 equiv-synth` proves that netlist equal to A1's RTL
+  (`signoff/pending`).
 
 | Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | `comal_mxu_1100`, release 1.3 run of `c4b0e9c` | `comal_mxu_a0`, `--record` run on the layout of `6f25485` | `comal_mxu_a1`, `--record` run on the layout of `46c29ad` | Run |
 |---|---|---|---|---|---|---|---|---|
