@@ -123,8 +123,9 @@ Known limits of release 1.4
 * A1's ``rtl`` check fails and stands in ``signoff/pending``. Ten of its twelve new registers are
   spare flops that keep their spare names and store the register's inverse, and the check finds
   no partner for them. The equiv check proves A1's final netlist equal to its synthesized netlist,
-  and the project's equivalence run proves that netlist equal to A1's RTL. It closes with spares
-  at the polarity that synthesis gives each register, under the register's names.
+  and the project's equivalence run proves that netlist equal to A1's RTL. Renaming the spare cells
+  is ruled out, since the frozen check then counts 12 cells added and 12 removed, and the next
+  attempt is spare flops that store each register at the polarity that synthesis gives it.
 * The mask revisions need the speed grade's bump feed, a column on every M9 pair. The bump probe
   was not run on them again, since their grid is the speed grade's and their block power 1.0% above it.
 * A0 draws 0.38 mW more idle and 0.73 mW more at full load than the speed grade, above the plan's

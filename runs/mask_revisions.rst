@@ -436,9 +436,10 @@ one added, and a paired instance is compared at its stored polarity, which the s
 the patch names each new register's output net as synthesis names the register's cell: ``equiv``
 proves the final netlist equal to A1's synthesized netlist, and ``make LEVEL=comal_mxu_a1
 equiv-synth`` proves that netlist equal to A1's RTL (EQUIVALENT, exit 0), which CI runs at every
-landing. The ``rtl`` check stays failing, listed in ``signoff/pending``. It closes with a patch
-whose spare flops store each register at the polarity that synthesis gives it, under the
-register's names.
+landing. The ``rtl`` check stays failing, listed in ``signoff/pending``. Renamed instances made the
+frozen check count 12 cells added and 12 removed, so that way is ruled out. The next attempt is a
+patch whose spare flops store each register at the polarity that synthesis gives it, which the
+first run paired only for the two registers with a reset.
 
 Metal-only revision: timing
 ---------------------------

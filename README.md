@@ -99,8 +99,9 @@ Open, and written down in `doc/release_notes.rst`:
 
 - Release 1.4's run of `make signoff` on a clean checkout with the six levels, which has not been
   run. The four released levels' figures above come from their own release runs.
-- Metal-only revision: the `rtl` check, pending. Its closing needs the spare flops at the polarity
-  that synthesis gives each register, under the register's names.
+- Metal-only revision: the `rtl` check, pending. Renaming the spare cells is ruled out, since the
+  frozen check then counts 12 cells added and 12 removed; the next attempt is spare flops that
+  store each register at the polarity that synthesis gives it.
 - Mask revisions: the bump feed was not probed again. Their grid is the speed grade's and their
   block power 1.0% above it, and the speed grade needs a bump column on every M9 pair
   (`runs/ir_bump_probe.rst`).
