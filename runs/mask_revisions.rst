@@ -425,14 +425,15 @@ each checked with ``--only frozen,equiv,rtl`` or a whole run, gave:
      - pass
      - error: no random cycle moves what they feed, since random inputs never run the drain
    * - Instances under synthesis's cell names, listed under the frozen check's ``except``
-     - pass, 11 of 11
-     - fail: ``mode_round``, ``mode_write_pending``, ``hrdata[0]`` and 31 ``out_value`` bits differ,
-       paired at the wrong polarity
-     - not finished
+     - pass, 11 of 11, counting 12 cells added and 12 removed
+     - fail: ``mode_round``, ``mode_write_pending``, ``hrdata[0]`` and 31 ``out_value`` bits differ
+     - fail: the same 34
 
 The two registers that paired in the first run, ``mode_write_pending`` and ``mode_round``, have a
 synchronous reset. A renamed instance counts in the frozen clock-tree check as a sink removed and
-one added, and a paired instance is compared at its stored polarity, which the spares invert. So
+one added, and in its figures as a cell removed and one added; paired by their instances, the two
+registers with a reset and what they and ``toward_zero`` feed differed, which the inverse that the
+spares store may explain but no run has shown. So
 the patch names each new register's output net as synthesis names the register's cell: ``equiv``
 proves the final netlist equal to A1's synthesized netlist, and ``make LEVEL=comal_mxu_a1
 equiv-synth`` proves that netlist equal to A1's RTL (EQUIVALENT, exit 0), which CI runs at every
