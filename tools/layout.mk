@@ -141,7 +141,6 @@ METAL_BASE_DEF := $(BUILD)/$(METAL_BASE_LEVEL)/final/$(METAL_BASE_LEVEL).def
 METAL_PATCH := eco/$(LEVEL).tcl
 
 # netlist patch on the base revision's database
-PATCH_REGISTER_TABLE := $(SYNTH_DIR)/$(DESIGN)_registers.tsv
 PATCH_INPUTS := $(METAL_BASE_DATABASE) $(METAL_PATCH) $(NETLIST) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES)
 
 $(LAYOUT_DIR)/patch.inputs: $(PATCH_INPUTS) FORCE | $(BUILD)
@@ -149,7 +148,6 @@ $(LAYOUT_DIR)/patch.inputs: $(PATCH_INPUTS) FORCE | $(BUILD)
 
 $(LAYOUT_DIR)/patch.def: $(LAYOUT_DIR)/patch.inputs
 	$(LAYOUT_ENV) LAYOUT_SDC=$(SDC_FUNC) LAYOUT_DATABASE=$(METAL_BASE_DATABASE) \
-	  PATCH_REGISTER_TABLE=$(PATCH_REGISTER_TABLE) \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/patch.log $(METAL_PATCH)
 
 $(LAYOUT_DIR)/patch_nets.txt $(LAYOUT_DIR)/patch.v: $(LAYOUT_DIR)/patch.def
