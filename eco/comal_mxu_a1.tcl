@@ -387,9 +387,11 @@ dict for {name net} $signal {
 
 ## the patch
 
-# Every new register lives in one spare flop, which stores its inverse and gives its value at QN.
-# Each table row joins a spare's pin to a net by name: a signal found above, a spare flop's output,
-# or a new net that the row's output pin drives. Inputs left out stay tied low.
+# Every new register lives in one spare flop, which stores it as synthesis does: D takes the next
+# value and QN gives the inverse. The equivalence checks pair a renamed register with its partner
+# only at the same polarity, so a flop that stored the inverse would find none. Each table row joins
+# a spare's pin to a net by name: a signal found above, a spare flop's output, or a new net that the
+# row's output pin drives. Inputs left out stay tied low.
 set new_registers {
   u_regs.mode_write_pending  spare_regs_read_flop_0     hclk
   u_regs.mode_round          spare_regs_read_flop_1     hclk
@@ -435,17 +437,20 @@ connect_spares {
   spare_regs_write_aoi22_0  {A1 not_transfer  A2 not_transfer  B1 not_size_ok  B2 not_size_ok  Y transfer_ok}
   spare_regs_write_ao22_0   {A1 transfer_ok  A2 read_idle  Y write_start}
   spare_regs_read_nand2_1   {A mode_selected  B write_start  Y mode_write_pending_next_inverse}
-  spare_regs_read_flop_0    {D mode_write_pending_next_inverse  QN mode_write_pending}
+  spare_regs_read_inv_1     {A mode_write_pending_next_inverse  Y mode_write_pending_next}
+  spare_regs_read_flop_0    {D mode_write_pending_next  QN mode_write_pending_inverse}
+  spare_regs_read_inv_0     {A mode_write_pending_inverse  Y mode_write_pending}
 }
 
 # take hwdata[0] into mode_round
 # It loads in the data phase of a MODE write, and hresetn clears it.
 connect_spares {
-  spare_regs_read_inv_0     {A mode_write_pending  Y mode_write_pending_inverse}
+  spare_regs_write_inv_0    {A mode_round_inverse  Y mode_round}
   spare_regs_write_ao22_1   {A1 mode_write_pending  A2 hwdata_0  B1 mode_write_pending_inverse  B2 mode_round
                              Y mode_round_next}
-  spare_regs_write_nand2_1  {A fabric_reset_n  B mode_round_next  Y mode_round_next_inverse}
-  spare_regs_read_flop_1    {D mode_round_next_inverse  QN mode_round}
+  spare_regs_write_nand2_1  {A fabric_reset_n  B mode_round_next  Y mode_round_stored_inverse}
+  spare_regs_write_inv_1    {A mode_round_stored_inverse  Y mode_round_stored}
+  spare_regs_read_flop_1    {D mode_round_stored  QN mode_round_inverse}
 }
 
 # return ROUND on a MODE read
@@ -458,61 +463,63 @@ connect_spares {
 }
 
 # take ROUND into the written entry
+# From here on each flop's hold is a multiplexer of inverted inputs: an AOI22 of the inverses gives
+# the next value, as does an OAI22 with the enable's terms swapped, and an AO22 gives its inverse.
 connect_spares {
-  spare_regs_queue_aoi22_0  {A1 queue_enable_0  A2 mode_round  B1 queue_enable_0_inverse  B2 queue_round_0
-                             Y queue_round_0_next_inverse}
-  spare_regs_queue_flop_0   {D queue_round_0_next_inverse  QN queue_round_0}
-  spare_regs_queue_oai22_0  {A1 queue_enable_1_inverse  A2 mode_round  B1 queue_enable_1  B2 queue_round_1
-                             Y queue_round_1_next_inverse}
-  spare_regs_queue_flop_1   {D queue_round_1_next_inverse  QN queue_round_1}
-  spare_regs_queue_ao22_0   {A1 queue_enable_2  A2 mode_round  B1 queue_enable_2_inverse  B2 queue_round_2
-                             Y queue_round_2_next}
-  spare_regs_queue_inv_0    {A queue_round_2_next  Y queue_round_2_next_inverse}
-  spare_regs_queue_flop_2   {D queue_round_2_next_inverse  QN queue_round_2}
-  spare_regs_queue_ao22_1   {A1 queue_enable_3  A2 mode_round  B1 queue_enable_3_inverse  B2 queue_round_3
-                             Y queue_round_3_next}
-  spare_regs_queue_inv_1    {A queue_round_3_next  Y queue_round_3_next_inverse}
-  spare_regs_queue_flop_3   {D queue_round_3_next_inverse  QN queue_round_3}
+  spare_regs_queue_aoi22_0  {A1 queue_enable_0  A2 mode_round_inverse  B1 queue_enable_0_inverse
+                             B2 queue_round_0_inverse  Y queue_round_0_next}
+  spare_regs_queue_flop_0   {D queue_round_0_next  QN queue_round_0_inverse}
+  spare_regs_queue_oai22_0  {A1 queue_enable_1_inverse  A2 mode_round_inverse  B1 queue_enable_1
+                             B2 queue_round_1_inverse  Y queue_round_1_next}
+  spare_regs_queue_flop_1   {D queue_round_1_next  QN queue_round_1_inverse}
+  spare_regs_queue_ao22_0   {A1 queue_enable_2  A2 mode_round_inverse  B1 queue_enable_2_inverse
+                             B2 queue_round_2_inverse  Y queue_round_2_next_inverse}
+  spare_regs_queue_inv_0    {A queue_round_2_next_inverse  Y queue_round_2_next}
+  spare_regs_queue_flop_2   {D queue_round_2_next  QN queue_round_2_inverse}
+  spare_regs_queue_ao22_1   {A1 queue_enable_3  A2 mode_round_inverse  B1 queue_enable_3_inverse
+                             B2 queue_round_3_inverse  Y queue_round_3_next_inverse}
+  spare_regs_queue_inv_1    {A queue_round_3_next_inverse  Y queue_round_3_next}
+  spare_regs_queue_flop_3   {D queue_round_3_next  QN queue_round_3_inverse}
 }
 
 # load head_round with the head
 connect_spares {
-  spare_seq_head_ao22_0      {A1 read_count_0  A2 queue_round_1  B1 read_count_0_inverse  B2 queue_round_0
-                              Y head_entry_round_low}
-  spare_seq_head_ao22_1      {A1 read_count_0  A2 queue_round_3  B1 read_count_0_inverse  B2 queue_round_2
-                              Y head_entry_round_high}
-  spare_seq_segments_ao22_0  {A1 read_count_1  A2 head_entry_round_high  B1 read_count_1_inverse
-                              B2 head_entry_round_low  Y head_entry_round}
-  spare_seq_head_aoi22_0     {A1 head_load  A2 head_entry_round  B1 head_load_inverse  B2 head_round
-                              Y head_round_next_inverse}
-  spare_seq_head_flop_0      {D head_round_next_inverse  QN head_round}
+  spare_seq_head_ao22_0      {A1 read_count_0  A2 queue_round_1_inverse  B1 read_count_0_inverse
+                              B2 queue_round_0_inverse  Y head_entry_round_low_inverse}
+  spare_seq_head_ao22_1      {A1 read_count_0  A2 queue_round_3_inverse  B1 read_count_0_inverse
+                              B2 queue_round_2_inverse  Y head_entry_round_high_inverse}
+  spare_seq_segments_ao22_0  {A1 read_count_1  A2 head_entry_round_high_inverse  B1 read_count_1_inverse
+                              B2 head_entry_round_low_inverse  Y head_entry_round_inverse}
+  spare_seq_head_aoi22_0     {A1 head_load  A2 head_entry_round_inverse  B1 head_load_inverse
+                              B2 head_round_inverse  Y head_round_next}
+  spare_seq_head_flop_0      {D head_round_next  QN head_round_inverse}
 }
 
 # take head_round into the pair
 connect_spares {
-  spare_seq_segments_aoi22_0  {A1 pair_enable_0  A2 head_round  B1 pair_enable_0_inverse  B2 pair_round_0
-                               Y pair_round_0_next_inverse}
-  spare_seq_segments_flop_0   {D pair_round_0_next_inverse  QN pair_round_0}
-  spare_seq_segments_oai22_0  {A1 pair_enable_1_inverse  A2 head_round  B1 pair_enable_1  B2 pair_round_1
-                               Y pair_round_1_next_inverse}
-  spare_seq_segments_flop_1   {D pair_round_1_next_inverse  QN pair_round_1}
+  spare_seq_segments_aoi22_0  {A1 pair_enable_0  A2 head_round_inverse  B1 pair_enable_0_inverse
+                               B2 pair_round_0_inverse  Y pair_round_0_next}
+  spare_seq_segments_flop_0   {D pair_round_0_next  QN pair_round_0_inverse}
+  spare_seq_segments_oai22_0  {A1 pair_enable_1_inverse  A2 head_round_inverse  B1 pair_enable_1
+                               B2 pair_round_1_inverse  Y pair_round_1_next}
+  spare_seq_segments_flop_1   {D pair_round_1_next  QN pair_round_1_inverse}
 }
 
 # take the pair's bit into the slot
 # It loads when a tile's first segment starts computing on the slot.
 connect_spares {
-  spare_seq_slots_ao22_0   {A1 compute_pair  A2 pair_round_1  B1 compute_pair_inverse  B2 pair_round_0
-                            Y slot_round_source}
+  spare_seq_slots_ao22_0   {A1 compute_pair  A2 pair_round_1_inverse  B1 compute_pair_inverse
+                            B2 pair_round_0_inverse  Y slot_round_source_inverse}
   spare_seq_slots_nand2_0  {A tile_start  B slot_select_0  Y slot_round_0_load_inverse}
   spare_seq_slots_inv_0    {A slot_round_0_load_inverse  Y slot_round_0_load}
-  spare_seq_slots_aoi22_0  {A1 slot_round_0_load  A2 slot_round_source  B1 slot_round_0_load_inverse
-                            B2 slot_round_0  Y slot_round_0_next_inverse}
-  spare_seq_slots_flop_0   {D slot_round_0_next_inverse  QN slot_round_0}
+  spare_seq_slots_aoi22_0  {A1 slot_round_0_load  A2 slot_round_source_inverse  B1 slot_round_0_load_inverse
+                            B2 slot_round_0_inverse  Y slot_round_0_next}
+  spare_seq_slots_flop_0   {D slot_round_0_next  QN slot_round_0_inverse}
   spare_seq_slots_nand2_1  {A tile_start  B slot_select_1  Y slot_round_1_load_inverse}
   spare_seq_slots_inv_1    {A slot_round_1_load_inverse  Y slot_round_1_load}
-  spare_seq_slots_oai22_0  {A1 slot_round_1_load_inverse  A2 slot_round_source  B1 slot_round_1_load
-                            B2 slot_round_1  Y slot_round_1_next_inverse}
-  spare_seq_slots_flop_1   {D slot_round_1_next_inverse  QN slot_round_1}
+  spare_seq_slots_oai22_0  {A1 slot_round_1_load_inverse  A2 slot_round_source_inverse  B1 slot_round_1_load
+                            B2 slot_round_1_inverse  Y slot_round_1_next}
+  spare_seq_slots_flop_1   {D slot_round_1_next  QN slot_round_1_inverse}
 }
 
 # take the served slot's bit at wake
@@ -520,14 +527,15 @@ connect_spares {
 # slots and the served slot are, and a buffer drives its wire across the die to the flop beside the
 # rounding stage.
 connect_spares {
-  spare_drain_slot_ao22_0    {A1 serve_slot  A2 slot_round_1  B1 serve_slot_inverse  B2 slot_round_0
-                              Y toward_zero_source_select}
-  spare_drain_slot_buf_0     {A toward_zero_source_select  Y toward_zero_source}
+  spare_drain_slot_ao22_0    {A1 serve_slot  A2 slot_round_1_inverse  B1 serve_slot_inverse
+                              B2 slot_round_0_inverse  Y toward_zero_source_select_inverse}
+  spare_drain_slot_buf_0     {A toward_zero_source_select_inverse  Y toward_zero_source_inverse}
   spare_drain_round_ao22_0   {A1 drain_gate_enable  A2 wake  Y toward_zero_load}
   spare_drain_round_inv_0    {A toward_zero_load  Y toward_zero_load_inverse}
-  spare_drain_round_aoi22_0  {A1 toward_zero_load  A2 toward_zero_source  B1 toward_zero_load_inverse
-                              B2 toward_zero  Y toward_zero_next_inverse}
-  spare_drain_round_flop_0   {D toward_zero_next_inverse  QN toward_zero}
+  spare_drain_round_aoi22_0  {A1 toward_zero_load  A2 toward_zero_source_inverse  B1 toward_zero_load_inverse
+                              B2 toward_zero_inverse  Y toward_zero_next}
+  spare_drain_round_flop_0   {D toward_zero_next  QN toward_zero_inverse}
+  spare_drain_round_inv_1    {A toward_zero_inverse  Y toward_zero}
 }
 
 # gate the rounding increment
@@ -818,37 +826,6 @@ foreach {register spare clock} $new_registers {
 }
 fail_on_faults "patched nets and spares" $faults
 
-## register names
-
-# Name the net that each new register drives after the register as synthesis names it. The spare
-# flops keep their spare names, and the equivalence checks pair a register by its instance or by its
-# output net, so without the names they find no partner for a register that no reset sets. The
-# register table of the revision's synthesis gives each register's instance name.
-set synthesized [dict create]
-set handle [open $::env(PATCH_REGISTER_TABLE) r]
-foreach line [split [read $handle] \n] {
-  set fields [split $line \t]
-  if {[llength $fields] >= 3 && [lindex $fields 1] eq "kept"} {
-    dict set synthesized [lindex $fields 0] [lindex $fields 2]
-  }
-}
-close $handle
-foreach {register spare clock} $new_registers {
-  if {![dict exists $synthesized $register]} {
-    error "patch: the register table of synthesis lists no $register"
-  }
-  set name [string map {\[ \\[ \] \\]} [dict get $synthesized $register]]
-  if {[$block findNet $name] ne "NULL"} {
-    error "patch: a net named $name exists already"
-  }
-  set net [[instance_pin [$block findInst $spare] QN] getNet]
-  set old [$net getName]
-  $net rename $name
-  dict unset touched $old
-  dict set touched $name 1
-  puts "patch: $spare/QN drives $name, which takes the register's name in place of $old"
-}
-
 ## results
 
 # count spares by cluster and kind
@@ -879,11 +856,10 @@ puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
 
 # list each new register's flop
-# The flops keep their spare names and store the inverse of the register, and their output nets take
-# the registers' names.
+# The flops keep their spare names and store the register as synthesis does, with its inverse at QN.
 set handle [open $results_dir/patch_registers.txt w]
 foreach {register spare clock} $new_registers {
-  puts $handle "$register $spare $clock inverse"
+  puts $handle "$register $spare $clock QN inverted"
 }
 close $handle
 puts "patch: done in [expr {[clock seconds] - $patch_start}] s"
