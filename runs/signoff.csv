@@ -72,12 +72,12 @@ comal_mxu_a1,exceptions,7
 comal_mxu_a1,hold_slack_ns,0.009
 comal_mxu_a1,max_delays_ns,0.909
 comal_mxu_a1,period_ns,0.909
-comal_mxu_a1,power_mw,73.303
+comal_mxu_a1,power_mw,73.3034
 comal_mxu_a1,setup_slack_ns,0.045318
-comal_mxu_a1,std_cell_power_mw,27.234
+comal_mxu_a1,std_cell_power_mw,27.2344
 comal_mxu_a1,synth_cells,46363
 comal_mxu_a1,timed_endpoints,45648
-comal_mxu_a1,wire_length_um,227309
+comal_mxu_a1,wire_length_um,227380
 comal_mxu_dense,bench_half_load_cycles,8626
 comal_mxu_dense,bench_mac_efficiency_pct,96.76
 comal_mxu_dense,bench_packing_fill_stalls,458
