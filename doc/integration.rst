@@ -915,8 +915,8 @@ The blocks hold at least 6 ps of hold at the fast corner in both modes, where th
 held 1.8 ps, because a chip that times the block flat reads hold inside it 4 to 6 ps worse than
 the block alone. Read as chip integration reads them, A0's views give +45.3 ps of worst setup
 slack in ``func`` at the slow corner and +8.8 ps of hold at the fast corner, and A1's
-+45.3 ps and +9.0 ps. A1's arcs are within 1 ps of A0's (``fill_data[0]`` hold 186.1 ps and
-``hready`` hold 241.7 ps at the slow corner), and its clock figures equal A0's below.
++45.3 ps and +9.0 ps. A1's arcs are within 1 ps of A0's (``fill_data[0]`` hold 186.0 ps and
+``hready`` hold 241.3 ps at the slow corner), and its clock figures equal A0's below.
 
 .. list-table:: Clock figures of A0 from the skew check, with the SRAM pins (ps)
    :header-rows: 1

@@ -1116,17 +1116,16 @@ register or clock gate, and checks that no cell is added, removed, moved or resi
      - ``spare_drain_round_flop_0``
      - the drain wakes for a slot while its clock gate is enabled
 
-Each spare flop stores the inverse of its register, since the scan flop gives only QN, and holds
-its value through an ``AO22`` or ``AOI22`` beside it while it does not load. The flops keep their
-spare names, because the frozen check holds the clock tree's sinks by name, and the net that each
-drives takes the name that A1's synthesis gives the register's cell (``u_drain.toward_zero$_DFFE_PP_``),
-so that the equivalence check pairs it with the synthesized netlist. ``toward_zero``
-stands on the drain's gated clock in the RTL but on the free core clock in the layout, so its load
-also needs the drain gate's enable. The increment stage takes one spare gate, an ``AO22`` beside
-``normal_guard`` that gives the guard's inverse or ``toward_zero`` to the rounding loads alone, so
-the guard reads as clear while a tile rounds toward zero. The patch uses 12 spare flops and 40
-spare gates of the ``regs_*``, ``seq_*``, ``drain_slot`` and ``drain_round`` clusters, and touches
-113 nets.
+Each spare flop stores its register as synthesis does, with the next value at D and the inverse at
+QN, and holds its value through an ``AOI22``, an ``OAI22`` or an ``AO22`` and inverter beside it
+while it does not load. The flops keep their spare names, because the frozen check holds the clock
+tree's sinks by name, and the equivalence checks pair each with its register by function, which
+needs the register's own polarity. ``toward_zero`` stands on the drain's gated clock in the RTL but
+on the free core clock in the layout, so its load also needs the drain gate's enable. The increment
+stage takes one spare gate, an ``AO22`` beside ``normal_guard`` that gives the guard's inverse or
+``toward_zero`` to the rounding loads alone, so the guard reads as clear while a tile rounds toward
+zero. The patch uses 12 spare flops and 44 spare gates of the ``regs_*``, ``seq_*``, ``drain_slot``
+and ``drain_round`` clusters, and touches 117 nets.
 
 Only the touched nets are routed again, since an incremental route of the whole database also
 moves neighbours and clock trunks. A scratch session from the patched DEF holds every other net as

@@ -328,3 +328,34 @@ the east edge, as on the other levels. The column on every M9 pair, which the de
 low-power levels need too, keeps the speed grade within 3% on both rails, with 0.27 points of
 margin on VDD. That is the feed the speed grade needs, and a denser feed or a redistribution
 strap along each M9 pin is safer. At the specification's SRAM power alone the base feed passes.
+
+The base revision
+-----------------
+
+The probe ran once on the base revision's final layout (DEF 53e1ff96, commit 6f25485), with the
+feed that the speed grade needs, at (a). Its grid and pins are the speed grade's and its block
+draws 73.30 mW as sign-off counts it, 1.0% above the speed grade. The metal-only revision keeps
+A0's grid, M8, M9 and block power (73.30 mW), so it was not probed apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 8 52
+
+   * - Feed
+     - SRAM power
+     - VDD
+     - VSS
+     - Run
+   * - a column on every M9 pair, 21.4 x 29.1 um, eight points 1.8 um apart under each pad
+     - (a)
+     - 2.73%
+     - 2.52%
+     - ``comal_mxu_a0-bumps21_4x29_1-pad16-8pt-at5_76x9_54-signoff``
+
+From the report::
+
+    drop/VDD 2.7329 % (at most 3), 19.1 mV at g_rmw[0].u_rmw.u_high.u_macro (152.896, 87.552)
+    drop/VSS 2.5204 % (at most 3), 17.6 mV at g_rmw[0].u_rmw.u_high.u_macro (152.896, 87.168)
+
+The spares and the hold buffers of the 6 ps goal move the drop by less than 0.01 point against the
+speed grade, so the revisions need the speed grade's feed.

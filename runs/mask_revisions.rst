@@ -346,10 +346,10 @@ the cones onto spares of the clusters beside the logic:
      - Spares
      - Logic
    * - ``regs_read``
-     - 2 flops, 2 AO22, 2 NAND2, 2 NOR2, INV, BUF
+     - 2 flops, 2 AO22, 2 NAND2, 2 NOR2, 2 INV, BUF
      - ``mode_write_pending``, ``mode_round``, the ``MODE`` decode, ``hrdata[0]``
    * - ``regs_write``
-     - 2 AO22, 2 NAND2, 2 NOR2, AOI22
+     - 2 AO22, 2 NAND2, 2 NOR2, 2 INV, AOI22
      - the address decode, ``mode_round``'s next value
    * - ``regs_queue``
      - 4 flops, 2 AO22, 2 INV, AOI22, OAI22
@@ -367,19 +367,22 @@ the cones onto spares of the clusters beside the logic:
      - AO22, BUF
      - the served slot's select, and a buffer for its wire to the east
    * - ``drain_round``
-     - 1 flop, 2 AO22, INV, AOI22
+     - 1 flop, 2 AO22, 2 INV, AOI22
      - ``toward_zero`` and the increment gate
 
-That is 52 spares (12 flops, 40 gates) of 581, 166 connections made and 126 broken (122 spare
-inputs taken off their ties, ``hrdata[0]``'s D pin and three loads of ``normal_guard``), and 113
-touched nets. Several spares stand in for gates that no spare kind matches: an AO22 with one pair
+That is 56 spares (12 flops, 44 gates) of 581, 174 connections made and 130 broken (126 spare
+inputs taken off their ties, ``hrdata[0]``'s D pin and three loads of ``normal_guard``), and 117
+touched nets (44 new, 42 existing signal nets, 19 spare tie nets and the 12 flops' scan nets).
+Each spare flop stores its register as synthesis does, with the next value at D and the inverse
+at QN, which the equivalence checks need (section "Metal-only revision: equivalence"); the four
+inverters more than the first patch serve that. Several spares stand in for gates that no spare kind matches: an AO22 with one pair
 tied low serves as an AND2, with its pairs joined as an OR2, and an AOI22 with its pairs joined as
 a NOR2. A spare buffer delays ``haddr[4]`` into ``mode_write_pending``, whose path was the shortest
 from an AHB input, at +5.2 ps of hold at the fast corner on estimated wires.
 
-The scratch session routed the 113 nets in 2,151.6 um of wire (M2 60.4, M3 129.7, M4 279.1, M5
-523.6, M6 761.7, M7 398.8 um) with 4,182 vias, the longest 137.0 um, and every other net stayed
-byte for byte as in A0's DEF (54,248 nets, 741 clock nets). The router's check found no marker,
+The scratch session routed the 117 nets in 2,152 um of wire (M2 54, M3 132, M4 335, M5 550, M6
+707, M7 371 um) with 4,160 vias, and every other net stayed byte for byte as in A0's DEF (54,248
+nets, 741 clock nets). The router's check found no marker,
 open or antenna fault. The GDS of A1 against A0's (``make LEVEL=comal_mxu_a1 changed-masks``):
 
 ::
@@ -397,26 +400,29 @@ Metal-only revision: equivalence
 --------------------------------
 
 The sign-off command pairs each register of the final netlist with one of the synthesized netlist
-(``equiv``) and of the RTL (``rtl``) by its instance or its output net. The new registers are spare
-flops under their spare names, which store the register's inverse. Five layouts of the same patch,
-each checked with ``--only frozen,equiv,rtl`` or a whole run, gave:
+(``equiv``) and of the RTL (``rtl``) by its instance, by its output net, or by function. The new
+registers are spare flops under their spare names. The first patch had each spare store the
+register's inverse, so that QN gave the value. Five layouts of that patch, each checked with
+``--only frozen,equiv,rtl`` or a whole run, and two trials on copies of its final DEF with an
+inverter put before each flop's D pin and after its QN pin (storage at synthesis's polarity, the
+copies not laid out), gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - Names of the twelve spare flops
+   * - Spare flops and names
      - frozen
      - equiv
      - rtl
-   * - Spare names, output nets as the scan chains named them (first ``--record`` run)
+   * - Inverse stored, output nets as the scan chains named them (first ``--record`` run)
      - pass
      - fail: 10 registers unpaired, 31 ``out_value`` bits with them
      - fail: the same
-   * - Output nets under the RTL's names (``u_drain.toward_zero``)
+   * - Inverse stored, output nets under the RTL's names (``u_drain.toward_zero``)
      - not run
      - fail: 10 unpaired
      - pass, 6 of 6
-   * - Output nets under synthesis's cell names (``u_drain.toward_zero$_DFFE_PP_``)
+   * - Inverse stored, output nets under synthesis's cell names (``u_drain.toward_zero$_DFFE_PP_``)
      - not run
      - pass, 6 of 6
      - fail: 10 unpaired
@@ -424,30 +430,43 @@ each checked with ``--only frozen,equiv,rtl`` or a whole run, gave:
      - not run
      - pass
      - error: no random cycle moves what they feed, since random inputs never run the drain
-   * - Instances under synthesis's cell names, listed under the frozen check's ``except``
+   * - Inverse stored, instances under synthesis's cell names, listed under the frozen check's ``except``
      - pass, 11 of 11, counting 12 cells added and 12 removed
      - fail: ``mode_round``, ``mode_write_pending``, ``hrdata[0]`` and 31 ``out_value`` bits differ
      - fail: the same 34
+   * - Trial: value stored, the value after the added inverter under the RTL's name
+     - not run
+     - pass, 6 of 6
+     - pass, 6 of 6
+   * - Trial: value stored, QN's net (the inverse) under synthesis's cell name
+     - not run
+     - fail: 34 registers differ
+     - pass, 6 of 6
+   * - Patch of commit 4d07f9b: value stored, the scan nets' names kept
+     - pass (``--record`` run below)
+     - pass, 6 of 6
+     - pass, 6 of 6
 
-The two registers that paired in the first run, ``mode_write_pending`` and ``mode_round``, have a
-synchronous reset. A renamed instance counts in the frozen clock-tree check as a sink removed and
-one added, and in its figures as a cell removed and one added; paired by their instances, the two
-registers with a reset and what they and ``toward_zero`` feed differed, which the inverse that the
-spares store may explain but no run has shown. So
-the patch names each new register's output net as synthesis names the register's cell: ``equiv``
-proves the final netlist equal to A1's synthesized netlist, and ``make LEVEL=comal_mxu_a1
-equiv-synth`` proves that netlist equal to A1's RTL (EQUIVALENT, exit 0), which CI runs at every
-landing. The ``rtl`` check stays failing, listed in ``signoff/pending``. Renamed instances made the
-frozen check count 12 cells added and 12 removed, so that way is ruled out. The next attempt is a
-patch whose spare flops store each register at the polarity that synthesis gives it, which the
-first run paired only for the two registers with a reset.
+The trials (run folders ``out_rtl`` and ``out_synth`` under ``/var/cache/comal_mxu/poltest/``) fit
+one reading: the check pairs a register that has no name in common by function only when the flop
+stores the register at its own polarity, and it takes a net under a register's name as that
+register's value, so a name on the inverse breaks the pairing. The patch was therefore
+changed to store each register as synthesis does: D takes the next value, QN gives the inverse,
+and each hold multiplexer takes inverted inputs (an ``AOI22`` of the inverses, an ``OAI22`` with the
+enable's terms swapped, or an ``AO22`` and inverter). Four spare inverters were needed for that:
+the next value of ``mode_write_pending`` and of ``mode_round``, ``mode_round``'s own value for its
+hold, and ``toward_zero`` for the increment gate. The flops keep their spare names and their scan
+nets' names, and no net is renamed. On the patched netlist (``patch.def``, not yet routed)
+``--only equiv,rtl`` passed both, and the routed layout passed them in the ``--record`` run.
 
 Metal-only revision: timing
 ---------------------------
 
 The spliced layout's timing stage, on sign-off's extraction, reads the same worst paths as A0's
-final layout: setup +45.3 ps at the slow corner and hold +8.9 ps at the fast corner in both modes,
-with no slew, capacitance or fanout miss, so no hold repair with spare buffers was needed.
+final layout: setup +45.3 ps at the slow corner and hold +9.0 ps at the fast corner in both modes,
+with no slew, capacitance or fanout miss, so no hold repair with spare buffers was needed. The
+figures below come from a timing session on A1's ECO database of commit 4d07f9b with sign-off's
+extraction (run folder ``/var/cache/comal_mxu/a1_newpaths2/``).
 
 .. list-table:: The new registers' worst paths on A1's final layout, ``func`` (ps)
    :header-rows: 1
@@ -457,44 +476,47 @@ with no slew, capacitance or fanout miss, so no hold repair with spare buffers w
      - Setup from it, slow
      - Hold into it, fast
    * - ``mode_write_pending`` (``spare_regs_read_flop_0``)
-     - +597.4
-     - +1,710.1 (to ``hrdata[0]``, hclk)
-     - +16.2
+     - +591.1
+     - +1,705.5 (to ``mode_round``, hclk)
+     - +27.8
    * - ``mode_round`` (``spare_regs_read_flop_1``)
-     - +737.7
-     - +1,686.4
-     - +17.1
+     - +722.4
+     - +1,684.5
+     - +32.4
    * - ``queue_round[0..3]`` (``spare_regs_queue_flop_0`` to ``3``)
-     - +494.0 to +510.2
-     - +684.7 to +696.3 (into ``head_round``, crossing bound)
-     - +32.1 to +43.4
+     - +494.0 to +510.4
+     - +691.4 to +696.2 (into ``head_round``, crossing bound)
+     - +31.4 to +44.9
    * - ``head_round`` (``spare_seq_head_flop_0``)
-     - +684.7
-     - +711.6
-     - +37.5
+     - +691.4
+     - +706.3
+     - +38.1
    * - ``pair_round[1:0]`` (``spare_seq_segments_flop_0``, ``1``)
-     - +159.8, +205.2
-     - +679.4, +684.0
-     - +24.9, +26.6
+     - +202.5, +160.8
+     - +673.0, +683.2
+     - +28.8, +25.2
    * - ``slot_round[1:0]`` (``spare_seq_slots_flop_0``, ``1``)
-     - +209.1, +209.2
-     - +600.7, +605.1
-     - +32.4, +36.4
+     - +212.1, +213.4
+     - +600.5, +607.3
+     - +36.0, +31.6
    * - ``toward_zero`` (``spare_drain_round_flop_0``)
-     - +204.2
-     - +156.1 (to ``out_value[30]``)
-     - +29.1
+     - +179.4
+     - +148.2 (to ``out_value[30]``)
+     - +29.3
 
-The gated increment keeps +156.1 ps from ``toward_zero`` and +167.6 ps from ``normal_guard``,
+The gated increment keeps +148.2 ps from ``toward_zero`` and +167.4 ps from ``normal_guard``,
 against +202.7 ps on A0, so the spare AO22 beside ``normal_guard`` costs about 35 ps of that
-stage. The served slot's flag crosses from the sequencer's corner to ``drain_round`` through a
-spare buffer in ``drain_slot`` and keeps +204.2 ps.
+stage, and the inverter that gives ``toward_zero`` from the flop's QN about 8 ps more on its own
+branch (the first patch kept +156.1 ps there). The served slot's flag crosses from the
+sequencer's corner to ``drain_round`` through a spare buffer in ``drain_slot`` and keeps +179.4 ps.
 
 Endpoint by endpoint, A1's hold slack at the fast corner in ``func`` against A0's final layout,
-both on sign-off's extraction (``scripts/hold_gap.py``): of 18,552 endpoints in both, 99% moved by
-0.16 ps or less, and the most that any lost is 4.27 ps, on ``scan_out[15]`` (90.84 to 86.57 ps).
-``normal_guard``'s D pin lost 3.06 ps (44.63 to 41.57 ps) and ``hrdata[3]`` 2.24 ps. The 12 new
-endpoints keep at least +16.06 ps. The worst hold of the block stays +8.9 ps.
+both on sign-off's extraction (``scripts/hold_gap.py``, A0's listing from
+``/var/cache/comal_mxu/a0_final_timing/``): of 18,552 endpoints in both, 99% moved by 0.44 ps or
+less, and the most that any lost is 4.38 ps, on the scan inputs of ``u_drain.values_left[6]``
+(19.43 to 15.05 ps) and ``values_left[5]``, with ``serve_slot``'s scan input next (13.37 to
+9.01 ps). Their paths were not traced. The 12 new endpoints keep at least +25.2 ps. The
+worst hold of the block stays +9.0 ps.
 
 Metal-only revision: sign-off
 -----------------------------
