@@ -532,11 +532,11 @@ DR-23 to DR-26 are the faults shown.
        layer that the patch does not need, M8 and M9 with their vias at least.
      - The frozen check of A1 with its layers; A1's hold slack against A0's endpoint by endpoint;
        the list of changed masks.
-     - Passed: only the 113 touched nets were routed again, every other net byte for byte as in
+     - Passed: only the 117 touched nets were routed again, every other net byte for byte as in
        A0's DEF. The frozen check found 0 changes in base layers, clock tree, ports, pins, pin
        order, outline, V7, M8, V8 and M9, with 0 cells added, removed, resized or moved. Of 18,552
-       hold endpoints, 99% moved by 0.16 ps or less against A0's, the most lost 4.27 ps, and the
-       worst stays +8.9 ps. The change costs M2 to M7 and V1 to V6 (run record "Mask
+       hold endpoints, 99% moved by 0.44 ps or less against A0's, the most lost 4.38 ps, and the
+       worst stays +9.0 ps. The change costs M2 to M7 and V1 to V6 (run record "Mask
        revisions").
    * - DR-25
      - medium
@@ -550,9 +550,9 @@ DR-23 to DR-26 are the faults shown.
      - A0's and A1's slack of that stage in their run records; A1's sign-off setup.
      - Passed: ``drain_round`` stands beside ``normal_guard`` with its two flops, one of which
        holds the flag, and one spare AO22 enters the increment stage. That stage keeps +202.7 ps
-       on A0 and +167.6 ps on A1 from ``normal_guard`` (+156.1 ps from the flag). The drain's slot
+       on A0 and +167.4 ps on A1 from ``normal_guard`` (+148.2 ps from the flag). The drain's slot
        registers are placed in the west, so the served slot's select stands there and a spare
-       buffer drives its wire east; that path keeps +204.2 ps.
+       buffer drives its wire east; that path keeps +179.4 ps.
    * - DR-26
      - low
      - The plan put the change in the shared RTL under a define. The requirements ask that an ECO

@@ -47,8 +47,8 @@ Figures of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from each revision's sign-off run with ``--record`` on its layout (A0 on the
-layout of commit 6f25485, DEF sha256 53e1ff96…; A1 on the layout of commit 46c29ad, DEF sha256
-edb55df7…) and from the project's own checks on the same layouts (run record "Mask revisions:
+layout of commit 6f25485, DEF sha256 53e1ff96…; A1 on the layout of commit 4d07f9b, DEF sha256
+89bdeff2…) and from the project's own checks on the same layouts (run record "Mask revisions:
 layouts of comal_mxu_a0 and comal_mxu_a1"). The release's ``make signoff`` run of the six levels
 on a clean checkout has not been run yet.
 
@@ -62,7 +62,7 @@ on a clean checkout has not been run yet.
    * - Verdict of the run
      - SIGNOFF PASS (release 1.3 run)
      - SIGNOFF PASS, 29 checks
-     - SIGNOFF OPEN, 29 checks passed, ``rtl`` pending
+     - 29 checks passed and ``rtl`` passed its items, SIGNOFF FAIL on a stale pending row only
    * - Setup slack, ``clk``, slow corner, ``func``
      - +46.3 ps
      - +45.3 ps
@@ -86,7 +86,7 @@ on a clean checkout has not been run yet.
    * - Idle, half load
      - 4.49%, 56.06%
      - 5.81%, 56.98%
-     - 5.82%, 56.99%
+     - 5.83%, 56.99%
    * - Idle block power with the SRAM views (at most 4.0 mW)
      - 2.24 mW
      - 2.62 mW
@@ -98,7 +98,7 @@ on a clean checkout has not been run yet.
    * - Spare cells, in use
      - none
      - 581 in 34 clusters, none in use
-     - 581, 52 in use
+     - 581, 56 in use
    * - Hold buffers, not needed at the final extraction
      - 1,425, 13
      - 3,398, 74
@@ -110,9 +110,10 @@ on a clean checkout has not been run yet.
 
 Both revisions meet 96.76% sustained MAC efficiency, keep their SLVT share at 11.1%, route their
 signals on M2 to M7 with no router violation, and show no DRC class beyond a stock block's, and
-LVS passes. A1's frozen check found 0 cells added, removed, resized or moved and counted 125 nets routed
-again (the patch lists 113 touched nets and renames 12 of them), and no change in its base layers, clock tree, ports, pins, pin order, outline, V7, M8, V8
-or M9.
+LVS passes. A1's frozen check found 0 cells added, removed, resized or moved and counted 117 nets
+routed again, the patch's touched nets, and no change in its base layers, clock tree, ports, pins,
+pin order, outline, V7, M8, V8 or M9. A1's spare flops store each new register as synthesis does,
+with its inverse at QN, so that both equivalence checks pair them with their registers.
 
 Known limits of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,14 +121,8 @@ Known limits of release 1.4
 * Release 1.4's ``make signoff`` run of the six levels from a clean checkout has not been run, so
   the release is not yet released. The four released levels keep the figures of their own release
   runs.
-* A1's ``rtl`` check fails and stands in ``signoff/pending``. Ten of its twelve new registers are
-  spare flops that keep their spare names and store the register's inverse, and the check finds
-  no partner for them. The equiv check proves A1's final netlist equal to its synthesized netlist,
-  and the project's equivalence run proves that netlist equal to A1's RTL. Renaming the spare cells
-  is ruled out, since the frozen check then counts 12 cells added and 12 removed, and the next
-  attempt is spare flops that store each register at the polarity that synthesis gives it.
-* The mask revisions need the speed grade's bump feed, a column on every M9 pair. The bump probe
-  was not run on them again, since their grid is the speed grade's and their block power 1.0% above it.
+* The mask revisions need the speed grade's bump feed, a column on every M9 pair, which gives A0
+  2.73% on VDD and 2.52% on VSS at the SRAM power that sign-off counts.
 * A0 draws 0.38 mW more idle and 0.73 mW more at full load than the speed grade, above the plan's
   0.1 to 0.3 mW for the spares. Idle, most of it is the clock branches of the 46 core-clock spare
   flops, and at full load the hold buffers of the 6 ps goal add to it.

@@ -370,3 +370,14 @@ decided something.
      - 0 beyond stock rules
      - 7,464.4
      - mask_revisions.rst, signoff.csv, pending
+   * - metal-only revision, spare flops at synthesis's polarity
+     - 4d07f9b
+     - 5
+     - patched, routed again, GDS, views; ``--record``: 29 checks and ``rtl``'s items passed, SIGNOFF FAIL on the stale pending row alone
+     - +45.3 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,464.4
+     - mask_revisions.rst, signoff.csv

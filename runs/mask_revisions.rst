@@ -210,28 +210,28 @@ grade's column times its final layout with sign-off's SPEF.
      - 24.1
      - 84.6
      - 84.5
-     - 84.7
+     - 85.9
      - 139.7
    * - drain rounding (to the ``normal_*`` registers)
      - 69.3
      - 63.4
      - 68.3
      - 68.1
-     - 68.1
+     - 67.9
      - 59.8
    * - drain increment (``normal_*`` to ``out_value``)
      - 124.3
      - 198.4
      - 202.6
      - 202.7
-     - 167.6
+     - 168.3
      - 154.8
    * - gate enables
      - 37.2
      - 95.7
      - 140.8
      - 140.1
-     - 124.8
+     - 109.9
      - 164.2
    * - SRAM inputs
      - 562.2
@@ -245,21 +245,21 @@ grade's column times its final layout with sign-off's SPEF.
      - 131.0
      - 109.5
      - 148.3
-     - 149.8
+     - 149.3
      - 108.6
    * - from ``rst_n``
      - 56.6
      - 81.3
      - 116.8
      - 116.7
-     - 117.8
+     - 117.3
      - 114.5
    * - from the AHB inputs
      - 508.0
      - 536.7
      - 503.6
      - 496.0
-     - 484.4
+     - 484.9
      - 549.8
    * - hclk to clk, bound 909 ps
      - 460.8
@@ -273,15 +273,16 @@ grade's column times its final layout with sign-off's SPEF.
      - 1,224.3
      - 1,228.2
      - 1,228.2
-     - 1,185.7
+     - 1,184.8
      - 1,228.5
 
 In shift mode every class meets by over 5.4 ns, and the SRAM input class is reported as held off,
 with every SRAM enable held low by ``scan_mode``. The increment stage keeps more on A0 than on
 the speed grade (+202.7 against +154.8 ps), since its worst path is ``normal_guard`` to
-``out_value[30]`` in both and the layout of the drain moved. On A1 the gate enables class keeps
-+124.8 ps against +140.1 ps on A0, since the drain gate's enable now also loads
-``toward_zero``, and the gated increment +167.6 ps.
+``out_value[30]`` in both and the layout of the drain moved. On A1 (layout of commit 4d07f9b) the gate enables class keeps
++109.9 ps against +140.1 ps on A0. Its worst path now runs from ``serve_slot``, whose QN the patch
+also loads, to ``gate_enable[8]``, and the drain gate's enable loads ``toward_zero``'s hold as
+well. The gated increment keeps +168.3 ps.
 
 Base revision: power
 --------------------
@@ -533,23 +534,27 @@ shares a cycle with a ``MODE`` data phase. The mask script failed on a copy of a
 ``NAND2`` moved by a site (14 base layers differing), and on a missing, a truncated and a text
 file.
 
-The sign-off run with ``--record`` on the layout of commit 46c29ad (DEF sha256 edb55df7…) ended
-SIGNOFF OPEN with 29 checks passed and ``rtl`` on the pending list, and wrote A1's rows of
-``runs/signoff.csv``. The frozen check counts 125 nets rerouted, 12 more than the patch's 113
-touched nets, the number of output nets that the patch renames. Its report reads::
+The first sign-off run with ``--record``, on the layout of commit 46c29ad (DEF sha256
+edb55df7…), ended SIGNOFF OPEN with 29 checks passed and ``rtl`` on the pending list, with its
+spare flops storing each register's inverse. The run with ``--record`` on the layout of commit
+4d07f9b (DEF sha256 89bdeff2…), whose spare flops store each register as synthesis does, passed
+29 checks and ``rtl``'s six items, and ended SIGNOFF FAIL only because the ``rtl`` row still stood
+in ``signoff/pending``; commit e368b5d removed it. The run wrote A1's rows of ``runs/signoff.csv``,
+and its report reads::
 
     frozen: base_layers 0 changes; clock_tree 0 changes; ports, pins, pin_order, outline 0 changes
     frozen: layer/V7, layer/M8, layer/V8, layer/M9 0 changes
-    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 125
+    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 117
     setup/func/SS | 0.045318 ns (at least 0), u_array.g_row[7].g_column[3].u_pe.stage2_exponent[0]$_DFF_P_/QN to u_array.g_row[7].g_column[3].u_pe.stage1_magnitude[13]$_DFF_P_/D
     hold/func/FF | 0.009 ns (at least 0), u_array.g_row[1].g_column[1].u_pe.product_exponent[0]$_DFF_P_/QN to u_array.g_row[1].g_column[0].u_pe.stage2_exponent[3]$_DFF_P_/SI
-    equiv registers | 8909 of 8909 registers' next states proved equal to the synthesised netlist
-    rtl registers | 31 of 8899 registers' next states differ from the RTL: u_drain.u_convert.out_value[0], ...
+    PASS  equiv        6 of 6 items passed
+    FAIL  rtl          6 of 7 items passed
+            fail pending/*: nothing fails under the pending row comal_mxu_a1:rtl: remove the row
     drop/VDD | 2.2204 % (at most 3), 15.5 mV at g_rmw[0].u_rmw.u_high.u_macro (152.896, 87.552)
     std_cell_power_mw | 27.234 (at most 29.6)
     power_mw | 73.303 (at most 76)
     hold_slack_ns | 0.009 (at least 0.006)
-    SIGNOFF OPEN comal_mxu_a1 (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    SIGNOFF FAIL comal_mxu_a1 (not signed off): 29 passed; failed: rtl; not applicable: antenna, levels, faults, record
 
 The base revision's run with ``--record`` on the layout of commit 6f25485 (DEF sha256
 53e1ff96…) ended SIGNOFF PASS with 29 checks (commit 87ead6f), and its report reads::
@@ -574,11 +579,10 @@ Not checked
   released DEF (sha256 304e124a…) and, below their generated headers, its committed views. Release
   1.0, the dense level and the low-power level were not laid out again; their netlists equal their
   hashes.
-* A1's ``rtl`` check, pending (section "Metal-only revision: equivalence").
-* The bump probe on the mask revisions.
 * Hold inside the block when a chip times it flat; the revisions keep 8.8 and 9.0 ps for it.
-* The project's own equivalence run of A1's final netlist against its RTL: ``eqcheck`` with the
-  flow's job found no pairing for the new registers and gave no answer (exit 2), so the proof of
-  A1 rests on sign-off's ``equiv`` and the project's ``equiv-synth``.
+* The project's own equivalence run of A1's final netlist against its RTL. On the first patch the
+  equivalence checker, with the flow's job, found no pairing for the new registers and gave no
+  answer (exit 2). It was not run again on the patch at synthesis's polarity, so the proof of A1
+  rests on sign-off's ``equiv`` and ``rtl`` and the project's ``equiv-synth``.
 * Why the router's extractor and sign-off's differ, beyond the 1.6 ps that the cells' obstructions
   explain (run record "Setup gap between the layout's extraction and sign-off").

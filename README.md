@@ -14,7 +14,7 @@ AHB-Lite slave on its own 500 MHz clock.
 
 The picture shows the metal-only revision's routed block, each placed cell coloured by its unit,
 the base revision's spare cells in black (flops in magenta) with each cluster framed, and the
-patch's 113 routed-again nets and 52 spares in use in green (`make readme-picture`, which also
+patch's 117 routed-again nets and 56 spares in use in green (`make readme-picture`, which also
 draws the base revision's `doc/floorplan_a0.png`, the speed grade's `doc/floorplan_1100.png`,
 release 1.0's `doc/floorplan.png`, the dense level's `doc/floorplan_dense.png`, the low-power
 level's `doc/floorplan_lp.png` and release 1.0's routed picture `doc/layout.png`). Flops and clock
@@ -43,7 +43,7 @@ COLS = 5:
   spare cells in 34 clusters, and at least 6 ps of hold at the fast corner.
 - `comal_mxu_a1`, new in release 1.4, a metal-only revision of A0 that adds a rounding mode per
   tile (register `MODE` at 0x018, bit `ROUND`: toward zero). It is made from A0's final routed
-  database with 52 of its spare cells and changes the masks of M2 to M7 and V1 to V6 alone.
+  database with 56 of its spare cells and changes the masks of M2 to M7 and V1 to V6 alone.
 
 The four released levels stay as released: the netlist check gives their netlists byte for byte,
 and the layout scripts' changes for the mask revisions are behind settings that no released level
@@ -54,32 +54,31 @@ has not been run. Each mask revision had a sign-off run with `--record` on its o
 
 - `comal_mxu_a0`: SIGNOFF PASS with 29 checks, on the layout of commit `6f25485` (DEF sha256
   `53e1ff96…`, `runs/mask_revisions.rst`). It is signed off on its own run.
-- `comal_mxu_a1`: SIGNOFF OPEN with 29 checks passed and `rtl` pending, on the layout of commit
-  `46c29ad` (DEF sha256 `edb55df7…`), so it is **not signed off**. Its new registers are spare
-  flops that keep their spare names, and the RTL check finds no partner for ten of them. The
-  equiv check proves A1's final netlist equal to its synthesized netlist, and
-  `make LEVEL=comal_mxu_a1 equiv-synth` proves that netlist equal to A1's RTL
-  (`signoff/pending`).
+- `comal_mxu_a1`: on the layout of commit `4d07f9b` (DEF sha256 `89bdeff2…`), 29 checks passed
+  and `rtl` passed its six items; the run ended SIGNOFF FAIL only because the `rtl` row still stood
+  in `signoff/pending`, which commit `e368b5d` removed. Its spare flops now store each new
+  register as synthesis does, which both equivalence checks need (`runs/mask_revisions.rst`). It
+  is not signed off until the release run.
 
-| Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | `comal_mxu_1100`, release 1.3 run of `c4b0e9c` | `comal_mxu_a0`, `--record` run on the layout of `6f25485` | `comal_mxu_a1`, `--record` run on the layout of `46c29ad` | Run |
+| Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | `comal_mxu_1100`, release 1.3 run of `c4b0e9c` | `comal_mxu_a0`, `--record` run on the layout of `6f25485` | `comal_mxu_a1`, `--record` run on the layout of `4d07f9b` | Run |
 |---|---|---|---|---|---|---|---|---|
-| Core clock `clk`, setup, SS 0.63 V 100 C | 1.111 ns (0.909 ns for the speed grade and the mask revisions), slack >= 0 | +122.2 ps `func`, +5,545.7 ps `shift` | +141.5 ps `func`, +5,547.3 ps `shift` | +37.0 ps `func`, +5,403.7 ps `shift` | +46.3 ps `func`, +5,549.8 ps `shift` | +45.3 ps `func`, +5,496.0 ps `shift` | +45.3 ps `func`, +5,484.4 ps `shift` | sign-off slack check |
-| Fabric clock `hclk`, setup | 2.0 ns, slack >= 0 | +583.7 ps `func` | +583.6 ps `func` | +403.7 ps `func` | +549.8 ps `func` | +496.0 ps `func` | +484.4 ps `func` | sign-off slack reports |
+| Core clock `clk`, setup, SS 0.63 V 100 C | 1.111 ns (0.909 ns for the speed grade and the mask revisions), slack >= 0 | +122.2 ps `func`, +5,545.7 ps `shift` | +141.5 ps `func`, +5,547.3 ps `shift` | +37.0 ps `func`, +5,403.7 ps `shift` | +46.3 ps `func`, +5,549.8 ps `shift` | +45.3 ps `func`, +5,496.0 ps `shift` | +45.3 ps `func`, +5,484.9 ps `shift` | sign-off slack check |
+| Fabric clock `hclk`, setup | 2.0 ns, slack >= 0 | +583.7 ps `func` | +583.6 ps `func` | +403.7 ps `func` | +549.8 ps `func` | +496.0 ps `func` | +484.9 ps `func` | sign-off slack reports |
 | Crossings between the clocks | at most 1 ns (0.909 ns at 909 ps) | +373.9 ps against the bound | +542.6 ps against the bound | +587.3 ps against the bound | +455.9 ps against the bound | +452.7 ps against the bound | +452.9 ps against the bound | sign-off slack reports |
-| Hold, fast corner, both modes | slack >= 0 (at least 6 ps for the mask revisions) | `clk` +8.3 ps, `hclk` +10.4 ps | `clk` +5.8 ps, `hclk` +8.8 ps, `hclk` to `clk` in `shift` +4.0 ps | `clk` +7.1 ps, `hclk` +8.2 ps | `clk` +1.8 ps, `hclk` +5.3 ps | `clk` +9.0 ps, `hclk` +8.8 ps | `clk` +9.0 ps, `hclk` +9.2 ps | sign-off slack reports |
+| Hold, fast corner, both modes | slack >= 0 (at least 6 ps for the mask revisions) | `clk` +8.3 ps, `hclk` +10.4 ps | `clk` +5.8 ps, `hclk` +8.8 ps, `hclk` to `clk` in `shift` +4.0 ps | `clk` +7.1 ps, `hclk` +8.2 ps | `clk` +1.8 ps, `hclk` +5.3 ps | `clk` +9.0 ps, `hclk` +8.8 ps | `clk` +9.0 ps, `hclk` +9.3 ps | sign-off slack reports |
 | Core-domain clock skew, with the SRAM pins | 80 ps | 23.2 ps slow (22.0 ps over the registers in sign-off) | 21.4 ps slow (16.1 ps in sign-off) | 52.5 ps slow (34.6 ps in sign-off) | 69.2 ps slow (42.3 ps in sign-off) | 61.6 ps slow (47.1 ps in sign-off) | 61.6 ps slow (47.0 ps in sign-off) | `make skew-check`; sign-off clocks check |
 | Sustained MAC efficiency, M = 8, K = 1024 | at least 95% | 96.76% | 96.76% | 96.76% | 96.76% | 96.76% | 96.76% | bench run `test=sustained` |
 | Standard-cell power at full load, typical corner, sign-off groups | at most 22.9 mW (low-power level), 29.6 mW (speed grade, mask revisions) | 25.18 mW | 25.32 mW | 22.00 mW | 26.50 mW | 27.23 mW | 27.23 mW | sign-off goals check |
 | Block power at full load, SRAM estimates included | at most 63.0 mW (low-power level), 76.0 mW (speed grade, mask revisions) | 73.34 mW | 73.48 mW | 59.85 mW | 72.57 mW | 73.30 mW | 73.30 mW | sign-off goals check |
 | Idle block power with the SRAM views | at most 4.0 mW (low-power level onwards) | 31.23 mW | 31.35 mW | 2.08 mW | 2.24 mW | 2.62 mW | 2.63 mW | `make power-check` |
-| Idle power | at most 12% of full load | 4.46% of 25.609 mW | 4.91% of 25.810 mW | 4.66% of 22.485 mW | 4.49% of 26.900 mW | 5.81% of 27.398 mW | 5.82% of 27.402 mW | `make power-check` |
+| Idle power | at most 12% of full load | 4.46% of 25.609 mW | 4.91% of 25.810 mW | 4.66% of 22.485 mW | 4.49% of 26.900 mW | 5.81% of 27.398 mW | 5.83% of 27.402 mW | `make power-check` |
 | Half-load power, M = 4 | at most 60% of full load | 55.74% | 55.76% | 56.08% | 56.06% | 56.98% | 56.99% | `make power-check` |
 | Energy per MAC at full load, with the SRAM views and in standard cells | none | 1.600 pJ, 0.735 pJ | 1.606 pJ, 0.741 pJ | 1.214 pJ, 0.645 pJ | 1.195 pJ, 0.632 pJ | 1.207 pJ, 0.643 pJ | 1.207 pJ, 0.644 pJ | `make power-check` |
 | Static IR drop, typical corner, fed over the M9 pins | 3% per rail | 2.10% VDD, 1.98% VSS | 2.44% VDD, 2.04% VSS | 1.82% VDD, 1.52% VSS | 2.22% VDD, 1.85% VSS | 2.22% VDD, 1.86% VSS | 2.22% VDD, 1.86% VSS | sign-off ir check |
 | Outline | 1.5:1; die at most 20,310 um2 (1.0), 17,000 um2 (the other levels) | 174.528 x 116.370 um, 20,310 um2, 54.0% at the floorplan | 159.570 x 106.380 um, 16,975 um2, 65.0% at the floorplan | the dense level's die, pins and macro places | the dense level's die, pins and macro places | the dense level's die, pins and macro places, 65.0% at the floorplan | A0's outline, pins and pin order (sign-off frozen check) | sign-off goals check; floorplan check |
 | Placed cells | about 50,000 | 52,924, cell area 7,509.3 um2 | 53,090, cell area 7,498.1 um2 | 51,138, cell area 7,317.7 um2 | 50,259, cell area 7,232.4 um2 | 52,868 with 581 spares, cell area 7,464.4 um2 | A0's cells, none added, removed, moved or resized | sign-off placement and frozen checks; `make vt-check` |
 | SLVT share | at most 35% of cells | 0.9% | 2.8% | 3.5% | 9.4% | 11.1% | 11.1% | `make vt-check` |
-| Routing layers | signals to M7, supply on M8 and M9 | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 113 nets routed again (125 in the frozen check's count), 0 router violations | sign-off routing check |
+| Routing layers | signals to M7, supply on M8 and M9 | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 117 nets routed again (the frozen check's count too), 0 router violations | sign-off routing check |
 | DRC and LVS | no error class beyond a stock block's | none beyond stock rules (44 of 216 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | none beyond stock rules (36 of 176 windows); LVS passes | sign-off drc and lvs checks |
 | Masks changed against A0 | M8, M9 and their vias and every base layer kept | | | | | | M2 to M7 and V1 to V6; base layers, M1, V7, M8, V8, M9 unchanged | `make changed-masks`; sign-off frozen check |
 
@@ -91,20 +90,17 @@ that gates its own clock would show less of it.
 Closed for release 1.4: the base revision with 581 spare cells at every target of the speed grade
 and 6 ps of hold (+8.8 ps), its 10 ps setup gap traced to the router's extractor and closed by
 extracting as sign-off does, 74 of its 3,398 hold buffers (2.2%) not needed at the final
-extraction, the metal-only revision with 52 spares and 113 routed-again nets, no cell added,
-removed, moved or resized, and its frozen check, masks, rounding-mode bench, coverage and mutants,
+extraction, the metal-only revision with 56 spares and 117 routed-again nets, no cell added,
+removed, moved or resized, and its frozen check, equiv and rtl checks, masks, rounding-mode bench,
+coverage and mutants,
 and CI with both revisions in 1,309 s (`doc/design_review.rst`, rows DR-23 to DR-26).
 
 Open, and written down in `doc/release_notes.rst`:
 
 - Release 1.4's run of `make signoff` on a clean checkout with the six levels, which has not been
   run. The four released levels' figures above come from their own release runs.
-- Metal-only revision: the `rtl` check, pending. Renaming the spare cells is ruled out, since the
-  frozen check then counts 12 cells added and 12 removed; the next attempt is spare flops that
-  store each register at the polarity that synthesis gives it.
-- Mask revisions: the bump feed was not probed again. Their grid is the speed grade's and their
-  block power 1.0% above it, and the speed grade needs a bump column on every M9 pair
-  (`runs/ir_bump_probe.rst`).
+- Mask revisions: fed from bumps, they need the speed grade's bump column on every M9 pair, which
+  gives A0 2.73% on VDD with 0.27 points of margin (`runs/ir_bump_probe.rst`).
 - Speed grade: hold at the fast corner is met with 1.8 ps in sign-off, which the mask revisions
   raise to 8.8 and 9.0 ps.
 - Low-power level: its hold buffers were not cut at their cause (review row DR-17), and it
@@ -139,8 +135,7 @@ and the floorplan check, a scan shift through every chain of the placed netlist,
 proof of the placed netlist against the RTL, and the sign-off command's early run on the placed
 design. Two function checks run at a time on four cores each, one in the background with its own
 log in `build/ci/`. It ends with a line giving the passed and failed steps. It proves A1's
-synthesized netlist equal to its RTL as well (`make LEVEL=comal_mxu_a1 equiv-synth`), the proof
-that stands in while A1's rtl check is pending. On a clean checkout of commit `fa2b1b7` with an
+synthesized netlist equal to its RTL as well (`make LEVEL=comal_mxu_a1 equiv-synth`). On a clean checkout of commit `fa2b1b7` with an
 empty home folder and only the command path in the environment, it ran its 17 steps in 1,309 s
 (about 22 minutes) on eight cores, 17 passed and 0 failed.
 
