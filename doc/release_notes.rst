@@ -46,11 +46,11 @@ Contents of release 1.4
 Figures of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from each revision's sign-off run with ``--record`` on its layout (A0 on the
-layout of commit 6f25485, DEF sha256 53e1ff96…; A1 on the layout of commit 4d07f9b, DEF sha256
-89bdeff2…) and from the project's own checks on the same layouts (run record "Mask revisions:
-layouts of comal_mxu_a0 and comal_mxu_a1"). The release's ``make signoff`` run of the six levels
-on a clean checkout has not been run yet.
+Release 1.4's ``make signoff`` run on a clean checkout of commit 5659233 rebuilt the six levels,
+the four released ones to their released DEFs and the revisions to their DEFs (A0 53e1ff96…, the
+layout of commit 6f25485; A1 89bdeff2…, the layout of commit 4d07f9b), and gave SIGNOFF PASS on
+each with the release bars in 126 minutes (run record "Release 1.4 sign-off of the six levels from
+a clean checkout"). The figures come from that run and from the project's own checks in it.
 
 .. list-table::
    :header-rows: 1
@@ -60,9 +60,9 @@ on a clean checkout has not been run yet.
      - ``comal_mxu_a0``
      - ``comal_mxu_a1``
    * - Verdict of the run
-     - SIGNOFF PASS (release 1.3 run)
-     - SIGNOFF PASS, 29 checks
-     - 29 checks passed and ``rtl`` passed its items, SIGNOFF FAIL on a stale pending row only
+     - SIGNOFF PASS (release 1.3 and 1.4 runs)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
    * - Setup slack, ``clk``, slow corner, ``func``
      - +46.3 ps
      - +45.3 ps
@@ -118,9 +118,9 @@ with its inverse at QN, so that both equivalence checks pair them with their reg
 Known limits of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Release 1.4's ``make signoff`` run of the six levels from a clean checkout has not been run, so
-  the release is not yet released. The four released levels keep the figures of their own release
-  runs.
+* The project's own equivalence run of A1's final netlist against its RTL gives no answer, while
+  the same run proves A0's final netlist. A1 rests on sign-off's ``equiv`` and ``rtl`` checks and
+  on the proof of its synthesized netlist, which CI runs.
 * The mask revisions need the speed grade's bump feed, a column on every M9 pair, which gives A0
   2.73% on VDD and 2.52% on VSS at the SRAM power that sign-off counts.
 * A0 draws 0.38 mW more idle and 0.73 mW more at full load than the speed grade, above the plan's

@@ -381,3 +381,14 @@ decided something.
      - 0 beyond stock rules
      - 7,464.4
      - mask_revisions.rst, signoff.csv
+   * - release 1.4, six levels
+     - 5659233
+     - 5
+     - clean checkout to GDS and hand-off, SIGNOFF PASS with the release bars on all six levels
+     - +122.2 (1.0), +141.5 (dense), +37.0 (low-power), +46.3 (speed grade), +45.3 (A0), +45.3 (A1)
+     - 0
+     - +8.3 (1.0), +4.0 (dense), +7.1 (low-power), +1.8 (speed grade), +8.8 (A0), +9.0 (A1)
+     - 0
+     - 0 beyond stock rules
+     - 7,509.3 (1.0), 7,498.1 (dense), 7,317.7 (low-power), 7,232.4 (speed grade), 7,464.4 (A0, A1)
+     - signoff_release_1_4.rst

@@ -5,7 +5,8 @@ The base revision ``comal_mxu_a0`` is the speed grade's netlist with spare cells
 metal-only revision ``comal_mxu_a1`` joins some of those spares to add a rounding mode (section
 "Mask revisions" of the specification). These runs took A0 from the speed grade's netlist to a
 signed-off layout with at least 6 ps of hold, and A1 from A0's final routed database to a layout
-whose base layers equal A0's, which sign-off leaves open on its RTL check alone. Every layout stage ran with 8 threads.
+whose base layers equal A0's. Both were signed off in release 1.4's run of ``make signoff``. Every
+layout stage ran with 8 threads.
 
 Base revision: spare cells
 --------------------------
@@ -556,6 +557,10 @@ and its report reads::
     hold_slack_ns | 0.009 (at least 0.006)
     SIGNOFF FAIL comal_mxu_a1 (not signed off): 29 passed; failed: rtl; not applicable: antenna, levels, faults, record
 
+Release 1.4's ``make signoff`` run on a clean checkout of commit 5659233 rebuilt both layouts to
+the same DEFs and gave SIGNOFF PASS on both, A0 with 30 checks and A1 with 31, with the release
+bars (run record "Release 1.4 sign-off of the six levels from a clean checkout").
+
 The base revision's run with ``--record`` on the layout of commit 6f25485 (DEF sha256
 53e1ff96…) ended SIGNOFF PASS with 29 checks (commit 87ead6f), and its report reads::
 
@@ -574,15 +579,15 @@ The base revision's run with ``--record`` on the layout of commit 6f25485 (DEF s
 Not checked
 -----------
 
-* Release 1.4's ``make signoff`` run of the six levels from a clean checkout, which was not run.
-  Of the released levels only the speed grade was laid out again: at commit fa2b1b7 it gave its
-  released DEF (sha256 304e124a…) and, below their generated headers, its committed views. Release
-  1.0, the dense level and the low-power level were not laid out again; their netlists equal their
-  hashes.
 * Hold inside the block when a chip times it flat; the revisions keep 8.8 and 9.0 ps for it.
 * The project's own equivalence run of A1's final netlist against its RTL. On the first patch the
   equivalence checker, with the flow's job, found no pairing for the new registers and gave no
-  answer (exit 2). It was not run again on the patch at synthesis's polarity, so the proof of A1
-  rests on sign-off's ``equiv`` and ``rtl`` and the project's ``equiv-synth``.
+  answer (exit 2). On the patch at synthesis's polarity it gave no answer again (exit 2, 8,635
+  points unproved and 65 registers of the RTL without a partner), and once more with both resets
+  named and held for four cycles (its search ran out of time at 2,911 s, run folder
+  ``/var/cache/comal_mxu/a1_eq_reset``). The same job on A0's final netlist proved it equal to the
+  speed grade's RTL (EQUIVALENT, exit 0, run folder ``/var/cache/comal_mxu/a0_equiv_final``), so
+  what keeps the checker from an answer lies in the patch, not in the layout's netlist as such. A1's proof rests on sign-off's
+  ``equiv`` and ``rtl`` and the project's ``equiv-synth``.
 * Why the router's extractor and sign-off's differ, beyond the 1.6 ps that the cells' obstructions
   explain (run record "Setup gap between the layout's extraction and sign-off").

@@ -45,22 +45,16 @@ COLS = 5:
   tile (register `MODE` at 0x018, bit `ROUND`: toward zero). It is made from A0's final routed
   database with 56 of its spare cells and changes the masks of M2 to M7 and V1 to V6 alone.
 
-The four released levels stay as released: the netlist check gives their netlists byte for byte,
-and the layout scripts' changes for the mask revisions are behind settings that no released level
-sets. Laid out again at commit `fa2b1b7`, the speed grade gave its released DEF (`304e124a…`) and
-views; the other three released levels were not laid out again. Release 1.4 is **not yet
-released**: its `make signoff` run of the six levels on a clean checkout, which the release needs,
-has not been run. Each mask revision had a sign-off run with `--record` on its own layout:
+Release 1.4 is signed off. Its `make signoff` run on a clean checkout of commit `5659233` with an
+empty build folder rebuilt all six levels, the four released ones to their released DEFs
+(`553009306880…`, `3ec4e9a0222a…`, `c219fcb59648…`, `304e124ad4f2…`) and the revisions to
+`53e1ff96…` (A0) and `89bdeff2…` (A1), ran the project's own checks on each, and gave SIGNOFF PASS
+on every level with the release bars in 126 minutes (`runs/signoff_release_1_4.rst`). The layout
+scripts' changes for the mask revisions are behind settings that no released level sets. A1's
+spare flops store each new register as synthesis does, which both equivalence checks need
+(`runs/mask_revisions.rst`).
 
-- `comal_mxu_a0`: SIGNOFF PASS with 29 checks, on the layout of commit `6f25485` (DEF sha256
-  `53e1ff96…`, `runs/mask_revisions.rst`). It is signed off on its own run.
-- `comal_mxu_a1`: on the layout of commit `4d07f9b` (DEF sha256 `89bdeff2…`), 29 checks passed
-  and `rtl` passed its six items; the run ended SIGNOFF FAIL only because the `rtl` row still stood
-  in `signoff/pending`, which commit `e368b5d` removed. Its spare flops now store each new
-  register as synthesis does, which both equivalence checks need (`runs/mask_revisions.rst`). It
-  is not signed off until the release run.
-
-| Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | `comal_mxu_1100`, release 1.3 run of `c4b0e9c` | `comal_mxu_a0`, `--record` run on the layout of `6f25485` | `comal_mxu_a1`, `--record` run on the layout of `4d07f9b` | Run |
+| Target | Limit | `comal_mxu` (release 1.0), release 1.1 run of `ca7442b` | `comal_mxu_dense`, release 1.1 run of `ca7442b` | `comal_mxu_lp`, `--record` run on the layout of `a3754e9` | `comal_mxu_1100`, release 1.3 run of `c4b0e9c` | `comal_mxu_a0`, release 1.4 run of `5659233` | `comal_mxu_a1`, release 1.4 run of `5659233` | Run |
 |---|---|---|---|---|---|---|---|---|
 | Core clock `clk`, setup, SS 0.63 V 100 C | 1.111 ns (0.909 ns for the speed grade and the mask revisions), slack >= 0 | +122.2 ps `func`, +5,545.7 ps `shift` | +141.5 ps `func`, +5,547.3 ps `shift` | +37.0 ps `func`, +5,403.7 ps `shift` | +46.3 ps `func`, +5,549.8 ps `shift` | +45.3 ps `func`, +5,496.0 ps `shift` | +45.3 ps `func`, +5,484.9 ps `shift` | sign-off slack check |
 | Fabric clock `hclk`, setup | 2.0 ns, slack >= 0 | +583.7 ps `func` | +583.6 ps `func` | +403.7 ps `func` | +549.8 ps `func` | +496.0 ps `func` | +484.9 ps `func` | sign-off slack reports |
@@ -89,16 +83,17 @@ that gates its own clock would show less of it.
 
 Closed for release 1.4: the base revision with 581 spare cells at every target of the speed grade
 and 6 ps of hold (+8.8 ps), its 10 ps setup gap traced to the router's extractor and closed by
-extracting as sign-off does, 74 of its 3,398 hold buffers (2.2%) not needed at the final
-extraction, the metal-only revision with 56 spares and 117 routed-again nets, no cell added,
-removed, moved or resized, and its frozen check, equiv and rtl checks, masks, rounding-mode bench,
-coverage and mutants,
-and CI with both revisions in 1,309 s (`doc/design_review.rst`, rows DR-23 to DR-26).
+extracting as sign-off does, 74 of its 3,398 hold buffers (2.2%) not needed at the final extraction,
+the metal-only revision with 56 spares and 117 routed-again nets, no cell added, removed, moved or
+resized, and its frozen check, equiv and rtl checks, masks, rounding-mode bench, coverage and
+mutants, CI with both revisions in 1,309 s (`doc/design_review.rst`, rows DR-23 to DR-26), and the
+release run of the six levels with SIGNOFF PASS on each.
 
 Open, and written down in `doc/release_notes.rst`:
 
-- Release 1.4's run of `make signoff` on a clean checkout with the six levels, which has not been
-  run. The four released levels' figures above come from their own release runs.
+- Metal-only revision: the project's own equivalence run of A1's final netlist against its RTL
+  gives no answer, while the same run proves A0's final netlist. A1 rests on sign-off's `equiv`
+  and `rtl` checks and on the proof of its synthesized netlist (`runs/mask_revisions.rst`).
 - Mask revisions: fed from bumps, they need the speed grade's bump column on every M9 pair, which
   gives A0 2.73% on VDD with 0.27 points of margin (`runs/ir_bump_probe.rst`).
 - Speed grade: hold at the fast corner is met with 1.8 ps in sign-off, which the mask revisions
