@@ -86,7 +86,7 @@ and 6 ps of hold (+8.8 ps), its 10 ps setup gap traced to the router's extractor
 extracting as sign-off does, 74 of its 3,398 hold buffers (2.2%) not needed at the final extraction,
 the metal-only revision with 56 spares and 117 routed-again nets, no cell added, removed, moved or
 resized, and its frozen check, equiv and rtl checks, masks, rounding-mode bench, coverage and
-mutants, CI with both revisions in 1,309 s (`doc/design_review.rst`, rows DR-23 to DR-26), and the
+mutants, CI with both revisions in 1,128 s (`doc/design_review.rst`, rows DR-23 to DR-26), and the
 release run of the six levels with SIGNOFF PASS on each.
 
 Open, and written down in `doc/release_notes.rst`:
@@ -123,16 +123,16 @@ cover the base revision `comal_mxu_a0`, which has the same RTL. For the metal-on
 `comal_mxu_a1` it applies the revision's patch to its copy of the sources and runs the function
 checks with the rounding-mode bench, and synthesizes the patched copy. For the released levels it
 synthesizes their netlists again and requires each to equal its released SHA-256 in
-`designs/released_netlists.sha256`, and the base revision's to equal the speed grade's
-(`make netlist-check`). Their placement, scan shift, equivalence proofs and early runs are left to
-the release run (`make signoff`). For the base revision it runs its placement with the spare cells
-and the floorplan check, a scan shift through every chain of the placed netlist, the equivalence
-proof of the placed netlist against the RTL, and the sign-off command's early run on the placed
-design. Two function checks run at a time on four cores each, one in the background with its own
-log in `build/ci/`. It ends with a line giving the passed and failed steps. It proves A1's
-synthesized netlist equal to its RTL as well (`make LEVEL=comal_mxu_a1 equiv-synth`). On a clean checkout of commit `fa2b1b7` with an
-empty home folder and only the command path in the environment, it ran its 17 steps in 1,309 s
-(about 22 minutes) on eight cores, 17 passed and 0 failed.
+`designs/released_netlists.sha256`, and the base revision's to equal the speed grade's (`make
+netlist-check`). Their placement, scan shift, equivalence proofs and early runs are left to the
+release run (`make signoff`). For the base revision it runs its placement with the spare cells and
+the floorplan check, a scan shift through every chain of the placed netlist, the equivalence proof
+of the placed netlist against the RTL, and the sign-off command's early run on the placed design.
+Two function checks run at a time on four cores each, one in the background with its own log in
+`build/ci/`. It ends with a line giving the passed and failed steps. It proves A1's synthesized
+netlist equal to its RTL as well (`make LEVEL=comal_mxu_a1 equiv-synth`). On a clean checkout of
+commit `4388db9` with an empty home folder and only the command path in the environment, it ran its
+17 steps in 1,128 s (about 19 minutes), 17 passed and 0 failed.
 
 The layout targets build release 1.0 by default. `LEVEL=comal_mxu_dense` on the make command line
 builds the dense level instead, in `build/comal_mxu_dense/`, from the same synthesized netlist.
