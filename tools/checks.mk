@@ -4,7 +4,7 @@ SIMULATOR := poppy
 CHECK_THREADS := 4
 CHECK_SEED ?= 1
 CHECKS_DIR ?= $(LEVEL_DIR)/checks
-PROJECT_MODELS := $(sort $(wildcard tb/models/*.sv))
+PROJECT_MODELS := $(sort $(wildcard tb/models/*.sv sim/*.sv))
 CHECK_LEFS = $(call config_value,$$cell_lefs $$macro_lefs)
 
 .PHONY: checks scan-check xprop-check vt-check skew-check

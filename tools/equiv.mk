@@ -4,7 +4,7 @@ EQUIV_DIR ?= $(LEVEL_DIR)/equiv
 EQUIV_CLOCKS ?= clk hclk
 EQUIV_BUDGET ?= 3600
 EQUIV_LAYOUT_NETLIST ?=
-EQUIV_ARGS = --top $(SYNTH_TOP) $(addprefix --define ,$(SYNTH_DEFINES)) --hints $(SYNTH_DIR)/stages --budget $(EQUIV_BUDGET) $(addprefix --clock ,$(EQUIV_CLOCKS))
+EQUIV_ARGS = --top $(SYNTH_TOP) $(addprefix --define ,$(SYNTH_DEFINES)) $(addprefix --macro ,$(SYNTH_MACROS)) --hints $(SYNTH_DIR)/stages --budget $(EQUIV_BUDGET) $(addprefix --clock ,$(EQUIV_CLOCKS))
 
 .PHONY: equiv equiv-synth equiv-layout
 equiv: equiv-synth

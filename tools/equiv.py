@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 
-def kit_libraries(flavours):
+def kit_libraries(flavours, macros):
     library_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
     names = []
     for flavour in flavours:
@@ -22,7 +22,7 @@ def kit_libraries(flavours):
         ]
 
     # macros last, after the cells that set the units
-    names += ["fakeram_256x64.lib", "fakeregfile_128x64.lib"]
+    names += [f"{macro}.lib" for macro in macros]
 
     paths = [os.path.realpath(os.path.join(library_dir, name)) for name in names]
     missing = [path for path in paths if not os.path.isfile(path)]
@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--ignore-cell", action="append", default=[], help="physical cell without function")
     parser.add_argument("--flavour", action="append", default=[], help="threshold flavours of the netlist")
     parser.add_argument("--define", action="append", default=[], help="macro of the design file")
+    parser.add_argument("--macro", action="append", required=True, help="SRAM of the design file, by cell name")
     parser.add_argument("--x-dont-care", action="store_true", help="an x of the RTL may take any value")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock seconds")
@@ -84,7 +85,7 @@ def main():
     inputs = os.path.join(work, "in")
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
-    libraries = kit_libraries(arguments.flavour or ["LVT"])
+    libraries = kit_libraries(arguments.flavour or ["LVT"], arguments.macro)
     rtl = [os.path.realpath(path) for path in arguments.rtl]
     print(f"equiv: {arguments.netlist} against {len(rtl)} RTL files in {work}", flush=True)
 

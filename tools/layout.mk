@@ -27,7 +27,7 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(LEVEL) LAYOUT_DIR=$(LA
 
 # the layout's constraints; the shift mode's file is read by the ECO and the hand-off views alone
 CONSTRAINTS := $(sort $(SDC) $(SDC_FUNC))
-SDC_SHIFT := sdc/$(DESIGN)_shift.sdc
+SDC_SHIFT ?= sdc/$(DESIGN)_shift.sdc
 
 # timing corners: setup is repaired at the first, hold at the second
 CORNERS := slow fast
@@ -80,7 +80,7 @@ $(LAYOUT_DIR)/place.check: $(LAYOUT_DIR)/check.inputs
 
 # picture of the placement
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb flow/comal_mxu/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(LEVEL) PICTURE_DEF=$(LAYOUT_DIR)/place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -no_splash -gui -exit -log $(LAYOUT_DIR)/picture.log flow/comal_mxu/picture.tcl
 	test -s $@
 
@@ -270,7 +270,7 @@ $(FINAL_DIR)/$(LEVEL).gds: $(FINAL_DIR)/$(LEVEL).def flow/lib/stream_gds.py $(ST
 
 # picture of the routed block
 $(FINAL_DIR)/$(LEVEL).png: $(FINAL_DIR)/$(LEVEL).def flow/comal_mxu/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(LEVEL) PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -no_splash -gui -exit -log $(FINAL_DIR)/picture.log flow/comal_mxu/picture.tcl
 	test -s $@
 

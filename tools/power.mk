@@ -92,7 +92,7 @@ $(POWER_DIR)/$(1)/figures.txt: $(POWER_DIR)/$(1)/pins.saif $(POWER_DEF) $(POWER_
   $(LAYOUT_SCRIPTS) flow/comal_mxu/power.tcl
 	@echo "power: $(1): power of $(POWER_DEF) with $(or $(POWER_SPEF),parasitics estimated from placement)"
 	@rm -f $$@
-	PLATFORM_DIR=$(PLATFORM_DIR) POWER_DIR=$(POWER_DIR)/$(1) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEVEL=$(LEVEL) POWER_DIR=$(POWER_DIR)/$(1) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
 	  POWER_SDC=$(POWER_SDC) POWER_ACTIVITY=$$< POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
 	  $(POWER_TOOL) -no_init -no_splash -threads $(POWER_THREADS) -exit -log $(POWER_DIR)/$(1)/power.log \
 	  flow/comal_mxu/power.tcl > /dev/null \

@@ -28,8 +28,12 @@ read_liberty [list \
   $library_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
   $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
 
-# SRAM macros, after the cells that set the units
-read_liberty [list $library_dir/fakeram_256x64.lib $library_dir/fakeregfile_128x64.lib]
+# SRAM macros of the design file, after the cells that set the units
+set macro_libraries {}
+foreach macro $::env(SYNTH_MACROS) {
+  lappend macro_libraries $library_dir/$macro.lib
+}
+read_liberty $macro_libraries
 
 # barred cells
 # The fractional drives are barred as in the layout platform. Flops are held to DFFHQNx1 and x2, because their scan
