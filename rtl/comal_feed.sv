@@ -265,7 +265,12 @@ module comal_feed
       end
     end
 
+    // At more than eight outputs a segment holds 128 steps, so an A bank needs only 128 words.
+`ifdef COMAL_A_BANK_128
+    comal_sram_sp128x64 u_a_bank (
+`else
     comal_sram_sp256x64 u_a_bank (
+`endif
       .clk        (clk),
       .scan_mode  (scan_mode),
 `ifdef COMAL_LOW_POWER
