@@ -17,6 +17,7 @@ LEVELS = {
     "comal_mxu_lp": {"utilization": 0.65, "row_halves": True},
     "comal_mxu_1100": {"utilization": 0.65, "row_halves": True},
     "comal_mxu_a0": {"utilization": 0.65, "row_halves": True},
+    "comal_mxu_b0": {"utilization": 0.65, "row_halves": True, "a_master": "fakeram7_128x64", "pin_order": True},
 }
 ROW_PATTERN = re.compile(r"u_array\.g_row\\?\[(\d)\\?\]\.")
 ROW_COUNT = 8
@@ -75,6 +76,9 @@ foreach name {{cell_lefs macro_lefs}} {{
 puts "list\\tcell_lefs\\t$tech_lef"
 foreach name {{feed_banks sum_banks scan_chain_clocks scan_map}} {{
   dict for {{key value}} [set $name] {{ puts "dict\\t$name\\t$key\\t$value" }}
+}}
+foreach name {{feed_a_master pin_order_lef}} {{
+  if {{[info exists $name]}} {{ puts "scalar\\t$name\\t[set $name]" }}
 }}
 """
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
@@ -322,9 +326,13 @@ def main():
 
     # macros
     block_names = {name for name, component in components.items() if macros[component["master"]]["class"].startswith("BLOCK")}
-    feed = sorted(name for name in block_names if components[name]["master"] == FEED_MASTER)
+    a_master = targets.get("a_master", FEED_MASTER)
+    report.check("settings: A bank master", settings.get("feed_a_master", FEED_MASTER) == a_master,
+                 settings.get("feed_a_master", FEED_MASTER))
+    feed = sorted(name for name in block_names if components[name]["master"] in (FEED_MASTER, a_master))
     sums = sorted(name for name in block_names if components[name]["master"] == SUM_MASTER)
-    report.check("macros: four 256x64 and four 128x64", len(feed) == 4 and len(sums) == 4 and len(block_names) == 8,
+    report.check("macros: four feeder banks and four 128x64 register files",
+                 len(feed) == 4 and len(sums) == 4 and len(block_names) == 8,
                  f"{len(feed)} and {len(sums)} of {len(block_names)}")
     boxes = {name: placed_box(components[name], macros) for name in block_names}
     for name, (x0, y0, x1, y1) in sorted(boxes.items()):
@@ -352,7 +360,8 @@ def main():
         found = [name for name in block_names if components[name]["master"] == master and tcl_glob(pattern, unescape(name))]
         return found[0] if len(found) == 1 else None
 
-    banks = {role: find(pattern, FEED_MASTER) for role, pattern in settings["feed_banks"].items()}
+    bank_masters = {"outer_top": FEED_MASTER, "inner_top": FEED_MASTER, "outer_bottom": a_master, "inner_bottom": a_master}
+    banks = {role: find(pattern, bank_masters[role]) for role, pattern in settings["feed_banks"].items()}
     report.check("feeder banks: each found once", all(banks.values()), str({role: bool(name) for role, name in banks.items()}))
     if all(banks.values()):
         outer = [boxes[banks["outer_top"]], boxes[banks["outer_bottom"]]]
@@ -363,8 +372,15 @@ def main():
                      and boxes[banks["inner_top"]][1] > boxes[banks["inner_bottom"]][3])
         for role, facing in (("outer_top", "east"), ("outer_bottom", "east"), ("inner_top", "west"), ("inner_bottom", "west")):
             component = components[banks[role]]
-            side = pin_edge(macros[FEED_MASTER], component["orientation"])
+            side = pin_edge(macros[bank_masters[role]], component["orientation"])
             report.check(f"feeder banks: {role} pins face the channel", side == facing, f"{component['orientation']}, pins {side}")
+
+        # A banks of the 128x64 put their pins twice as close, so their pin edges must not face each other.
+        if a_master != FEED_MASTER:
+            outer_a, inner_a = boxes[banks["outer_bottom"]], boxes[banks["inner_bottom"]]
+            overlap = min(outer_a[3], inner_a[3]) - max(outer_a[1], inner_a[1])
+            report.check("feeder banks: A bank pin edges do not face each other", overlap < 0,
+                         f"{overlap:.2f} um of common height")
 
     # sum banks: pairs at the north-east and south-east corners, pins facing west
     pairs = {role: find(pattern, SUM_MASTER) for role, pattern in settings["sum_banks"].items()}
@@ -396,6 +412,39 @@ def main():
         elif layer_number(pin["layer"]) > layer_number(top_layer):
             misplaced.append(f"{plain} on {pin['layer']}")
     report.check(f"pins: {len(design['pins'])} on their edges", not misplaced, "; ".join(misplaced[:5]))
+
+    # pin order along each edge as in the reference view
+    if targets.get("pin_order"):
+        reference = read_lefs([settings["pin_order_lef"]])
+        reference_macro = next(iter(reference.values()))
+        reference_width, reference_height = reference_macro["size"]
+
+        def edge_and_place(x, y, width, height):
+            distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+            edge = min(distances, key=distances.get)
+            return edge, (y if edge in ("west", "east") else x)
+
+        for edge_name in ("west", "east", "south", "north"):
+            wanted, placed = [], []
+            for name, pin in reference_macro["pins"].items():
+                if pin["use"] in ("POWER", "GROUND") or not pin["rects"]:
+                    continue
+                x0, y0, x1, y1 = pin["rects"][0]
+                edge, place = edge_and_place((x0 + x1) / 2, (y0 + y1) / 2, reference_width, reference_height)
+                if edge == edge_name:
+                    wanted.append((place, name))
+            for name, pin in design["pins"].items():
+                if "x" not in pin:
+                    continue
+                edge, place = edge_and_place(pin["x"] - die_x0, pin["y"] - die_y0, width, height)
+                if edge == edge_name:
+                    placed.append((place, unescape(name)))
+            wanted_order = [name for _, name in sorted(wanted)]
+            placed_order = [name for _, name in sorted(placed)]
+            first_difference = next((f"{a} where {b} was" for a, b in zip(placed_order, wanted_order) if a != b), "")
+            report.check(f"pins: {edge_name} edge in the order of the reference view",
+                         wanted_order == placed_order and len(set(place for place, _ in placed)) == len(placed),
+                         f"{len(placed_order)} of {len(wanted_order)} pins" + (f", first {first_difference}" if first_difference else ""))
 
     # routing layers
     report.check("layers: supply grid tops out on the top supply layer",

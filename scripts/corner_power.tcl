@@ -19,8 +19,11 @@ set ::env(LEVEL) $level
 set ::env(CONFIG) [file normalize [setting CONFIG $root/flow/$level/config.tcl]]
 set ::env(POWER_DEF) [file normalize [setting POWER_DEF $root/build/$level/final/$level.def]]
 set ::env(POWER_SPEF_STEM) [file normalize [setting POWER_SPEF_STEM $root/build/$level/handoff/$level]]
-# The speed grade has functional constraints of its own.
+# The speed grade has functional constraints of its own, and so has B0.
 set func_sdc [expr {$level in {comal_mxu_1100 comal_mxu_a0 comal_mxu_a1} ? "$root/sdc/comal_mxu_1100_func.sdc" : "$root/sdc/${design}_func.sdc"}]
+if {$level eq "comal_mxu_b0"} {
+  set func_sdc $root/sdc/comal_mxu_b0_func.sdc
+}
 set ::env(POWER_SDC) [file normalize [setting POWER_SDC $func_sdc]]
 set ::env(POWER_WORKLOAD) [setting POWER_WORKLOAD full]
 set ::env(POWER_ACTIVITY) [file normalize [setting POWER_ACTIVITY $root/build/$level/power/$::env(POWER_WORKLOAD)/pins.saif]]

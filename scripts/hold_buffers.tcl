@@ -24,13 +24,17 @@ set ::env(HOLD_DEF) [file normalize [setting HOLD_DEF $root/build/$level/final/$
 set ::env(HOLD_SPEF_STEM) [file normalize [setting HOLD_SPEF_STEM $root/build/$level/handoff/$level]]
 set ::env(HOLD_SDC_STEM) [file normalize [setting HOLD_SDC_STEM $root/sdc/$design]]
 
-# The speed grade has functional constraints of its own.
+# The speed grade has functional constraints of its own, and B0 has its own in both modes.
 set func_sdc $::env(HOLD_SDC_STEM)_func.sdc
+set shift_sdc $::env(HOLD_SDC_STEM)_shift.sdc
 if {$level in {comal_mxu_1100 comal_mxu_a0 comal_mxu_a1}} {
   set func_sdc $root/sdc/comal_mxu_1100_func.sdc
+} elseif {$level eq "comal_mxu_b0"} {
+  set func_sdc $root/sdc/comal_mxu_b0_func.sdc
+  set shift_sdc $root/sdc/comal_mxu_b0_shift.sdc
 }
 set ::env(HOLD_SDC_func) [file normalize [setting HOLD_SDC_func $func_sdc]]
-set ::env(HOLD_SDC_shift) [file normalize [setting HOLD_SDC_shift $::env(HOLD_SDC_STEM)_shift.sdc]]
+set ::env(HOLD_SDC_shift) [file normalize [setting HOLD_SDC_shift $shift_sdc]]
 set ::env(HOLD_OUT) [file normalize [setting HOLD_OUT $root/build/hold_buffers/$level]]
 set modes [setting HOLD_MODES {func shift}]
 set corners [setting HOLD_CORNERS {fast slow}]

@@ -94,11 +94,25 @@ set outer_x $core_x0
 set inner_x [snap_up [expr {$outer_x + $feed_width + $feed_channel}] $site_width]
 set bottom_y [snap_up $core_y0 $m4_pitch]
 set top_y [snap_down [expr {$core_y1 - $feed_height}] $m4_pitch]
+
+# A banks of their own size, where the settings name one
+set a_master $feed_master
+if {[info exists feed_a_master]} {
+  set a_master $feed_a_master
+}
+set a_height [expr {[[[ord::get_db] findMaster $a_master] getHeight] / double($dbu)}]
+set inner_a_y $bottom_y
+if {[info exists feed_inner_a_below_b] && $feed_inner_a_below_b} {
+  set inner_a_y [snap_down [expr {$top_y - 2 * $macro_halo - $a_height}] $m4_pitch]
+  if {$inner_a_y < $bottom_y + $a_height + 2 * $macro_halo} {
+    error "floorplan: the inner A bank at $inner_a_y um would face the outer one"
+  }
+}
 dict with feed_banks {
   place_bank $outer_top $feed_master $outer_x $top_y MY
-  place_bank $outer_bottom $feed_master $outer_x $bottom_y MY
+  place_bank $outer_bottom $a_master $outer_x $bottom_y MY
   place_bank $inner_top $feed_master $inner_x $top_y R0
-  place_bank $inner_bottom $feed_master $inner_x $bottom_y R0
+  place_bank $inner_bottom $a_master $inner_x $inner_a_y R0
 }
 set feed_east [expr {$inner_x + $feed_width}]
 
@@ -205,6 +219,116 @@ if {[info exists pin_reference_lef]} {
     incr placed
   }
   puts "floorplan: $placed pins placed as in $pin_reference_lef"
+} elseif {[info exists pin_order_lef]} {
+  # Where the settings name a view whose pin order is kept, each edge's pins go in that order into the
+  # span between the macros on that edge. They keep the view's spacing where the span allows, are drawn
+  # closer about the span's centre where it does not, and each stands on a track of its own layer.
+  set macro_gap [expr {$macro_halo + 1.0}]
+  set spans [dict create \
+    left   [list [expr {$bottom_y + $a_height + $macro_gap}] [expr {$top_y - $macro_gap}]] \
+    right  [list [expr {$south_y + $sum_height + $macro_gap}] [expr {$north_y - $macro_gap}]] \
+    top    [list [expr {$feed_east + $macro_gap}] [expr {$west_x - $macro_gap}]] \
+    bottom [list [expr {$feed_east + $macro_gap}] [expr {$west_x - $macro_gap}]]]
+  set order_pins [read_lef_pins $pin_order_lef]
+  lassign [dict get $order_pins SIZE] order_width order_height
+  dict unset order_pins SIZE
+
+  # view pins by edge, with their centres along it
+  set edge_pins [dict create left {} right {} top {} bottom {}]
+  dict for {name shape} $order_pins {
+    lassign $shape layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: $pin_order_lef has a pin $name that the design lacks"
+    }
+    if {[[$block findBTerm $name] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$x0 <= 0.0} {
+      dict lappend edge_pins left [list $name [expr {($y0 + $y1) / 2.0}]]
+    } elseif {abs($x1 - $order_width) < 0.001} {
+      dict lappend edge_pins right [list $name [expr {($y0 + $y1) / 2.0}]]
+    } elseif {$y0 <= 0.0} {
+      dict lappend edge_pins bottom [list $name [expr {($x0 + $x1) / 2.0}]]
+    } elseif {abs($y1 - $order_height) < 0.001} {
+      dict lappend edge_pins top [list $name [expr {($x0 + $x1) / 2.0}]]
+    } else {
+      error "floorplan: pin $name of $pin_order_lef is on no edge"
+    }
+  }
+
+  set placed 0
+  dict for {edge pins} $edge_pins {
+    set pins [lsort -real -index 1 $pins]
+    set first [lindex $pins 0 1]
+    set last [lindex $pins end 1]
+    lassign [dict get $spans $edge] span_lo span_hi
+    set scale [expr {min(1.0, ($span_hi - $span_lo) / ($last - $first))}]
+    set centre [expr {($span_lo + $span_hi) / 2.0}]
+    set horizontal_edge [expr {$edge in {top bottom}}]
+
+    # Put every pin on the track nearest its scaled place and after the pin before it. Where that runs
+    # past the span, draw the pins a little closer and try again.
+    while {1} {
+      set positions {}
+      set previous -1.0
+      foreach pin $pins {
+        lassign $pin name along
+        set layer [lindex [dict get $order_pins $name] 0]
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        set grid_values [expr {$horizontal_edge ? [$grid getGridX] : [$grid getGridY]}]
+        set track_offset [expr {[lindex $grid_values 0] / double($dbu)}]
+        set track_pitch [expr {([lindex $grid_values 1] - [lindex $grid_values 0]) / double($dbu)}]
+        set target [expr {$centre + ($along - ($first + $last) / 2.0) * $scale}]
+        set track [expr {round(($target - $track_offset) / $track_pitch)}]
+        while {$track_offset + $track * $track_pitch <= $previous} {
+          incr track
+        }
+        set previous [expr {$track_offset + $track * $track_pitch}]
+        lappend positions $previous
+      }
+      if {[lindex $positions 0] >= $span_lo && $previous <= $span_hi} {
+        break
+      }
+      set scale [expr {$scale * 0.98}]
+      if {$scale < 0.25} {
+        error "floorplan: the $edge pins do not fit between $span_lo and $span_hi um"
+      }
+    }
+
+    foreach pin $pins position $positions {
+      lassign $pin name along
+      lassign [dict get $order_pins $name] layer x0 y0 x1 y1
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+
+      # the view's shape, moved to the new edge and position
+      set half_length [expr {($horizontal_edge ? $x1 - $x0 : $y1 - $y0) / 2.0}]
+      set depth [expr {$horizontal_edge ? $y1 - $y0 : $x1 - $x0}]
+      switch $edge {
+        left   {set box [list 0.0 [expr {$position - $half_length}] $depth [expr {$position + $half_length}]]}
+        right  {set box [list [expr {$die_width - $depth}] [expr {$position - $half_length}] $die_width [expr {$position + $half_length}]]}
+        bottom {set box [list [expr {$position - $half_length}] 0.0 [expr {$position + $half_length}] $depth]}
+        top    {set box [list [expr {$position - $half_length}] [expr {$die_height - $depth}] [expr {$position + $half_length}] $die_height]}
+      }
+      set bterm [$block findBTerm $name]
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      lassign $box bx0 by0 bx1 by1
+      odb::dbBox_create $bpin $tech_layer [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+        [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+      $bpin setPlacementStatus PLACED
+      incr placed
+    }
+    puts [format "floorplan: %d %s pins in order from %.3f to %.3f um, spacing scaled by %.3f" \
+            [llength $pins] $edge [lindex $positions 0] [lindex $positions end] $scale]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      error "floorplan: port [$bterm getName] has no pin in $pin_order_lef"
+    }
+  }
+  puts "floorplan: $placed pins placed in the order of $pin_order_lef"
 } else {
   # pin regions between the macros on each edge
   set macro_gap [expr {$macro_halo + 1.0}]

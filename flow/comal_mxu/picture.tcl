@@ -1,6 +1,11 @@
 # Comal-MXU layout picture
 
-source [file join [file dirname [file normalize [info script]]] config.tcl]
+# settings of the level drawn, release 1.0's by default
+set level comal_mxu
+if {[info exists ::env(LAYOUT_LEVEL)] && $::env(LAYOUT_LEVEL) ne ""} {
+  set level $::env(LAYOUT_LEVEL)
+}
+source [file join [file dirname [file dirname [file normalize [info script]]]] $level config.tcl]
 
 # design from its DEF
 read_lef $tech_lef

@@ -18,14 +18,21 @@ if {[info exists row_regions]} {
       lappend seeds [format $row_pattern $row] [expr {$bands ? "row$row" : $region}]
     }
   }
+  if {[info exists east_units]} {
+    foreach pattern $east_units {
+      lappend seeds $pattern east
+    }
+  }
   lappend seeds *.* other
   set units [units_by_vote $seeds {clk hclk rst_n hresetn scan_*} {CLK SI SE GCLK} $vote_fanout_limit]
-  set unit_area [dict create]
+  set unit_area [dict create array 0 east 0 other 0]
   dict for {name unit} $units {
     set master [[$block findInst $name] getMaster]
     set in_array [expr {[dict exists $row_regions $unit] || [string match row* $unit]}]
-    dict incr unit_area [expr {$in_array ? "array" : "other"}] [expr {[$master getWidth] * [$master getHeight]}]
+    dict incr unit_area [expr {$in_array ? "array" : ($unit eq "east" ? "east" : "other")}] \
+      [expr {[$master getWidth] * [$master getHeight]}]
   }
+  dict set unit_area other [expr {[dict get $unit_area other] + [dict get $unit_area east]}]
 
   # free area of the core, less the macros and their halos
   set core [$block getCoreArea]
@@ -41,7 +48,7 @@ if {[info exists row_regions]} {
     }
     set box [$inst getBBox]
     set free [expr {$free - ([$box dx] / double($dbu) + 2 * $macro_halo) * ([$box dy] / double($dbu) + 2 * $macro_halo)}]
-    if {[[$inst getMaster] getName] eq $feed_master} {
+    if {[$box xCenter] < [$core xCenter]} {
       set array_x0 [expr {max($array_x0, [$box xMax] / double($dbu) + $macro_halo)}]
     } else {
       set array_x1 [expr {min($array_x1, [$box xMin] / double($dbu) - $macro_halo)}]
@@ -50,11 +57,39 @@ if {[info exists row_regions]} {
   set array_share [expr {[dict get $unit_area array] / double([dict get $unit_area array] + [dict get $unit_area other])}]
   set fence_width [expr {$free * $array_share / ($core_y1 - $core_y0)}]
   set fence_x0 [expr {$array_x0 + $fence_west_gap}]
+
+  # Where the settings size the fences from the array's own room, they span it to a gap before the
+  # east halos, and the PE cells' density in them is reported.
+  if {[info exists fence_east_gap]} {
+    set fence_width [expr {$array_x1 - $fence_east_gap - $fence_x0}]
+  }
+
+  # Where the east units are fenced too, the PE fences and the east fence share the width between
+  # the west band and the east core edge, so that the PE cells and the east units stand at one density.
+  if {[info exists east_units]} {
+    set fence_height [expr {$core_y1 - $core_y0}]
+    set east_macros 0.0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box xCenter] > [$core xCenter]} {
+          set east_macros [expr {$east_macros + ([$box dx] / double($dbu) + 2 * $macro_halo) * ([$box dy] / double($dbu) + 2 * $macro_halo)}]
+        }
+      }
+    }
+    set shared_width [expr {[$core xMax] / double($dbu) - $fence_x0 - $fence_east_gap}]
+    set pe_area [expr {[dict get $unit_area array] / double($dbu * $dbu)}]
+    set east_area [expr {[dict get $unit_area east] / double($dbu * $dbu)}]
+    set fence_width [expr {$pe_area * ($shared_width * $fence_height - $east_macros) / ($fence_height * ($pe_area + $east_area))}]
+  }
   set fence_x1 [expr {$fence_x0 + $fence_width}]
   if {$fence_x1 > $array_x1} {
     error [format "placement: array fences of %.1f um do not fit between %.1f and %.1f um" $fence_width $fence_x0 $array_x1]
   }
-  puts [format "placement: PE cells are %.1f%% of the cell area, fences %.1f um wide" [expr {100 * $array_share}] $fence_width]
+  puts [format "placement: PE cells are %.1f%% of the cell area, fences %.1f um wide, %.1f um of room" \
+          [expr {100 * $array_share}] $fence_width [expr {$array_x1 - $fence_x0}]]
+  puts [format "placement: PE cells take %.1f%% of the fences" \
+          [expr {100.0 * [dict get $unit_area array] / ($dbu * $dbu) / ($fence_width * ($core_y1 - $core_y0))}]]
   set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
   set middle_y [expr {$core_y0 + round(($core_y1 - $core_y0) / $row_height / 2) * $row_height}]
   set fence_boxes [dict create \
@@ -74,6 +109,27 @@ if {[info exists row_regions]} {
     }
   }
 
+  # Where the settings name the east units, their cells are fenced into the band between the PE
+  # fences and the east core edge, around the sum banks, so that global placement cannot spread
+  # them into the free rows of the west band, far from their SRAMs and the result port.
+  if {[info exists east_units]} {
+    set east_x0 [expr {$fence_x1 + $fence_east_gap}]
+    set east_box [list $east_x0 $core_y0 [expr {[$core xMax] / double($dbu)}] $core_y1]
+    set east_free [expr {([$core xMax] / double($dbu) - $east_x0) * ($core_y1 - $core_y0)}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box xCenter] > [$core xCenter]} {
+          set east_free [expr {$east_free - ([$box dx] / double($dbu) + 2 * $macro_halo) * ([$box dy] / double($dbu) + 2 * $macro_halo)}]
+        }
+      }
+    }
+    puts [format "placement: east units take %.0f um2 of %.0f um2 free in the east band, %.1f%%" \
+            [expr {[dict get $unit_area east] / double($dbu * $dbu)}] $east_free \
+            [expr {100.0 * [dict get $unit_area east] / ($dbu * $dbu) / $east_free}]]
+    lappend fences [create_fence east $east_box [dict keys [dict filter $units value east]]]
+  }
+
   dict for {region rows} $row_regions {
     if {$bands} {
       foreach row $rows {
@@ -87,8 +143,12 @@ if {[info exists row_regions]} {
   }
 }
 
-# timing-driven global placement
-global_placement -timing_driven -density $place_density
+# timing-driven global placement, routability-driven too where the settings ask
+if {[info exists place_routability] && $place_routability} {
+  global_placement -timing_driven -routability_driven -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
 remove_fences $fences
 
 # clock gates at the centroid of their registers, enable flops beside them

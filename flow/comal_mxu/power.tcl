@@ -1,7 +1,13 @@
 # Comal-MXU power of one workload
 
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/config.tcl
+
+# settings of the level, release 1.0's by default
+set level comal_mxu
+if {[info exists ::env(LAYOUT_LEVEL)] && $::env(LAYOUT_LEVEL) ne ""} {
+  set level $::env(LAYOUT_LEVEL)
+}
+source [file join [file dirname $flow_dir] $level config.tcl]
 foreach proc_file [lsort [glob $flow_dir/../lib/*.tcl]] {
   source $proc_file
 }

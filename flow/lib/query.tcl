@@ -132,3 +132,31 @@ proc instance_centre {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+
+# Read the first shape of every pin of a LEF view, by pin name, with the view's size under SIZE
+proc read_lef_pins {lef_file} {
+  set pins [dict create]
+  set pin_name ""
+  set handle [open $lef_file r]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      dict set pins SIZE [list $width $height]
+    } elseif {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
+      set pin_name $name
+      set pin_layer ""
+    } elseif {$pin_name ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {$pin_name ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      if {![dict exists $pins $pin_name]} {
+        dict set pins $pin_name [list $pin_layer $x0 $y0 $x1 $y1]
+      }
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin_name} {
+      set pin_name ""
+    }
+  }
+  close $handle
+  if {![dict exists $pins SIZE]} {
+    error "read_lef_pins: $lef_file gives no size"
+  }
+  return $pins
+}

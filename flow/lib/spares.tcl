@@ -28,6 +28,8 @@ proc spare_blocked_boxes {margin} {
 # Move a point out of the blocked boxes by the shortest way that stays inside the core
 proc spare_clear_point {x y boxes core} {
   lassign $core core_x0 core_y0 core_x1 core_y1
+  set start_x $x
+  set start_y $y
   for {set pass 0} {$pass < 8} {incr pass} {
     set moved 0
     foreach box $boxes {
@@ -55,7 +57,36 @@ proc spare_clear_point {x y boxes core} {
       return [list $x $y]
     }
   }
-  error [format "spares: no free place near (%.1f, %.1f) um" $x $y]
+
+  # Where boxes overlap, moving out of one lands in another. Take instead the nearest edge point of
+  # any box that lies in the core and in no box.
+  set best {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set edge_x [expr {min(max($start_x, $x0), $x1)}]
+    set edge_y [expr {min(max($start_y, $y0), $y1)}]
+    foreach point [list [list $x0 $edge_y] [list $x1 $edge_y] [list $edge_x $y0] [list $edge_x $y1]] {
+      lassign $point point_x point_y
+      if {$point_x <= $core_x0 || $point_x >= $core_x1 || $point_y <= $core_y0 || $point_y >= $core_y1} {
+        continue
+      }
+      set free 1
+      foreach other $boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$point_x > $ox0 && $point_x < $ox1 && $point_y > $oy0 && $point_y < $oy1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend best [list [expr {hypot($point_x - $start_x, $point_y - $start_y)}] $point_x $point_y]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error [format "spares: no free place near (%.1f, %.1f) um" $start_x $start_y]
+  }
+  return [lrange [lindex [lsort -real -index 0 $best] 0] 1 2]
 }
 
 # Keep a cluster of the given height inside the band that holds its anchor
