@@ -4,11 +4,11 @@ DESIGN := comal_mxu
 BUILD := build
 
 # level that the layout targets build, set on the command line: comal_mxu (release 1.0), comal_mxu_dense
-# (release 1.1), comal_mxu_lp (release 1.2), comal_mxu_1100 (release 1.3), or the mask revisions comal_mxu_a0
-# and comal_mxu_a1
+# (release 1.1), comal_mxu_lp (release 1.2), comal_mxu_1100 (release 1.3), the mask revisions comal_mxu_a0
+# and comal_mxu_a1 (release 1.4), or the base revision comal_mxu_b0
 FROZEN_LEVELS := comal_mxu comal_mxu_dense
 RELEASED_LEVELS := $(FROZEN_LEVELS) comal_mxu_lp comal_mxu_1100
-LEVELS := $(RELEASED_LEVELS) comal_mxu_a0 comal_mxu_a1
+LEVELS := $(RELEASED_LEVELS) comal_mxu_a0 comal_mxu_a1 comal_mxu_b0
 LEVEL := $(DESIGN)
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL $(LEVEL) is not one of $(LEVELS))
@@ -16,7 +16,7 @@ endif
 
 # The frozen levels share the netlist of design.json. The low-power level and the speed grade have design
 # files of their own, whose defines select their changes, and each is synthesized into its own folder.
-OWN_NETLIST_LEVELS := comal_mxu_lp comal_mxu_1100 comal_mxu_a0 comal_mxu_a1
+OWN_NETLIST_LEVELS := comal_mxu_lp comal_mxu_1100 comal_mxu_a0 comal_mxu_a1 comal_mxu_b0
 ifneq ($(filter $(LEVEL),$(OWN_NETLIST_LEVELS)),)
 DESIGN_FILE := designs/$(LEVEL).json
 SYNTH_LEVEL := $(LEVEL)
@@ -33,8 +33,9 @@ PARENT_SETTINGS_comal_mxu_lp := flow/comal_mxu_dense/config.tcl
 PARENT_SETTINGS_comal_mxu_1100 := flow/comal_mxu_dense/config.tcl flow/comal_mxu_lp/config.tcl
 PARENT_SETTINGS_comal_mxu_a0 := $(PARENT_SETTINGS_comal_mxu_1100) flow/comal_mxu_1100/config.tcl
 PARENT_SETTINGS_comal_mxu_a1 := $(PARENT_SETTINGS_comal_mxu_a0) flow/comal_mxu_a0/config.tcl
+PARENT_SETTINGS_comal_mxu_b0 := $(PARENT_SETTINGS_comal_mxu_a0) flow/comal_mxu_a0/config.tcl
 PARENT_SETTINGS := $(PARENT_SETTINGS_$(LEVEL))
-PIN_REFERENCE := $(if $(filter comal_mxu_lp comal_mxu_1100 comal_mxu_a0,$(LEVEL)),views/comal_mxu_dense.lef)
+PIN_REFERENCE := $(if $(filter comal_mxu_lp comal_mxu_1100 comal_mxu_a0 comal_mxu_b0,$(LEVEL)),views/comal_mxu_dense.lef)
 THREADS := 8
 # The flow installation, which synthesis and the layout scripts read from the environment
 export FLOW_HOME ?= /opt/orfs/flow
@@ -43,12 +44,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SYNTH_DIR := $(BUILD)/$(SYNTH_LEVEL)/synth
 LAYOUT_DIR := $(LEVEL_DIR)/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-# The speed grade has constraints of its own at its faster core clock, which the mask revisions share; shift
-# mode is shared by every level.
+# The speed grade has constraints of its own at its faster core clock, which the mask revisions share, and
+# shift mode is shared by those levels. The base revision B0 has its own in both modes, which name its A banks.
 SPEED_LEVELS := comal_mxu_1100 comal_mxu_a0 comal_mxu_a1
-CONSTRAINT_STEM := $(if $(filter $(SPEED_LEVELS),$(LEVEL)),$(DESIGN)_1100,$(DESIGN))
+CONSTRAINT_STEM := $(if $(filter $(SPEED_LEVELS),$(LEVEL)),$(DESIGN)_1100,$(if $(filter comal_mxu_b0,$(LEVEL)),$(LEVEL),$(DESIGN)))
 SDC := sdc/$(CONSTRAINT_STEM).sdc
 SDC_FUNC := sdc/$(CONSTRAINT_STEM)_func.sdc
+SDC_SHIFT := sdc/$(if $(filter comal_mxu_b0,$(LEVEL)),$(LEVEL),$(DESIGN))_shift.sdc
 SYNTH_SDC := $(SDC)
 LIMITS := signoff/$(LEVEL).limits.toml
 
@@ -177,7 +179,8 @@ ci:
 # Run netlist-hashes only for a new release, and commit the file that it writes.
 RELEASED_NETLIST_HASHES := designs/released_netlists.sha256
 released_netlist = $(BUILD)/$(if $(filter $(1),$(OWN_NETLIST_LEVELS)),$(1),$(DESIGN))/synth/$(DESIGN).v
-RELEASED_NETLISTS := $(foreach level,$(RELEASED_LEVELS),$(level)=$(call released_netlist,$(level)))
+# The metal-only revision's netlist is its patched copy's, which its layout patch must match.
+RELEASED_NETLISTS := $(foreach level,$(RELEASED_LEVELS) comal_mxu_a1,$(level)=$(call released_netlist,$(level)))
 
 # write the reference hashes from fresh netlists
 netlist-hashes: synth-levels scripts/netlist_hashes.py
@@ -195,7 +198,7 @@ netlist-check: synth-levels scripts/netlist_hashes.py
 FLOORPLAN_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$macro_lefs)
 
 readme-picture: doc/floorplan.png doc/floorplan_dense.png doc/floorplan_lp.png doc/floorplan_1100.png \
-  doc/floorplan_a0.png doc/floorplan_a1.png doc/layout.png
+  doc/floorplan_a0.png doc/floorplan_a1.png doc/floorplan_b0.png doc/layout.png
 
 # floorplan pictures by unit, committed with these rules as their generator
 doc/floorplan.png: $(BUILD)/comal_mxu/final/comal_mxu.def scripts/unit_picture.py
@@ -218,15 +221,20 @@ doc/floorplan_a1.png: $(BUILD)/comal_mxu_a1/final/comal_mxu_a1.def $(BUILD)/coma
   scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --mark-nets $(word 2,$^) --output $@
 
-# Every result of the six levels from a clean checkout, then the sign-off command on each level with the
+# B0 has A banks of its own size, whose view the settings of B0 add.
+doc/floorplan_b0.png: $(BUILD)/comal_mxu_b0/final/comal_mxu_b0.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --output $@
+
+# Every result of the seven levels from a clean checkout, then the sign-off command on each level with the
 # release bars, which plants the own checks' faults. The frozen levels share one netlist, so the netlists
 # are synthesized first and then the frozen levels are built side by side. Their sign-off runs start
 # together with the builds of the low-power level and the speed grade, whose sign-off runs start together
-# with the builds of the base revision and then of the metal-only revision, which starts from the base
-# revision's final layout. The two revisions' sign-off runs come last, side by side, because more than two
-# sign-off runs at once exceed the machine's memory. Every sign-off run goes ahead even when another fails.
+# with the builds of the base revision A0, then of the metal-only revision A1, which starts from A0's final
+# layout, and of the base revision B0. The revisions' sign-off runs come last, two at a time, because more
+# than two sign-off runs at once exceed the machine's memory: A0 and A1 start together, and B0 starts when
+# the first of them ends. Every sign-off run goes ahead even when another fails.
 LATE_LEVELS := comal_mxu_lp comal_mxu_1100
-REVISION_LEVELS := comal_mxu_a0 comal_mxu_a1
+REVISION_LEVELS := comal_mxu_a0 comal_mxu_a1 comal_mxu_b0
 LEVEL_TARGETS := $(addprefix level-,$(LEVELS))
 .PHONY: $(LEVEL_TARGETS) synth-levels
 
@@ -258,9 +266,14 @@ signoff: synth-levels
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(BUILD)/level_revisions.log; \
 	pids=""; \
-	$(call signoff_start,$(REVISION_LEVELS)); \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(LEVELS); do cat $(BUILD)/signoff_$$level.log; done; \
+	$(call signoff_start,comal_mxu_a0 comal_mxu_a1); \
+	wait -n $$pids || status=1; \
+	$(call signoff_start,comal_mxu_b0); \
+	for pid in $$pids; do wait $$pid 2> /dev/null || true; done; \
+	for level in $(LEVELS); do \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || status=1; \
+	  cat $(BUILD)/signoff_$$level.log; \
+	done; \
 	exit $$status
 
 # A release compares its figures with runs/signoff.csv, which a run of its own renews after a change that
