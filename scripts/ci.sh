@@ -99,9 +99,10 @@ ci_start=$SECONDS
 step model python3 -m pytest -q tests
 
 # Two function checks run at a time on four cores each, one of them in the background, so CI needs about
-# eight cores. The released levels keep only the steps that a change could break: function checks, the four-state
-# reset run and an unchanged synthesized netlist. comal_mxu_dense shares the netlist and RTL of comal_mxu, and the
-# base revision comal_mxu_a0 those of the speed grade comal_mxu_1100.
+# eight cores, and twelve while the base revision B0 is placed beside its own. The released levels keep only the
+# steps that a change could break: function checks, the four-state reset run and an unchanged synthesized netlist.
+# comal_mxu_dense shares the netlist and RTL of comal_mxu, and the base revision comal_mxu_a0 those of the speed
+# grade comal_mxu_1100.
 
 # Check release 1.0's function in the background
 start_step function signoff_step comal_mxu --only lock,design,bench,coverage,mutants \
@@ -121,11 +122,17 @@ step a1-source make LEVEL=comal_mxu_a1 eco-source
 step a1-function signoff_step comal_mxu_a1 --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-a1-function -j 4
 
+# Check B0's function in the background, with the rounding-mode bench
+finish_step lp-function
+start_step b0-function signoff_step comal_mxu_b0 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-b0-function -j 4
+
 # Simulate each RTL's resets
 step xprop make xprop-check
 step lp-xprop make LEVEL=comal_mxu_lp xprop-check
 step 1100-xprop make LEVEL=comal_mxu_1100 xprop-check
 step a1-xprop make LEVEL=comal_mxu_a1 xprop-check
+step b0-xprop make LEVEL=comal_mxu_b0 xprop-check
 
 # Synthesize the released netlists and the base revision's, and compare them with their hashes
 step netlists make netlist-check
@@ -134,17 +141,18 @@ step netlists make netlist-check
 step a1-synthesis make LEVEL=comal_mxu_a1 synth
 step a1-equivalence make LEVEL=comal_mxu_a1 equiv-synth
 
-# Place the base revision, with its spare cells
-step a0-placement make LEVEL=comal_mxu_a0 place
+# Synthesize B0 and place it, with its spare cells and the floorplan check
+step b0-synthesis make LEVEL=comal_mxu_b0 synth
+step b0-placement make LEVEL=comal_mxu_b0 place
 
 # Check its placed netlist
-step a0-scan make LEVEL=comal_mxu_a0 scan-check SCAN_NETLIST=build/comal_mxu_a0/layout/place.v
-step a0-equivalence make LEVEL=comal_mxu_a0 equiv-layout
-step a0-early signoff_step comal_mxu_a0 --early build/comal_mxu_a0/layout/place.def \
-  --out build/signoff/ci-a0-early -j 4
+step b0-scan make LEVEL=comal_mxu_b0 scan-check SCAN_NETLIST=build/comal_mxu_b0/layout/place.v
+step b0-equivalence make LEVEL=comal_mxu_b0 equiv-layout
+step b0-early signoff_step comal_mxu_b0 --early build/comal_mxu_b0/layout/place.def \
+  --out build/signoff/ci-b0-early -j 4
 
-# Collect the low-power level's checks
-finish_step lp-function
+# Collect B0's function checks
+finish_step b0-function
 
 # Summarize
 echo "ci: finished in $((SECONDS - ci_start)) s"
