@@ -457,8 +457,9 @@ foreach mode $modes {
 need_file $::env(HOLD_DEF)
 file mkdir $::env(HOLD_OUT)
 
-# hold margin of the repair, from the settings
+# hold margin of the repair, from the settings, unless HOLD_MARGIN names the margin to classify by
 source $::env(CONFIG)
+set hold_margin [setting HOLD_MARGIN $hold_margin]
 note "layout $::env(HOLD_DEF), parasitics $::env(HOLD_SPEF_STEM)_<corner>.spef"
 note "scenes [join $scenes {, }], one single-threaded session each, $threads at a time"
 

@@ -53,9 +53,14 @@ set place_routability 1
 
 ## repair
 
-# Global routing repairs hold 3 ps past the 6 ps goal. On the first routed layout, of the 6,421
-# register endpoints within 20 ps of hold at global routing, 99% lost at most 2.7 ps once the wires
-# were extracted as sign-off extracts them. The 192 fill-word registers behind the fill port lost
-# 8.1 ps at the median, because the port budgets are read again against the extracted tree, and
-# the ECO stage repairs them there.
-set hold_margin 9
+# Global routing repairs hold to the 6 ps goal and no further, and the ECO stage repairs on the
+# extracted wires what extraction takes below it (A0's floor of 6.5 ps and aim of 7 ps). On the
+# first routed layout, of the 6,421 register endpoints within 20 ps of hold at global routing, 99%
+# lost at most 2.7 ps once extracted as sign-off extracts them, and the 192 fill-word registers
+# behind the fill port lost 8.1 ps at the median, since the port budgets are read again against
+# the extracted tree. A margin of 9 ps left 359 of 1,741 hold buffers (20.6%) on paths that keep
+# the goal without any hold buffer at the final extraction, and 6 ps leaves 350 of 1,729 (20.2%).
+# The ECO stage keeps A0's removal margin of 8 ps: it judges each hold buffer on the timing before
+# the others go, and at 6 or 6.5 ps its repair after the removal put back more buffers than it had
+# taken out, 28.4% and 30.0% of them on such paths.
+set hold_margin 6
