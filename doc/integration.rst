@@ -962,6 +962,186 @@ effect and a read returns 0. Software tells the two apart by the chip's own revi
 which the die's metal revision sets, not by the block's ``ID``. A tile queued with ``MODE`` at 0,
 the value after every fabric reset, gives the same results on both.
 
+Base revision B0
+----------------
+
+``comal_mxu_b0`` is the next full-mask revision of the production block. It has A1's function
+and registers, ``MODE`` at 0x018 included, the same ports, clocks, modes, port budgets and scan
+chains, and runs ``clk`` at 909 ps and ``hclk`` at 2,000 ps. Its A banks are the kit's
+single-port 128x64 SRAMs, and its die is smaller, so it does not fit A0's or A1's footprint: a
+chip that moves to B0 needs its floorplan changed where the block stands. The views in ``views/``
+are ``comal_mxu_b0.lef``, ``comal_mxu_b0_slow.lib`` and so on, and describe the cell
+``comal_mxu``, as A0's and A1's do. Its SPEF views are extracted as sign-off extracts them.
+
+.. list-table:: B0 against A0 and A1
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - A0 and A1
+     - B0
+   * - Die
+     - 159.570 x 106.380 um (16,975 um2)
+     - 153.846 x 102.600 um (15,785 um2)
+   * - Fill pins, west edge
+     - 130
+     - 130 at the same spacing, 35.148 to 47.056 um
+   * - Result pins, east edge
+     - 130
+     - 130, spacing x 0.856, 38.988 to 63.568 um
+   * - Scan pins, north edge
+     - 34
+     - 34, spacing x 0.940, 51.276 to 118.668 um
+   * - AHB, clock and reset pins, south edge
+     - 90
+     - 90, spacing x 0.908, 51.276 to 118.668 um
+   * - Supply pins
+     - VDD and VSS on M8 and M9
+     - the same, eight M9 pairs at a pitch of 20.5 um
+   * - SRAMs
+     - two ``fakeram_256x64`` B banks, two ``fakeram_256x64`` A banks, four
+       ``fakeregfile_128x64``
+     - two ``fakeram_256x64`` B banks, two ``fakeram7_128x64`` A banks, four
+       ``fakeregfile_128x64``
+
+Every signal pin keeps its name, direction, layer, shape, edge and order along the edge, so only
+the positions in the table move. The SRAMs stand here, and the assembly must supply a layout of
+``fakeram7_128x64`` (16.72 x 21.6 um from its LEF origin) as well as the other two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Instance
+     - Master
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_feed.g_pair[0].u_b_bank.u_macro``
+     - ``fakeram_256x64``
+     - 2.160, 58.416
+     - MY
+   * - ``u_feed.g_pair[0].u_a_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 2.160, 2.160
+     - MY
+   * - ``u_feed.g_pair[1].u_b_bank.u_macro``
+     - ``fakeram_256x64``
+     - 30.888, 58.416
+     - R0
+   * - ``u_feed.g_pair[1].u_a_bank.u_macro``
+     - ``fakeram7_128x64``
+     - 30.888, 32.784
+     - R0
+   * - ``g_rmw[0].u_rmw.u_low.u_macro``
+     - ``fakeregfile_128x64``
+     - 122.364, 66.816
+     - R0
+   * - ``g_rmw[0].u_rmw.u_high.u_macro``
+     - ``fakeregfile_128x64``
+     - 143.100, 66.816
+     - R0
+   * - ``g_rmw[1].u_rmw.u_low.u_macro``
+     - ``fakeregfile_128x64``
+     - 122.364, 2.160
+     - R0
+   * - ``g_rmw[1].u_rmw.u_high.u_macro``
+     - ``fakeregfile_128x64``
+     - 143.100, 2.160
+     - R0
+
+Read as chip integration reads them (``scripts/read_views.tcl``), B0's views give +38.8 ps of
+worst setup slack in ``func`` at the slow corner and +6.9 ps of hold at the fast corner, and every
+view reads clean.
+
+.. list-table:: Arcs of B0's views (ps), slow, typical and fast corners
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+     - A0, slow
+   * - ``fill_data[0]`` setup
+     - -94.49
+     - -77.90
+     - -64.85
+     -
+   * - ``fill_data[0]`` hold
+     - 179.32
+     - 136.33
+     - 112.75
+     - 185.7
+   * - ``res_ready`` setup
+     - 61.46
+     - 37.90
+     - 29.11
+     -
+   * - ``clk`` to ``fill_ready``
+     - 473.10
+     - 339.30
+     - 263.57
+     -
+   * - ``clk`` to ``res_valid``
+     - 396.16
+     - 284.69
+     - 223.15
+     -
+   * - ``haddr[2]`` hold
+     - 200.94
+     - 152.16
+     - 121.36
+     - 245.6
+   * - ``hready`` hold
+     - 209.34
+     - 156.39
+     - 123.17
+     - 241.1
+   * - ``hclk`` to ``hrdata[0]``
+     - 383.72
+     - 276.43
+     - 214.34
+     -
+
+.. list-table:: Clock figures of B0 from the skew check, with the SRAM pins (ps)
+   :header-rows: 1
+
+   * - Corner
+     - clk latency of every sink, least to greatest
+     - clk mean
+     - clk skew with the SRAM pins
+     - hclk mean
+   * - slow
+     - 203.5 to 264.2
+     - 247.5
+     - 60.7
+     - 264.9
+   * - typical
+     - 147.4 to 196.7
+     - 181.6
+     - 49.3
+     - 195.7
+   * - fast
+     - 114.3 to 158.4
+     - 144.5
+     - 44.1
+     - 154.5
+
+B0's clock arrives about 30 ps earlier than A0's at the slow corner (mean 247.5 against 278.5 ps),
+so its output arcs start earlier and its hold arcs need less. ``hclk`` arrives about 17 ps after
+``clk``. ``clk`` to ``fill_ready`` leaves 436 ps of the period to the chip at the slow corner,
+17 ps less than A0's views, and within the fill port's budget in sign-off. Close the fill source's
+and the AHB master's hold against these views, not against A0's.
+
+Fed from bumps, B0 needs a column on every M9 pair, as A0 does: 16 pads per rail in a checkerboard
+of 20.5 x 27.84 um from (5.76, 9.54) um, eight feed points 1.8 um apart on the strap under each
+pad, which gives 2.74% on VDD and 2.58% on VSS at the SRAM power that sign-off counts. The base
+feed of six pads per rail gives 6.57% on VDD and fails. The run record "IR drop fed from bumps"
+gives the runs.
+
+The registers are A1's, and ``ID`` reads 0x434D0105 on B0 as on A0 and A1. Software tells B0
+apart from A0 and A1 by the chip's own revision register, which the die's mask set gives, not by
+the block. B0's ``MODE`` behaves as A1's.
+
 Timing and power views
 ----------------------
 

@@ -175,9 +175,9 @@ not listed reads as 0 and ignores writes, with an OKAY response.
    * - 0x018
      - ``MODE``
      - RW
-     - Level ``comal_mxu_a1`` only. Bit 0 ``ROUND`` selects the rounding of the FP32 results of
-       the tiles queued after it is written: 0 to nearest with ties to even, 1 toward zero.
-       ``hresetn`` clears it to 0. On the other levels 0x018 is not listed.
+     - Levels ``comal_mxu_a1`` and ``comal_mxu_b0`` only. Bit 0 ``ROUND`` selects the rounding of
+       the FP32 results of the tiles queued after it is written: 0 to nearest with ties to even, 1
+       toward zero. ``hresetn`` clears it to 0. On the other levels 0x018 is not listed.
 
 Responses
 ~~~~~~~~~
@@ -211,9 +211,9 @@ It is core state, cleared only by a core reset.
 Rounding mode
 ~~~~~~~~~~~~~
 
-On level ``comal_mxu_a1`` the rounding mode belongs to the tile. Each ``DESC`` write takes the
-``ROUND`` that ``MODE`` holds at that moment into the queued descriptor, so you can queue tiles of
-both modes back to back and write ``MODE`` while tiles run. Transfers take effect in bus order:
+On levels ``comal_mxu_a1`` and ``comal_mxu_b0`` the rounding mode belongs to the tile. Each
+``DESC`` write takes the ``ROUND`` that ``MODE`` holds at that moment into the queued descriptor,
+so you can queue tiles of both modes back to back and write ``MODE`` while tiles run. Transfers take effect in bus order:
 a ``MODE`` write applies to every ``DESC`` write after it on the bus, even the next transfer,
 and never to one before it. A read of ``MODE`` right behind a write to it returns the written
 value.

@@ -1137,6 +1137,140 @@ extraction. The stage stops on any end under 6.5 ps of hold, since a metal-only 
 hold only with spare buffers, which the patch script would then have to name. A1 needed none. The masks that the change costs are listed by ``scripts/changed_masks.py`` from the two
 GDS files (``make LEVEL=comal_mxu_a1 changed-masks``).
 
+Base revision B0
+----------------
+
+``comal_mxu_b0`` is the next full-mask revision of the production block. It has A1's function,
+with the ``MODE`` register and round toward zero per tile (section "Rounding mode"), in a smaller
+die with right-sized A banks. Its design file ``designs/comal_mxu_b0.json`` lists A1's patched
+copy of the sources with the defines ``COMAL_LOW_POWER`` and ``COMAL_A_BANK_128``, and it is
+synthesized at 909 ps into its own folder. No released level sets ``COMAL_A_BANK_128``, so their
+netlists do not change, and A1's patch, which does not touch the feeder, still applies.
+
+A banks
+~~~~~~~
+
+At five columns a segment holds at most 128 k-steps, because a B bank takes two words for each
+step (section "Banks and segments"). An A bank takes one word for each step, so the upper half of
+a 256x64 A bank is never addressed. Under ``COMAL_A_BANK_128`` the feeder's A banks are
+``comal_sram_sp128x64``, a wrapper with the ports of ``comal_sram_sp256x64`` around the kit's
+single-port ``fakeram7_128x64`` (16.72 x 21.6 um). The wrapper passes address bits 6 to 0 to the
+macro, gates the macro's clock pin with the low-power level's clock gate, and holds its chip
+enable low while ``scan_mode`` is high. An assertion fails if address bit 7 is set in a cycle in
+which the bank is enabled, and elaboration stops where a segment holds 256 steps (four columns or
+fewer), which would need all 256 words. The feeder's address bit 7 is then constant and loads
+nothing, so synthesis removes its register. The 128x64 has the same timing arcs and the same
+energy per clock edge as the 256x64 in the kit's views.
+
+Constraints
+~~~~~~~~~~~
+
+B0 has its own constraints in both modes, ``sdc/comal_mxu_b0_func.sdc`` and
+``sdc/comal_mxu_b0_shift.sdc``, with ``sdc/comal_mxu_b0.sdc`` for synthesis and layout. They are
+the speed grade's functional constraints and the shared shift constraints, with
+``fakeram7_128x64`` added to the SRAMs whose typical-only views take the derate of 0.90 and 1.10.
+The files that the released levels read stay as they are.
+
+Outline
+~~~~~~~
+
+The outline is derived as the dense level's was. B0's synthesis at 909 ps gives 6,295.6 um2 of
+standard cells, without the spare cells, which are placed after the floorplan. The macros take
+3,250.4 um2 by their footprints: two 256x64 B banks (1,404.5 um2), two 128x64 A banks
+(722.3 um2) and four 128x64 register files (1,123.6 um2). At 65% the core is
+9,546.0 / 0.65 = 14,686 um2. With the 2.16 um margin, (1.5 H - 4.32) x (H - 4.32) = 14,686 gives
+a core of 149.526 x 98.280 um, which is 2,769 sites by 364 rows, and a die of
+153.846 x 102.600 um (15,784.6 um2), against the dense level's 16,975 um2.
+
+Floorplan
+~~~~~~~~~
+
+The B banks stand at the north end of both feeder columns as before. The 128x64 A banks put their
+138 signal pins 0.144 um apart over 19.9 um, twice as close as the 256x64's, so they do not face
+each other across the 12 um channel. The outer A bank stands at the south end of its column with
+its pins east, and the inner A bank stands right below the inner B bank, two halos away, with its
+pins west. The two A banks share no height (9.0 um apart), so each pin edge faces free rows: the
+channel and the inner column's south end for the outer bank, the channel and the outer column's
+middle for the inner bank. The fill port's pins stand in that middle, in front of the inner A
+bank's pins, and the fill registers and the hold buffers of both A banks take those rows.
+
+::
+
+                                north: scan pins
+          +-----+----+-----+-------------------------+----------------+
+          | B0  |    | B1  |  B injection            | SRAM      SRAM |
+          |     | ch |     |                         |   RMW unit 0   |
+          |     |    +-----+  PE array, 8 rows x 5   +----------------+  east:
+    west: |     |    | A1  |  columns, each row in   |  drain and     |  result
+    fill  +-----+    |     |  its own band           |  result regs   |  port
+    port   fill      +-----+                         +----------------+
+           registers        A injection              |   RMW unit 1   |
+          +-----+  sequencer,                        | SRAM      SRAM |
+          | A0  |  AHB slave                         |                |
+          +-----+------------------------------------+----------------+
+            south: AHB pins, clk, hclk, resets
+
+The east pairs keep their corners and orientations. Every pin keeps its edge and its order along
+the edge from the dense level's view, which chip integration already uses. The fill pins keep
+their spacing, and the result, scan and south pins are drawn closer in order where the shorter
+spans between the macros require it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 34 28
+
+   * - Edge
+     - Pins
+     - Span in B0
+     - Spacing against the dense level
+   * - West (fill)
+     - 130
+     - 35.148 to 47.056 um
+     - unchanged
+   * - East (result)
+     - 130
+     - 38.988 to 63.568 um
+     - 0.856
+   * - North (scan)
+     - 34
+     - 51.276 to 118.668 um
+     - 0.940
+   * - South (AHB, clocks, resets)
+     - 90
+     - 51.276 to 118.668 um
+     - 0.908
+
+The array has 69.8 um of width between the west band's halo and the east pairs' halos, against
+about 75 um on the dense level. PE fences sized as the PE cells' share of the free area would be
+71.6 um wide, so they do not fit. Instead the PE fences and one fence for the east units (both sum
+units and the drain) share the width between the west band and the east core edge, so that the PE
+cells and the east units stand at one density. The PE fences are 64.3 um wide and the PE cells
+fill 78.5% of them, against 74% on the dense level, and the east units take 1,298 um2 of the
+1,653 um2 free in the east band, also 78.5%. The fences hold only for global placement.
+
+Without the east fence, global placement met its density in the smaller east band by moving the
+sum units' row buffers and pointers into the free rows of the west band, 90 um from their SRAMs,
+and their wires crossed the array and overflowed global routing over the south-west sum bank.
+Global placement is also routability-driven, since at 78.5% two gcells on the core clock's trunk
+in row 4 were one track over at global routing without it.
+
+The power grid keeps the speed grade's layers and straps. Its eight M9 pairs span the 149.53 um
+core at a pitch of 20.5 um from 1.8 um inside the west core edge.
+
+The spare cells follow A0's plan on B0's floorplan: a grid of 6 by 4 clusters 24.9 um by 24.6 um
+apart, and the same ten control clusters at the centroids of their registers, 34 clusters of 442
+gates, 64 flops and 75 tie cells.
+
+Hold
+~~~~
+
+Global routing repairs hold to the 6 ps goal and no further. On the first routed layout of B0,
+of the 6,421 register endpoints within 20 ps of hold at global routing, 99% lost at most 2.7 ps
+once the wires were extracted as sign-off extracts them. The 192 fill-word registers behind the
+fill port lost 8.1 ps at the median, because the port budgets are read again against the extracted
+tree. The ECO stage repairs what extraction takes below the goal, with A0's floor of 6.5 ps, aim
+of 7 ps and removal margin of 8 ps.
+
 Timing plan
 -----------
 

@@ -381,6 +381,39 @@ decided something.
      - 0 beyond stock rules
      - 7,464.4
      - mask_revisions.rst, signoff.csv
+   * - base revision B0, first placement (PE fences to 1 um from the east halos)
+     - settings before b9f87aa, not committed
+     - 5
+     - placement, global route
+     - +7.9 (placed)
+     - not recorded
+     - not recorded
+     - 3 gcells
+     - not routed
+     - not recorded
+     - base_revision_b0.rst
+   * - base revision B0, PE and east fences at one density, routability-driven, hold to 10 ps at global routing
+     - b9f87aa
+     - 5
+     - routed, GDS, views; SIGNOFF PASS (``--record``), 29 checks
+     - +36.3 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,285.8
+     - base_revision_b0.rst
+   * - base revision B0, hold repaired to 6 ps at global routing
+     - f7e8ee5
+     - 5
+     - routed, GDS, views; SIGNOFF PASS (``--record``), 29 checks
+     - +38.8 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,283.5
+     - base_revision_b0.rst, signoff.csv
    * - release 1.4, six levels
      - 5659233
      - 5

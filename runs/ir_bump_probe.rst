@@ -359,3 +359,50 @@ From the report::
 
 The spares and the hold buffers of the 6 ps goal move the drop by less than 0.01 point against the
 speed grade, so the revisions need the speed grade's feed.
+
+The base revision B0
+--------------------
+
+B0 has its own die (153.846 x 102.600 um) and M9 pitch (20.5 um), so the feed was derived again
+from its final layout (DEF c0524052, commit f7e8ee5) by the speed grade's rules: the x pitch is
+the pair pitch, the x origin the first pair's midpoint (5.76 um), and the outer rows stand 7.389 um
+from the straps' ends as on the speed grade. Four rows at 29.1 um no longer fit the 98.3 um
+straps, so the rows are 27.84 um apart. Each run is a sign-off run of the ir check alone at (a),
+with the block at 73.9 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 8 52
+
+   * - Feed
+     - SRAM power
+     - VDD
+     - VSS
+     - Run
+   * - the base feed, 43.2 x 29.1 um, centred, five points 3 um apart
+     - (a)
+     - 6.57%
+     - 3.62%
+     - ``comal_mxu_b0-bumps43_2x29_1-pad16-5pt-signoff``
+   * - a column on every M9 pair, 20.5 x 27.84 um from (5.76, 9.54), eight points 1.8 um apart
+     - (a)
+     - 2.74%
+     - 2.58%
+     - ``comal_mxu_b0-bumps20_5x27_84-pad16-8pt-at5_76x9_54-signoff``
+   * - the same with a fifth row, 20.5 x 20.88 um
+     - (a)
+     - 2.74%
+     - 2.45%
+     - ``comal_mxu_b0-bumps20_5x20_88-pad16-8pt-at5_76x9_54-signoff``
+
+From the reports::
+
+    fail drop/VDD: 6.5689 % (at most 3), 46 mV at g_rmw[1].u_rmw.u_high.u_macro (147.28, 19.104)
+    fail drop/VSS: 3.6216 % (at most 3), 25.4 mV at u_feed.g_pair[0].u_a_bank.u_macro (10.52, 12.576)
+    drop/VDD 2.7389 % (at most 3), 19.2 mV at g_rmw[1].u_rmw.u_high.u_macro (147.28, 19.104)
+    drop/VSS 2.5837 % (at most 3), 18.1 mV at clkbuf_leaf_17__009370_ (133.326, 99.9)
+
+B0 needs the column on every M9 pair, with 0.26 points of margin on VDD. The fifth row added pads
+at the ends of the east straps, which lowered VSS, but the lowest VDD feed of the east strap joins
+the grid at the same M8 crossing in both runs, so VDD did not move. Each run folder lies under
+``/var/cache/comal_build/ir_probe_b0/``.

@@ -591,3 +591,129 @@ Not checked
   ``equiv`` and ``rtl`` and the project's ``equiv-synth``.
 * Why the router's extractor and sign-off's differ, beyond the 1.6 ps that the cells' obstructions
   explain (run record "Setup gap between the layout's extraction and sign-off").
+* Coupling onto the clock next to A1's touched wires. After the splice the router's check of A1's
+  layout warns of metal inside the spacing of the clock tree's non-default rule at 20 places, and
+  names only the first::
+
+      [WARNING DRT-9801] Metal lies inside the spacing of a non-default rule at 20 places; the first is of net clknet_1_0__f_clk.
+
+  The check finds no violation of the layer rules (0 markers), and sign-off's routing check holds
+  nets with a non-default rule to the LEF's spacing, not to the rule's, and analyzes no coupling
+  onto the clock. A geometric reading of the spliced DEF against the rule's spacing finds 19 of the
+  20 places, none in A0's layout, each between a clock net's rule wire and a touched net's wire:
+  17 at the layers' minimum spacing (half the rule's) and two between the two. They lie in the
+  west, beside the sequencer's, feeder's and fabric clock's roots, and on ``_009358_`` and
+  ``clknet_0__009358_`` in the east. The 20th was not found. The touched nets were routed in the
+  scratch session under the rule, but the clock wires there are held as special wiring without it,
+  which most likely lets the router keep only the minimum spacing to them. The crosstalk that these
+  places add to the clock was not analyzed, and the layout was not changed for them.
+
+  .. list-table:: The 19 places found (gap between the two nets' metal)
+     :header-rows: 1
+
+     * - Clock net
+       - Touched net
+       - Layer
+       - x, y (um)
+       - Gap, rule (um)
+     * - ``clknet_1_0__f_clk``
+       - ``_024668_``
+       - M2
+       - 14.261, 56.097
+       - 0.018, 0.036
+     * - ``clknet_0__009438_``
+       - ``_039650_``
+       - M3
+       - 25.551, 22.332
+       - 0.018, 0.036
+     * - ``clknet_0_clock_u_feed_root``
+       - ``net436``
+       - M3
+       - 26.145, 48.747
+       - 0.032, 0.036
+     * - ``_009358_``
+       - ``_025237_``
+       - M4
+       - 144.348, 53.652
+       - 0.024, 0.048
+     * - ``clknet_0_clock_u_seq_root``
+       - ``net391``
+       - M4
+       - 50.403, 54.084
+       - 0.024, 0.048
+     * - ``clock_u_seq_root``
+       - ``net391``
+       - M4
+       - 49.548, 54.084
+       - 0.024, 0.048
+     * - ``clknet_leaf_2_clk``
+       - ``net419``
+       - M4
+       - 22.620, 46.596
+       - 0.024, 0.048
+     * - ``clknet_0_hclk``
+       - ``queue_round_1_next``
+       - M4
+       - 22.613, 48.420
+       - 0.039 at a corner, 0.048
+     * - ``clknet_0_clock_u_feed_root``
+       - ``spare_seq_segments_tielo_0_net``
+       - M5
+       - 17.220, 54.036
+       - 0.024, 0.048
+     * - ``clknet_leaf_2_clk``
+       - ``_024712_``
+       - M5
+       - 14.292, 55.532
+       - 0.024, 0.048
+     * - ``clknet_leaf_6_clk``
+       - ``_024629_``
+       - M5
+       - 27.972, 54.657
+       - 0.024, 0.048
+     * - ``clock_u_seq_root``
+       - ``net419``
+       - M5
+       - 23.268, 50.196
+       - 0.024, 0.048
+     * - ``clknet_0__009358_``
+       - ``net391``
+       - M6
+       - 97.308, 54.064
+       - 0.032, 0.064
+     * - ``clock_u_seq_root``
+       - ``net391``
+       - M6
+       - 38.628, 53.936
+       - 0.032, 0.064
+     * - ``clknet_0__009438_``
+       - ``write_start``
+       - M6
+       - 25.372, 22.320
+       - 0.032, 0.064
+     * - ``clknet_0_clock_spare_north_west_root``
+       - ``_024712_``
+       - M6
+       - 17.836, 55.024
+       - 0.032, 0.064
+     * - ``clknet_0_clock_u_feed_root``
+       - ``slot_round_0_load_inverse``
+       - M6
+       - 26.598, 54.384
+       - 0.032, 0.064
+     * - ``clknet_0_hclk``
+       - ``_024819_``
+       - M6
+       - 22.060, 49.392
+       - 0.032, 0.064
+     * - ``clknet_leaf_2_clk``
+       - ``_024712_``
+       - M6
+       - 14.316, 53.424
+       - 0.032, 0.064
+
+  The reading parses the DEF's routed segments and patches, vias and pins, with the rule's width
+  on the clock nets and the layer's width elsewhere. It leaves out cell obstructions, the spacing
+  between vias, and end-of-line, corner and wide-metal rules, and it does not hold the clock nets'
+  tapered wiring at their pins to the rule. It was a one-off script, not kept in the repository,
+  so the table is its output and cannot be rebuilt by make.
