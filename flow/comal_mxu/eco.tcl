@@ -79,6 +79,7 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 100000 
 # Pass the database on unchanged when nothing fails, unless the settings ask for hold buffers to be
 # taken out
 set removing [info exists eco_hold_removal_margin]
+set restoring [expr {$removing && [info exists eco_hold_restore] && $eco_hold_restore}]
 if {[violations $before] == 0 && !$removing} {
   puts "eco: no violation in either mode at either corner, nothing to change"
   write_db $eco_database
@@ -214,6 +215,22 @@ if {[violations $before] > 0} {
   print_figures "after, extracted" $after
 }
 
+# Master, place and load pins of a hold buffer, as the timer names them, to put it back as it was
+proc removal_record {inst} {
+  set location [$inst getLocation]
+  set output [get_pins [$inst getName]/Y]
+  set net [get_nets -of_objects $output]
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "output"} {
+      lappend loads [get_full_name $pin]
+    }
+  }
+  set ports [llength [get_ports -quiet -of_objects $net]]
+  return [list [[$inst getMaster] getName] [ord::dbu_to_microns [lindex $location 0]] \
+            [ord::dbu_to_microns [lindex $location 1]] $loads $ports]
+}
+
 # Where the settings ask for it, take out the hold buffers that the final extraction shows are not
 # needed, then route and time again. Repair placed most of them on the estimates of global routing.
 # Each buffer goes alone, and only while the worst hold path through it, in every scene, keeps the
@@ -231,6 +248,7 @@ if {$removing && $markers == 0 && $wiring_faults == 0} {
     }
   }
   set removed 0
+  set removed_buffers [dict create]
   set refused {}
   set untimed 0
   set joined [dict create]
@@ -276,12 +294,18 @@ if {$removing && $markers == 0 && $wiring_faults == 0} {
         dict set joined [$net getName] 1
       }
     }
+    if {$restoring} {
+      set record [removal_record [$block findInst $name]]
+    }
     remove_buffers $name
     # The resizer keeps a buffer whose removal would join a net that stays as built, such as the
     # scan enable tree's input, and says so. Such a buffer stays.
     if {[$block findInst $name] ne "NULL"} {
       lappend refused $name
       continue
+    }
+    if {$restoring} {
+      dict set removed_buffers $name $record
     }
     incr removed
   }
@@ -306,6 +330,75 @@ if {$removing && $markers == 0 && $wiring_faults == 0} {
   set after [timing_figures $scenes]
   print_figures "before removal, extracted" $removal
   print_figures "after removal, extracted" $after
+}
+
+# Where the settings ask for it, put back first only the removed buffers whose loads lie on a hold
+# path that the removal left under the floor, each with its master, place, name and loads. A new
+# repair would place buffers of its own on the wires' estimates, more than the paths need.
+if {$restoring && $markers == 0 && $wiring_faults == 0} {
+  for {set round 1} {$round <= 3 && [violations $after] > 0} {incr round} {
+    set path_pins [dict create]
+    foreach {scene label} $scenes {
+      foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $eco_hold_floor \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        foreach point [get_property $end points] {
+          dict set path_pins [get_full_name [get_property $point pin]] 1
+        }
+      }
+    }
+    set statuses [placement_statuses]
+    remove_fillers
+    global_route -start_incremental
+    set changed {}
+    dict for {name record} $removed_buffers {
+      lassign $record master x y loads ports
+      if {$ports > 0 || [llength $loads] == 0} {
+        continue
+      }
+      set on_path 0
+      foreach pin $loads {
+        if {[dict exists $path_pins $pin]} {
+          set on_path 1
+          break
+        }
+      }
+      if {!$on_path} {
+        continue
+      }
+      set pins [lmap pin $loads {sta::find_pin $pin}]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net -load_pins_on_diff_nets
+
+      # Keep the removed buffer's name, which marks it as a hold buffer.
+      set db_inst NULL
+      set load_net [get_nets -of_objects [sta::find_pin [lindex $loads 0]]]
+      foreach pin [get_pins -of_objects $load_net] {
+        if {[get_property $pin direction] eq "output"} {
+          set db_inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        }
+      }
+      if {$db_inst eq "NULL" || [[$db_inst getMaster] getName] ne $master} {
+        error "eco: the buffer put back for $name drives none of its loads"
+      }
+      if {[$db_inst getName] ne $name} {
+        $db_inst rename $name
+      }
+      lappend changed $db_inst
+      dict unset removed_buffers $name
+    }
+    puts "eco: round $round put back [llength $changed] hold buffers on paths under $eco_hold_floor ps"
+    if {[llength $changed] == 0} {
+      break
+    }
+    lassign [route_changes $changed $statuses {}] markers wiring_faults
+    extract_for_timing [file rootname $eco_database]
+    set removal $after
+    set after [timing_figures $scenes]
+    print_figures "after putting back, extracted" $after
+    if {$markers > 0 || $wiring_faults > 0} {
+      break
+    }
+  }
 }
 
 # Each buffer is judged on the timing before the others went, so a removal can leave an end under

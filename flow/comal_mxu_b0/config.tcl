@@ -58,9 +58,15 @@ set place_routability 1
 # first routed layout, of the 6,421 register endpoints within 20 ps of hold at global routing, 99%
 # lost at most 2.7 ps once extracted as sign-off extracts them, and the 192 fill-word registers
 # behind the fill port lost 8.1 ps at the median, since the port budgets are read again against
-# the extracted tree. A margin of 9 ps left 359 of 1,741 hold buffers (20.6%) on paths that keep
-# the goal without any hold buffer at the final extraction, and 6 ps leaves 350 of 1,729 (20.2%).
-# The ECO stage keeps A0's removal margin of 8 ps: it judges each hold buffer on the timing before
-# the others go, and at 6 or 6.5 ps its repair after the removal put back more buffers than it had
-# taken out, 28.4% and 30.0% of them on such paths.
+# the extracted tree.
 set hold_margin 6
+
+# Both repairs place more buffers than the paths need: global routing's left no end under 7.6 ps,
+# and the ECO stage's added 936 buffers for 96 ends. The ECO stage therefore takes out each hold
+# buffer whose worst path keeps the floor without it, and then puts back only the removed buffers
+# on paths that the removal left under the floor, at their places, before any new repair. With
+# A0's removal margin of 8 ps, 350 of 1,729 hold buffers (20.2%) kept 6 ps of hold without any hold
+# buffer at the final extraction, and at 6 or 6.5 ps without putting back, the repair after the
+# removal placed more buffers than it had taken out (28.4% and 30.0%).
+set eco_hold_removal_margin 6.5
+set eco_hold_restore 1
