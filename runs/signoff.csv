@@ -84,20 +84,20 @@ comal_mxu_b0,bench_packing_fill_stalls,458
 comal_mxu_b0,bench_packing_latency_cycles,368
 comal_mxu_b0,bench_window_end_ns,15483.5
 comal_mxu_b0,bench_window_start_ns,93.173
-comal_mxu_b0,cell_area_um2,7283.45
+comal_mxu_b0,cell_area_um2,7259.91
 comal_mxu_b0,core_area_um2,14695.4
 comal_mxu_b0,die_area_um2,15784.6
 comal_mxu_b0,excepted_endpoints,98
 comal_mxu_b0,exceptions,7
-comal_mxu_b0,hold_slack_ns,0.006895
+comal_mxu_b0,hold_slack_ns,0.006054
 comal_mxu_b0,max_delays_ns,0.909
 comal_mxu_b0,period_ns,0.909
-comal_mxu_b0,power_mw,73.9437
+comal_mxu_b0,power_mw,73.9002
 comal_mxu_b0,setup_slack_ns,0.038823
-comal_mxu_b0,std_cell_power_mw,26.6483
+comal_mxu_b0,std_cell_power_mw,26.6048
 comal_mxu_b0,synth_cells,46681
 comal_mxu_b0,timed_endpoints,45672
-comal_mxu_b0,wire_length_um,212078
+comal_mxu_b0,wire_length_um,211839
 comal_mxu_dense,bench_half_load_cycles,8626
 comal_mxu_dense,bench_mac_efficiency_pct,96.76
 comal_mxu_dense,bench_packing_fill_stalls,458
