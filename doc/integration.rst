@@ -1050,7 +1050,7 @@ the positions in the table move. The SRAMs stand here, and the assembly must sup
      - R0
 
 Read as chip integration reads them (``scripts/read_views.tcl``), B0's views give +38.8 ps of
-worst setup slack in ``func`` at the slow corner and +6.9 ps of hold at the fast corner, and every
+worst setup slack in ``func`` at the slow corner and +6.1 ps of hold at the fast corner, and every
 view reads clean.
 
 .. list-table:: Arcs of B0's views (ps), slow, typical and fast corners
@@ -1062,29 +1062,29 @@ view reads clean.
      - Fast
      - A0, slow
    * - ``fill_data[0]`` setup
-     - -94.49
-     - -77.90
-     - -64.85
+     - -94.51
+     - -77.92
+     - -64.87
      -
    * - ``fill_data[0]`` hold
-     - 179.32
-     - 136.33
-     - 112.75
+     - 179.34
+     - 136.35
+     - 112.76
      - 185.7
    * - ``res_ready`` setup
-     - 61.46
-     - 37.90
-     - 29.11
+     - 63.47
+     - 39.80
+     - 30.47
      -
    * - ``clk`` to ``fill_ready``
-     - 473.10
-     - 339.30
-     - 263.57
+     - 472.76
+     - 339.05
+     - 263.39
      -
    * - ``clk`` to ``res_valid``
-     - 396.16
-     - 284.69
-     - 223.15
+     - 396.27
+     - 284.76
+     - 223.20
      -
    * - ``haddr[2]`` hold
      - 200.94

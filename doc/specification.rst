@@ -1268,8 +1268,12 @@ Global routing repairs hold to the 6 ps goal and no further. On the first routed
 of the 6,421 register endpoints within 20 ps of hold at global routing, 99% lost at most 2.7 ps
 once the wires were extracted as sign-off extracts them. The 192 fill-word registers behind the
 fill port lost 8.1 ps at the median, because the port budgets are read again against the extracted
-tree. The ECO stage repairs what extraction takes below the goal, with A0's floor of 6.5 ps, aim
-of 7 ps and removal margin of 8 ps.
+tree. The ECO stage repairs what extraction takes below the goal, with A0's floor of 6.5 ps and
+aim of 7 ps. Both repairs place more hold buffers than the paths need, so the ECO stage then takes
+out every hold buffer whose worst path keeps the floor without it, and puts back only the removed
+buffers whose loads lie on a path that the removal left under the floor, each at its place. At
+most 10% of the hold buffers may stand on paths that keep 6 ps of hold without any hold buffer at
+the final extraction (``scripts/hold_buffers.tcl`` with ``HOLD_MARGIN=6``).
 
 Timing plan
 -----------

@@ -162,8 +162,10 @@ Worst setup slack by path class
 ``scripts/path_classes.tcl`` at the slow corner in ``func``, run with OpenROAD on each stage's DEF,
 since OpenROAD does not read the router's newer database schema. The placed column is at ideal
 clocks, the tree column on placement's estimates, the routed column on OpenROAD's extraction of
-the routed DEF, and the final column on the hand-off SPEF, which is sign-off's extraction. A0's
-final column is from its run record, which lists 15 of the 22 classes (a dash marks the others).
+the routed DEF, and the final column on the hand-off SPEF, which is sign-off's extraction. They
+ran on the layout of f7e8ee5 (DEF c0524052), whose stages up to global routing are the final
+layout's, which differs only in the ECO stage's hold buffers and keeps the same worst setup path
+(+38.8 ps) in sign-off. A0's final column is from its run record, which lists 15 of the 22 classes (a dash marks the others).
 
 .. list-table:: Worst setup slack (ps)
    :header-rows: 1
@@ -334,9 +336,56 @@ against the extracted tree. A margin past the goal at global routing would cover
 and not the second, which the ECO stage must repair on the extracted wires in any case.
 
 That first layout (commit b9f87aa) was signed off with ``--record`` at +36.3 ps of setup and
-+7.4 ps of hold. Global routing now repairs hold to the 6 ps goal, and the ECO stage repairs what extraction
-takes below it, with A0's floor of 6.5 ps, aim of 7 ps and removal margin of 8 ps. In the final
-layout's ECO stage:
++7.4 ps of hold. Global routing now repairs hold to the 6 ps goal, and the ECO stage repairs what
+extraction takes below it, with A0's floor of 6.5 ps and aim of 7 ps.
+
+The target is at most 10% of hold buffers on paths that keep 6 ps without any hold buffer at the
+final extraction, by ``HOLD_MARGIN=6 scripts/hold_buffers.tcl``, which times the worst hold path
+through each buffer in both modes at both corners and takes off the delay of every run of hold
+buffers on it. Four layouts, each from global routing on, gave:
+
+.. list-table:: Hold buffers not needed for 6 ps at the final extraction
+   :header-rows: 1
+
+   * - Global routing's margin, ECO stage's removal
+     - Reason
+     - Hold buffers
+     - Not needed
+   * - 9 ps, A0's removal at 8 ps
+     - global routing's margin from the measured gap (99% of endpoints within 2.7 ps)
+     - 1,741
+     - 359 (20.6%)
+   * - 6 ps, A0's removal at 8 ps (commit f7e8ee5, DEF c0524052)
+     - no margin at global routing, the ECO stage repairs on sign-off's extraction
+     - 1,729
+     - 350 (20.2%)
+   * - 9 ps, removal at 6 ps, then repair
+     - removal judged at the goal
+     - 2,247
+     - 639 (28.4%)
+   * - 6 ps, removal at 6.5 ps, then repair
+     - removal judged at the ECO stage's floor
+     - 2,269
+     - 681 (30.0%)
+   * - 6 ps, removal at 6.5 ps, then the removed buffers put back where needed (final)
+     - neither repair's excess survives
+     - 1,426
+     - 91 (6.4%)
+
+The first four left the target unmet, and the breakdown of the layout of f7e8ee5 showed why. 339 of
+its 350 unneeded buffers kept between 6 and 8 ps of hold without their buffer, so A0's removal
+margin of 8 ps kept them. They were there because both repairs place more buffers than the paths
+need. Global routing's repair at a 6 ps margin left no end under 7.6 ps, and 169 of its 255
+unneeded buffers stood on paths that kept 6 ps without them on the router's own estimate. The ECO
+stage's repair added 936 buffers for 96 ends under its aim, and 81 of its 95 unneeded buffers served
+ends that already kept 7 ps. None of the 350 stood in a chain or beside another hold buffer on one
+net, and scan paths kept the same slack in both modes. With a lower removal margin the repair after
+the removal placed its own excess again.
+
+The ECO stage now takes out each hold buffer whose worst path keeps the floor of 6.5 ps without
+it, and then puts back only the removed buffers whose loads lie on a path under the floor, each
+with its master, place, name and loads, before any new repair (``eco_hold_restore``, set by B0
+alone). In the final layout's ECO stage:
 
 ::
 
@@ -346,14 +395,17 @@ layout's ECO stage:
     eco: repair added 936 cells and resized 73
     eco: after, extracted
       func_fast   setup    248.9 ps, hold    8.4 ps
-    eco: took out 1370 of 3099 hold buffers that keep 8.0 ps of hold without them in every scene, 1 on no hold path, in 2 s
+    eco: took out 1688 of 3099 hold buffers that keep 6.5 ps of hold without them in every scene, 1 on no hold path, in 4 s
     eco: after removal, extracted
-      func_slow   setup     38.2 ps, hold   15.2 ps
-      func_fast   setup    262.1 ps, hold    6.9 ps
-      shift_fast  setup   5751.6 ps, hold    6.9 ps
+      func_fast   setup    262.3 ps, hold    5.6 ps
+      shift_fast  setup   5751.6 ps, hold    5.6 ps
+    eco: round 1 put back 15 hold buffers on paths under 6.5 ps
+    eco: after putting back, extracted
+      func_slow   setup     38.2 ps, hold   11.3 ps
+      func_fast   setup    262.3 ps, hold    6.5 ps
+      shift_fast  setup   5751.6 ps, hold    6.5 ps
 
-``HOLD_MARGIN=6 scripts/hold_buffers.tcl`` classifies the final layout's hold buffers by the worst
-hold path through each at the final extraction, in both modes at both corners:
+No repair was needed after the buffers were put back. The breakdown of the final layout:
 
 .. list-table:: Hold buffers of the final layout by need (margin 6 ps)
    :header-rows: 1
@@ -361,54 +413,21 @@ hold path through each at the final extraction, in both modes at both corners:
    * - Needed by
      - Buffers
    * - A scene in both modes, or in one
-     - 732
+     - 697
    * - Only for the 6 ps goal: without them a path keeps between 0 and 6 ps
-     - 646
+     - 637
    * - Not needed, meeting 6 ps without any hold buffer
-     - 350
+     - 91
    * - On no timed hold path
      - 1
 
-Of the 1,729 buffers (1,339 BUFx2, 390 BUFx4), 1,139 stand on scan inputs, 317 on register data
-and 273 on SRAM inputs. Of the fill port's 261 buffers on register data, 260 are needed at the fast
-corner. The worst setup path through any hold buffer keeps +120.2 ps at the slow corner in
-``func`` (``hold4969``), and none lies on a path with less than 100 ps of setup slack.
-
-The target is at most 10% of hold buffers on paths that keep 6 ps without any hold buffer. It is
-not met. Three well-founded attempts, each a whole layout from global routing on, gave:
-
-.. list-table:: Hold buffers not needed for 6 ps at the final extraction
-   :header-rows: 1
-
-   * - Global routing's margin, ECO removal margin
-     - Reason
-     - Hold buffers
-     - Not needed
-   * - 9 ps, 8 ps
-     - global routing's margin from the measured gap (99% of endpoints within 2.7 ps)
-     - 1,741
-     - 359 (20.6%)
-   * - 6 ps, 8 ps (final)
-     - no margin at global routing, the ECO stage repairs on sign-off's extraction
-     - 1,729
-     - 350 (20.2%)
-   * - 9 ps, 6 ps
-     - removal judged at the goal
-     - 2,247
-     - 639 (28.4%)
-   * - 6 ps, 6.5 ps
-     - removal judged at the ECO stage's floor
-     - 2,269
-     - 681 (30.0%)
-
-A0's final layout gives 21.3% by the same count. What limits it is the removal. The ECO stage takes
-out one buffer at a time while the worst hold path through it keeps the removal margin without
-that buffer, on the wires of the nets that the removal joins as estimated before they are routed.
-A path that keeps between 6 and 8 ps without its hold buffers therefore keeps at least one
-of them. With the removal margin at 6 or 6.5 ps, the joined nets lost hold
-once routed and extracted, and the repair after the removal put back more buffers than it had
-taken out. A removal judged on whole paths, with a route and extraction between rounds, was not
-tried. The item stays open in the README and the release notes.
+So 91 of 1,426 hold buffers (6.4%) are not needed for 6 ps, within the target of 10%, against 350
+of 1,729 before. Of the 1,426, 911 stand on scan inputs, 290 on register data and 225 on SRAM
+inputs. The worst setup path through any hold buffer keeps +120.3 ps at the slow corner in
+``func`` (``hold4969``), and none lies on a path with less than 100 ps of setup slack. Sign-off
+reads the fast corner's hold at +6.1 ps in ``func`` and +6.3 ps in ``shift``, 0.4 ps under the ECO
+stage's own reading, on a path into a register file's write data through ``hold3505``. The error
+that the stage raises where a buffer put back drives none of its loads was not seen to fail.
 
 The A banks' derate
 -------------------
@@ -420,17 +439,17 @@ B0's constraints give ``fakeram7_128x64`` the typical-only SRAM views' derate of
 
     3.13  221.97 ^ u_feed.g_pair[0].u_a_bank.u_macro/clk (fakeram7_128x64)
   239.80  461.77 v u_feed.g_pair[0].u_a_bank.u_macro/rd_out[6] (fakeram7_128x64)
-   52.38  514.16 v _062063_/Y (AO32x1_ASAP7_75t_L)
+   52.38  514.15 v _062063_/Y (AO32x1_ASAP7_75t_L)
    41.55  555.70 v _062064_/Y (AO32x1_ASAP7_75t_L)
-    0.04  555.74 v u_feed.g_a_stage[0].data[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
-          549.92   slack (MET)
+    0.04  555.73 v u_feed.g_a_stage[0].data[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+          549.91   slack (MET)
 
 The view's clock-to-output of 218.00 ps is taken at 239.80 ps (1.10) for setup, and at 196.20 ps
 (0.90) on the shortest path for hold (``rd_out[56]`` to ``g_a_stage[0].data[56]``, +136.90 ps). The
 speed grade's constraints would have taken it at 1.05 and 0.95, 10.9 ps shorter for setup and
 10.9 ps longer for hold. The A banks' read paths keep about 550 ps of setup, so the derate
-decides nothing there. The closest hold into the outer A bank is ``wd_in[40]`` at +59.3 ps at the slow
-corner. These lines come from OpenROAD on the final DEF with the hand-off slow SPEF and
+decides nothing there. The closest hold into the outer A bank is ``we_in`` at +59.8 ps at the slow
+corner. These lines come from OpenROAD on the final DEF (b4b917be) with the hand-off slow SPEF and
 ``sdc/comal_mxu_b0_func.sdc`` (``report_checks -from`` the outer A bank's clock pin), since
 sign-off's setup report lists the worst paths only. The released levels' constraint files are
 unchanged, and sign-off's ``rebuilt`` check found their committed views equal in the release run.
@@ -449,39 +468,39 @@ Power
      - 11.74
    * - Combinational (sign-off)
      - 9.81
-     - 9.57
+     - 9.52
    * - Clock (sign-off)
      - 5.72
      - 5.34
    * - Standard cells, goal at most 29.6 (sign-off)
      - 27.23
-     - 26.65
+     - 26.60
    * - SRAMs by the limits' estimates (sign-off)
      - 46.07
      - 47.30
    * - Block with the SRAM estimates, goal at most 76.0 (sign-off)
      - 73.30
-     - 73.94
+     - 73.90
    * - Standard cells at full load (power check)
      - 27.398
-     - 26.809
+     - 26.763
    * - Standard cells idle (power check)
      - 1.593, 5.81%
-     - 1.503, 5.61%
+     - 1.503, 5.62%
    * - Half load (power check)
      - 56.98%
-     - 56.07%
+     - 56.06%
    * - Idle block power with the SRAM views, limit 4.0
      - 2.624
-     - 2.535
+     - 2.534
    * - Energy per MAC, with the SRAM views and in standard cells
      - 1.207 pJ, 0.643 pJ
-     - 1.193 pJ, 0.630 pJ
+     - 1.192 pJ, 0.629 pJ
 
 The SRAM estimate changes apart: the limits charge each A bank at the specification's 128x64
 figure of 3.06 mW at 1.1 GHz, where A0's charged a 256x64 at 2.45 mW, which adds 1.22 mW to the
-block's figure. Without it B0 draws 0.58 mW less than A0 in standard cells: 0.24 mW less
-combinational and 0.38 mW less clock power, with 1,729 hold buffers against 3,398 and 212,078 um of
+block's figure. Without it B0 draws 0.63 mW less than A0 in standard cells: 0.29 mW less
+combinational and 0.38 mW less clock power, with 1,426 hold buffers against 3,398 and 211,839 um of
 wire against 226,131 um. Sequential power is 0.04 mW higher. In the kit's SRAM views the
 128x64 has the 256x64's energy per edge, so the power check's SRAM share stays at 24.0 mW. The power
 split was not broken down further.
@@ -494,8 +513,10 @@ Sign-off's ir check feeds each rail over its eight M9 pin shapes and reads 2.21%
 2.22% and 1.86%. The eight M9 pairs stand at a pitch of 20.5 um from 1.8 um inside the west core
 edge, derived again for B0's 149.53 um core.
 
-``scripts/ir_probe.py`` fed the final layout from bumps instead, at the SRAM power that sign-off
-counts (run record "IR drop fed from bumps"), each probe a sign-off run of the ir check alone:
+``scripts/ir_probe.py`` fed the layout of f7e8ee5 (DEF c0524052) from bumps instead, at the SRAM
+power that sign-off counts (run record "IR drop fed from bumps"), each probe a sign-off run of the
+ir check alone. That layout differs from the final one in the ECO stage's hold buffers alone, and
+sign-off's pin-fed drop is 2.21% and 2.13% on both.
 
 .. list-table:: Bump feeds of B0 (typical corner, 73.9 mW)
    :header-rows: 1
@@ -556,10 +577,11 @@ The floorplan check failed on the DEF with two fill pins swapped, as above.
 Sign-off
 --------
 
-``signoff run signoff/comal_mxu_b0.toml --record -j 6`` on the layout of commit f7e8ee5 (DEF
-c0524052…) ended SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and record
-not applicable) in about 12 minutes, and its figures are B0's rows in ``runs/signoff.csv``
-(commit 3f87f33). Short excerpts of its reports:
+``signoff run signoff/comal_mxu_b0.toml --record -j 6`` on the layout of commit acc7dc3 (DEF
+b4b917be…) ended SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and record
+not applicable) in about 13 minutes, and its figures are B0's rows in ``runs/signoff.csv``
+(commit 79b76e0). The same run on the layout of f7e8ee5 (DEF c0524052…), with A0's removal margin,
+had passed with hold at +6.9 ps. Short excerpts of the reports:
 
 ::
 
@@ -568,36 +590,38 @@ not applicable) in about 12 minutes, and its figures are B0's rows in ``runs/sig
     PASS  rtl          6 of 6 items passed
     slack | setup/func/SS | 0.038823 ns, u_array.g_row[7].g_column[3].u_pe.product_exponent[4]$_DFF_P_/QN
                                         to u_array.g_row[7].g_column[3].u_pe.stage1_magnitude[13]$_DFF_P_/D
-    slack | hold/func/FF | 0.006895 ns, u_feed.g_pair[0].b_address[1]$_DFFE_PP_/QN to u_feed.fill_b_word[27]$_DFFE_PP_/SI
-    slack | setup/shift/SS | 5.5973 ns, scan_en to g_gate[6].u_gate.u_cell/SE
-    clocks | port_skew/func/SS/clk | 0.016173 ns (at most 0.04545), 0 of 477 port registers over
+    slack | hold/func/FF | 0.006054 ns, g_rmw[1].u_rmw.write_sum[83]$_DFFE_PP_/QN to g_rmw[1].u_rmw.u_high.u_macro/wdata_in[19]
+    slack | hold/shift/FF | 0.006262 ns, scan_in[3] to u_array.g_row[0].g_column[1].u_pe.south_phase$_DFFE_PP_/SI
+    slack | setup/shift/SS | 5.5974 ns, scan_en to g_gate[6].u_gate.u_cell/SE
+    clocks | port_skew/func/SS/clk | 0.016179 ns (at most 0.04545), 0 of 477 port registers over
     clocks | slew/func/TT | 28.483 ps (at most 60), 0 of 8919 pins over
-    ir | drop/VDD | 2.2124 % (at most 3), 15.5 mV at g_rmw[1].u_rmw.u_high.u_macro (147.28, 19.104)
-    ir | drop/VSS | 2.1276 % (at most 3), 14.9 mV at clkbuf_leaf_17__009370_ (133.326, 99.9)
-    routing | opens | 0 of 52371 signal nets open; rules 0 violations; top_layer 0 nets above M7
+    ir | drop/VDD | 2.2121 % (at most 3), 15.5 mV at g_rmw[1].u_rmw.u_high.u_macro (147.28, 19.104)
+    ir | drop/VSS | 2.1269 % (at most 3), 14.9 mV at clkbuf_leaf_17__009370_ (133.326, 99.9)
+    routing | opens | 0 of 52068 signal nets open; rules 0 violations; top_layer 0 nets above M7
     drc | note | the deck ran on 36 of the die's 176 windows; 15916 markers lie in 13 rules that stock blocks break too
-    lvs | opens | 0 of 52373 nets open; shorts 0; ports 0 of 386 ports lack their label on their pin
+    lvs | opens | 0 of 52070 nets open; shorts 0; ports 0 of 386 ports lack their label on their pin
     mutants | all | 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
     mutants | control | 90 % (at least 70), 18 of 20 caught
     coverage | lines 100 % (772 of 772), branches 100 % (350 of 350); by the own bench alone 100.0% and 99.7%
-    goals | die_area_um2 15785 (at most 16000); std_cell_power_mw 26.648 (at most 29.6);
-            power_mw 73.944 (at most 76); hold_slack_ns 0.006895 (at least 0.006); bench_mac_efficiency_pct 96.76
+    goals | die_area_um2 15785 (at most 16000); std_cell_power_mw 26.605 (at most 29.6);
+            power_mw 73.9 (at most 76); hold_slack_ns 0.006054 (at least 0.006); bench_mac_efficiency_pct 96.76
 
 The timing reports give ``hclk`` +625.3 ps of setup in ``func``, the crossings (the path-delay
 group) +510.8 ps against their 909 ps bound, and ``hclk`` hold +9.5 ps at the fast corner. The
 clock figures give 32.5 ps of skew over the registers at the slow corner, and the project's skew
 check, with the SRAM pins, 60.7, 49.3 and 44.1 ps at the slow, typical and fast corners. Sign-off
-places 50,905 cells, 7,283.5 um2, at 72.1% of the core after the ECO stage, from 65.0% at the
+places 50,602 cells, 7,259.9 um2, at 72.0% of the core after the ECO stage, from 65.0% at the
 floorplan. The two surviving control mutants are A1's: 92 (RMW unit 1's arbiter candidate stuck at
 0, which only reorders the picks) and 109 (``quiet_done`` stuck at 1, which lets ``BUSY`` fall one
 cycle after ``DONE`` moves instead of five). One mutant of the draw lies in the A banks' wrapper
-(the clock gate's enable stuck at 1), and the registers run caught it. The project's checks on the same layout passed: scan shift through all 16
-chains, the four-state reset run, an SLVT share of 11.5% of 50,905 cells, and the power check.
+(the clock gate's enable stuck at 1), and the registers run caught it. The project's checks on the
+same layout passed: scan shift through all 16 chains, the four-state reset run, an SLVT share of
+11.6% of 50,602 cells, and the power check.
 
 Not checked
 -----------
 
-- The hold-buffer target of 10% is not met (20.2%), as above.
+- The ECO stage's error for a put-back buffer that drives none of its loads was not seen to fail.
 - The sign-off command analyzes no coupling onto the clock. B0 is routed whole under the clock
   tree's non-default rule, and its route and ECO logs hold no warning of metal inside the rule's
   spacing (``DRT-9801``), which A1's splice gave at 20 places.

@@ -413,6 +413,17 @@ decided something.
      - 0
      - 0 beyond stock rules
      - 7,283.5
+     - base_revision_b0.rst
+   * - base revision B0, removed hold buffers put back only where paths need them
+     - acc7dc3
+     - 5
+     - routed, GDS, views; SIGNOFF PASS (``--record``), 29 checks
+     - +38.8 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,259.9
      - base_revision_b0.rst, signoff.csv
    * - release 1.4, six levels
      - 5659233
