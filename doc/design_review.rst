@@ -564,6 +564,98 @@ DR-23 to DR-26 are the faults shown.
        ``build/comal_mxu_a1/source``, the design file that A1 lists. Every released netlist equals
        its hash, and A0's the speed grade's (``make netlist-check``, CI).
 
+Review of the base revision B0
+------------------------------
+
+The plan of the base revision B0 was reviewed in the same way by one reader who had no part in it,
+hunting failures at limits, errors and mode changes and against the budgets, from the
+requirements, the plan, A0's locked limits, the project's RTL, constraints, specification, run
+records and the kit's SRAM views. These figures were recomputed and held: the A address never
+passes 127 (on fill it is the fill count halved, and on compute the step count has seven bits),
+for a 128-step segment, short tiles and the bank swap, the die near 153.8 x 102.6 um and under
+16,000 um2, about 30.7 um between the banks on the west edge and 27.1 um between the RMW pairs on
+the east, the new macro's Liberty equal to the 256x64's but for address width and area, and A1's
+patch, which touches no feeder, package or wrapper file, still applying. Rows DR-27 to DR-31 are
+the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 24 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-27
+     - high
+     - The speed grade's functional and shift constraints give the typical-only SRAM views their
+       derate of 0.90 and 1.10 by cell name (``fakeram_256x64``, ``fakeregfile_128x64``). Kept as
+       they are, they time the A banks' 218 ps clock-to-output at 0.95 and 1.05, about 11 ps
+       optimistic for setup and for hold in both modes, and B0's hand-off constraints inherit it.
+       Adding the name to the shared files changes what every released level reads.
+     - B0 has its own functional and shift constraints, which name ``fakeram7_128x64`` too. The
+       released levels' files stay as they are.
+     - The derate on an A bank's read path in B0's timing; the released levels' rebuilt views.
+     - Passed: ``sdc/comal_mxu_b0_func.sdc`` and ``sdc/comal_mxu_b0_shift.sdc`` name
+       ``fakeram7_128x64`` with the SRAMs. The outer A bank's clock-to-output of 218.00 ps is
+       timed at 239.80 ps for setup and 196.20 ps for hold (run record "Base revision B0: layout
+       of comal_mxu_b0", section "The A banks' derate"). The released levels' views equal theirs
+       in the release 1.5 run (``rebuilt`` on each level).
+   * - DR-28
+     - high
+     - PE fences sized as the PE cells' share of the free area (the dense level's rule) are 71.6 um
+       wide in B0's core, against about 70.4 um between the west band and the east pairs' halos,
+       so placement stops. The freed macro area lies in the west band, not in the array. Capped at
+       the room, the PE cells stand near 77% against 74% on the dense level.
+     - The fences are sized from the array's own room and the PE density is recorded. The A banks
+       stand so that the freed area serves the array or the feeder, and the east pairs may move or
+       turn, decided at the first placement before the macro places are fixed.
+     - B0's first placement: fence size, PE density, congestion map and worst slack by path class
+       (run record "Base revision B0: layout of comal_mxu_b0").
+     - Passed: the PE fences and one fence for the east units share the width at one
+       density, the PE fences 64.3 um wide at 78.5% against the dense level's 74%. The east pairs
+       keep their corners and orientations, since the first global route of the final floorplan
+       had no overflow and no gcell at 90% or more. Slack by path class at each stage is in the run
+       record.
+   * - DR-29
+     - medium
+     - The plan charged each A bank as a 256x64 (2.45 mW at 1.1 GHz) and called it an upper
+       estimate, while the specification gives 2.5 mW for a 128x64 at 900 MHz. The power density
+       rises by about 7.5%, not 6%, which takes A0's bump probe of 2.73% to about 2.95%.
+     - The limits charge each A bank at the specification's 128x64 figure, 3.06 mW at 1.1 GHz. The
+       density is restated and the bump probe is run again.
+     - Sign-off power and IR on B0; the bump probe's record and the integration notes' feed.
+     - Passed: sign-off's block power is 73.90 mW with each A bank at 3.06 mW, and its IR
+       drop 2.21% on VDD and 2.13% on VSS. The bump probe needs a column on every M9 pair, as A0
+       does, and reads 2.74% on VDD, below the review's 2.95% (run record "IR drop fed from bumps").
+       The integration notes give the feed.
+   * - DR-30
+     - medium
+     - CI took 1,128 s in release 1.4. B0 needs its own synthesis, function checks with both
+       benches, coverage and mutants, a four-state reset run, placement, scan shift, equivalence
+       proof and early run, about 8 to 10 minutes, so swapping only A0's placement and early run
+       puts CI near 23 minutes.
+     - A0's placement, scan shift, equivalence proof and early run move to the release run, and
+       B0's function checks run in the background beside the others.
+     - CI's log and its time in the README.
+     - Closed. CI on a clean checkout of commit 80c4284 with an empty home folder: 20 steps
+       passed, none failed, in 689 s.
+   * - DR-31
+     - medium
+     - The plan said the new macro has the same pin pitch. Its 138 pins are 0.144 um apart over
+       19.9 um, against 0.288 um over 42 um on the 256x64. Two A banks facing each other across the
+       12 um feeder channel put about 12.8 pins per um on it, against 6.6, and the hold-buffer
+       strips beside the pins leave about 4.1 um of channel.
+     - The A banks do not face each other across the channel, being in one column or offset in
+       height. Pin access and hold-buffer room at the A pins are judged at the first global route.
+     - B0's first global route: overflow and the tightest cells near the A pins, in the run record.
+     - Passed: the outer A bank stands at the south end of its column with its pins east,
+       and the inner one below the inner B bank with its pins west, 9.0 um apart in height. The
+       first global route of the final floorplan had no overflow. The tightest gcells at the A
+       pins used 16 of 21 vertical tracks (outer bank) and 16 of 26 (inner bank).
+
 Review of release 1.0
 ---------------------
 

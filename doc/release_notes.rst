@@ -1,6 +1,129 @@
 Comal-MXU releases
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 adds ``comal_mxu_b0``, the next full-mask revision of the production block. It has
+A1's function, with the ``MODE`` register and round toward zero per tile, in A1's patched
+sources, and its A banks are single-port 128x64 SRAMs under the define ``COMAL_A_BANK_128``: at
+five columns a segment holds at most 128 k-steps, so the A banks never addressed the upper half of
+a 256x64. Its die is derived again from its own synthesis at 65% starting utilization, 153.846 x
+102.600 um, 7.0% smaller than A0's, which saves 4.88 mm2 over the production die's 4,096
+instances. It carries A0's spare plan and holds at least 6 ps of hold at 909 ps. The six released
+levels stay as released: make builds them to their DEFs, their views are unchanged, and their
+netlists and A1's patched copy's netlist equal their hashes.
+
+Contents of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The wrapper ``rtl/comal_sram_sp128x64.sv``: the kit's ``fakeram7_128x64`` behind the low-power
+  level's clock gate and the ``scan_mode`` hold, an assertion that the dropped address bit is 0
+  on every enabled cycle, and an elaboration error where a segment needs 256 words (four columns or
+  fewer). The feeder picks it under ``COMAL_A_BANK_128``, and ``sim/fakeram7_128x64.sv`` is its
+  simulation model.
+* B0's design file ``designs/comal_mxu_b0.json``, its locked limits, its sign-off configuration
+  with the rounding-mode bench, and its own constraints in both modes, which give
+  ``fakeram7_128x64`` the SRAM derate (``sdc/comal_mxu_b0*.sdc``).
+* B0's settings ``flow/comal_mxu_b0/config.tcl`` and the layout scripts' settings behind them:
+  the A banks in their columns without facing each other, pins in the dense level's order on each
+  edge scaled to the shorter spans, the PE rows and the east units fenced at one density, and
+  routability-driven placement. The floorplan check holds the A banks apart and each edge's pin
+  order.
+* An ECO stage that, where the settings ask (``eco_hold_restore``), takes out hold buffers down
+  to its floor and puts back only those on paths that the removal left under it, before any new
+  repair. B0 uses it, and 91 of its 1,426 hold buffers (6.4%) are not needed for 6 ps of hold.
+* B0's text views in ``views/`` and ``doc/floorplan_b0.png``.
+* ``make signoff`` with seven levels, and CI with B0's function checks, synthesis, placement, scan
+  shift, equivalence proof and early run in place of A0's placement steps, which move to the
+  release run.
+* The specification's section "Base revision B0", the interface's register map for B0, the
+  integration notes' section "Base revision B0", the run record "Base revision B0: layout of
+  comal_mxu_b0", the B0 runs of the bump probe, and the review rows DR-27 to DR-31.
+* A1's run record now lists the 20 places where the router warns of metal inside a clock trunk's
+  non-default spacing after the splice, with no change to A1's layout.
+
+Figures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's ``make signoff`` run on a clean checkout of commit 79b76e0 rebuilt the seven
+levels, each with its committed views equal to those rebuilt and A0 to its released DEF
+53e1ff96…, and gave SIGNOFF PASS on each with the release bars in 88 minutes (run record
+"Release 1.5 sign-off of the seven levels from a clean checkout"). B0's figures come from that
+run and the project's own checks in it, and A0's from release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``comal_mxu_a0``
+     - ``comal_mxu_b0``
+   * - Die
+     - 159.570 x 106.380 um, 16,975 um2
+     - 153.846 x 102.600 um, 15,785 um2 (at most 16,000)
+   * - Utilization at the floorplan, after the ECO stage
+     - 65.0%, 72.4%
+     - 65.0%, 72.0%
+   * - Setup slack, ``clk``, slow corner, ``func``
+     - +45.3 ps
+     - +38.8 ps
+   * - Hold slack, fast corner, both modes (at least 6 ps)
+     - +8.8 ps
+     - +6.1 ps (``shift`` +6.3 ps)
+   * - Core-domain skew with the SRAM pins, slow corner
+     - 61.6 ps
+     - 60.7 ps
+   * - Standard-cell power at full load, sign-off groups (at most 29.6 mW)
+     - 27.23 mW
+     - 26.60 mW
+   * - Block power at full load (at most 76.0 mW)
+     - 73.30 mW, A banks at 2.45 mW each
+     - 73.90 mW, A banks at 3.06 mW each
+   * - Idle, half load
+     - 5.81%, 56.98%
+     - 5.62%, 56.06%
+   * - Idle block power with the SRAM views (at most 4.0 mW)
+     - 2.62 mW
+     - 2.53 mW
+   * - Energy per MAC, with the SRAM views and in standard cells
+     - 1.207 pJ, 0.643 pJ
+     - 1.192 pJ, 0.629 pJ
+   * - Static IR drop over the pins, VDD and VSS
+     - 2.22%, 1.86%
+     - 2.21%, 2.13%
+   * - Bump feed that the level needs
+     - a column on every M9 pair, 2.73%
+     - a column on every M9 pair, 2.74%
+   * - SLVT share
+     - 11.1%
+     - 11.6%
+   * - Spare cells
+     - 581 in 34 clusters
+     - 581 in 34 clusters
+   * - Hold buffers, not needed for 6 ps at the final extraction (at most 10%)
+     - 3,398, 727 (21.4%)
+     - 1,426, 91 (6.4%)
+
+B0 meets 96.76% sustained MAC efficiency, routes its signals on M2 to M7 with no router
+violation, shows no DRC class beyond a stock block's, and LVS passes. The locked testbench and
+the rounding-mode bench pass on its RTL and netlists, its coverage is 100% of lines and
+branches, and its mutants are caught 30 of 30 and 18 of 20 in control logic, with A1's two
+survivors.
+
+Known limits of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* B0's hold at the fast corner is met with 0.1 ps over the 6 ps goal in sign-off (+6.1 ps), 0.4 ps
+  under the ECO stage's own reading on the same extraction.
+* B0 does not fit A0's or A1's footprint, and its pins stand at new places along the same edges
+  in the same order. Fed from bumps, it needs a column on every M9 pair (2.74% on VDD).
+* A1 (unchanged): after the splice, the router warns of metal inside the clock tree's non-default
+  spacing at 20 places, and a reading of the spliced DEF found 19 of them, 17 at the layers'
+  minimum spacing, between clock wires and touched nets. Sign-off holds such nets to the LEF's
+  spacing and analyzes no coupling onto the clock, so the crosstalk that these places add was not
+  analyzed. It stays an open weakness of A1.
+* The remaining limits of release 1.4 stand.
+
 Release 1.4
 -----------
 

@@ -422,7 +422,8 @@ No repair was needed after the buffers were put back. The breakdown of the final
      - 1
 
 So 91 of 1,426 hold buffers (6.4%) are not needed for 6 ps, within the target of 10%, against 350
-of 1,729 before. Of the 1,426, 911 stand on scan inputs, 290 on register data and 225 on SRAM
+of 1,729 before. A0's final layout (DEF 53e1ff96, rebuilt in the release 1.5 run) gives 727 of
+3,398 (21.4%) by the same count, with its 10 ps margin at global routing and 8 ps removal. Of the 1,426, 911 stand on scan inputs, 290 on register data and 225 on SRAM
 inputs. The worst setup path through any hold buffer keeps +120.3 ps at the slow corner in
 ``func`` (``hold4969``), and none lies on a path with less than 100 ps of setup slack. Sign-off
 reads the fast corner's hold at +6.1 ps in ``func`` and +6.3 ps in ``shift``, 0.4 ps under the ECO
