@@ -33,7 +33,7 @@ SDC_SHIFT ?= sdc/$(DESIGN)_shift.sdc
 CORNERS := slow fast
 VIEW_CORNERS := slow fast typical
 
-ifneq ($(LEVEL),$(ECO_LEVEL))
+ifeq ($(filter $(LEVEL),$(METAL_LEVELS)),)
 # floorplan, taps, scan flops, power grid and pins
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) \
   flow/comal_mxu/floorplan.tcl flow/comal_mxu/scan.tcl flow/comal_mxu/pdn.tcl $(PIN_REFERENCE)
@@ -130,12 +130,29 @@ eco-trial: $(LAYOUT_DIR)/route.odb tests/eco/plant_hold_violation.tcl flow/comal
 	  ECO_DATABASE=$(ECO_TRIAL_DIR)/eco.odb \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_TRIAL_DIR)/eco.log flow/comal_mxu/eco.tcl
 
+# Trial of the ECO stage's putting back on a copy of the routed block, with an insertion that leaves the
+# first load of each buffer on its old net. It needs a level whose settings put hold buffers back (B0),
+# and passes only when the stage stops with its error.
+ECO_PUT_BACK_TRIAL_DIR := $(LEVEL_DIR)/eco_put_back_trial
+.PHONY: eco-put-back-trial
+
+eco-put-back-trial: $(LAYOUT_DIR)/route.odb tests/eco/plant_unwired_put_back.tcl flow/comal_mxu/eco.tcl \
+  $(LAYOUT_HOOKS)
+	@mkdir -p $(ECO_PUT_BACK_TRIAL_DIR)
+	if $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_PUT_BACK_TRIAL_DIR) LAYOUT_HOOKS=tests/eco/plant_unwired_put_back.tcl \
+	  TRIAL_BASE_HOOKS=$(LAYOUT_HOOKS) LAYOUT_CORNERS="$(CORNERS)" LAYOUT_CLOCK_TREE=1 LAYOUT_SDC=$(SDC_FUNC) \
+	  LAYOUT_MODE=func ECO_SHIFT_SDC=$(SDC_SHIFT) LAYOUT_DATABASE=$(LAYOUT_DIR)/route.odb \
+	  ECO_DATABASE=$(ECO_PUT_BACK_TRIAL_DIR)/eco.odb \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_PUT_BACK_TRIAL_DIR)/eco.log flow/comal_mxu/eco.tcl; \
+	then echo "eco-put-back-trial: the ECO stage passed with the fault planted"; exit 1; fi
+	grep 'eco: the buffer put back for .* drives none of its loads' $(ECO_PUT_BACK_TRIAL_DIR)/eco.log
+
 else
 # The metal-only revision starts from the base revision's final routed database. Its netlist patch
 # joins spare cells to the design, a scratch session from the patched DEF routes only the touched nets
 # while every other net is held as special wiring, their wiring is spliced into the patched DEF, and the
 # spliced layout is checked and timed. No cell is added, removed, moved or resized.
-METAL_BASE_LEVEL := comal_mxu_a0
+METAL_BASE_LEVEL := $(METAL_BASE_$(LEVEL))
 METAL_BASE_DATABASE := $(BUILD)/$(METAL_BASE_LEVEL)/layout/eco.odb
 METAL_BASE_DEF := $(BUILD)/$(METAL_BASE_LEVEL)/final/$(METAL_BASE_LEVEL).def
 METAL_PATCH := eco/$(LEVEL).tcl
