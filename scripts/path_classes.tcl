@@ -73,7 +73,10 @@ set launch_patterns [dict create \
   {drain increment} {u_drain.u_convert.normal_* *}]
 
 # Classes that a mode holds off by design, each with the SRAM pins that must be held low and the reason.
-# With the chip enables held low no SRAM input is checked, and the class has no timed path in that mode.
+# A macro with its enable held low ignores its other inputs, yet they are timed wherever the clock
+# reaches it. The router's timer passes the clock through a macro's clock gate while scan_en may be
+# high, as the gate does, and times them. OpenSTA takes the gate's output low from its enable alone,
+# even with scan_en at 1, and times none.
 set held_off [dict create \
   shift [dict create {SRAM inputs} [list {fakeram_256x64 ce_in fakeregfile_128x64 ren_in fakeregfile_128x64 wen_in} \
                                       "scan_mode holds every SRAM enable low"]]]
@@ -398,19 +401,25 @@ foreach {class kind spec} $classes {
   set holding_off [expr {[dict exists $held_off $mode] && [dict exists [dict get $held_off $mode] $class]}]
   if {$holding_off} {
     lassign [dict get $held_off $mode $class] enable_pins reason
-    if {$worst ne ""} {
-      lappend faults "$class: held off in $mode by design, but a path is timed to [lindex $worst 1]"
-      note [format "%-28s timed, though held off in %s by design" $class $mode]
-      continue
-    }
     set unheld [held_low_faults $enable_pins]
     if {[llength $unheld] > 0} {
       lappend faults "$class: held off in $mode by design, but [lindex $unheld 0]"
-      note [format "%-28s no timed path, and %s" $class [lindex $unheld 0]]
+      note [format "%-28s not held off in %s mode: %s" $class $mode [lindex $unheld 0]]
       continue
     }
-    lappend rows [list $class held_off 0 - - $reason]
-    note [format "%-28s held off in %s mode: %s" $class $mode $reason]
+    if {$worst eq ""} {
+      lappend rows [list $class held_off 0 - - $reason]
+      note [format "%-28s held off in %s mode: %s" $class $mode $reason]
+      continue
+    }
+
+    # Report the inputs still timed, which the held enables make the macros ignore.
+    lassign $worst slack endpoint startpoint
+    set count [llength [lsort -unique $failing]]
+    set reason "held off because $reason, so the macros ignore the inputs timed here"
+    lappend rows [list $class [format %.1f $slack] $count $endpoint $startpoint $reason]
+    note [format "%-28s %8.1f ps %6d failing  %s (from %s), %s" $class $slack $count $endpoint $startpoint \
+            $reason]
     continue
   }
   if {$worst eq ""} {
