@@ -5,10 +5,11 @@ BUILD := build
 
 # level that the layout targets build, set on the command line: comal_mxu (release 1.0), comal_mxu_dense
 # (release 1.1), comal_mxu_lp (release 1.2), comal_mxu_1100 (release 1.3), the mask revisions comal_mxu_a0
-# and comal_mxu_a1 (release 1.4), or the base revision comal_mxu_b0
+# and comal_mxu_a1 (release 1.4), the base revision comal_mxu_b0 (release 1.5), or its metal-only revision
+# comal_mxu_b1
 FROZEN_LEVELS := comal_mxu comal_mxu_dense
 RELEASED_LEVELS := $(FROZEN_LEVELS) comal_mxu_lp comal_mxu_1100
-LEVELS := $(RELEASED_LEVELS) comal_mxu_a0 comal_mxu_a1 comal_mxu_b0
+LEVELS := $(RELEASED_LEVELS) comal_mxu_a0 comal_mxu_a1 comal_mxu_b0 comal_mxu_b1
 LEVEL := $(DESIGN)
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL $(LEVEL) is not one of $(LEVELS))
@@ -16,7 +17,7 @@ endif
 
 # The frozen levels share the netlist of design.json. The low-power level and the speed grade have design
 # files of their own, whose defines select their changes, and each is synthesized into its own folder.
-OWN_NETLIST_LEVELS := comal_mxu_lp comal_mxu_1100 comal_mxu_a0 comal_mxu_a1 comal_mxu_b0
+OWN_NETLIST_LEVELS := comal_mxu_lp comal_mxu_1100 comal_mxu_a0 comal_mxu_a1 comal_mxu_b0 comal_mxu_b1
 ifneq ($(filter $(LEVEL),$(OWN_NETLIST_LEVELS)),)
 DESIGN_FILE := designs/$(LEVEL).json
 SYNTH_LEVEL := $(LEVEL)
@@ -34,6 +35,7 @@ PARENT_SETTINGS_comal_mxu_1100 := flow/comal_mxu_dense/config.tcl flow/comal_mxu
 PARENT_SETTINGS_comal_mxu_a0 := $(PARENT_SETTINGS_comal_mxu_1100) flow/comal_mxu_1100/config.tcl
 PARENT_SETTINGS_comal_mxu_a1 := $(PARENT_SETTINGS_comal_mxu_a0) flow/comal_mxu_a0/config.tcl
 PARENT_SETTINGS_comal_mxu_b0 := $(PARENT_SETTINGS_comal_mxu_a0) flow/comal_mxu_a0/config.tcl
+PARENT_SETTINGS_comal_mxu_b1 := $(PARENT_SETTINGS_comal_mxu_b0) flow/comal_mxu_b0/config.tcl
 PARENT_SETTINGS := $(PARENT_SETTINGS_$(LEVEL))
 PIN_REFERENCE := $(if $(filter comal_mxu_lp comal_mxu_1100 comal_mxu_a0 comal_mxu_b0,$(LEVEL)),views/comal_mxu_dense.lef)
 THREADS := 8
@@ -45,12 +47,14 @@ SYNTH_DIR := $(BUILD)/$(SYNTH_LEVEL)/synth
 LAYOUT_DIR := $(LEVEL_DIR)/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 # The speed grade has constraints of its own at its faster core clock, which the mask revisions share, and
-# shift mode is shared by those levels. The base revision B0 has its own in both modes, which name its A banks.
+# shift mode is shared by those levels. The base revision B0 has its own in both modes, which name its A banks,
+# and its metal-only revision B1 reads them too.
 SPEED_LEVELS := comal_mxu_1100 comal_mxu_a0 comal_mxu_a1
-CONSTRAINT_STEM := $(if $(filter $(SPEED_LEVELS),$(LEVEL)),$(DESIGN)_1100,$(if $(filter comal_mxu_b0,$(LEVEL)),$(LEVEL),$(DESIGN)))
+B0_CONSTRAINT_LEVELS := comal_mxu_b0 comal_mxu_b1
+CONSTRAINT_STEM := $(if $(filter $(SPEED_LEVELS),$(LEVEL)),$(DESIGN)_1100,$(if $(filter $(B0_CONSTRAINT_LEVELS),$(LEVEL)),comal_mxu_b0,$(DESIGN)))
 SDC := sdc/$(CONSTRAINT_STEM).sdc
 SDC_FUNC := sdc/$(CONSTRAINT_STEM)_func.sdc
-SDC_SHIFT := sdc/$(if $(filter comal_mxu_b0,$(LEVEL)),$(LEVEL),$(DESIGN))_shift.sdc
+SDC_SHIFT := sdc/$(if $(filter $(B0_CONSTRAINT_LEVELS),$(LEVEL)),comal_mxu_b0,$(DESIGN))_shift.sdc
 SYNTH_SDC := $(SDC)
 LIMITS := signoff/$(LEVEL).limits.toml
 
@@ -104,6 +108,36 @@ $(ECO_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR).inputs
 # the patched copies that the revision's design file lists
 $(filter $(ECO_SOURCE_DIR)/%,$(SYNTH_RTL)): $(ECO_SOURCE_DIR)/applied
 
+# The metal-only revision comal_mxu_b1 changes B0, whose sources are A1's patched copy, so its copy is
+# A1's with B1's patch applied on top. B0 and A1 keep their copy as it is.
+B1_LEVEL := comal_mxu_b1
+B1_PATCH := eco/$(B1_LEVEL).patch
+B1_SOURCE_DIR := $(BUILD)/$(B1_LEVEL)/source
+.PHONY: b1-source
+
+b1-source: $(B1_SOURCE_DIR)/applied
+
+$(B1_SOURCE_DIR).inputs: $(ECO_SOURCE_INPUTS) $(B1_PATCH) FORCE | $(BUILD)
+	$(call input_stamp,$(ECO_SOURCE_INPUTS) $(B1_PATCH))
+
+$(B1_SOURCE_DIR)/applied: $(B1_SOURCE_DIR).inputs $(ECO_SOURCE_DIR)/applied
+	rm -rf $(B1_SOURCE_DIR)
+	mkdir -p $(B1_SOURCE_DIR)
+	cp -r $(addprefix $(ECO_SOURCE_DIR)/,$(ECO_SOURCE_FOLDERS)) $(B1_SOURCE_DIR)/
+	patch --quiet --forward --no-backup-if-mismatch -p1 -d $(B1_SOURCE_DIR) < $(B1_PATCH)
+	touch $@
+
+$(filter $(B1_SOURCE_DIR)/%,$(SYNTH_RTL)): $(B1_SOURCE_DIR)/applied
+
+ifeq ($(LEVEL),$(B1_LEVEL))
+eco-source: b1-source
+endif
+
+# levels made by a metal-only change of a base level's final layout, and each one's base
+METAL_LEVELS := comal_mxu_a1 comal_mxu_b1
+METAL_BASE_comal_mxu_a1 := comal_mxu_a0
+METAL_BASE_comal_mxu_b1 := comal_mxu_b0
+
 # floorplan, power grid, scan and placement
 include tools/layout.mk
 
@@ -134,12 +168,13 @@ CHANGED_MASKS := $(FINAL_DIR)/changed_masks.txt
 
 changed-masks: $(CHANGED_MASKS)
 
-$(CHANGED_MASKS): $(FINAL_DIR)/$(LEVEL).gds $(BUILD)/comal_mxu_a0/final/comal_mxu_a0.gds scripts/changed_masks.py
-	python3 scripts/changed_masks.py $(BUILD)/comal_mxu_a0/final/comal_mxu_a0.gds $(FINAL_DIR)/$(LEVEL).gds \
+$(CHANGED_MASKS): $(FINAL_DIR)/$(LEVEL).gds $(BUILD)/$(METAL_BASE_LEVEL)/final/$(METAL_BASE_LEVEL).gds \
+  scripts/changed_masks.py
+	python3 scripts/changed_masks.py $(BUILD)/$(METAL_BASE_LEVEL)/final/$(METAL_BASE_LEVEL).gds $(FINAL_DIR)/$(LEVEL).gds \
 	  --technology $(STREAM_TECHNOLOGY) --threads 4 --out $@.new
 	mv -f $@.new $@
 
-ifeq ($(LEVEL),$(ECO_LEVEL))
+ifneq ($(filter $(LEVEL),$(METAL_LEVELS)),)
 checks: changed-masks
 endif
 
@@ -179,8 +214,9 @@ ci:
 # Run netlist-hashes only for a new release, and commit the file that it writes.
 RELEASED_NETLIST_HASHES := designs/released_netlists.sha256
 released_netlist = $(BUILD)/$(if $(filter $(1),$(OWN_NETLIST_LEVELS)),$(1),$(DESIGN))/synth/$(DESIGN).v
-# The metal-only revision's netlist is its patched copy's, which its layout patch must match.
-RELEASED_NETLISTS := $(foreach level,$(RELEASED_LEVELS) comal_mxu_a1,$(level)=$(call released_netlist,$(level)))
+# The metal-only revision's netlist is its patched copy's, which its layout patch must match, and B0's is held
+# from its release on.
+RELEASED_NETLISTS := $(foreach level,$(RELEASED_LEVELS) comal_mxu_a1 comal_mxu_b0,$(level)=$(call released_netlist,$(level)))
 
 # write the reference hashes from fresh netlists
 netlist-hashes: synth-levels scripts/netlist_hashes.py
@@ -225,16 +261,17 @@ doc/floorplan_a1.png: $(BUILD)/comal_mxu_a1/final/comal_mxu_a1.def $(BUILD)/coma
 doc/floorplan_b0.png: $(BUILD)/comal_mxu_b0/final/comal_mxu_b0.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --output $@
 
-# Every result of the seven levels from a clean checkout, then the sign-off command on each level with the
+# Every result of the eight levels from a clean checkout, then the sign-off command on each level with the
 # release bars, which plants the own checks' faults. The frozen levels share one netlist, so the netlists
 # are synthesized first and then the frozen levels are built side by side. Their sign-off runs start
 # together with the builds of the low-power level and the speed grade, whose sign-off runs start together
 # with the builds of the base revision A0, then of the metal-only revision A1, which starts from A0's final
-# layout, and of the base revision B0. The revisions' sign-off runs come last, two at a time, because more
-# than two sign-off runs at once exceed the machine's memory: A0 and A1 start together, and B0 starts when
-# the first of them ends. Every sign-off run goes ahead even when another fails.
+# layout, of the base revision B0, and of its metal-only revision B1. The revisions' sign-off runs come last,
+# two at a time, because more than two sign-off runs at once exceed the machine's memory: A0 and A1 start
+# together, B0 starts when the first of them ends and B1 when the next ends. Every sign-off run goes ahead
+# even when another fails, and the log ends with each level's DEF hash from the run itself.
 LATE_LEVELS := comal_mxu_lp comal_mxu_1100
-REVISION_LEVELS := comal_mxu_a0 comal_mxu_a1 comal_mxu_b0
+REVISION_LEVELS := comal_mxu_a0 comal_mxu_a1 comal_mxu_b0 comal_mxu_b1
 LEVEL_TARGETS := $(addprefix level-,$(LEVELS))
 .PHONY: $(LEVEL_TARGETS) synth-levels
 
@@ -269,10 +306,16 @@ signoff: synth-levels
 	$(call signoff_start,comal_mxu_a0 comal_mxu_a1); \
 	wait -n $$pids || status=1; \
 	$(call signoff_start,comal_mxu_b0); \
+	wait -n $$pids || status=1; \
+	$(call signoff_start,comal_mxu_b1); \
 	for pid in $$pids; do wait $$pid 2> /dev/null || true; done; \
 	for level in $(LEVELS); do \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || status=1; \
 	  cat $(BUILD)/signoff_$$level.log; \
+	done; \
+	echo "release layouts: SHA-256 of each level's final DEF, as signed off"; \
+	for level in $(LEVELS); do \
+	  sha256sum $(BUILD)/$$level/final/$$level.def || status=1; \
 	done; \
 	exit $$status
 

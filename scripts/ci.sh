@@ -127,19 +127,32 @@ finish_step lp-function
 start_step b0-function signoff_step comal_mxu_b0 --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-b0-function -j 4
 
+# Make the metal-only revision B1's patched copy
+step b1-source make LEVEL=comal_mxu_b1 eco-source
+
 # Simulate each RTL's resets
 step xprop make xprop-check
 step lp-xprop make LEVEL=comal_mxu_lp xprop-check
 step 1100-xprop make LEVEL=comal_mxu_1100 xprop-check
 step a1-xprop make LEVEL=comal_mxu_a1 xprop-check
 step b0-xprop make LEVEL=comal_mxu_b0 xprop-check
+step b1-xprop make LEVEL=comal_mxu_b1 xprop-check
 
-# Synthesize the released netlists and the base revision's, and compare them with their hashes
+# Check B1's function in the background once B0's is done, with the directed rounding bench
+finish_step b0-function
+start_step b1-function signoff_step comal_mxu_b1 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-b1-function -j 4
+
+# Synthesize the released netlists, B0's among them, and compare them with their hashes
 step netlists make netlist-check
 
 # Synthesize the metal-only revision's patched copy and prove it equal to its RTL
 step a1-synthesis make LEVEL=comal_mxu_a1 synth
 step a1-equivalence make LEVEL=comal_mxu_a1 equiv-synth
+
+# Synthesize B1's patched copy and prove it equal to its RTL
+step b1-synthesis make LEVEL=comal_mxu_b1 synth
+step b1-equivalence make LEVEL=comal_mxu_b1 equiv-synth
 
 # Synthesize B0 and place it, with its spare cells and the floorplan check
 step b0-synthesis make LEVEL=comal_mxu_b0 synth
@@ -151,8 +164,8 @@ step b0-equivalence make LEVEL=comal_mxu_b0 equiv-layout
 step b0-early signoff_step comal_mxu_b0 --early build/comal_mxu_b0/layout/place.def \
   --out build/signoff/ci-b0-early -j 4
 
-# Collect B0's function checks
-finish_step b0-function
+# Collect B1's function checks
+finish_step b1-function
 
 # Summarize
 echo "ci: finished in $((SECONDS - ci_start)) s"
