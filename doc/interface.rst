@@ -175,9 +175,17 @@ not listed reads as 0 and ignores writes, with an OKAY response.
    * - 0x018
      - ``MODE``
      - RW
-     - Levels ``comal_mxu_a1`` and ``comal_mxu_b0`` only. Bit 0 ``ROUND`` selects the rounding of
-       the FP32 results of the tiles queued after it is written: 0 to nearest with ties to even, 1
-       toward zero. ``hresetn`` clears it to 0. On the other levels 0x018 is not listed.
+     - Levels ``comal_mxu_a1``, ``comal_mxu_b0`` and ``comal_mxu_b1`` only. Bit 0 ``ROUND``
+       selects the rounding of the FP32 results of the tiles queued after it is written: 0 to
+       nearest with ties to even, 1 toward zero. ``hresetn`` clears it to 0. On the other levels
+       0x018 is not listed.
+   * - 0x01C
+     - ``DIRECTED``
+     - RW
+     - Level ``comal_mxu_b1`` only. Bit 0 ``ENABLE`` selects a directed rounding for the tiles
+       queued after it is written, in place of ``ROUND``. Bit 1 ``UP`` selects its direction: 0
+       down (toward minus infinity), 1 up (toward plus infinity). ``hresetn`` clears both bits to
+       0. On the other levels 0x01C is not listed.
 
 Responses
 ~~~~~~~~~
@@ -211,12 +219,45 @@ It is core state, cleared only by a core reset.
 Rounding mode
 ~~~~~~~~~~~~~
 
-On levels ``comal_mxu_a1`` and ``comal_mxu_b0`` the rounding mode belongs to the tile. Each
-``DESC`` write takes the ``ROUND`` that ``MODE`` holds at that moment into the queued descriptor,
-so you can queue tiles of both modes back to back and write ``MODE`` while tiles run. Transfers take effect in bus order:
-a ``MODE`` write applies to every ``DESC`` write after it on the bus, even the next transfer,
-and never to one before it. A read of ``MODE`` right behind a write to it returns the written
-value.
+On levels ``comal_mxu_a1``, ``comal_mxu_b0`` and ``comal_mxu_b1`` the rounding mode belongs to
+the tile. Each ``DESC`` write takes the rounding that the registers select at that moment into the
+queued descriptor, so you can queue tiles of different roundings back to back and write the
+registers while tiles run. Transfers take effect in bus order: a ``MODE`` or ``DIRECTED`` write
+applies to every ``DESC`` write after it on the bus, even the next transfer, and never to one
+before it. A read of either register right behind a write to it returns the written value.
+
+On ``comal_mxu_a1`` and ``comal_mxu_b0`` a tile rounds as ``ROUND`` says. On ``comal_mxu_b1``
+``DIRECTED`` takes precedence while ``ENABLE`` is 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 56
+
+   * - ``ENABLE``
+     - ``UP``
+     - ``ROUND``
+     - Rounding of the tile's FP32 results
+   * - 0
+     - any
+     - 0
+     - to nearest with ties to even
+   * - 0
+     - any
+     - 1
+     - toward zero
+   * - 1
+     - 0
+     - any
+     - down, toward minus infinity
+   * - 1
+     - 1
+     - any
+     - up, toward plus infinity
+
+With ``ENABLE`` at 0 a tile rounds as on ``comal_mxu_b0``, whatever ``UP`` holds. Software written
+for ``comal_mxu_b0`` never writes 0x01C and may write any value into the reserved bits of
+``MODE``, so it gets the same results on ``comal_mxu_b1``. To return from a directed rounding to
+the one that ``ROUND`` selects, write ``DIRECTED`` with ``ENABLE`` at 0.
 
 Resets
 ------
@@ -249,14 +290,15 @@ A core reset alone:
   side has acknowledged the request, and the fabric side reads 0 from when it sees the request
   until the handshake ends;
 * leaves ``fill_ready`` at 0 until a new descriptor is queued after the handshake;
-* leaves ``MODE`` as it was, so the next descriptor takes the mode written before the reset.
+* leaves ``MODE`` and ``DIRECTED`` as they were, so the next descriptor takes the rounding
+  written before the reset.
 
 A fabric reset alone:
 
-* clears the register file, including ``DROPPED`` and ``MODE``, and empties the queue.
-  ``DROPPED`` is not set by a fabric reset;
+* clears the register file, including ``DROPPED``, ``MODE`` and ``DIRECTED``, and empties the
+  queue. ``DROPPED`` is not set by a fabric reset;
 * lets a tile that the core has already taken complete and send its results, in the rounding
-  mode that it was queued with, and counts it in ``DONE``, which it does not clear.
+  that it was queued with, and counts it in ``DONE``, which it does not clear.
 
 After both resets have ended and ``FLUSHING`` reads 0, the block behaves as after power-up.
 
@@ -313,6 +355,17 @@ A tile queued with ``ROUND`` = 1 rounds toward zero instead: the magnitude of th
 24 significant bits and the sign is kept, so the result never exceeds the sum in magnitude and
 never carries into the next exponent. The chunk sums round to nearest with ties to even in both
 modes, and NaN outputs and exact zeros are sent as in the other mode.
+
+A tile queued with a directed rounding sends, for each output, the largest FP32 value at most the
+sum when it rounds down, and the smallest FP32 value at least the sum when it rounds up. The two
+results are equal when the sum is exact in FP32 and adjacent FP32 values otherwise, and either may
+carry into the next exponent. Every result is a whole number of 2^-39 units, so you can compare it
+with the 96-bit sum exactly. The bound holds against this sum of the chunk sums, not against the
+exact sum of the products, because the chunk sums round to nearest, saturate and flush in every
+rounding. For example, 1 x 1 and 2^-6 x 2^-5 in one chunk give the chunk sum 1.0, which is sent as
+0x3F800000 in all four roundings, and a lone product of 2^-32 is flushed and sent as 0x00000000.
+Exact zeros are sent as 0x00000000 and NaN outputs as 0x7FC00000 in every rounding, and a result
+is never -0 or infinite.
 
 NaN and infinity
 ~~~~~~~~~~~~~~~~

@@ -1275,6 +1275,131 @@ buffers whose loads lie on a path that the removal left under the floor, each at
 most 10% of the hold buffers may stand on paths that keep 6 ps of hold without any hold buffer at
 the final extraction (``scripts/hold_buffers.tcl`` with ``HOLD_MARGIN=6``).
 
+Metal-only revision B1
+----------------------
+
+``comal_mxu_b1`` is a metal-only revision of B0 that adds the two directed roundings, down
+(toward minus infinity) and up (toward plus infinity), beside B0's rounding to nearest and toward
+zero. The production die's software runtime maps the host's IEEE 754 rounding direction onto the
+conversion to FP32, and so needs all four. Its RTL is B0's sources with the patch
+``eco/comal_mxu_b1.patch``, which make applies to a copy of A1's patched sources in
+``build/comal_mxu_b1/source`` that ``designs/comal_mxu_b1.json`` lists. B0's sources and netlist
+and those of the earlier levels stay as they are.
+
+Directed rounding
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 68
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x01C
+     - ``DIRECTED``
+     - RW
+     - Bit 0 ``ENABLE``, bit 1 ``UP``. With ``ENABLE`` at 1 a tile rounds down, or up if ``UP``
+       is 1, whatever ``MODE.ROUND`` holds. Cleared by a fabric reset, kept by a core reset.
+
+The direction has a register of its own rather than a bit of ``MODE``, because ``MODE``'s reserved
+bits ignore writes on A1 and B0 and software written for them may write any value there. With
+``ENABLE`` at 0, B1 rounds as B0 does. ``ID``, ``DESC``, ``STATUS``, ``DONE``, the chunk sums, the
+NaN handling and every port timing are B0's.
+
+Every ``DESC`` write takes a two-bit code into its queue entry: bit 0 (``queue_round``) is ``UP``
+while ``ENABLE`` is set and ``ROUND`` otherwise, and bit 1 (``queue_directed``) is ``ENABLE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - Code
+     - Rounding
+     - The converter adds one to the magnitude's LSB when
+   * - 0
+     - to nearest, ties to even
+     - the guard bit is set and the sticky bit or the LSB is set
+   * - 1
+     - toward zero
+     - never
+   * - 2
+     - down
+     - the guard or the sticky bit is set and the sum is negative
+   * - 3
+     - up
+     - the guard or the sticky bit is set and the sum is positive
+
+The second bit travels with the tile as the first does: the sequencer's captured head
+(``head_directed``), its bank pairs (``pair_directed``), which only a tile's first segment sets,
+each result slot's flag (``slot_directed``), and the drain's ``directed`` register, loaded beside
+``toward_zero`` when the drain starts a slot. ``comal_fixed_to_fp32`` rounds the magnitude of the
+96-bit sum, so a directed code adds one where any discarded bit (``normal_guard`` or
+``normal_sticky``) is set and the sign (``normal_negative``) points the way of the code. Bit 0 of
+the code, which the drain holds in ``toward_zero``, gives that way. The ``DIRECTED`` field of a queue entry crosses into clk under the Gray write
+pointer, like the rest of the descriptor. A fabric reset clears ``DIRECTED`` with ``MODE`` and
+empties the queue, and a tile that the core has already taken completes with the code that it was
+queued with. A core reset discards tiles of every code and leaves both registers alone.
+
+The bound holds against the tile sum, the exact 96-bit sum of the chunk sums (interface, "Tile
+sums"). For every output whose flag is clear, the result rounded down is at most the tile sum,
+the result rounded up is at least it, and the two are equal or adjacent FP32 values. The
+increment never gives -0 or infinity, since a non-zero sum keeps a non-zero magnitude and a tile
+sum stays below 2^44. The chunk sums lie outside the bound: they round to nearest at 10
+significant bits, flush below 2^-30 and saturate in the PEs in every code, so the directed codes
+do not bound the exact sum of the products. One chunk holding 1 x 1 and 2^-6 x 2^-5 sums to 1.0,
+which every code sends as 0x3F800000 although the products sum to 1 + 2^-11, and a lone product
+of 2^-32 is sent as 0x00000000. Directed chunk sums would change the 40 PE adders, which are
+base layers.
+
+The reference model rounds in all four codes (``ROUND_DOWN`` = 2, ``ROUND_UP`` = 3), and its
+tests check the directed codes against floor and ceiling division of the tile sum. The rounding
+bench on B1 reads ``tests/rounding/directed.hex``, which ``model/make_cases.py`` writes with the
+results in all four codes and the tile sum of every output, and runs A1's six runs with
+``rounding.hex`` beside these. In A1's registers run the address 0x01C, which it writes as a
+neighbour of ``MODE``, must read back as ``DIRECTED`` on B1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Contents
+   * - Directed
+     - The guard-bit tiles of every format pair, tiles whose only discarded bit lies far below
+       the guard bit (both signs, and one step below a carry into the next exponent), the chunk
+       rounding example above, zero sums, and NaN tiles, each in all four codes back to back,
+       once in rising and once in falling order. Each tile's ``MODE`` and ``DIRECTED`` are
+       written with random reserved bits right before its ``DESC`` write.
+   * - Directed mixed
+     - Random tiles with fill gaps and result back-pressure, every ordered pair of codes on
+       consecutive tiles, then random codes. ``DIRECTED`` and ``MODE`` written twice between
+       two ``DESC`` writes and read back while tiles run.
+   * - Directed clear
+     - Random values in ``MODE`` with ``DIRECTED`` never written, then with ``ENABLE`` at 0 and
+       ``UP`` or reserved bits set, and again after a pair of directed tiles: every tile must
+       give B0's result.
+   * - Directed registers
+     - ``DIRECTED`` read back with random values, its reserved bits, a read right behind a
+       write, transfers that are not words, ``MODE`` and ``DIRECTED`` kept apart, the
+       addresses beside 0x01C, and four tiles whose codes follow the values read back.
+   * - Directed core reset
+     - A core reset with a tile rounding up in flight and one queued, then tiles that take
+       ``DIRECTED`` as it stood. A core reset while results rounded up wait, then tiles of every
+       code in both slots.
+   * - Directed fabric reset
+     - A fabric reset with a tile rounding up taken and one queued, which falls in the data
+       phase of a ``DIRECTED`` write. ``DIRECTED`` is read in the first cycle after it, the
+       taken tile completes rounding up, and the next tile rounds to nearest even. A one-cycle
+       fabric reset while a tile rounding up runs.
+
+On every output of a directed tile, the bench checks the result against the tile sum from the
+case file: a result rounded down must be at most the sum with the next FP32 value above it
+beyond the sum, and one rounded up the mirror of that. When a case has run in both directions,
+the two results must be equal on an exact sum and adjacent otherwise. Both values are scaled by
+2^150, which makes them integers, so the comparison is exact.
+
 Timing plan
 -----------
 

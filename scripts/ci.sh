@@ -129,6 +129,7 @@ start_step b0-function signoff_step comal_mxu_b0 --only lock,design,bench,covera
 
 # Make the metal-only revision B1's patched copy
 step b1-source make LEVEL=comal_mxu_b1 eco-source
+step b1-model python3 -m pytest -q build/comal_mxu_b1/source/tests/rounding
 
 # Simulate each RTL's resets
 step xprop make xprop-check

@@ -87,7 +87,7 @@ to_ns = "window_end_ns"
 [[allow]]
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[30]", "hwdata[31]"]
-reason = "Registers are word-addressed by haddr[11:2]; htrans[0] only tells SEQ from NONSEQ, which a register slave treats alike; the listed hwdata bits are reserved in DESC, STATUS and MODE, where writes ignore them. MODE reads hwdata[0], which DESC already reads, so the list is the speed grade's."
+reason = "Registers are word-addressed by haddr[11:2]; htrans[0] only tells SEQ from NONSEQ, which a register slave treats alike; the listed hwdata bits are reserved in DESC, STATUS and MODE, where writes ignore them. MODE reads hwdata[0] and DIRECTED hwdata[1:0], which DESC already reads, so the list is the speed grade's."
 
 # clock-domain crossings
 [[crossing]]
@@ -97,6 +97,6 @@ reason = "Gray-coded queue pointers and completed-tile count, the busy level, an
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.queue_entries", "u_regs.queue_round"]
-to = ["u_seq.head_a_format", "u_seq.head_b_format", "u_seq.head_last_chunk", "u_seq.head_more", "u_seq.head_rest", "u_seq.head_round", "u_seq.head_rows"]
-reason = "Descriptor entries and their rounding-mode bits are written before the write pointer that shows them, and the core loads its head registers only from an entry that the synchronized write pointer shows, so each word is stable while it is read"
+from = ["u_regs.queue_entries", "u_regs.queue_round", "spare_regs_queue_flop_0", "spare_regs_queue_flop_1", "spare_regs_queue_flop_2", "spare_regs_queue_flop_3"]
+to = ["u_seq.head_a_format", "u_seq.head_b_format", "u_seq.head_last_chunk", "u_seq.head_more", "u_seq.head_rest", "u_seq.head_round", "spare_seq_head_flop_0", "u_seq.head_rows"]
+reason = "Descriptor entries and their two rounding-mode bits, whose second bit the spare flops spare_regs_queue_flop_0 to 3 hold as queue_directed[0..3] and spare_seq_head_flop_0 as head_directed, are written before the write pointer that shows them, and the core loads its head registers only from an entry that the synchronized write pointer shows, so each word is stable while it is read"
