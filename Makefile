@@ -178,6 +178,17 @@ ifneq ($(filter $(LEVEL),$(METAL_LEVELS)),)
 checks: changed-masks
 endif
 
+# Metal of other nets inside the clock tree's non-default spacing on the final layout, pin tapers excepted.
+# A1's 20 places stand as its known weakness, so the check belongs to B1's checks alone.
+.PHONY: clock-spacing
+
+clock-spacing: $(FINAL_DIR)/$(LEVEL).def scripts/clock_rule_spacing.py
+	python3 scripts/clock_rule_spacing.py --def $< --lef $(STREAM_LEFS) --out $(FINAL_DIR)/clock_spacing.rpt
+
+ifeq ($(LEVEL),$(B1_LEVEL))
+checks: clock-spacing
+endif
+
 # equivalence of the placed netlist with the RTL
 EQUIV_LAYOUT_NETLIST ?= $(LAYOUT_DIR)/place.v
 include tools/equiv.mk

@@ -597,22 +597,48 @@ Not checked
 
       [WARNING DRT-9801] Metal lies inside the spacing of a non-default rule at 20 places; the first is of net clknet_1_0__f_clk.
 
-  The check finds no violation of the layer rules (0 markers), and sign-off's routing check holds
-  nets with a non-default rule to the LEF's spacing, not to the rule's, and analyzes no coupling
-  onto the clock. A geometric reading of the spliced DEF against the rule's spacing finds 19 of the
-  20 places, none in A0's layout, each between a clock net's rule wire and a touched net's wire:
-  17 at the layers' minimum spacing (half the rule's) and two between the two. They lie in the
-  west, beside the sequencer's, feeder's and fabric clock's roots, and on ``_009358_`` and
-  ``clknet_0__009358_`` in the east. The 20th was not found. The touched nets were routed in the
-  scratch session under the rule, but the clock wires there are held as special wiring without it,
-  which most likely lets the router keep only the minimum spacing to them. The crosstalk that these
-  places add to the clock was not analyzed, and the layout was not changed for them.
+  The check finds no violation of the layer rules (0 markers), and gives the same count on A1's
+  final DEF. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing, not
+  to the rule's, and analyzes no coupling onto the clock.
 
-  .. list-table:: The 19 places found (gap between the two nets' metal)
+  ``scripts/clock_rule_spacing.py`` measures these places on a routed DEF. It holds every wire, via
+  and patch of a net with a rule (the clock nets under ``CTS_NDR_0`` to ``CTS_NDR_2``) to that
+  rule's spacing on its layer, except the wiring that the DEF marks as ``TAPER`` at the pins, and
+  measures the gap to the metal of every other signal net, vias included, edge to edge and
+  Euclidean past corners. On A1's final DEF (sha256 89bdeff2…) it finds all 20 places, each
+  between a clock net and a touched net, and on A0's and B0's final DEFs (sha256 53e1ff96… and
+  b4b917be…) it finds none.
+  Seventeen lie at the layers' minimum spacing (half the rule's) and three between the two. They lie
+  in the west, beside the sequencer's, feeder's and fabric clock's roots, and on ``_009358_`` and
+  ``clknet_0__009358_`` in the east.
+
+  The place that an earlier one-off reading missed is the second one where the feeder root's M6
+  wire meets ``slot_round_0_load_inverse``. The clock wire ends 6 nm short of that net's patch,
+  0.033 um from it at a corner, and the via at the wire's end runs 1 nm alongside the patch at
+  0.032 um. The router marks each rule shape (a wire or a via) once against each other net, at that
+  net's nearest shape, so the wire and its via make two places. This was found by taking shapes out
+  of a copy of A1's DEF and running the router's check on that corner again: its count fell from
+  two to one without the clock wire, without the via or without the patch. The script groups its
+  pairs of shapes into places in the same way, and at each of its 20 places the router's check,
+  limited to a 4 nm box there, finds one.
+
+  The table below was written by the script with this command, which exits 1, as it does wherever
+  it finds a place. Each of the three DEFs takes about 8 s. With ``--only-nets
+  build/comal_mxu_a1/layout/patch_nets.txt`` it keeps all 20, since every place involves a touched
+  net::
+
+      lef=$FLOW_HOME/platforms/asap7/lef
+      python3 scripts/clock_rule_spacing.py --def build/comal_mxu_a1/final/comal_mxu_a1.def \
+        --lef $lef/asap7_tech_1x_201209.lef $lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $lef/asap7sc7p5t_28_SL_1x_220121a.lef $lef/fakeram_256x64.lef $lef/fakeregfile_128x64.lef \
+        --table a1_places.rst \
+        --table-title "A1's places inside the clock rule's spacing (gap between the two nets' metal)"
+
+  .. list-table:: A1's places inside the clock rule's spacing (gap between the two nets' metal)
      :header-rows: 1
 
      * - Clock net
-       - Touched net
+       - Other net
        - Layer
        - x, y (um)
        - Gap, rule (um)
@@ -624,7 +650,7 @@ Not checked
      * - ``clknet_0__009438_``
        - ``_039650_``
        - M3
-       - 25.551, 22.332
+       - 25.551, 22.331
        - 0.018, 0.036
      * - ``clknet_0_clock_u_feed_root``
        - ``net436``
@@ -634,28 +660,28 @@ Not checked
      * - ``_009358_``
        - ``_025237_``
        - M4
-       - 144.348, 53.652
+       - 144.346, 53.652
        - 0.024, 0.048
      * - ``clknet_0_clock_u_seq_root``
        - ``net391``
        - M4
-       - 50.403, 54.084
-       - 0.024, 0.048
-     * - ``clock_u_seq_root``
-       - ``net391``
-       - M4
-       - 49.548, 54.084
-       - 0.024, 0.048
-     * - ``clknet_leaf_2_clk``
-       - ``net419``
-       - M4
-       - 22.620, 46.596
+       - 50.404, 54.084
        - 0.024, 0.048
      * - ``clknet_0_hclk``
        - ``queue_round_1_next``
        - M4
-       - 22.613, 48.420
+       - 22.616, 48.420
        - 0.039 at a corner, 0.048
+     * - ``clknet_leaf_2_clk``
+       - ``net419``
+       - M4
+       - 22.619, 46.596
+       - 0.024, 0.048
+     * - ``clock_u_seq_root``
+       - ``net391``
+       - M4
+       - 49.547, 54.084
+       - 0.024, 0.048
      * - ``clknet_0_clock_u_feed_root``
        - ``spare_seq_segments_tielo_0_net``
        - M5
@@ -664,56 +690,66 @@ Not checked
      * - ``clknet_leaf_2_clk``
        - ``_024712_``
        - M5
-       - 14.292, 55.532
+       - 14.292, 55.534
        - 0.024, 0.048
      * - ``clknet_leaf_6_clk``
        - ``_024629_``
        - M5
-       - 27.972, 54.657
+       - 27.972, 54.654
        - 0.024, 0.048
      * - ``clock_u_seq_root``
        - ``net419``
        - M5
-       - 23.268, 50.196
+       - 23.268, 50.844
        - 0.024, 0.048
      * - ``clknet_0__009358_``
        - ``net391``
        - M6
        - 97.308, 54.064
        - 0.032, 0.064
-     * - ``clock_u_seq_root``
-       - ``net391``
-       - M6
-       - 38.628, 53.936
-       - 0.032, 0.064
      * - ``clknet_0__009438_``
        - ``write_start``
        - M6
-       - 25.372, 22.320
+       - 25.374, 22.320
        - 0.032, 0.064
      * - ``clknet_0_clock_spare_north_west_root``
        - ``_024712_``
        - M6
-       - 17.836, 55.024
+       - 17.838, 55.024
        - 0.032, 0.064
      * - ``clknet_0_clock_u_feed_root``
        - ``slot_round_0_load_inverse``
        - M6
-       - 26.598, 54.384
+       - 26.575, 54.384
+       - 0.033 at a corner, 0.064
+     * - ``clknet_0_clock_u_feed_root``
+       - ``slot_round_0_load_inverse``
+       - M6
+       - 26.578, 54.384
        - 0.032, 0.064
      * - ``clknet_0_hclk``
        - ``_024819_``
        - M6
-       - 22.060, 49.392
+       - 22.062, 49.392
        - 0.032, 0.064
      * - ``clknet_leaf_2_clk``
        - ``_024712_``
        - M6
        - 14.316, 53.424
        - 0.032, 0.064
+     * - ``clock_u_seq_root``
+       - ``net391``
+       - M6
+       - 38.628, 53.936
+       - 0.032, 0.064
 
-  The reading parses the DEF's routed segments and patches, vias and pins, with the rule's width
-  on the clock nets and the layer's width elsewhere. It leaves out cell obstructions, the spacing
-  between vias, and end-of-line, corner and wide-metal rules, and it does not hold the clock nets'
-  tapered wiring at their pins to the rule. It was a one-off script, not kept in the repository,
-  so the table is its output and cannot be rebuilt by make.
+  The reading leaves out cell pins and obstructions, the block's pins and the supply wiring. The
+  router's count leaves the supply wiring out as well. On A0, where it finds no place, supply rails
+  and straps come inside the rule's spacing of clock wires at 21 pairs of shapes. The reading
+  also leaves out the spacing between cuts, for which the rule gives no value, and end-of-line,
+  corner and wide-metal rules. Its grouping of pairs into places matches the router's count on
+  these three DEFs, and where a clock net meets a neighbour at several shapes in some other way the
+  two counts can differ. The touched nets were routed in the scratch session under the rule, but the
+  clock wires there are held as special wiring without it, which most likely lets the router keep
+  only the minimum spacing to them. The crosstalk that these places add to the clock was not
+  analyzed, and the layout was not changed for them.
