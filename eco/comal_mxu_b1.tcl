@@ -273,9 +273,9 @@ set new_registers {
   u_seq.head_directed            spare_seq_head_flop_0      clk
   u_seq.pair_directed[0]         spare_seq_segments_flop_0  clk
   u_seq.pair_directed[1]         spare_seq_segments_flop_1  clk
-  u_seq.slot_directed[0]         spare_seq_slots_flop_0     clk
+  u_seq.slot_directed[0]         spare_seq_slots_flop_3     clk
   u_seq.slot_directed[1]         spare_seq_slots_flop_1     clk
-  u_drain.directed               spare_drain_round_flop_0   clk
+  u_drain.directed               spare_drain_round_flop_1   clk
 }
 # collect the table rows
 set connections {}
@@ -291,19 +291,21 @@ proc connect_spares {rows} {
 
 # decode the DIRECTED word
 # The word has haddr[11:5] clear and haddr[4:2] set. NAND2s and NOR2s build it beside the write
-# side, and an AOI22 with its pairs joined serves as a NOR2.
+# side, and an AOI22 with its pairs joined serves as a NOR2. The last NAND2 is taken from the queue's
+# cluster, because every route to the output of spare_regs_read_nand2_1 left an end-of-line marker
+# against the held wire of _009620_ beside it.
 connect_spares {
   spare_regs_write_nor2_0   {A haddr_10  B haddr_11  Y address_10_11_clear}
   spare_regs_write_nor2_1   {A haddr_5  B address_6_to_9_set  Y address_5_to_9_clear}
   spare_regs_write_nand2_0  {A address_10_11_clear  B address_5_to_9_clear  Y address_upper_set}
   spare_regs_write_nand2_1  {A haddr_3  B haddr_2  Y address_3_2_not_set}
   spare_regs_read_nor2_0    {A address_3_2_not_set  B address_upper_set  Y address_3_2_alone}
-  spare_regs_read_nand2_0   {A address_3_2_alone  B haddr_4  Y directed_word_inverse}
+  spare_regs_queue_nand2_0  {A address_3_2_alone  B haddr_4  Y directed_word_inverse}
 }
 
 # set directed_write_pending on a DIRECTED write of word size, cleared by hresetn
 connect_spares {
-  spare_regs_read_nand2_1   {A transfer_of_word  B write_kept_in_reset  Y write_start_inverse}
+  spare_regs_read_nand2_0   {A transfer_of_word  B write_kept_in_reset  Y write_start_inverse}
   spare_regs_read_nor2_1    {A write_start_inverse  B directed_word_inverse  Y directed_write_pending_next}
   spare_regs_read_flop_0    {D directed_write_pending_next  QN directed_write_pending_inverse}
   spare_regs_read_inv_0     {A directed_write_pending_inverse  Y directed_write_pending}
@@ -395,7 +397,7 @@ connect_spares {
   spare_grid_2_1_buf_0       {A slot_directed_source_select_inverse  Y slot_directed_source_inverse}
   spare_seq_slots_oai22_0    {A1 slot_load_0  A2 slot_directed_0_inverse  B1 slot_load_0_inverse
                               B2 slot_directed_source_inverse  Y slot_directed_0_next}
-  spare_seq_slots_flop_0     {D slot_directed_0_next  QN slot_directed_0_inverse}
+  spare_seq_slots_flop_3     {D slot_directed_0_next  QN slot_directed_0_inverse}
   spare_seq_slots_aoi22_0    {A1 slot_load_1  A2 slot_directed_source_inverse  B1 slot_load_1_inverse
                               B2 slot_directed_1_inverse  Y slot_directed_1_next}
   spare_seq_slots_flop_1     {D slot_directed_1_next  QN slot_directed_1_inverse}
@@ -413,7 +415,7 @@ connect_spares {
   spare_drain_round_inv_0    {A directed_load_inverse  Y directed_load}
   spare_drain_round_oai22_0  {A1 directed_load  A2 directed_inverse  B1 directed_load_inverse
                               B2 directed_source_inverse  Y directed_next}
-  spare_drain_round_flop_0   {D directed_next  QN directed_inverse}
+  spare_drain_round_flop_1   {D directed_next  QN directed_inverse}
   spare_drain_round_inv_1    {A directed_inverse  Y directed}
 }
 
