@@ -169,6 +169,68 @@ $(LAYOUT_DIR)/patch.def: $(LAYOUT_DIR)/patch.inputs
 
 $(LAYOUT_DIR)/patch_nets.txt $(LAYOUT_DIR)/patch.v: $(LAYOUT_DIR)/patch.def
 
+# Where the settings keep old wiring, each touched net loses only the wiring that led to the pins that
+# it lost, a net that gains pins is routed as a branch from its kept wiring, and a new net is routed
+# whole, clear of the clock rule's spacing. A warning of metal inside a non-default rule's spacing
+# (DRT-9801) fails the stage that logs it, and its output is moved aside.
+METAL_KEEP_WIRING := $(call config_value,[expr {[info exists metal_keep_wiring] && $$metal_keep_wiring}])
+ifeq ($(METAL_KEEP_WIRING),1)
+METAL_LAYERS := $(call config_value,$$metal_change_layers)
+METAL_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$macro_lefs)
+
+define no_rule_spacing_warning
+	@test -s $(1) || { echo "$(1) is missing"; exit 1; }
+	@if grep -q 'DRT-9801' $(1); then grep 'DRT-9801' $(1); mv -f $(2) $(basename $(2))_faulty$(suffix $(2)); \
+	  echo "$(notdir $(1)): FAIL, metal inside a non-default rule's spacing"; exit 1; fi
+endef
+
+# touched nets' old wiring pruned back from their lost pins, each one's route and the clock rule wires
+$(LAYOUT_DIR)/metal_kept.def: $(LAYOUT_DIR)/patch.def $(LAYOUT_DIR)/patch_nets.txt $(METAL_BASE_DEF) $(METAL_LEFS) \
+  scripts/splice_def.py scripts/metal_wiring.py
+	python3 scripts/splice_def.py prune --patched $(LAYOUT_DIR)/patch.def --original $(METAL_BASE_DEF) \
+	  --touched $(LAYOUT_DIR)/patch_nets.txt --lef $(METAL_LEFS) --layers $(METAL_LAYERS) --out $@.new \
+	  --plan $(LAYOUT_DIR)/metal_plan.txt --rule-wires $(LAYOUT_DIR)/metal_rule_wires.txt
+	mv -f $@.new $@
+
+$(LAYOUT_DIR)/metal_plan.txt $(LAYOUT_DIR)/metal_rule_wires.txt: $(LAYOUT_DIR)/metal_kept.def
+
+# route of the touched nets in a scratch session
+METAL_ROUTE_INPUTS := $(LAYOUT_DIR)/metal_kept.def $(LAYOUT_DIR)/patch_nets.txt $(LAYOUT_DIR)/metal_plan.txt \
+  $(LAYOUT_DIR)/metal_rule_wires.txt $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) flow/comal_mxu/metal_setup.tcl \
+  flow/comal_mxu/metal_route.tcl
+
+$(LAYOUT_DIR)/metal_route.inputs: $(METAL_ROUTE_INPUTS) FORCE
+	$(call input_stamp,$(METAL_ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/metal_routed.def: $(LAYOUT_DIR)/metal_route.inputs
+	$(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/metal_kept.def METAL_TOUCHED_NETS=$(LAYOUT_DIR)/patch_nets.txt \
+	  METAL_PLAN=$(LAYOUT_DIR)/metal_plan.txt METAL_RULE_WIRES=$(LAYOUT_DIR)/metal_rule_wires.txt METAL_ROUTED_DEF=$@ \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/metal_route.log flow/comal_mxu/metal_route.tcl
+	$(call no_rule_spacing_warning,$(LAYOUT_DIR)/metal_route.log,$@)
+
+# the touched nets' kept and new wiring spliced into the patched DEF, with the report of both
+$(LAYOUT_DIR)/metal.def: $(LAYOUT_DIR)/metal_routed.def $(METAL_BASE_DEF) scripts/splice_def.py scripts/metal_wiring.py
+	python3 scripts/splice_def.py splice --patched $(LAYOUT_DIR)/patch.def --routed $(LAYOUT_DIR)/metal_routed.def \
+	  --touched $(LAYOUT_DIR)/patch_nets.txt --original $(METAL_BASE_DEF) --kept $(LAYOUT_DIR)/metal_kept.def \
+	  --plan $(LAYOUT_DIR)/metal_plan.txt --rule-wires $(LAYOUT_DIR)/metal_rule_wires.txt --lef $(METAL_LEFS) \
+	  --layers $(METAL_LAYERS) --report $(LAYOUT_DIR)/metal_wiring.rpt --out $@.new
+	mv -f $@.new $@
+
+$(LAYOUT_DIR)/metal_wiring.rpt: $(LAYOUT_DIR)/metal.def
+
+# checks of the spliced layout
+METAL_CHECK_INPUTS := $(LAYOUT_DIR)/metal.def $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) flow/comal_mxu/metal_setup.tcl \
+  flow/comal_mxu/metal_check.tcl
+
+$(LAYOUT_DIR)/metal_check.inputs: $(METAL_CHECK_INPUTS) FORCE
+	$(call input_stamp,$(METAL_CHECK_INPUTS))
+
+$(LAYOUT_DIR)/metal.odb: $(LAYOUT_DIR)/metal_check.inputs
+	$(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/metal.def METAL_DATABASE=$@ \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/metal_check.log flow/comal_mxu/metal_check.tcl
+	$(call no_rule_spacing_warning,$(LAYOUT_DIR)/metal_check.log,$@)
+
+else
 # route of the touched nets in a scratch session
 METAL_ROUTE_INPUTS := $(LAYOUT_DIR)/patch.def $(LAYOUT_DIR)/patch_nets.txt $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) \
   flow/comal_mxu/metal_setup.tcl flow/comal_mxu/metal_route.tcl
@@ -196,6 +258,8 @@ $(LAYOUT_DIR)/metal_check.inputs: $(METAL_CHECK_INPUTS) FORCE
 $(LAYOUT_DIR)/metal.odb: $(LAYOUT_DIR)/metal_check.inputs
 	$(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/metal.def METAL_DATABASE=$@ \
 	  $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(LAYOUT_DIR)/metal_check.log flow/comal_mxu/metal_check.tcl
+
+endif
 
 # timing of the spliced layout in both modes at both corners, which the hand-off views are written from
 ECO_INPUTS := $(LAYOUT_DIR)/metal.odb $(CONSTRAINTS) $(SDC_SHIFT) $(LAYOUT_SCRIPTS) $(PLATFORM_FILES) \
