@@ -245,7 +245,7 @@ netlist-check: synth-levels scripts/netlist_hashes.py
 FLOORPLAN_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$macro_lefs)
 
 readme-picture: doc/floorplan.png doc/floorplan_dense.png doc/floorplan_lp.png doc/floorplan_1100.png \
-  doc/floorplan_a0.png doc/floorplan_a1.png doc/floorplan_b0.png doc/layout.png
+  doc/floorplan_a0.png doc/floorplan_a1.png doc/floorplan_b0.png doc/floorplan_b1.png doc/layout.png
 
 # floorplan pictures by unit, committed with these rules as their generator
 doc/floorplan.png: $(BUILD)/comal_mxu/final/comal_mxu.def scripts/unit_picture.py
@@ -271,6 +271,12 @@ doc/floorplan_a1.png: $(BUILD)/comal_mxu_a1/final/comal_mxu_a1.def $(BUILD)/coma
 # B0 has A banks of its own size, whose view the settings of B0 add.
 doc/floorplan_b0.png: $(BUILD)/comal_mxu_b0/final/comal_mxu_b0.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --output $@
+
+# B1 draws B0's cells with the nets that its patch touched and the spares that it joins.
+doc/floorplan_b1.png: $(BUILD)/comal_mxu_b1/final/comal_mxu_b1.def $(BUILD)/comal_mxu_b1/layout/patch_nets.txt \
+  scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	  --mark-nets $(word 2,$^) --output $@
 
 # Every result of the eight levels from a clean checkout, then the sign-off command on each level with the
 # release bars, which plants the own checks' faults. The frozen levels share one netlist, so the netlists
