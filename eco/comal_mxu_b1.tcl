@@ -160,7 +160,7 @@ set existing_signals {
   wake                        _033977_   _071972_                        Y
   guard_inverse               _007064_   {u_drain.u_convert.normal_guard$_DFFE_PP_}    QN
   sticky_inverse              _007062_   {u_drain.u_convert.normal_sticky$_DFFE_PP_}   QN
-  negative_inverse            _007065_   {u_drain.u_convert.normal_negative$_DFFE_PP_} QN
+  negative                    _047054_   _084761_                        Y
   toward_zero                 _025807_   _064088_                        Y
   toward_zero_inverse         _007063_   {u_drain.toward_zero$_DFFE_PP_} QN
 }
@@ -424,9 +424,10 @@ connect_spares {
 # sticky bit or the LSB is set. In a directed mode it reads a guard of guard OR sticky, a sticky bit
 # of 1, and a toward_zero that is clear when the sign and UP differ, which toward_zero holds while
 # directed is set; so it increments when any discarded bit is set and the sign points the way of
-# the mode.
+# the mode. The XOR2 reads toward_zero beside the rounding logic, so that the wire that led there
+# keeps serving it when the rounding loads leave.
 connect_spares {
-  spare_drain_round_xor2_0   {A negative_inverse  B toward_zero_inverse  Y sign_against_up}
+  spare_drain_round_xor2_0   {A negative  B toward_zero  Y sign_against_up}
   spare_drain_round_aoi22_0  {A1 directed  A2 sign_against_up  B1 directed_inverse  B2 toward_zero_inverse
                               Y toward_zero_effective}
   spare_drain_round_ao22_0   {A1 guard_inverse  A2 sticky_inverse  B1 guard_inverse  B2 directed_inverse

@@ -419,7 +419,7 @@ def prune(args):
             faults.append(f"{name}: its wiring in {args.patched} is not that of {args.original}")
             continue
         try:
-            kept_lines, removed, notes, whole = prune_net(net, design, lost, new_pins - gained, layers)
+            kept_lines, removed, notes, whole = prune_net(net, design, lost, new_pins - gained, layers, gained)
             entries[name] = net.text(kept_lines)
             anchor = []
             if kept_lines and gained:
@@ -502,6 +502,20 @@ def branch_anchor(net, design, layers, gained, old_pins, wires):
         distance = sum(max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3]) for x, y in centres)
         candidates.append((distance, element.layer, box))
     candidates.sort()
+
+    # A wire kept out to a new pin ends where the branch must join it, or the end is left dead
+    ends = REUSED_ENDS.get(net.name, [])
+    if ends:
+        candidates = []
+        for element in net.elements:
+            if element.kind != "segment" or element.path.taper:
+                continue
+            for end, other in (element.points, element.points[::-1]):
+                if (element.layer, end) not in ends:
+                    continue
+                half = design.default_width(element.layer) // 2
+                box = (end[0] - half, end[1] - half, end[0] + half, end[1] + half)
+                candidates.append((0, element.layer, box))
     for factor, apart in ((2, True), (1, True), (1, False)):
         for distance, layer, box in candidates:
             if any(wire_layer == layer and metal_wiring.gap(box, wire_box) < factor * spacing
@@ -514,7 +528,11 @@ def branch_anchor(net, design, layers, gained, old_pins, wires):
                                    " rule's spacing can anchor its branch")
 
 
-def prune_net(net, design, lost, kept, layers):
+# Path points out to which a net's old wiring is kept for its new pins, by net
+REUSED_ENDS = {}
+
+
+def prune_net(net, design, lost, kept, layers, gained=frozenset()):
     """Kept wiring lines of an existing net, the length removed, any faults and why the net is routed
     whole, if it is"""
     graph = metal_wiring.Graph(net, design)
@@ -535,6 +553,27 @@ def prune_net(net, design, lost, kept, layers):
     kept_nodes = set().union(*(nodes[pin] for pin in kept)) if kept else set()
     if lost_nodes & kept_nodes:
         raise metal_wiring.WiringError(f"net {net.name}: a path point lies on a lost and a kept pin")
+
+    # Where a net with wiring above the change's layers loses pins and gains others, keep its wiring out
+    # to the path point nearest each new pin on the change's two upper layers, clear of the lost pins, so
+    # that a wire that led to a lost pin beside a new one serves the new one and its upper layers stay.
+    # Stopping on a lower layer left a piece of M3 under its minimum area between two vias.
+    above = any(element.kind != "via" and element.layer not in layers
+                and element.layer != design.library.routing_layers[0] for element in net.elements)
+    if lost and gained and above:
+        clearance = design.units // 10
+        lost_boxes = [box for pin in lost for _, box in shapes[pin]]
+        for pin in sorted(gained):
+            boxes = [box for layer, box in design.pin_shapes(*pin) if layer in design.library.routing_layers]
+            centre = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) // 2,
+                      (min(box[1] for box in boxes) + max(box[3] for box in boxes)) // 2)
+            candidates = sorted(
+                (abs(node[1][0] - centre[0]) + abs(node[1][1] - centre[1]), node) for node in graph.nodes
+                if node[0] in layers[-2:] and node not in lost_nodes
+                and all(metal_wiring.gap((*node[1], *node[1]), box) >= clearance for box in lost_boxes))
+            if candidates:
+                kept_nodes.add(candidates[0][1])
+                REUSED_ENDS.setdefault(net.name, []).append(candidates[0][1])
 
     graph.prune(lost_nodes, kept_nodes)
     lines, kept_elements, removed = graph.kept_paths()
