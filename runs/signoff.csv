@@ -98,6 +98,26 @@ comal_mxu_b0,std_cell_power_mw,26.6048
 comal_mxu_b0,synth_cells,46681
 comal_mxu_b0,timed_endpoints,45672
 comal_mxu_b0,wire_length_um,211839
+comal_mxu_b1,bench_half_load_cycles,8626
+comal_mxu_b1,bench_mac_efficiency_pct,96.76
+comal_mxu_b1,bench_packing_fill_stalls,458
+comal_mxu_b1,bench_packing_latency_cycles,368
+comal_mxu_b1,bench_window_end_ns,15483.5
+comal_mxu_b1,bench_window_start_ns,93.173
+comal_mxu_b1,cell_area_um2,7259.91
+comal_mxu_b1,core_area_um2,14695.4
+comal_mxu_b1,die_area_um2,15784.6
+comal_mxu_b1,excepted_endpoints,100
+comal_mxu_b1,exceptions,7
+comal_mxu_b1,hold_slack_ns,0.006004
+comal_mxu_b1,max_delays_ns,0.909
+comal_mxu_b1,period_ns,0.909
+comal_mxu_b1,power_mw,73.9037
+comal_mxu_b1,setup_slack_ns,0.038823
+comal_mxu_b1,std_cell_power_mw,26.6083
+comal_mxu_b1,synth_cells,46529
+comal_mxu_b1,timed_endpoints,45698
+comal_mxu_b1,wire_length_um,212623
 comal_mxu_dense,bench_half_load_cycles,8626
 comal_mxu_dense,bench_mac_efficiency_pct,96.76
 comal_mxu_dense,bench_packing_fill_stalls,458

@@ -56,14 +56,14 @@ set port_groups {
 set fabric_scan_bit 15
 set die_size [dict get {comal_mxu {174.528 116.370} comal_mxu_dense {159.570 106.380} comal_mxu_lp {159.570 106.380}
                         comal_mxu_1100 {159.570 106.380} comal_mxu_a0 {159.570 106.380}
-                        comal_mxu_a1 {159.570 106.380} comal_mxu_b0 {153.846 102.600}} $level]
+                        comal_mxu_a1 {159.570 106.380} comal_mxu_b0 {153.846 102.600} comal_mxu_b1 {153.846 102.600}} $level]
 set edge_layers {west {M4 M6} east {M4 M6} south {M5} north {M5}}
 set supply_layers {M8 M9}
 set corners {slow typical fast}
 set mode_clocks {func {clk 1111 hclk 2000} shift {clk 10000 hclk 10000}}
 
 # The speed grade, the mask revisions and B0 run clk at 909 ps, and their other core ports keep half of that.
-if {$level in {comal_mxu_1100 comal_mxu_a0 comal_mxu_a1 comal_mxu_b0}} {
+if {$level in {comal_mxu_1100 comal_mxu_a0 comal_mxu_a1 comal_mxu_b0 comal_mxu_b1}} {
   set mode_clocks {func {clk 909 hclk 2000} shift {clk 10000 hclk 10000}}
   foreach base {rst_n scan_in scan_out} {
     dict set port_groups $base [lreplace [dict get $port_groups $base] 2 2 455]

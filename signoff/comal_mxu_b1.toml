@@ -21,12 +21,14 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 # committed text views of the metal-only revision B1, rewritten from its hand-off folder by make views
 # The revision is a metal-only change of B0's final layout: base layers, clock tree, ports, pins, their
-# order and the outline stay, and so do M1, V5, M6, V6, M7 and the supply layers, so that the change costs
-# at most the masks of M2 to M5 and V1 to V4.
+# order and the outline stay, and so do V5, M6, V6, M7 and the supply layers, so that the change costs
+# at most the masks of M2 to M5 and V1 to V4. M1 is not listed, because the check reads the vias that
+# stand on a layer with it, and every new connection to a cell pin lands through a V1 via whose M1
+# enclosure lies inside the pin; make changed-masks holds M1's mask to B0's GDS.
 [frozen]
 start = "build/comal_mxu_b0/final/comal_mxu_b0.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "A change that arrives after the production die's base layers is made in metal alone, with B0's spare cells, and its new wiring stays on M2 to M5"
 
 [[rebuilt]]
