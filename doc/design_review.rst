@@ -656,6 +656,120 @@ the faults shown.
        first global route of the final floorplan had no overflow. The tightest gcells at the A
        pins used 16 of 21 vertical tracks (outer bank) and 16 of 26 (inner bank).
 
+Review of the metal-only revision B1
+------------------------------------
+
+The plan of the metal-only revision B1 was reviewed in the same way by one reader who had no part
+in it, hunting failures in ordinary operation, at limits, errors and mode changes and against the
+budgets, from the requirements, the plan, the project's RTL, interface, A1's patch and run record,
+B0's run record and the sign-off command's notes. These figures were recomputed and held: the
+directed increment never gives -0 or infinity, the two directed results are equal or adjacent,
+exact zeros, NaN tiles, a mode write before a ``DESC`` write, read-back, and core and fabric resets
+with a directed tile queued work as planned, the spare flops of each cluster suffice, the increment
+stage's 170 ps covers two or three levels of spare gates, V5 stays untouched with the wiring on M2
+to M5, and CI, the release run, power, IR drop and port timing hold. Rows DR-32 to DR-36 are the
+faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 24 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-32
+     - high
+     - The directed modes do not bound the exact sum of the products. The chunk sums still round
+       to nearest, so A[0][0] = 1.0 times B[0][0] = 1.0 and A[0][1] = 2^-6 times B[1][0] = 2^-5 in
+       one chunk sum to 1.0 at 10 significant bits, and both directed modes send 0x3F800000,
+       below the exact sum. A lone product of 2^-32 is flushed to 0 in every mode.
+     - The bound is stated against the tile sum, the exact sum of the chunk sums, and chunk
+       rounding, flushing and saturation lie outside it. Directed chunk sums would change the PE
+       adders, which are base layers. The four roundings serve the runtime's IEEE 754 rounding
+       directions for the conversion to FP32.
+     - The reference model, and the rounding bench's assertion of the bound against the model's
+       tile sum on every output; the interface's wording.
+     - Passed on B1's RTL (commit 9fb0352): the 31 model tests, and the 12 rounding runs, whose
+       directed runs check every directed output against the model's tile sum. The interface
+       states the bound against the tile sum, with this case as its example. On B1's synthesized and final netlists, sign-off's bench and gate-level runs passed in the
+       ``--record`` run on the layout of d1d11f8.
+   * - DR-33
+     - high
+     - Wiring on M2 to M5 against the clock rule. A1 routed its touched nets under the widest
+       non-default rule, which put 1,628 of its 2,152 um on M5 to M7, and still met held clock
+       wires at the layers' minimum spacing at 19 found places, 12 of them on M2 to M5, since the
+       held wires lose their rule. Clock wiring uses M4 to M7, so barring M6 and M7 either fails
+       the route or repeats those places on M4 and M5. The reading of A1's DEF found 19 of its 20
+       places and ignored vias, yet every new connection lands through V1 to V4. ``make
+       changed-masks`` compared with A0's GDS, against which all of B1's base layers differ.
+     - New wiring is routed at the default rule, with M2 to M5 blocked around each held clock wire
+       out to the rule's spacing (pin tapers excepted), and no router warning of a place inside the
+       rule is accepted. The project's spacing script counts vias and must find all 20 of A1's
+       places on A1's DEF. The masks are counted against B0's GDS.
+     - The router's log of B1's route; ``scripts/clock_rule_spacing.py`` on A1's DEF (fails, 20
+       places) and on B1's (none); ``make LEVEL=comal_mxu_b1 changed-masks`` against B0.
+     - Closed. The spacing script finds all 20 of A1's places on A1's DEF and none on A0's, B0's
+       or B1's. B1's route logs no warning of a place inside a rule's spacing, its new wiring is
+       889.8 um on M2 to M5, and ``make LEVEL=comal_mxu_b1 changed-masks`` finds M2 to M5 and V1
+       to V4 changed against B0's GDS, eight masks, with every base layer and M1 unchanged.
+   * - DR-34
+     - high
+     - A new meaning in ``MODE`` bit 1. The interface says that reserved bits ignore writes, and
+       B0's rounding bench writes random values into ``MODE`` with only bit 0 forced, and writes
+       0xFFFFFFFE expecting ``MODE`` to read 0. Software written for B0 that does the same would get
+       a directed rounding on about half its tiles on B1, one FP32 step off and with no error.
+     - The direction has a register of its own, ``DIRECTED`` at 0x01C (``ENABLE``, ``UP``), which
+       neither bench writes and B0 does not list. With ``ENABLE`` clear a tile rounds as
+       ``MODE.ROUND`` says, as on B0.
+     - The rounding bench on B1 with random values in ``MODE``'s reserved bits and ``DIRECTED``
+       clear, which must give B0's results (``test=directed_clear``); the locked testbench's
+       unlisted-address run on B1.
+     - Passed on B1's RTL (commit 9fb0352): ``test=directed_clear`` among the 12 rounding runs,
+       and the locked testbench with its unlisted-address run, on B1's RTL and netlists.
+   * - DR-35
+     - medium
+     - Hold has no margin for the change. B0 signs off at +6.05 ps against 6 ps on
+       ``write_sum[83]`` into the south-east register file's ``wdata_in[19]``, about 25 um from
+       ``drain_round``, where B1's drain wiring lands, and its ECO stage ended at its 6.5 ps floor,
+       which the metal stage inherits. A1's change of the same size moved 1% of its endpoints by
+       more than 0.44 ps, and untouched drain scan inputs lost up to 4.38 ps for a reason never
+       traced. Each repair is a named spare buffer, two per cluster, which long wires also take.
+     - The cause of A1's losses is traced first. B0's endpoints within 1 ps of the goal near the
+       new wiring are listed, and new wires keep off their nets or a spare buffer beside them is
+       named for them. The stage's floor is 6.0 ps plus the measured gap between its extraction
+       and sign-off's.
+     - Hold of B1 against B0 endpoint by endpoint in B1's run record; sign-off's hold in both
+       modes.
+     - Closed. A1's losses came from coupling: the three drain scan inputs are clocked from the
+       drain's gated trunk, beside which two of A1's places inside the clock rule's spacing lie.
+       B1 keeps every new wire out of that spacing. Of B0's 34 endpoints within 1 ps of the goal,
+       none lies on a touched net and none lost more than 0.06 ps, so no spare buffer was named.
+       The stage's floor is 6.45 ps, it reads 6.47 ps, and sign-off reads +6.004 ps in both
+       modes.
+   * - DR-36
+     - medium
+     - The change's size and one path. The plan's own list of registers comes to about 12 flops
+       with about 6 on ``clk``, not 8 with 3, and A1's one-bit chain took 26 gates without the
+       decode that it reused, so B1 needs 30 to 40 gates. The ``drain_round`` cluster holds 2
+       flops and 13 gates, and the served-slot bit and the directed increment need about ten of
+       them. A gate borrowed 21 um away costs 35 to 50 ps on the increment stage. The path from the
+       queue entries to the sequencer's head, named a full-cycle ``hclk`` path, is a crossing to
+       ``clk``, bounded at 909 ps in ``func``, whose sign-off crossing entry must name the new
+       spare flops.
+     - The counts come from B1's synthesis and are mapped onto B0's spares cluster by cluster
+       before any routing. The queue path is budgeted as a crossing in both modes, with its
+       crossing entry.
+     - The spare map in B1's run record; the crossing entry in ``signoff/comal_mxu_b1.toml`` and
+       sign-off's crossing figure; the increment stage's slack.
+     - Closed. Synthesis gives 13 new registers, and the patch uses 58 spares (13 flops, 45
+       gates), 10 of them in ``drain_round``. The crossing entry names ``spare_regs_queue_flop_0``
+       to ``_3`` (``queue_directed``) and ``spare_seq_head_flop_0`` (``head_directed``), and
+       sign-off's crossings pass with +510.6 ps against the 909 ps bound. The increment stage,
+       from ``toward_zero`` to ``out_value[30]``, keeps +39.7 ps in sign-off.
+
 Review of release 1.0
 ---------------------
 

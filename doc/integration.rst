@@ -1142,6 +1142,70 @@ The registers are A1's, and ``ID`` reads 0x434D0105 on B0 as on A0 and A1. Softw
 apart from A0 and A1 by the chip's own revision register, which the die's mask set gives, not by
 the block. B0's ``MODE`` behaves as A1's.
 
+Metal-only revision B1
+----------------------
+
+``comal_mxu_b1`` is B0 with two more roundings per tile, down and up, made in metal alone from B0's
+final routed database with B0's spare cells. Its footprint is B0's. The die, core, macro places,
+ports and pins (in place, layer and shape) are unchanged, and so are the clocks, modes, port
+budgets, scan chains and constraints, with ``clk`` at 909 ps and ``hclk`` at 2,000 ps. A chip
+therefore takes B1 in B0's place with no change to its floorplan. B1's base layers (devices, gates
+and contacts) equal B0's, so a die moves from B0 to B1 with new masks for M2 to M5 and V1 to V4 alone, eight in all. The change may
+touch at most M2 to M5 and V1 to V4, and M1, M6 to M9 and V5 to V8 stay as B0's. Its views in
+``views/`` are ``comal_mxu_b1.lef``, ``comal_mxu_b1_slow.lib`` and so on, and describe the cell
+``comal_mxu``, as B0's do. Its SPEF views are extracted as sign-off extracts them.
+
+The pins equal B0's, and the clock tree is B0's, which sign-off's frozen check holds. The timing
+arcs are B0's except where the new paths move them. The register file decodes one more
+address and returns one more register on ``hrdata``, and the new wiring lands beside the drain and
+the register file, so close the AHB master's and the fill source's timing against B1's own views.
+
+.. list-table:: Arcs of B1's views against B0's (ps), slow corner
+   :header-rows: 1
+
+   * - Arc
+     - B0
+     - B1
+   * - ``fill_data[0]`` hold
+     - 179.34
+     - 179.36
+   * - ``clk`` to ``res_valid``
+     - 396.27
+     - 396.36
+   * - ``haddr[2]`` hold
+     - 200.94
+     - 180.68
+   * - ``hready`` hold
+     - 209.34
+     - 209.49
+   * - ``hclk`` to ``hrdata[0]``
+     - 383.72
+     - 384.95
+
+Each figure is the greater of the rise and fall values at the first index of its table in the
+slow Liberty view (no transition at either pin and the least load), which is the value that
+``scripts/read_views.tcl`` reads through an unloaded instance.
+
+Read as chip integration reads them (``scripts/read_views.tcl``), B1's views give +38.8 ps of worst
+setup slack in ``func`` at the slow corner and +6.1 ps of hold at the fast corner, and every view
+reads clean. Its clock figures from the skew check are B0's to within 0.1 ps, with 60.7, 49.3 and
+44.1 ps of ``clk`` skew with the SRAM pins at the slow, typical and fast corners. Its bump feed is
+B0's too. A column on every M9 pair, as above, gives 2.74% on VDD and 2.58% on VSS at 73.9 mW.
+
+Telling B1 from B0
+~~~~~~~~~~~~~~~~~~
+
+The ports and every register of B0 are the same on B1, and ``ID`` reads 0x434D0105 on both. B1
+adds one register, ``DIRECTED`` at 0x01C, whose bits ``ENABLE`` (bit 0) and ``UP`` (bit 1) read
+back as written and which ``hresetn`` clears (section "Registers" of the interface description).
+On B0, 0x01C is not listed, so a write there is ignored with an OKAY response and a read returns 0.
+Software tells the two apart by the chip's own revision register, which the die's metal revision
+sets, not by the block's ``ID``. Where it must ask the block, it can write 0x00000002 to 0x01C and
+read it back. B1 returns 0x00000002 and B0 returns 0. With ``ENABLE`` at 0 the write changes the
+rounding of no tile on either level, and a write of 0 afterwards leaves ``DIRECTED`` as a fabric
+reset does. A tile queued with ``DIRECTED`` at 0, the value after every fabric reset, gives the
+same results on both, whatever ``MODE`` holds.
+
 Timing and power views
 ----------------------
 

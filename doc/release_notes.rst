@@ -1,6 +1,288 @@
 Comal-MXU releases
 ==================
 
+Release 1.6
+-----------
+
+Release 1.6 adds ``comal_mxu_b1``, a metal-only revision of B0 that adds the two directed
+roundings. A register ``DIRECTED`` at 0x01C holds ``ENABLE`` (bit 0) and ``UP`` (bit 1). With
+``ENABLE`` set, the tiles queued after it round their FP32 results toward plus infinity if ``UP``
+is 1 and toward minus infinity if it is 0, and with ``ENABLE`` clear they round as ``MODE.ROUND``
+selects, as on B0. B1 is made from B0's final routed database with 58 of its spare cells, and it
+changes the masks of M2 to M5 and V1 to V4 alone, eight, against A1's twelve. B0 and the six earlier levels stay as
+released.
+
+Contents of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* B1's change as a patch, ``eco/comal_mxu_b1.patch``, which make applies on top of A1's patch to
+  a copy in ``build/comal_mxu_b1/source`` (``make b1-source``), with the reference model's directed
+  roundings, cases and the rounding bench's directed runs. B1's design file
+  ``designs/comal_mxu_b1.json``, its locked limits, and its sign-off configuration with the
+  frozen layers and a crossing entry that names the spare flops of the second mode bit.
+* B1's netlist patch ``eco/comal_mxu_b1.tcl`` on B0's routed database, which stops unless each net
+  that it reads is driven as in B0's released netlist, and the list of the masks that B1 changes
+  against B0's GDS (``make LEVEL=comal_mxu_b1 changed-masks``).
+* ``scripts/clock_rule_spacing.py``, which lists each place on a DEF where another net's wire, via
+  or patch stands nearer a clock net's rule wire than the rule's spacing, pin tapers excepted. It
+  finds all 20 of A1's places on A1's DEF, its bad input, and none on A0's or B0's, and A1's run
+  record now gives its output. ``make clock-spacing`` runs it, and it belongs to B1's checks.
+* A trial of the ECO stage's putting back, ``make LEVEL=comal_mxu_b0 eco-put-back-trial``, which
+  runs the stage on a copy of B0's routed block with an insertion that leaves a load on its old
+  net. It took out 1,688 of 3,099 hold buffers and stopped with "eco: the buffer put back for
+  hold2797 drives none of its loads", as it must. B0's layout is unchanged.
+* ``scripts/path_classes.tcl`` runs through in shift mode. It reports the SRAM input class as held
+  off with the worst slack that it saw, and still fails where an enable is not held low. B0's run
+  record now gives the cause, the clock gates' timing model.
+* ``make signoff`` with eight levels, whose log ends with the SHA-256 of each level's final DEF,
+  the netlist check with B0's netlist held to its hash (ecb72723…), and CI with B1's model tests,
+  function checks, reset run, synthesis and the proof of its synthesized netlist.
+* The specification's section "Metal-only revision B1", the interface's ``DIRECTED`` register,
+  the integration notes' section "Metal-only revision B1", B1's run record and the review
+  rows DR-32 to DR-36.
+
+Figures of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's ``make signoff`` run on a clean checkout of commit TBD rebuilt the eight levels and
+gave TBD in TBD minutes (run record TBD). B1's figures come from TBD, and B0's from release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``comal_mxu_b0``
+     - ``comal_mxu_b1``
+   * - Setup slack, ``clk``, slow corner, ``func``
+     - +38.8 ps
+     - +38.8 ps
+   * - Hold slack, fast corner, both modes (at least 6 ps)
+     - +6.1 ps (``shift`` +6.3 ps)
+     - +6.0 ps (6.004, both modes)
+   * - Crossings between the clocks, against the 909 ps bound
+     - +510.8 ps
+     - +510.6 ps
+   * - Core-domain skew with the SRAM pins, slow corner
+     - 60.7 ps
+     - 60.7 ps
+   * - Standard-cell power at full load, sign-off groups (at most 29.6 mW)
+     - 26.60 mW
+     - 26.61 mW
+   * - Block power at full load (at most 76.0 mW)
+     - 73.90 mW
+     - 73.90 mW
+   * - Idle, half load
+     - 5.62%, 56.06%
+     - 5.62%, 56.06%
+   * - Static IR drop over the pins, VDD and VSS
+     - 2.21%, 2.13%
+     - 2.21%, 2.13%
+   * - Spare cells, in use
+     - 581 in 34 clusters
+     - 58 of B0's 581 (13 flops, 45 gates) in 10 clusters
+   * - Nets routed again, wiring of existing nets kept and removed
+     -
+     - 130 touched (60 with a branch, 11 pruned alone, 59 routed whole); 584.8 um kept, 106.1 um removed; 889.8 um new on M2 to M5
+   * - Places inside the clock rule's spacing, router and spacing script
+     -
+     - none, none
+   * - Masks changed against B0
+     -
+     - M2 to M5, V1 to V4
+
+Known limits of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* B1's hold at the fast corner: +6.004 ps in sign-off against the 6 ps goal, at a scan input that
+  the change did not touch.
+* The project's own equivalence run of B1's final netlist against its RTL gives no answer, as on
+  A1, while it proves B0's; B1 rests on sign-off's ``equiv`` and ``rtl`` and on the proof of its
+  synthesized netlist.
+* B1's frozen check leaves M1 out of its held layers, since the check reads the V1 vias with M1;
+  ``make changed-masks`` holds the M1 mask to B0's GDS.
+* B1's directed increment from ``toward_zero`` to ``out_value[30]`` is the block's second worst
+  setup path, +39.7 ps.
+* The remaining limits of release 1.5 stand.
+
+Figures of the released levels
+------------------------------
+
+The README's table gives release 1.0's block and the production levels B0 and B1. The other
+released levels stay as released, and their figures are these, each from the run named in its
+column. In the release 1.5 run each was rebuilt with its committed views equal to those rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``comal_mxu_dense``
+     - ``comal_mxu_lp``
+     - ``comal_mxu_1100``
+     - ``comal_mxu_a0``
+     - ``comal_mxu_a1``
+     - Check
+   * - Run
+     -
+     - release 1.1 run of ca7442b
+     - ``--record`` run on the layout of a3754e9
+     - release 1.3 run of c4b0e9c
+     - release 1.4 run of 5659233
+     - release 1.4 run of 5659233
+     -
+   * - Core clock ``clk``, setup, SS 0.63 V 100 C
+     - 1.111 ns (0.909 ns for the speed grade, A0 and A1), slack >= 0
+     - +141.5 ps ``func``, +5,547.3 ps ``shift``
+     - +37.0 ps ``func``, +5,403.7 ps ``shift``
+     - +46.3 ps ``func``, +5,549.8 ps ``shift``
+     - +45.3 ps ``func``, +5,496.0 ps ``shift``
+     - +45.3 ps ``func``, +5,484.9 ps ``shift``
+     - sign-off slack check
+   * - Fabric clock ``hclk``, setup
+     - 2.0 ns, slack >= 0
+     - +583.6 ps ``func``
+     - +403.7 ps ``func``
+     - +549.8 ps ``func``
+     - +496.0 ps ``func``
+     - +484.9 ps ``func``
+     - sign-off slack reports
+   * - Crossings between the clocks
+     - at most 1 ns (0.909 ns at 909 ps)
+     - +542.6 ps against the bound
+     - +587.3 ps against the bound
+     - +455.9 ps against the bound
+     - +452.7 ps against the bound
+     - +452.9 ps against the bound
+     - sign-off slack reports
+   * - Hold, fast corner, both modes
+     - slack >= 0 (at least 6 ps for A0 and A1)
+     - ``clk`` +5.8 ps, ``hclk`` +8.8 ps, ``hclk`` to ``clk`` in ``shift`` +4.0 ps
+     - ``clk`` +7.1 ps, ``hclk`` +8.2 ps
+     - ``clk`` +1.8 ps, ``hclk`` +5.3 ps
+     - ``clk`` +9.0 ps, ``hclk`` +8.8 ps
+     - ``clk`` +9.0 ps, ``hclk`` +9.3 ps
+     - sign-off slack reports
+   * - Core-domain clock skew, with the SRAM pins
+     - 80 ps
+     - 21.4 ps slow (16.1 ps in sign-off)
+     - 52.5 ps slow (34.6 ps in sign-off)
+     - 69.2 ps slow (42.3 ps in sign-off)
+     - 61.6 ps slow (47.1 ps in sign-off)
+     - 61.6 ps slow (47.0 ps in sign-off)
+     - ``make skew-check``; sign-off clocks check
+   * - Sustained MAC efficiency, M = 8, K = 1024
+     - at least 95%
+     - 96.76%
+     - 96.76%
+     - 96.76%
+     - 96.76%
+     - 96.76%
+     - bench run ``test=sustained``
+   * - Standard-cell power at full load, typical corner, sign-off groups
+     - at most 22.9 mW (low-power level), 29.6 mW (speed grade, A0 and A1)
+     - 25.32 mW
+     - 22.00 mW
+     - 26.50 mW
+     - 27.23 mW
+     - 27.23 mW
+     - sign-off goals check
+   * - Block power at full load, SRAM estimates included
+     - at most 63.0 mW (low-power level), 76.0 mW (speed grade, A0 and A1)
+     - 73.48 mW
+     - 59.85 mW
+     - 72.57 mW
+     - 73.30 mW
+     - 73.30 mW
+     - sign-off goals check
+   * - Idle block power with the SRAM views
+     - at most 4.0 mW (low-power level onwards)
+     - 31.35 mW
+     - 2.08 mW
+     - 2.24 mW
+     - 2.62 mW
+     - 2.63 mW
+     - ``make power-check``
+   * - Idle power
+     - at most 12% of full load
+     - 4.91% of 25.810 mW
+     - 4.66% of 22.485 mW
+     - 4.49% of 26.900 mW
+     - 5.81% of 27.398 mW
+     - 5.83% of 27.402 mW
+     - ``make power-check``
+   * - Half-load power, M = 4
+     - at most 60% of full load
+     - 55.76%
+     - 56.08%
+     - 56.06%
+     - 56.98%
+     - 56.99%
+     - ``make power-check``
+   * - Energy per MAC at full load, with the SRAM views and in standard cells
+     - none
+     - 1.606 pJ, 0.741 pJ
+     - 1.214 pJ, 0.645 pJ
+     - 1.195 pJ, 0.632 pJ
+     - 1.207 pJ, 0.643 pJ
+     - 1.207 pJ, 0.644 pJ
+     - ``make power-check``
+   * - Static IR drop, typical corner, fed over the M9 pins
+     - 3% per rail
+     - 2.44% VDD, 2.04% VSS
+     - 1.82% VDD, 1.52% VSS
+     - 2.22% VDD, 1.85% VSS
+     - 2.22% VDD, 1.86% VSS
+     - 2.22% VDD, 1.86% VSS
+     - sign-off ir check
+   * - Outline
+     - 1.5:1; die at most 17,000 um2
+     - 159.570 x 106.380 um, 16,975 um2, 65.0% at the floorplan
+     - the dense level's die, pins and macro places
+     - the dense level's die, pins and macro places
+     - the dense level's die, pins and macro places, 65.0% at the floorplan
+     - A0's outline, pins and pin order (sign-off frozen check)
+     - sign-off goals check; floorplan check
+   * - Placed cells
+     - about 50,000
+     - 53,090, cell area 7,498.1 um2
+     - 51,138, cell area 7,317.7 um2
+     - 50,259, cell area 7,232.4 um2
+     - 52,868 with 581 spares, cell area 7,464.4 um2
+     - A0's cells, none added, removed, moved or resized
+     - sign-off placement and frozen checks; ``make vt-check``
+   * - SLVT share
+     - at most 35% of cells
+     - 2.8%
+     - 3.5%
+     - 9.4%
+     - 11.1%
+     - 11.1%
+     - ``make vt-check``
+   * - Routing layers
+     - signals to M7, supply on M8 and M9
+     - M2 to M7; 0 router violations
+     - M2 to M7; 0 router violations
+     - M2 to M7; 0 router violations
+     - M2 to M7; 0 router violations
+     - M2 to M7; 117 nets routed again (the frozen check's count too), 0 router violations
+     - sign-off routing check
+   * - DRC and LVS
+     - no error class beyond a stock block's
+     - none beyond stock rules (36 of 176 windows); LVS passes
+     - none beyond stock rules (36 of 176 windows); LVS passes
+     - none beyond stock rules (36 of 176 windows); LVS passes
+     - none beyond stock rules (36 of 176 windows); LVS passes
+     - none beyond stock rules (36 of 176 windows); LVS passes
+     - sign-off drc and lvs checks
+   * - Masks changed against A0
+     - M8, M9 and their vias and every base layer kept (A1)
+     -
+     -
+     -
+     -
+     - M2 to M7 and V1 to V6; base layers, M1, V7, M8, V8 and M9 unchanged
+     - ``make changed-masks``; sign-off frozen check
+
 Release 1.5
 -----------
 

@@ -318,10 +318,35 @@ reason. At ideal clocks two classes failed at one endpoint, ``u_seq.gate_enable[
 rounding stage keeps +50.9 ps against A0's +68.1 ps.
 
 In shift mode every class meets by at least 5,597.3 ps (the scan enable to a clock gate), and the
-SRAM input class is reported as held off, with ``ce_in`` of the 128x64 A banks among the enables
-that ``scan_mode`` holds low. The router's own timer failed that check in shift mode: it timed a
-path to ``g_rmw[0].u_rmw.u_low.u_macro/waddr_in[6]``, which the register file's write enable holds
-off, and the script stopped with exit 1, as it does on A0's layout.
+SRAM input class is held off, with ``ce_in`` of the 128x64 A banks among the enables that
+``scan_mode`` holds low. Run in the router's own timer, the script first stopped with exit 1 on
+that class in shift mode, as it did on A0's layout, because the timer reported a path to
+``g_rmw[0].u_rmw.u_low.u_macro/waddr_in[6]``.
+
+The cause is the clock gates' timing model, not the register file's write enable. Each SRAM's clock
+comes through an integrated clock gate whose enable ``scan_mode`` holds low, while ``scan_en`` may
+be high. The router's timer passes the clock through the gate, as the gate itself does with
+``scan_en`` at 1, and so times the address and data inputs of macros whose enables are held low.
+OpenSTA, which sign-off's timing runs, takes the gate's output low from its enable alone and times
+none of them. The SRAM Liberty puts no ``when`` condition on its setup and hold checks, so neither
+timer knows that a macro with its enable low ignores those inputs.
+
+``scripts/path_classes.tcl`` now reports the class as held off with the worst slack that it saw,
+once it has found every enable of the class held low. Where an enable is not held low it still
+fails, as it did when run for shift mode with the functional constraints.
+
+.. list-table:: SRAM input class in shift mode, router's timer
+   :header-rows: 1
+
+   * - Layout
+     - Before
+     - After
+   * - B0
+     - exit 1, path timed to ``waddr_in[6]`` of ``g_rmw[0].u_rmw.u_low.u_macro``
+     - held off, worst slack 9,654.3 ps at the same pin
+   * - A0
+     - exit 1
+     - held off, worst slack 9,625.8 ps
 
 Hold at 6 ps
 ------------

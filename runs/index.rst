@@ -436,3 +436,25 @@ decided something.
      - 0 beyond stock rules
      - 7,509.3 (1.0), 7,498.1 (dense), 7,317.7 (low-power), 7,232.4 (speed grade), 7,464.4 (A0, A1)
      - signoff_release_1_4.rst
+   * - metal-only revision B1, old wiring kept and pruned back to the junctions
+     - 4364a23
+     - 5
+     - routed, spliced, GDS; masks M2 to M6 and V1 to V5 against B0
+     - +38.2 (timing stage)
+     - 0
+     - +6.47 (timing stage)
+     - 0
+     - 0
+     - 7,259.9
+     - mask_revision_b1.rst
+   * - metal-only revision B1, branch joined at the kept end of toward_zero's wire
+     - d1d11f8
+     - 5
+     - routed, GDS, views; 29 checks passed, frozen failed on M1's V1 vias (``--record``); masks M2 to M5 and V1 to V4
+     - +38.8 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0 beyond stock rules
+     - 7,259.9
+     - mask_revision_b1.rst, signoff.csv

@@ -406,3 +406,13 @@ B0 needs the column on every M9 pair, with 0.26 points of margin on VDD. The fif
 at the ends of the east straps, which lowered VSS, but the lowest VDD feed of the east strap joins
 the grid at the same M8 crossing in both runs, so VDD did not move. Each run folder lies under
 ``/var/cache/comal_build/ir_probe_b0/``.
+
+Metal-only revision B1
+----------------------
+
+B1 keeps B0's grid and draws B0's power within 0.01 mW, so the probe was run once, with B0's feed
+(a column on every M9 pair, 20.5 x 27.84 um from (5.76, 9.54), eight points 1.8 um apart, 16 pads
+a rail) on B1's final DEF (8a733fa6): 2.7384% on VDD at the south-east register file and 2.5829%
+on VSS at the same clock buffer as B0's, against B0's 2.7389% and 2.5837%. The run was
+``comal_mxu_b1-bumps20_5x27_84-pad16-8pt-at5_76x9_54-signoff``, in a scratch folder outside the
+build.

@@ -202,11 +202,21 @@ places on the slot and drain wires.
 Paths of the change
 -------------------
 
-The directed increment adds an XOR2 and an AOI22 ahead of the rounding logic.
-``scripts/path_classes.tcl`` at the slow corner reads the drain's increment class at +115.3 ps from
-``normal_negative`` against B0's +169.6 ps from ``normal_fraction[0]`` (DEF 5431656c, the first
-layout, whose increment path is the same). The block's worst setup path is unchanged at +38.2 ps
-in the timing stage.
+The directed increment adds an XOR2 and an AOI22 ahead of the rounding logic. On the first layout
+(DEF 5431656c), whose XOR2 read ``toward_zero``'s inverse beside its flop, ``scripts/path_classes.tcl``
+at the slow corner read the drain's increment class at +115.3 ps from ``normal_negative``, against
+B0's +169.6 ps from ``normal_fraction[0]``. On the final layout the XOR2 reads ``toward_zero`` at the
+end of its wire by the rounding stage, about 20 um from its flop, and sign-off reads that path as
+the block's second worst::
+
+    Startpoint: u_drain.toward_zero$_DFFE_PP_
+    Endpoint: u_drain.u_convert.out_value[30]$_DFFE_PP_
+    Path Group: clk
+                                            0.0397   slack (MET)
+
+The worst path stays in a PE at +38.8 ps, as on B0. The fabric clock's worst setup path falls from
+B0's +625.3 ps to +568.0 ps, from ``hsize[1]`` through the DIRECTED decode, well inside its
+1,000 ps budget, and the crossings keep +510.6 ps against the 909 ps bound.
 
 Equivalence
 -----------
