@@ -167,7 +167,8 @@ to its RTL after placement and given the sign-off command's early run. The other
 scan shift, equivalence proofs and early runs are left to the release run (`make signoff`). CI ends
 with a line giving the passed and failed steps. On a clean checkout of commit `80c4284`, before
 B1's steps were added, it ran its 20 steps in 689 s (about 11 minutes), 20 passed and 0 failed.
-With B1's steps it takes TBD-B1.
+With B1's steps, on a clean checkout of `cc22942` with an empty home folder, it ran its 26 steps
+in 1,387 s (about 23 minutes, while the release run used the same machine), 26 passed and 0 failed.
 
 The layout targets build release 1.0 by default. `LEVEL=` on the make command line picks another
 level, which is built in `build/LEVEL/`. The dense level is laid out from release 1.0's netlist,
