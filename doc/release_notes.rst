@@ -44,8 +44,10 @@ Contents of release 1.6
 Figures of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6's ``make signoff`` run on a clean checkout of commit TBD rebuilt the eight levels and
-gave TBD in TBD minutes (run record TBD). B1's figures come from TBD, and B0's from release 1.5.
+Release 1.6's ``make signoff`` run on a clean checkout of commit 9352a69 rebuilt the eight levels
+and gave SIGNOFF PASS on each with the release bars in 92 minutes (run record "Release 1.6
+sign-off of the eight levels from a clean checkout"). B1's figures come from its ``--record`` run on
+the same layout (DEF 8a733fa6), and B0's from release 1.5.
 
 .. list-table::
    :header-rows: 1

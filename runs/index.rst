@@ -458,3 +458,14 @@ decided something.
      - 0 beyond stock rules
      - 7,259.9
      - mask_revision_b1.rst, signoff.csv
+   * - release 1.6, eight levels
+     - 9352a69
+     - 5
+     - clean checkout to GDS and hand-off, SIGNOFF PASS with the release bars on all eight levels
+     - +38.8 (B0), +38.8 (B1); the other levels as released
+     - 0
+     - +6.1 (B0), +6.0 (B1); the other levels as released
+     - 0
+     - 0 beyond stock rules
+     - 7,259.9 (B0, B1)
+     - signoff_release_1_6.rst

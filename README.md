@@ -21,7 +21,11 @@ the unit of its neighbours on signal nets.
 
 ## Release 1.6
 
-Release 1.6 is TBD-RELEASE.
+Release 1.6 is signed off. Its `make signoff` run on a clean checkout of commit `9352a69` with an
+empty build folder rebuilt all eight levels, the seven earlier ones to their released DEFs and B1
+to `8a733fa6…`, with every level's committed views equal to those rebuilt, ran the project's own
+checks on each, and gave SIGNOFF PASS on every level with the release bars in 92 minutes
+(`runs/signoff_release_1_6.rst`, which lists each level's DEF hash from the run).
 
 The repository holds eight levels of one design, whose RTL was frozen at commit `ce3a578` with
 COLS = 5:
@@ -101,7 +105,14 @@ figures that involve them are estimates. The SRAM part of the low-power level's 
 the kit's SRAM views, which charge every clock edge whatever the enables, and a compiled SRAM
 that gates its own clock would show less of it.
 
-Closed for release 1.6: TBD-RELEASE.
+Closed for release 1.6, by the release run of `9352a69`: the metal-only revision B1 with the
+register `DIRECTED` and rounding down and up per tile, made from B0's final routed database with 58
+of its spares and no cell added, removed, moved or resized, at every target of B0 with its locked
+limits (setup +38.8 ps, hold +6.0 ps, standard-cell power 26.61 mW, block power 73.90 mW), its old
+wiring kept and its new wiring on M2 to M5, eight masks against A1's twelve, no metal inside the
+clock rule's spacing, the spacing script that finds all 20 of A1's places, hold of B1 against B0
+endpoint by endpoint, the reference model, bench runs and review rows DR-32 to DR-36, the ECO
+stage's put-back trial, the shift-mode path classes, and CI with B1's steps.
 
 Closed for release 1.5, by the release run of `79b76e0`: the base revision B0 with 128x64 A banks
 in a die of 15,785 um2, 7.0% smaller than A0's, at every target of A0 with its locked limits
