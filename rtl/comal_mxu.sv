@@ -42,6 +42,7 @@ module comal_mxu
   logic             core_reset_n;
   logic             port_reset_n;
   logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gate_open;
   logic [GATES-1:0] gated_clock;
 
   // descriptor queue crossing
@@ -184,11 +185,16 @@ module comal_mxu
     .gate_enable               (gate_enable)
   );
 
+  // Open every gate with the raw reset as well. The enable registers take the
+  // reset one edge late, and the port registers must clear at the first edge
+  // that samples rst_n low, from whatever the enables powered up to.
+  assign gate_open = gate_enable | {GATES{~rst_n}};
+
   // clock gates, one per group
   for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
     comal_clock_gate u_gate (
       .clk         (clk),
-      .enable      (gate_enable[gate]),
+      .enable      (gate_open[gate]),
       .test_enable (scan_en),
       .gated_clk   (gated_clock[gate])
     );

@@ -149,7 +149,7 @@ module comal_regs
   assign rows_ok = (hwdata[3:0] != 4'd0) & (hwdata[3:0] <= 4'd8);
   assign chunks_ok = (hwdata[27:16] != 12'd0) & (~hwdata[27] | (hwdata[26:16] == 11'd0));
   assign desc_ok = rows_ok & chunks_ok & ~queue_full & ~flushing;
-  assign desc_accept = desc_pending & desc_ok;
+  assign desc_accept = desc_pending & desc_ok & hresetn;
   assign desc_error = desc_pending & ~desc_ok;
   assign error_second = ~hreadyout & hresp;
 
@@ -208,7 +208,7 @@ module comal_regs
 
   // The pointer and the entries keep their values through hresetn, because
   // the core may still be reading them. Only a flush handshake clears the
-  // pointer.
+  // pointer, and no descriptor is queued at an edge that samples hresetn low.
   always_ff @(posedge hclk) begin
     if (queue_clear) begin
       write_count <= 3'd0;

@@ -60,8 +60,9 @@ module comal_seq
 );
 
   // Two changes that hclk must see in order through separate synchronizers
-  // are at least five clk cycles (5.6 ns) apart, which covers two hclk
-  // periods and 1 ns of crossing skew.
+  // are at least five clk cycles apart (5.6 ns at 900 MHz, 4.5 ns at 1.1 GHz).
+  // Values that leave clk together reach the synchronizer outputs at most the
+  // 1 ns crossing bound plus one hclk period (3 ns) apart.
   localparam int MARGIN_CYCLES = 5;
   localparam int MARGIN_BITS = $clog2(MARGIN_CYCLES);
   localparam logic [MARGIN_BITS-1:0] MARGIN_LAST = MARGIN_BITS'(MARGIN_CYCLES - 1);
@@ -493,8 +494,11 @@ module comal_seq
   request_after_clear: assert property (@(posedge clk)
     $fell(core_flush_request) |-> done_count_gray == $past(done_count_gray, MARGIN_CYCLES)
                                   && queue_read_gray == $past(queue_read_gray, MARGIN_CYCLES));
+  // A core reset clears the acknowledge one edge after it, while the core's
+  // own request keeps the queue hidden from hclk, so that fall is left out.
   acknowledge_after_clear: assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
-    $fell(fabric_flush_acknowledge) |-> queue_read_gray == $past(queue_read_gray, MARGIN_CYCLES));
+    $fell(fabric_flush_acknowledge) && $past(core_reset_n)
+      |-> queue_read_gray == $past(queue_read_gray, MARGIN_CYCLES));
 
   // check no bank pair is filled and read at once
   pair_exclusive: assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)

@@ -9,8 +9,8 @@ module reset_xprop_tb;
   localparam real FABRIC_PHASE = 0.37;
 
   // Each domain's outputs must be known from this rising edge of its clock with its reset low.
-  // In the core, the first edge opens every clock gate and the second reaches the gated registers.
-  localparam int CORE_RESET_EDGES = 2;
+  // The raw core reset holds every clock gate open, so the first edge reaches the gated registers.
+  localparam int CORE_RESET_EDGES = 1;
   localparam int FABRIC_RESET_EDGES = 1;
 
   // reset lengths and waits, in cycles of the reset's own clock
@@ -110,8 +110,10 @@ module reset_xprop_tb;
   int  fabric_reset_edges;
   bit  core_checked;
   bit  fabric_checked;
+  bit  core_reset_sampled;
 
   always @(posedge clk) begin
+    core_reset_sampled = rst_n === 1'b0;
     if (rst_n === 1'b0 && !core_checked) begin
       core_reset_edges++;
       if (core_reset_edges >= CORE_RESET_EDGES) begin
@@ -161,6 +163,10 @@ module reset_xprop_tb;
       end
       if ($isunknown(res_valid)) begin
         unknown("res_valid", 128'(res_valid));
+      end
+      if (core_reset_sampled && (fill_ready === 1'b1 || res_valid === 1'b1)) begin
+        problem($sformatf("fill_ready %b and res_valid %b after a clk edge that sampled rst_n low", fill_ready,
+                          res_valid));
       end
       if ($isunknown(scan_out)) begin
         unknown("scan_out", 128'(scan_out));
