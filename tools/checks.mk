@@ -7,8 +7,8 @@ CHECKS_DIR ?= $(LEVEL_DIR)/checks
 PROJECT_MODELS := $(sort $(wildcard tb/models/*.sv sim/*.sv))
 CHECK_LEFS = $(call config_value,$$cell_lefs $$macro_lefs)
 
-.PHONY: checks scan-check xprop-check vt-check skew-check
-checks: scan-check xprop-check vt-check skew-check
+.PHONY: checks scan-check xprop-check reset-check vt-check skew-check
+checks: scan-check xprop-check reset-check vt-check skew-check
 
 # Run the simulator with a log, and pass only on exit 0 and the bench's PASS line
 # $(1) check name, $(2) log file, $(3) arguments
@@ -55,6 +55,49 @@ xprop-check: $(XPROP_RTL) tests/xprop/reset_xprop_tb.sv $(PROJECT_MODELS)
 	@mkdir -p $(XPROP_DIR)
 	$(call simulate,reset_xprop,$(XPROP_DIR)/reset_xprop.log,--top reset_xprop_tb $(addprefix -D ,$(XPROP_DEFINES)) \
 	  $(XPROP_RTL) $(PROJECT_MODELS) tests/xprop/reset_xprop_tb.sv)
+
+# reset corners of the RTL at the level's clock periods, each run in a log of its own
+# A run named TEST starts in four states, TEST.SEED from a random two-state draw of that seed. The
+# power-up runs need the two-state start, because the clock-gate model turns an unknown enable into
+# an edge. A failed assertion ends a run at once, so that no PASS line follows it.
+RESET_RTL ?= $(SYNTH_RTL)
+RESET_DEFINES ?= $(SYNTH_DEFINES)
+RESET_DIR ?= $(CHECKS_DIR)/resets
+RESET_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+RESET_RUNS ?= $(addprefix power_up.,$(RESET_SEEDS)) power_up_forced.1 desc_in_reset desc_in_reset.1 \
+  core_reset_a core_reset_a.1 core_reset_b core_reset_b.1
+design_clock_period = $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_FILE)"))["clocks"] if c["port"] == "$(1)"))' 2>/dev/null)
+RESET_CORE_PERIOD ?= $(call design_clock_period,clk)
+RESET_FABRIC_PERIOD ?= $(call design_clock_period,hclk)
+
+reset-check: $(RESET_RTL) tests/resets/comal_reset_tb.sv $(PROJECT_MODELS)
+	@test -n "$(RESET_RTL)" || { echo "reset_corner: FAIL, no RTL files in $(DESIGN_FILE)"; exit 1; }
+	@test -n "$(RESET_CORE_PERIOD)" -a -n "$(RESET_FABRIC_PERIOD)" \
+	  || { echo "reset_corner: FAIL, no clk or hclk period in $(DESIGN_FILE)"; exit 1; }
+	@mkdir -p $(RESET_DIR)
+	@echo "reset_corner: $(words $(RESET_RUNS)) runs, clk $(RESET_CORE_PERIOD) ns, hclk $(RESET_FABRIC_PERIOD) ns, logs in $(RESET_DIR)"
+	@failed=""; \
+	for run in $(RESET_RUNS); do \
+	  name=$${run%%.*}; seed=$(CHECK_SEED); start=""; log=$(RESET_DIR)/$$run.log; \
+	  case $$run in *.*) seed=$${run#*.}; start="--two-state=random:$$seed --two-state-module comal_mxu";; esac; \
+	  status=0; \
+	  $(SIMULATOR) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED) \
+	    --stop-after-errors 1 $$start --top comal_reset_tb $(addprefix -D ,$(RESET_DEFINES)) $(RESET_RTL) \
+	    $(PROJECT_MODELS) tests/resets/comal_reset_tb.sv +test=$$name +seed=$$seed \
+	    +period_ns=$(RESET_CORE_PERIOD) +fabric_period_ns=$(RESET_FABRIC_PERIOD) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^reset_corner: PASS' $$log; then \
+	    echo "reset_corner: $$run: PASS"; \
+	  else \
+	    failed="$$failed $$run"; \
+	    grep -E '^reset_corner: FAIL' $$log | head -n 5 || true; \
+	    grep -E -A 1 '^ERROR' $$log | head -n 4 || true; \
+	    grep -E '^reset_corner: [0-9.]+ ns: case [0-9]+:' $$log | tail -n 1 || true; \
+	    grep -q '^reset_corner: ' $$log || tail -n 15 $$log; \
+	    echo "reset_corner: $$run: FAIL, simulator exit $$status, log $$log"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset_corner: FAIL in$$failed"; exit 1; fi; \
+	echo "reset_corner: PASS, $(words $(RESET_RUNS)) runs"
 
 # SLVT share and core utilization of the final layout
 VT_DEF ?= $(FINAL_DIR)/$(LEVEL).def
