@@ -162,16 +162,19 @@ final: eco $(addprefix $(FINAL_DIR)/$(LEVEL),.def .v .lef .gds .png) \
   $(foreach mode,$(MODES),$(FINAL_DIR)/$(LEVEL)_$(mode).sdc)
 
 # The metal and via layers whose masks the metal-only revision changes against the base revision's GDS,
-# which must leave every base layer as it is
+# which must leave every base layer and every mask outside the revision's allowance as it is. A1 may wire
+# on the signal layers M2 to M7 and B1 on M2 to M5, each with the vias down to M1's pins.
 CHANGED_MASKS := $(FINAL_DIR)/changed_masks.txt
+MASK_ALLOWANCE_comal_mxu_a1 := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+MASK_ALLOWANCE_comal_mxu_b1 := M2 M3 M4 M5 V1 V2 V3 V4
 .PHONY: changed-masks
 
 changed-masks: $(CHANGED_MASKS)
 
-$(CHANGED_MASKS): $(FINAL_DIR)/$(LEVEL).gds $(BUILD)/$(METAL_BASE_LEVEL)/final/$(METAL_BASE_LEVEL).gds \
+$(CHANGED_MASKS): $(FINAL_DIR)/$(LEVEL).gds $(BUILD)/$(METAL_BASE_LEVEL)/final/$(METAL_BASE_LEVEL).gds FORCE \
   scripts/changed_masks.py
 	python3 scripts/changed_masks.py $(BUILD)/$(METAL_BASE_LEVEL)/final/$(METAL_BASE_LEVEL).gds $(FINAL_DIR)/$(LEVEL).gds \
-	  --technology $(STREAM_TECHNOLOGY) --threads 4 --out $@.new
+	  --technology $(STREAM_TECHNOLOGY) --allowed $(MASK_ALLOWANCE_$(LEVEL)) --threads 4 --out $@.new
 	mv -f $@.new $@
 
 ifneq ($(filter $(LEVEL),$(METAL_LEVELS)),)

@@ -101,8 +101,13 @@ def main():
     parser.add_argument("after", help="GDS of the changed revision")
     parser.add_argument("--technology", required=True, help="the platform's KLayout technology file")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--allowed", nargs="+", required=True, metavar="LAYER",
+                        help="metal and via layers that the revision may change")
     parser.add_argument("--out", help="file for the changed masks, one name a line")
     args = parser.parse_args()
+    unknown = [name for name in args.allowed if kind(name) == "base"]
+    if unknown:
+        fail(f"the allowance names {' '.join(unknown)}, which are not metal or via layers")
 
     names = layer_names(args.technology)
     before, before_top = read_gds(args.before)
@@ -126,16 +131,22 @@ def main():
         if status == "differs":
             changed.setdefault(name, kind(name))
 
-    # List the masks that the change costs; a changed base layer fails
+    # List the masks that the change costs; a changed base layer or a mask outside the allowance fails
     masks = [name for name, layer_kind in changed.items() if layer_kind != "base"]
     base = [name for name, layer_kind in changed.items() if layer_kind == "base"]
+    outside = [name for name in masks if name not in args.allowed]
     print(f"changed masks: metal and via layers that differ: {' '.join(masks) if masks else 'none'}")
     print(f"changed masks: base layers that differ: {' '.join(base) if base else 'none'}")
+    print(f"changed masks: allowed: {' '.join(args.allowed)}")
+    print(f"changed masks: metal and via layers outside the allowance that differ: "
+          f"{' '.join(outside) if outside else 'none'}")
     if args.out:
         with open(args.out, "w") as handle:
             handle.writelines(f"{name}\n" for name in masks)
     if base:
         fail(f"{len(base)} base layers differ, which a metal-only change must keep")
+    if outside:
+        fail(f"{len(outside)} metal or via layers differ outside the allowance: {' '.join(outside)}")
     print("changed masks: PASS")
 
 

@@ -17,7 +17,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 # The revision is a metal-only change of the base revision's final layout: base layers, clock tree,
 # ports, pins, their order and the outline stay, and so do the supply layers and their vias, which the
-# patch does not need.
+# patch does not need. M1 is not listed, because the check reads the vias that stand on a layer with it
+# and new connections land on cell pins through V1; make changed-masks fails on any mask outside M2 to
+# M7 and V1 to V6 that differs from A0's GDS.
 [frozen]
 start = "build/comal_mxu_a0/final/comal_mxu_a0.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
