@@ -169,8 +169,9 @@ own clock, as AHB requires of HRESETn. Both are timed inputs.
 At power-up, hold both resets low together for at least 8 ``hclk`` cycles with both clocks
 running. After that either reset can be applied alone, in any traffic, and can be as short as
 one cycle of its clock. Keep both clocks running while either reset is low and until
-``FLUSHING`` reads 0, because the descriptor queue is emptied by a request and acknowledge
-handshake across the two clocks.
+``FLUSHING`` reads 0 at least 10 ``hclk`` cycles after both resets have ended, because the
+descriptor queue is emptied by a request and acknowledge handshake across the two clocks. At
+other times either clock may stop.
 
 .. list-table::
    :header-rows: 1
@@ -190,9 +191,12 @@ handshake across the two clocks.
        ``DONE``. While ``hresetn`` is low the slave drives ``hreadyout`` = 1 and ``hresp`` = 0 and
        takes no transfer. It takes a transfer in the first ``hclk`` cycle after the release.
 
-After both resets have ended, ``DESC`` writes get ERROR until ``FLUSHING`` reads 0, which takes
-at most 20 ``hclk`` cycles. The Resets section of the Comal-MXU interface gives the full
-behaviour at the ports and registers.
+A core reset's handshake can show in ``FLUSHING`` up to 10 ``hclk`` cycles after both resets
+have ended, so read ``FLUSHING`` from then on. A ``DESC`` write that gets OKAY before the
+handshake shows is removed by it and sets ``DROPPED``. From 10 ``hclk`` cycles after both resets
+have ended, ``DESC`` writes get ERROR until ``FLUSHING`` reads 0. The handshake ends at most 20
+``hclk`` cycles after both resets have ended. The Resets section of the Comal-MXU interface gives
+the full behaviour at the ports and registers.
 
 Port budgets
 ------------

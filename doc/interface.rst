@@ -99,8 +99,9 @@ For each tile you write one descriptor to ``DESC``, then send 2K fill beats, two
 from 0 to K-1 in order. The two beats of step k carry A[r][k] for every row r and B[k][j] for
 every column j, as the port table shows. Bytes for rows at or above M are ignored. The fill port takes beats only for a tile whose
 descriptor is queued, and only in descriptor order, so you can send the beats of several
-queued tiles back to back. A descriptor can be written while the previous tile's beats are
-still being sent.
+queued tiles back to back. ``fill_valid`` may rise before its tile's descriptor is queued, and
+may fall again without a transfer. A descriptor can be written while the previous tile's beats
+are still being sent.
 
 The results of a tile are sent as ceil(M x N / 4) beats, in row-major order and four to a
 beat. Value v = N r + j, which is C[r][j], is sent in lane v mod 4 of beat floor(v / 4). The
@@ -199,8 +200,12 @@ A transfer gets the two-cycle AHB ERROR response, and has no other effect, when:
 
 Every other transfer gets OKAY. A write to ``DESC`` is answered after exactly one wait state,
 because its fields are checked in the data phase, and every other transfer is answered without
-a wait state. A write to ``DESC`` that gets OKAY is counted in ``LEVEL`` from the next transfer
-on.
+a wait state. A ``DESC`` write that gets ERROR gets it after its wait state. A transfer whose
+``hsize`` is not 2 gets the two-cycle ERROR without a wait state, at 0x004 too.
+
+A write to ``DESC`` is queued at the ``hclk`` edge that ends its wait state, unless that edge
+samples ``hresetn`` low. A write to ``DESC`` that gets OKAY is counted in ``LEVEL`` from the next
+transfer on.
 
 Status
 ~~~~~~
@@ -281,6 +286,12 @@ that time. While ``FLUSHING`` is 1, ``LEVEL`` reads 0. The handshake takes at mo
 cycles after both resets have ended, including a second core reset that starts while the
 first handshake is ending.
 
+A core reset's request is held until ``rst_n`` rises, so ``FLUSHING`` reads 1 and ``DESC``
+writes get ERROR for the rest of a long core reset. A core reset's handshake can show in
+``FLUSHING`` up to 10 ``hclk`` cycles after both resets have ended, so read ``FLUSHING`` from
+then on. A ``DESC`` write that gets OKAY before the handshake shows is removed by it and sets
+``DROPPED``.
+
 A core reset alone:
 
 * discards every tile in flight, with its fill beats, partial sums and unsent result beats;
@@ -295,12 +306,16 @@ A core reset alone:
 
 A fabric reset alone:
 
-* clears the register file, including ``DROPPED``, ``MODE`` and ``DIRECTED``, and empties the
-  queue. ``DROPPED`` is not set by a fabric reset;
-* lets a tile that the core has already taken complete and send its results, in the rounding
+* clears the register file, including ``DROPPED``, ``MODE`` and ``DIRECTED``. ``DROPPED`` is
+  not set by a fabric reset;
+* removes every queued descriptor that the core has not taken when the fabric side's request
+  reaches the core, at most 1 ns plus two ``clk`` cycles after the ``hclk`` edge that samples
+  ``hresetn`` low;
+* lets a tile that the core has taken by then complete and send its results, in the rounding
   that it was queued with, and counts it in ``DONE``, which it does not clear.
 
-After both resets have ended and ``FLUSHING`` reads 0, the block behaves as after power-up.
+Once ``FLUSHING`` reads 0 at least 10 ``hclk`` cycles after both resets have ended, the block
+behaves as after power-up.
 
 Arithmetic
 ----------

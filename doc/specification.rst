@@ -225,10 +225,18 @@ The sustained workload is eight back-to-back tiles with M = 8 and K = 1024, with
 ``fill_valid`` and ``res_ready`` held at 1. Its efficiency is 100 x (products computed) /
 (8 x COLS x cycles from the first fill beat accepted to the last result beat sent), and the
 limit is 95%. The eight tiles are 64 segments and compute for 8 x 2,048 = 16,384 cycles. The
-fill of the first segment adds 256 cycles, the 63 later bank swaps add about 126, and the
-passage of the last chunk through the array, the row drains, the RMW units and the drain adds
-an estimated 150. That gives about 16,384 / 16,916, or 96.9%. The bench measured 96.76% in the
-sign-off run at commit 2be52f3.
+fill of the first segment adds 256 cycles, the 63 later bank swaps add 126, and the passage of
+the last chunk through the array, the row drains, the RMW units and the drain adds 166. That
+gives 16,384 / 16,932, or 96.76%, which the bench measured in the sign-off run at commit 2be52f3.
+
+With ``res_ready`` at 1, a tile's last result beat comes at most 462 cycles after its last fill
+beat, if the previous tile has completed by then. The last segment's 128 steps are issued in
+the 256 cycles after the last fill beat, and the passage above adds 166 at M = 8. The next
+tile's chunk sums can then hold an RMW unit's read port for up to 40 more cycles, one chunk's
+40 sums at one a cycle. Only one such chunk falls in the drain, because the first chunk of the
+next tile is written without reads, and the second comes when fewer than 24 of the drain's 80
+reads are left, which fit in the 24 free cycles before the third. Fewer rows or a shorter last
+segment give less.
 
 Each RMW unit receives 4 x 10 = 40 chunk sums per 64-cycle chunk against one a cycle. A sum
 tagged first chunk is written without a read, so a tile of C chunks takes 40 x (C - 1) reads
@@ -272,10 +280,11 @@ removed. A value that leaves one domain therefore reaches the other's synchroniz
 after at most 1.0 ns and two periods of the receiving clock. The margins below are sized from
 that bound.
 
-* The core raises busy at least five clk cycles (5.6 ns) before it advances the read pointer,
-  and lowers busy five clk cycles after ``DONE`` has counted a tile. Five cycles exceed the
-  1.0 ns bound plus two hclk periods (5.0 ns), so hclk never sees the pointer move before busy
-  rises, nor busy fall before the new count (SR-3).
+* The core raises busy at least five clk cycles before it advances the read pointer, and
+  lowers busy five clk cycles after ``DONE`` has counted a tile. Two values that leave clk
+  together reach hclk's synchronizer outputs at most the 1.0 ns bound plus one hclk period
+  (3.0 ns) apart, and five clk cycles exceed that (5.6 ns at 1.111 ns, 4.5 ns at 909 ps), so
+  hclk never sees the pointer move before busy rises, nor busy fall before the new count (SR-3).
 * A Gray count changes one bit at a time, but a core reset clears several bits at once. From
   the cycle in which hclk sees a core reset request until the handshake ends, the register
   file therefore shows ``DONE`` as 0 and ``LEVEL`` as 0. The core clears its count and read
