@@ -37,7 +37,8 @@ PARENT_SETTINGS_comal_mxu_a1 := $(PARENT_SETTINGS_comal_mxu_a0) flow/comal_mxu_a
 PARENT_SETTINGS_comal_mxu_b0 := $(PARENT_SETTINGS_comal_mxu_a0) flow/comal_mxu_a0/config.tcl
 PARENT_SETTINGS_comal_mxu_b1 := $(PARENT_SETTINGS_comal_mxu_b0) flow/comal_mxu_b0/config.tcl
 PARENT_SETTINGS := $(PARENT_SETTINGS_$(LEVEL))
-PIN_REFERENCE := $(if $(filter comal_mxu_lp comal_mxu_1100 comal_mxu_a0 comal_mxu_b0,$(LEVEL)),views/comal_mxu_dense.lef)
+PIN_REFERENCE := $(if $(filter comal_mxu,$(LEVEL)),views/comal_mxu.lef,$(if $(filter comal_mxu_dense comal_mxu_lp comal_mxu_1100 \
+  comal_mxu_a0 comal_mxu_b0,$(LEVEL)),views/comal_mxu_dense.lef))
 THREADS := 8
 # The flow installation, which synthesis and the layout scripts read from the environment
 export FLOW_HOME ?= /opt/orfs/flow

@@ -88,6 +88,11 @@ set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical M5
 set clock_pin clk
 
+# A rebuild puts every signal pin where the level's committed view has it, so that the pins that chip
+# integration has taken from a released view stay where they are. The rules above placed them first.
+set pin_reference_lef [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+  views comal_mxu.lef]
+
 ## power grid
 
 # M8 straps take their place between the M6 pairs in the grid script

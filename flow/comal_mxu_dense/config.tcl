@@ -10,6 +10,10 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] c
 set utilization 0.65
 set die_size {159.570 106.380}
 
+# pins as in the dense level's committed view
+set pin_reference_lef [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+  views comal_mxu_dense.lef]
+
 # PE rows fenced into their halves of the array for global placement: rows 0 to 3 above the
 # middle drain into RMW unit 0, rows 4 to 7 below it into unit 1
 set row_pattern {u_array.g_row\[%d\].*}
@@ -38,6 +42,13 @@ set fence_west_gap 1.0
 set fabric_latency_match 1
 set fabric_latency_tolerance 10
 set fabric_delay_buffer BUFx4_ASAP7_75t_L
+
+## routing
+
+# Global routing leaves one gcell over the south-east register file one track over its two on M6,
+# the only horizontal layer that crosses the macro there, with three of the file's read address
+# nets. Detailed routing has room for it nearby, and its check still stops on any fault.
+set route_overflow_limit 1
 
 ## hand-off views
 
