@@ -5,8 +5,7 @@ BUILD := build
 
 # level that the layout targets build, set on the command line: comal_mxu (release 1.0), comal_mxu_dense
 # (release 1.1), comal_mxu_lp (release 1.2), comal_mxu_1100 (release 1.3), the mask revisions comal_mxu_a0
-# and comal_mxu_a1 (release 1.4), the base revision comal_mxu_b0 (release 1.5), or its metal-only revision
-# comal_mxu_b1
+# and comal_mxu_a1 (release 1.4), the base revision comal_mxu_b0 (release 1.5), or its revision comal_mxu_b1
 FROZEN_LEVELS := comal_mxu comal_mxu_dense
 RELEASED_LEVELS := $(FROZEN_LEVELS) comal_mxu_lp comal_mxu_1100
 LEVELS := $(RELEASED_LEVELS) comal_mxu_a0 comal_mxu_a1 comal_mxu_b0 comal_mxu_b1
@@ -38,7 +37,7 @@ PARENT_SETTINGS_comal_mxu_b0 := $(PARENT_SETTINGS_comal_mxu_a0) flow/comal_mxu_a
 PARENT_SETTINGS_comal_mxu_b1 := $(PARENT_SETTINGS_comal_mxu_b0) flow/comal_mxu_b0/config.tcl
 PARENT_SETTINGS := $(PARENT_SETTINGS_$(LEVEL))
 PIN_REFERENCE := $(if $(filter comal_mxu,$(LEVEL)),views/comal_mxu.lef,$(if $(filter comal_mxu_dense comal_mxu_lp comal_mxu_1100 \
-  comal_mxu_a0 comal_mxu_b0,$(LEVEL)),views/comal_mxu_dense.lef))
+  comal_mxu_a0 comal_mxu_b0 comal_mxu_b1,$(LEVEL)),views/comal_mxu_dense.lef))
 THREADS := 8
 # The flow installation, which synthesis and the layout scripts read from the environment
 export FLOW_HOME ?= /opt/orfs/flow
@@ -49,7 +48,7 @@ LAYOUT_DIR := $(LEVEL_DIR)/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 # The speed grade has constraints of its own at its faster core clock, which the mask revisions share, and
 # shift mode is shared by those levels. The base revision B0 has its own in both modes, which name its A banks,
-# and its metal-only revision B1 reads them too.
+# and its revision B1 reads them too.
 SPEED_LEVELS := comal_mxu_1100 comal_mxu_a0 comal_mxu_a1
 B0_CONSTRAINT_LEVELS := comal_mxu_b0 comal_mxu_b1
 CONSTRAINT_STEM := $(if $(filter $(SPEED_LEVELS),$(LEVEL)),$(DESIGN)_1100,$(if $(filter $(B0_CONSTRAINT_LEVELS),$(LEVEL)),comal_mxu_b0,$(DESIGN)))
@@ -109,8 +108,8 @@ $(ECO_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR).inputs
 # the patched copies that the revision's design file lists
 $(filter $(ECO_SOURCE_DIR)/%,$(SYNTH_RTL)): $(ECO_SOURCE_DIR)/applied
 
-# The metal-only revision comal_mxu_b1 changes B0, whose sources are A1's patched copy, so its copy is
-# A1's with B1's patch applied on top. B0 and A1 keep their copy as it is.
+# The revision comal_mxu_b1 changes B0, whose sources are A1's patched copy, so its copy is A1's with B1's
+# patch applied on top. B0 and A1 keep their copy as it is.
 B1_LEVEL := comal_mxu_b1
 B1_PATCH := eco/$(B1_LEVEL).patch
 B1_SOURCE_DIR := $(BUILD)/$(B1_LEVEL)/source
@@ -135,9 +134,8 @@ eco-source: b1-source
 endif
 
 # levels made by a metal-only change of a base level's final layout, and each one's base
-METAL_LEVELS := comal_mxu_a1 comal_mxu_b1
+METAL_LEVELS := comal_mxu_a1
 METAL_BASE_comal_mxu_a1 := comal_mxu_a0
-METAL_BASE_comal_mxu_b1 := comal_mxu_b0
 
 # floorplan, power grid, scan and placement
 include tools/layout.mk
@@ -164,10 +162,9 @@ final: eco $(addprefix $(FINAL_DIR)/$(LEVEL),.def .v .lef .gds .png) \
 
 # The metal and via layers whose masks the metal-only revision changes against the base revision's GDS,
 # which must leave every base layer and every mask outside the revision's allowance as it is. A1 may wire
-# on the signal layers M2 to M7 and B1 on M2 to M5, each with the vias down to M1's pins.
+# on the signal layers M2 to M7, with the vias down to M1's pins.
 CHANGED_MASKS := $(FINAL_DIR)/changed_masks.txt
 MASK_ALLOWANCE_comal_mxu_a1 := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
-MASK_ALLOWANCE_comal_mxu_b1 := M2 M3 M4 M5 V1 V2 V3 V4
 .PHONY: changed-masks
 
 changed-masks: $(CHANGED_MASKS)
@@ -229,9 +226,9 @@ ci:
 # Run netlist-hashes only for a new release, and commit the file that it writes.
 RELEASED_NETLIST_HASHES := designs/released_netlists.sha256
 released_netlist = $(BUILD)/$(if $(filter $(1),$(OWN_NETLIST_LEVELS)),$(1),$(DESIGN))/synth/$(DESIGN).v
-# The metal-only revision's netlist is its patched copy's, which its layout patch must match, and B0's is held
-# from its release on.
-RELEASED_NETLISTS := $(foreach level,$(RELEASED_LEVELS) comal_mxu_a1 comal_mxu_b0,$(level)=$(call released_netlist,$(level)))
+# The metal-only revision's netlist is its patched copy's, which its layout patch must match, and B0's and
+# B1's are held from their releases on.
+RELEASED_NETLISTS := $(foreach level,$(RELEASED_LEVELS) comal_mxu_a1 comal_mxu_b0 comal_mxu_b1,$(level)=$(call released_netlist,$(level)))
 
 # write the reference hashes from fresh netlists
 netlist-hashes: synth-levels scripts/netlist_hashes.py
@@ -276,18 +273,15 @@ doc/floorplan_a1.png: $(BUILD)/comal_mxu_a1/final/comal_mxu_a1.def $(BUILD)/coma
 doc/floorplan_b0.png: $(BUILD)/comal_mxu_b0/final/comal_mxu_b0.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --output $@
 
-# B1 draws B0's cells with the nets that its patch touched and the spares that it joins.
-doc/floorplan_b1.png: $(BUILD)/comal_mxu_b1/final/comal_mxu_b1.def $(BUILD)/comal_mxu_b1/layout/patch_nets.txt \
-  scripts/unit_picture.py
-	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
-	  --mark-nets $(word 2,$^) --output $@
+doc/floorplan_b1.png: $(BUILD)/comal_mxu_b1/final/comal_mxu_b1.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --output $@
 
 # Every result of the eight levels from a clean checkout, then the sign-off command on each level with the
 # release bars, which plants the own checks' faults. The frozen levels share one netlist, so the netlists
 # are synthesized first and then the frozen levels are built side by side. Their sign-off runs start
 # together with the builds of the low-power level and the speed grade, whose sign-off runs start together
 # with the builds of the base revision A0, then of the metal-only revision A1, which starts from A0's final
-# layout, of the base revision B0, and of its metal-only revision B1. The revisions' sign-off runs come last,
+# layout, of the base revision B0, and of its revision B1. The revisions' sign-off runs come last,
 # two at a time, because more than two sign-off runs at once exceed the machine's memory: A0 and A1 start
 # together, B0 starts when the first of them ends and B1 when the next ends. Every sign-off run goes ahead
 # even when another fails, and the log ends with each level's DEF hash from the run itself.

@@ -127,7 +127,7 @@ finish_step lp-function
 start_step b0-function signoff_step comal_mxu_b0 --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-b0-function -j 4
 
-# Make the metal-only revision B1's patched copy
+# Make B1's patched copy
 step b1-source make LEVEL=comal_mxu_b1 eco-source
 step b1-model python3 -m pytest -q build/comal_mxu_b1/source/tests/rounding
 
@@ -138,6 +138,15 @@ step 1100-xprop make LEVEL=comal_mxu_1100 xprop-check
 step a1-xprop make LEVEL=comal_mxu_a1 xprop-check
 step b0-xprop make LEVEL=comal_mxu_b0 xprop-check
 step b1-xprop make LEVEL=comal_mxu_b1 xprop-check
+
+# Run each RTL through the reset corners: power-up from random starts, a descriptor write that ends in a
+# fabric reset, and one-cycle core resets across the end of fabric resets
+step resets make reset-check
+step lp-resets make LEVEL=comal_mxu_lp reset-check
+step 1100-resets make LEVEL=comal_mxu_1100 reset-check
+step a1-resets make LEVEL=comal_mxu_a1 reset-check
+step b0-resets make LEVEL=comal_mxu_b0 reset-check
+step b1-resets make LEVEL=comal_mxu_b1 reset-check
 
 # Check B1's function in the background once B0's is done, with the directed rounding bench
 finish_step b0-function
