@@ -37,7 +37,7 @@ PARENT_SETTINGS_comal_mxu_b0 := $(PARENT_SETTINGS_comal_mxu_a0) flow/comal_mxu_a
 PARENT_SETTINGS_comal_mxu_b1 := $(PARENT_SETTINGS_comal_mxu_b0) flow/comal_mxu_b0/config.tcl
 PARENT_SETTINGS := $(PARENT_SETTINGS_$(LEVEL))
 PIN_REFERENCE := $(if $(filter comal_mxu,$(LEVEL)),views/comal_mxu.lef,$(if $(filter comal_mxu_dense comal_mxu_lp comal_mxu_1100 \
-  comal_mxu_a0 comal_mxu_b0 comal_mxu_b1,$(LEVEL)),views/comal_mxu_dense.lef))
+  comal_mxu_a0 comal_mxu_a1 comal_mxu_b0 comal_mxu_b1,$(LEVEL)),views/comal_mxu_dense.lef))
 THREADS := 8
 # The flow installation, which synthesis and the layout scripts read from the environment
 export FLOW_HOME ?= /opt/orfs/flow
@@ -133,9 +133,10 @@ ifeq ($(LEVEL),$(B1_LEVEL))
 eco-source: b1-source
 endif
 
-# levels made by a metal-only change of a base level's final layout, and each one's base
-METAL_LEVELS := comal_mxu_a1
-METAL_BASE_comal_mxu_a1 := comal_mxu_a0
+# Levels made by a metal-only change of a base level's final layout, and each one's base. No level is made
+# so now: A1 and B1 are laid out from their own netlists, and their metal-only changes of release 1.6's A0
+# and B0 run at commit d9229f1.
+METAL_LEVELS :=
 
 # floorplan, power grid, scan and placement
 include tools/layout.mk
@@ -160,11 +161,10 @@ final: eco $(addprefix $(FINAL_DIR)/$(LEVEL),.def .v .lef .gds .png) \
   $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(LEVEL)_$(corner).lib $(FINAL_DIR)/$(LEVEL)_$(corner).spef) \
   $(foreach mode,$(MODES),$(FINAL_DIR)/$(LEVEL)_$(mode).sdc)
 
-# The metal and via layers whose masks the metal-only revision changes against the base revision's GDS,
-# which must leave every base layer and every mask outside the revision's allowance as it is. A1 may wire
-# on the signal layers M2 to M7, with the vias down to M1's pins.
+# The metal and via layers whose masks a metal-only revision changes against the base revision's GDS,
+# which must leave every base layer and every mask outside the revision's allowance as it is. A metal-only
+# revision gives its allowance here.
 CHANGED_MASKS := $(FINAL_DIR)/changed_masks.txt
-MASK_ALLOWANCE_comal_mxu_a1 := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 .PHONY: changed-masks
 
 changed-masks: $(CHANGED_MASKS)
@@ -226,8 +226,7 @@ ci:
 # Run netlist-hashes only for a new release, and commit the file that it writes.
 RELEASED_NETLIST_HASHES := designs/released_netlists.sha256
 released_netlist = $(BUILD)/$(if $(filter $(1),$(OWN_NETLIST_LEVELS)),$(1),$(DESIGN))/synth/$(DESIGN).v
-# The metal-only revision's netlist is its patched copy's, which its layout patch must match, and B0's and
-# B1's are held from their releases on.
+# A1's netlist is its patched copy's, and B0's and B1's are held from their releases on.
 RELEASED_NETLISTS := $(foreach level,$(RELEASED_LEVELS) comal_mxu_a1 comal_mxu_b0 comal_mxu_b1,$(level)=$(call released_netlist,$(level)))
 
 # write the reference hashes from fresh netlists
@@ -261,13 +260,12 @@ doc/floorplan_lp.png: $(BUILD)/comal_mxu_lp/final/comal_mxu_lp.def scripts/unit_
 doc/floorplan_1100.png: $(BUILD)/comal_mxu_1100/final/comal_mxu_1100.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
-# The mask revisions add their spare cells, and A1 its patched nets with the spares that the patch connects.
+# The mask revisions A0 and A1 hold spare cells, which the pictures draw in black.
 doc/floorplan_a0.png: $(BUILD)/comal_mxu_a0/final/comal_mxu_a0.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
-doc/floorplan_a1.png: $(BUILD)/comal_mxu_a1/final/comal_mxu_a1.def $(BUILD)/comal_mxu_a1/layout/patch_nets.txt \
-  scripts/unit_picture.py
-	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --mark-nets $(word 2,$^) --output $@
+doc/floorplan_a1.png: $(BUILD)/comal_mxu_a1/final/comal_mxu_a1.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
 # B0 has A banks of its own size, whose view the settings of B0 add.
 doc/floorplan_b0.png: $(BUILD)/comal_mxu_b0/final/comal_mxu_b0.def scripts/unit_picture.py
@@ -280,8 +278,8 @@ doc/floorplan_b1.png: $(BUILD)/comal_mxu_b1/final/comal_mxu_b1.def scripts/unit_
 # release bars, which plants the own checks' faults. The frozen levels share one netlist, so the netlists
 # are synthesized first and then the frozen levels are built side by side. Their sign-off runs start
 # together with the builds of the low-power level and the speed grade, whose sign-off runs start together
-# with the builds of the base revision A0, then of the metal-only revision A1, which starts from A0's final
-# layout, of the base revision B0, and of its revision B1. The revisions' sign-off runs come last,
+# with the builds of the base revision A0, then of its revision A1, of the base revision B0, and of its
+# revision B1. The revisions' sign-off runs come last,
 # two at a time, because more than two sign-off runs at once exceed the machine's memory: A0 and A1 start
 # together, B0 starts when the first of them ends and B1 when the next ends. Every sign-off run goes ahead
 # even when another fails, and the log ends with each level's DEF hash from the run itself.

@@ -1,4 +1,4 @@
-# Comal-MXU metal-only revision settings
+# Comal-MXU revision A1 settings
 
-# the base revision's settings, whose final layout the revision starts from
+# A0's settings: A1 is laid out from its own netlist in A0's floorplan
 source [file join [file dirname [file dirname [file normalize [info script]]]] comal_mxu_a0 config.tcl]
