@@ -117,7 +117,7 @@ finish_step function
 start_step lp-function signoff_step comal_mxu_lp --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-lp-function -j 4
 
-# Check the metal-only revision's function on its patched copy, with the rounding-mode bench
+# Check A1's function on its patched copy, with the rounding-mode bench
 step a1-source make LEVEL=comal_mxu_a1 eco-source
 step a1-function signoff_step comal_mxu_a1 --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-a1-function -j 4
@@ -156,7 +156,7 @@ start_step b1-function signoff_step comal_mxu_b1 --only lock,design,bench,covera
 # Synthesize the released netlists, B0's among them, and compare them with their hashes
 step netlists make netlist-check
 
-# Synthesize the metal-only revision's patched copy and prove it equal to its RTL
+# Synthesize A1's patched copy and prove it equal to its RTL
 step a1-synthesis make LEVEL=comal_mxu_a1 synth
 step a1-equivalence make LEVEL=comal_mxu_a1 equiv-synth
 

@@ -93,9 +93,9 @@ set database [file normalize $database]
 set spef [setting PATHS_SPEF ""]
 set sdc_stem [expr {$level in {comal_mxu_1100 comal_mxu_a0 comal_mxu_a1} ? "comal_mxu_1100" : $design}]
 
-# B0 has constraints of its own, and its A banks are single-port 128x64s.
-if {$level eq "comal_mxu_b0"} {
-  set sdc_stem $level
+# B0 has constraints of its own, which B1 reads too, and their A banks are single-port 128x64s.
+if {$level in {comal_mxu_b0 comal_mxu_b1}} {
+  set sdc_stem comal_mxu_b0
   set sram_index [expr {[lsearch -exact $classes {SRAM inputs}] + 2}]
   lset classes $sram_index [concat [lindex $classes $sram_index] [list * fakeram7_128x64]]
   dict set held_off shift {SRAM inputs} [list [concat [lindex [dict get $held_off shift {SRAM inputs}] 0] \

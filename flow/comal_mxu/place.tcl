@@ -151,6 +151,32 @@ if {[info exists place_routability] && $place_routability} {
 }
 remove_fences $fences
 
+# Find the driver of a cell's input that a register drives through single-input cells, or NULL where
+# not exactly one input does. The gate enables join the raw reset in front of each gate, whose side
+# comes from the port.
+proc register_side {cell} {
+  set found {}
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    for {set depth 0} {$driver ne "NULL" && $depth < 4} {incr depth} {
+      set inst [$driver getInst]
+      if {[is_flop $inst]} {
+        lappend found [net_driver [$iterm getNet]]
+        break
+      }
+      set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set driver [net_driver [[lindex $inputs 0] getNet]]
+    }
+  }
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : "NULL"}]
+}
+
 # clock gates at the centroid of their registers, enable flops beside them
 set gates {}
 foreach inst [instances_matching $clock_gate_pattern] {
@@ -183,7 +209,7 @@ foreach gate $gates {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
-  # the enable register and any inverter after it move to the gate's west side
+  # the enable register and the cells between it and the gate move to the gate's west side
   set beside_x $x
   set driver [net_driver [[instance_pin $gate ENA] getNet]]
   while {$driver ne "NULL"} {
@@ -194,17 +220,14 @@ foreach gate $gates {
     if {[is_flop $cell]} {
       break
     }
-    set inputs {}
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    set driver [expr {[llength $inputs] == 1 ? [net_driver [[lindex $inputs 0] getNet]] : "NULL"}]
+    set driver [register_side $cell]
+  }
+  if {$driver eq "NULL"} {
+    error "placement: the enable of clock gate [plain_name $gate] comes from no register"
   }
   puts [format "placement: %s at (%.1f, %.1f) um, centroid of %d registers, enable from %s" \
           [plain_name $gate] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $registers \
-          [expr {$driver eq "NULL" ? "logic" : [plain_name [$driver getInst]]}]]
+          [plain_name [$driver getInst]]]
 }
 
 # Where the settings plan spare cells, add their clusters now, so that the spare flops join the scan

@@ -51,13 +51,6 @@ set spare_control_clusters {
   rmw1_control {{g_rmw\[1\].u_rmw.pick_*} {g_rmw\[1\].u_rmw.add_valid*}} clk 2
 }
 
-## routing
-
-# Global routing leaves one gcell edge in the middle of the array (83.2, 42.2 um) one track over the
-# adjusted capacity on M6, under two clock trunks, with tracks free at the full capacity. Detailed
-# routing has room for it, and its check still stops on any fault.
-set route_overflow_limit 1
-
 ## parasitics
 
 # Routed wires are extracted as sign-off extracts them, since the router's own extraction read the

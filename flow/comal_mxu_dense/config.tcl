@@ -45,9 +45,10 @@ set fabric_delay_buffer BUFx4_ASAP7_75t_L
 
 ## routing
 
-# Global routing leaves one gcell over the south-east register file one track over its two on M6,
-# the only horizontal layer that crosses the macro there, with three of the file's read address
-# nets. Detailed routing has room for it nearby, and its check still stops on any fault.
+# Global routing may leave one gcell over capacity. Over the south-east register file M6 is the only
+# horizontal layer that crosses the macro, with two tracks after the adjustment, and three of the
+# file's read address nets can meet there. Detailed routing has room nearby, and its check still
+# stops on any fault.
 set route_overflow_limit 1
 
 ## hand-off views
