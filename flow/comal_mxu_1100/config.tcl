@@ -30,6 +30,14 @@ unset power_recovery_percent
 # 1% on the extracted wires.
 set hold_margin 5
 
+## parasitics
+
+# Routed wires are extracted as sign-off extracts them. The router's own extraction read the worst
+# setup path 10 ps below sign-off (35.9 against 46.3 ps) and hold 2.2 ps above it, and on the layout
+# of the reset changes the ECO stage read +2.3 ps of hold at an end where sign-off read -0.27 ps
+# (u_pe.odd_value[9] of row 6 into g_rmw[1].u_rmw.entry[113]).
+set timing_as_signoff 1
+
 ## ECO
 
 # The ECO stage takes out the hold buffers that the final extraction shows are not needed in any

@@ -51,13 +51,6 @@ set spare_control_clusters {
   rmw1_control {{g_rmw\[1\].u_rmw.pick_*} {g_rmw\[1\].u_rmw.add_valid*}} clk 2
 }
 
-## parasitics
-
-# Routed wires are extracted as sign-off extracts them, since the router's own extraction read the
-# speed grade's worst setup path 10 ps below sign-off (35.9 against 46.3 ps) and its hold 2.2 ps
-# above it.
-set timing_as_signoff 1
-
 ## repair
 
 # The sign-off goal holds 6 ps of hold at the fast corner in both modes, the margin that a chip's
