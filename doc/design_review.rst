@@ -38,13 +38,20 @@ and the final netlists (gate-level check).
        unknown, or 1 from an all-ones start, and fill beats can be taken in reset. A group
        that is gated when a reset arrives in mid-traffic keeps its state.
      - Every gate enable is forced on while ``rst_n`` or either register of its two-stage
-       pipeline is 0, so the gates open before the reset reaches the registers.
+       pipeline is 0, and ORed with ``~rst_n`` at the gate, so the gates open at the first
+       edge that samples ``rst_n`` low, whatever the enable registers powered up to.
      - Four-state simulation with no control output unknown after reset. Gate-level runs
-       from an all-ones start. A core reset during an M = 4 tile.
+       from an all-ones start. A core reset during an M = 4 tile. Power-up from random
+       two-state starts and from enable registers forced to 0 with the port registers at 1,
+       with ``fill_ready`` and ``res_valid`` checked after the first edge.
      - Passed: the core reset during an M = 4 tile (core reset run), the four-state reset
-       run (``make xprop-check``), and the sign-off gate-level runs of every bench run on the
-       synthesized and final netlists from three random starts and from all ones (second
-       whole sign-off run).
+       run (``make xprop-check``), which holds both ports at 0 from the first edge, the
+       reset bench's 16 random two-state power-ups and its forced power-up (``make
+       reset-check``) on every RTL, and the sign-off gate-level runs of every bench run on
+       the synthesized and final netlists from three random starts and from all ones. Until
+       release 1.7 the enables were registers alone, and the reset bench's power-up runs
+       fail on that RTL (``fill_ready`` and ``res_valid`` at 1 after edge 1 in 19 of 60
+       seeds).
    * - DR-2
      - high
      - An E4M3 tile followed by an E5M2 tile. PE (7,3) works on the old tile 10 cycles after
@@ -711,7 +718,8 @@ faults shown.
        places on A1's DEF. The masks are counted against B0's GDS.
      - The router's log of B1's route; ``scripts/clock_rule_spacing.py`` on A1's DEF (fails, 20
        places) and on B1's (none); ``make LEVEL=comal_mxu_b1 changed-masks`` against B0.
-     - Closed. The spacing script finds all 20 of A1's places on A1's DEF and none on A0's, B0's
+     - Closed for release 1.6's B1, which commit d9229f1 builds; B1 is laid out from its own
+       netlist from release 1.7 (DR-37). The spacing script finds all 20 of A1's places on A1's DEF and none on A0's, B0's
        or B1's. B1's route logs no warning of a place inside a rule's spacing, its new wiring is
        889.8 um on M2 to M5, and ``make LEVEL=comal_mxu_b1 changed-masks`` finds M2 to M5 and V1
        to V4 changed against B0's GDS, eight masks, with every base layer and M1 unchanged.
@@ -743,7 +751,8 @@ faults shown.
        and sign-off's.
      - Hold of B1 against B0 endpoint by endpoint in B1's run record; sign-off's hold in both
        modes.
-     - Closed. A1's losses came from coupling: the three drain scan inputs are clocked from the
+     - Closed for release 1.6's B1, which commit d9229f1 builds; B1 is laid out from its own
+       netlist from release 1.7 (DR-37). A1's losses came from coupling: the three drain scan inputs are clocked from the
        drain's gated trunk, beside which two of A1's places inside the clock rule's spacing lie.
        B1 keeps every new wire out of that spacing. Of B0's 34 endpoints within 1 ps of the goal,
        none lies on a touched net and none lost more than 0.06 ps, so no spare buffer was named.
@@ -764,11 +773,103 @@ faults shown.
        crossing entry.
      - The spare map in B1's run record; the crossing entry in ``signoff/comal_mxu_b1.toml`` and
        sign-off's crossing figure; the increment stage's slack.
-     - Closed. Synthesis gives 13 new registers, and the patch uses 58 spares (13 flops, 45
+     - Closed for release 1.6's B1, which commit d9229f1 builds; B1 is laid out from its own
+       netlist from release 1.7 (DR-37). Synthesis gives 13 new registers, and the patch uses 58 spares (13 flops, 45
        gates), 10 of them in ``drain_round``. The crossing entry names ``spare_regs_queue_flop_0``
        to ``_3`` (``queue_directed``) and ``spare_seq_head_flop_0`` (``head_directed``), and
        sign-off's crossings pass with +510.6 ps against the 909 ps bound. The increment stage,
        from ``toward_zero`` to ``out_value[30]``, keeps +39.7 ps in sign-off.
+
+Review of the reset changes
+---------------------------
+
+The reset changes of release 1.7 (the raw reset at every clock gate, no ``DESC`` write queued at
+an edge that samples ``hresetn`` low, the acknowledge assertion) and the rebuild of every level
+that they need were reviewed in the same way by one reader who had no part in them, from the
+requirements, the RTL, its patches, the interface, the specification, the reset bench, the flow's
+placement and floorplan scripts and the first rebuilt layouts. These figures were recomputed and
+held: no gated clock can glitch when ``rst_n`` changes, since it reaches a gate between about 340
+and 886 ps of a 909 ps cycle, in the gate's high phase or with its clock held low; the change adds
+one edge in reset to each gated group and no state that outlives a core reset sits behind a gate;
+the low-power level's SRAM and bank gates need no raw reset, since no port register stands behind
+them; the write pointer keeps still at an edge that samples ``hresetn`` low; the assertion's new
+term drops only falls that the core reset forces; A1's former use of the drain gate's enable net
+would still be right; hold from ``rst_n`` into a gate keeps about +99 ps at the fast corner; and
+every rebuilt LEF keeps its level's pins. Rows DR-37 to DR-41 are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 24 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-37
+     - high
+     - A1 and B1 lose their base levels' base layers. The changes give A0 and B0 new netlists and
+       so new base layers, and the netlist patches of A1 and B1 fit only release 1.6's: A1's stops
+       at the read data hold of ``hrdata[0]``, and B1's reads 49 of that B0's nets by name. Laid out
+       from their own netlists, B1 differs from B0 on 11 base layers and on M1, V5, M6, V6 and M7,
+       and every released netlist takes a new hash, B0's included.
+     - None in release 1.7. A1 and B1 are laid out from their own netlists in their base levels'
+       floorplans, with the same pins, settings and spare plans, and their sign-off configurations
+       hold no frozen table. A metal-only change of the new A0 or B0 needs its netlist patch
+       derived again from the new netlist. The patches, the metal-only stages and the masks check
+       stay in the tree and run at commit d9229f1 on release 1.6's A0 and B0.
+     - ``scripts/changed_masks.py`` on release 1.6's B0 and B1 with B1's allowance; the README and
+       the release notes.
+     - Open. On release 1.6's layouts, rebuilt at commit d9229f1, the masks check with B1's
+       allowance finds M2 to M5 and V1 to V4 and passes, and with M5 taken out of the allowance
+       it fails on M5.
+   * - DR-38
+     - medium
+     - Every gate's enable is timed from the raw ``rst_n`` pin. A gate's clock arrives about 190
+       to 260 ps ahead of the reference register at the slow corner, which comes out of the
+       421 ps that ``rst_n`` has inside the block at 909 ps, and on the first rebuilt layouts the
+       worst path from ``rst_n`` into a gate kept +51.3 ps (A0) to +180.9 ps (release 1.0). The
+       specification, the timing plan and the microarchitecture still said that a register beside
+       each gate holds its enable, and DR-19 gave ``rst_n`` +112.7 ps into the enable registers.
+     - The path is timed as a port path of ``rst_n`` in both modes, and the documents describe
+       the OR at the gate. Clearing only the two port registers from a register on the free clock
+       would keep the enables registered; it was not taken, because every level keeps its port
+       margin with the OR.
+     - Sign-off's slack on every port path; the worst path from ``rst_n`` into a gate, read with
+       OpenSTA on every level's final netlist and slow SPEF, in the run record.
+     - Passed in every level's sign-off. On the release 1.7 layouts the worst path from ``rst_n``
+       into a gate keeps +49.0 ps on A0, +63.1 ps on A1, +72.7 ps on the speed grade, +92.3 ps on
+       B0, +94.5 ps on B1, +137.7 ps on the low-power level and +176.0 and +183.6 ps on release 1.0
+       and the dense level (OpenSTA, slow corner, 5% derate).
+   * - DR-39
+     - low
+     - Placement no longer put the enable registers beside their gates. The walk from each gate's
+       enable pin stopped at the two-input gate in front of it and logged "enable from logic" for
+       all 13 gates, and the registers stood 42 to 102 um from their gates on A0 and the speed
+       grade.
+     - The walk follows the input that a register drives through single-input cells, and placement
+       stops with an error where no input does.
+     - The placement log of every level, which names each gate's enable register.
+     - Closed. Every level's placement log names ``u_seq.gate_enable[N]`` for each of its 13 gates.
+   * - DR-40
+     - low
+     - A ``DESC`` write whose wait state ends at an edge that samples ``hresetn`` low is not queued,
+       yet the slave, held in reset, shows OKAY after that edge. A master that is not reset with
+       the block sees OKAY for a write that ``LEVEL`` never counts.
+     - The interface says that such a write is dropped although it shows OKAY.
+     - The reset bench's ``desc_in_reset`` runs, which check the write pointer at every such edge;
+       the interface's Responses section.
+     - Closed
+   * - DR-41
+     - low
+     - DR-1's row said that its case was covered while the power-up case with an enable register
+       at 0 was open, and did not name the reset bench. The integration notes took figures from
+       earlier layouts and said that later commits build them unchanged.
+     - DR-1 names the reset bench, and the integration notes take their figures from the release
+       1.7 layouts.
+     - Reading of DR-1 and the integration notes.
+     - Closed
 
 Review of release 1.0
 ---------------------

@@ -204,7 +204,8 @@ a wait state. A ``DESC`` write that gets ERROR gets it after its wait state. A t
 ``hsize`` is not 2 gets the two-cycle ERROR without a wait state, at 0x004 too.
 
 A write to ``DESC`` is queued at the ``hclk`` edge that ends its wait state, unless that edge
-samples ``hresetn`` low. A write to ``DESC`` that gets OKAY is counted in ``LEVEL`` from the next
+samples ``hresetn`` low. Such a write is dropped, although the slave, held in reset, shows OKAY
+after that edge. Every other write to ``DESC`` that gets OKAY is counted in ``LEVEL`` from the next
 transfer on.
 
 Status

@@ -198,7 +198,9 @@ Clock groups
 Thirteen groups have their own gate: one per PE row, one per RMW unit, the feeder's fill side
 and compute side, and the drain. The sequencer computes every enable one cycle ahead and the
 enable register beside the gate holds it. While ``rst_n`` or either stage of its pipeline is
-0, every enable is forced to 1, so every gated register sees the reset. In functional
+0, every enable is forced to 1, so every gated register sees the reset, and ``~rst_n`` is ORed
+into every enable at the gate (``gate_open``), so the gates also open at the first edge that
+samples ``rst_n`` low, whatever the enable registers powered up to. In functional
 operation the enables are:
 
 .. list-table::

@@ -1,6 +1,274 @@
 Comal-MXU releases
 ==================
 
+Release 1.7
+-----------
+
+Release 1.7 mends three reset corner cases in the RTL of every level and lays every level out again
+from its mended netlist, with the same outline, pins and macro places. After the first clk edge
+that samples ``rst_n`` low, ``fill_ready`` and ``res_valid`` are now 0 whatever the clock-gate
+enable registers powered up to; a ``DESC`` write whose wait state ends at an ``hclk`` edge that
+samples ``hresetn`` low is no longer queued; and the assertion ``acknowledge_after_clear`` no
+longer fails on legal one-cycle core resets. A1 and B1 are laid out from their own netlists in A0's
+and B0's floorplans, so they no longer share their base levels' base layers.
+
+Contents of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every clock gate's enable ORed with ``~rst_n`` (``gate_open``), the ``hresetn`` term in
+  ``desc_accept``, and the term ``$past(core_reset_n)`` in ``acknowledge_after_clear``, in the
+  frozen sources and so in A1's and B1's patched copies, whose patches are written anew on them.
+* The reset bench ``tests/resets/comal_reset_tb.sv`` with 23 runs: power-up from 16 random
+  two-state starts and from forced enables, a ``DESC`` write that ends in a fabric reset with zero
+  to three descriptors queued, and sweeps of one-cycle core resets across the end of fabric resets
+  with the assertions on. ``make reset-check`` runs it on a level's RTL, in CI on every RTL and in
+  every level's checks. The four-state reset run holds both ports at 0 from the first edge.
+* The masks check fails on any metal or via layer outside a revision's allowance.
+* Every level copies its pins from its committed view, release 1.0 and the dense level from their
+  own, and placement puts each gate's enable register beside its gate through the OR in front of
+  it. The speed grade extracts its routed wires as sign-off does, as A0 did. Global routing may pass
+  one gcell over capacity on the dense level and the speed grade and four on A1.
+* A1 and B1 laid out from their own netlists; their sign-off configurations hold no frozen table.
+  The metal-only stages, both netlist patches and the masks check stay in the tree and run at
+  commit d9229f1 on release 1.6's A0 and B0.
+* The released netlists' hashes written anew, B1's added.
+* The reason for cutting ``scan_en`` to ``hclk`` in the flow's constraints restated.
+* The interface and integration notes on ``FLUSHING`` after a core reset, what a fabric reset
+  removes and when, when a ``DESC`` write is queued and answered, withdrawing fill beats and
+  stopping a clock; the specification's five-cycle margins at both clocks and the bound from the
+  last fill beat to the last result beat; review rows DR-37 to DR-41 and DR-1; run record "Release
+  1.7: reset corners mended on every level".
+
+Figures of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure comes from the level's ``--record`` run on its release 1.7 layout, the layouts of
+commit b8a8778, and each run gave SIGNOFF PASS. The skew is the skew check's at the slow corner,
+with sign-off's over the registers in brackets, and the last row is read with OpenSTA on the final
+netlist with the slow SPEF and the 5% derate (review row DR-38).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``comal_mxu``
+     - ``comal_mxu_dense``
+     - ``comal_mxu_lp``
+     - ``comal_mxu_1100``
+     - ``comal_mxu_a0``
+     - ``comal_mxu_a1``
+     - ``comal_mxu_b0``
+     - ``comal_mxu_b1``
+   * - Core clock ``clk``, setup, SS 0.63 V 100 C
+     - 1.111 ns (0.909 ns from the speed grade on), slack >= 0
+     - +147.7 ps ``func``, +5,549.1 ps ``shift``
+     - +144.9 ps ``func``, +5,521.7 ps ``shift``
+     - +31.3 ps ``func``, +5,363.4 ps ``shift``
+     - +46.7 ps ``func``, +5,582.7 ps ``shift``
+     - +45.2 ps ``func``, +5,553.9 ps ``shift``
+     - +42.3 ps ``func``, +5,588.4 ps ``shift``
+     - +28.9 ps ``func``, +5,565.7 ps ``shift``
+     - +49.7 ps ``func``, +5,610.6 ps ``shift``
+   * - Fabric clock ``hclk``, setup
+     - 2.0 ns, slack >= 0
+     - +561.5 ps ``func``
+     - +521.7 ps ``func``
+     - +363.4 ps ``func``
+     - +582.7 ps ``func``
+     - +553.9 ps ``func``
+     - +588.4 ps ``func``
+     - +565.7 ps ``func``
+     - +610.6 ps ``func``
+   * - Crossings between the clocks
+     - at most 1 ns (0.909 ns at 909 ps)
+     - +349.9 ps against the bound
+     - +600.2 ps against the bound
+     - +578.2 ps against the bound
+     - +497.0 ps against the bound
+     - +482.6 ps against the bound
+     - +489.6 ps against the bound
+     - +509.4 ps against the bound
+     - +506.6 ps against the bound
+   * - Hold, fast corner, both modes
+     - slack >= 0 (at least 6 ps for A0 to B1)
+     - ``clk`` +8.7 ps, ``hclk`` +10.7 ps
+     - ``clk`` +7.0 ps, ``hclk`` +10.4 ps (``shift`` ``clk`` +7.0, ``hclk`` +8.1)
+     - ``clk`` +6.6 ps, ``hclk`` +6.7 ps
+     - ``clk`` +1.8 ps, ``hclk`` +9.0 ps
+     - ``clk`` +6.5 ps, ``hclk`` +10.4 ps (``shift`` ``clk`` +6.6, ``hclk`` +8.6)
+     - ``clk`` +9.0 ps, ``hclk`` +9.5 ps
+     - ``clk`` +6.4 ps, ``hclk`` +8.3 ps (``shift`` ``clk`` +6.4, ``hclk`` +6.6)
+     - ``clk`` +6.2 ps, ``hclk`` +7.4 ps (``shift`` ``clk`` +7.0, ``hclk`` +7.3)
+   * - Core-domain clock skew, with the SRAM pins
+     - 80 ps
+     - 25.6 ps slow (19.3 ps in sign-off)
+     - 20.4 ps slow (20.2 ps in sign-off)
+     - 58.8 ps slow (41.8 ps in sign-off)
+     - 62.4 ps slow (40.7 ps in sign-off)
+     - 58.6 ps slow (40.4 ps in sign-off)
+     - 57.3 ps slow (40.1 ps in sign-off)
+     - 61.3 ps slow (31.0 ps in sign-off)
+     - 68.6 ps slow (37.0 ps in sign-off)
+   * - Sustained MAC efficiency, M = 8, K = 1024
+     - at least 95%
+     - 96.76%
+     - 96.76%
+     - 96.76%
+     - 96.76%
+     - 96.76%
+     - 96.76%
+     - 96.76%
+     - 96.76%
+   * - Standard-cell power at full load, typical corner, sign-off groups
+     - per level's limits
+     - 25.34 mW
+     - 25.31 mW
+     - 22.25 mW
+     - 26.79 mW
+     - 27.57 mW
+     - 27.52 mW
+     - 27.49 mW
+     - 27.02 mW
+   * - Block power at full load, SRAM estimates included
+     - per level's limits
+     - 73.50 mW
+     - 73.47 mW
+     - 60.10 mW
+     - 72.85 mW
+     - 73.63 mW
+     - 73.59 mW
+     - 74.79 mW
+     - 74.32 mW
+   * - Idle block power with the SRAM views
+     - at most 4.0 mW from the low-power level on
+     - 
+     - 
+     - 2.142 mW
+     - 2.295 mW
+     - 2.727 mW
+     - 2.642 mW
+     - 2.492 mW
+     - 2.548 mW
+   * - Idle power
+     - at most 12% of full load
+     - 4.72% of 25.753 mW
+     - 4.65% of 25.767 mW
+     - 4.89% of 22.691 mW
+     - 4.69% of 26.945 mW
+     - 6.10% of 27.778 mW
+     - 5.81% of 27.723 mW
+     - 5.29% of 27.638 mW
+     - 5.58% of 27.170 mW
+   * - Half-load power, M = 4
+     - at most 60% of full load
+     - 55.96%
+     - 55.53%
+     - 56.02%
+     - 55.45%
+     - 56.14%
+     - 56.54%
+     - 56.25%
+     - 55.78%
+   * - Energy per MAC at full load, with the SRAM views and in standard cells
+     - none
+     - 1.604 pJ, 0.739 pJ
+     - 1.604 pJ, 0.740 pJ
+     - 1.220 pJ, 0.651 pJ
+     - 1.196 pJ, 0.633 pJ
+     - 1.216 pJ, 0.652 pJ
+     - 1.214 pJ, 0.651 pJ
+     - 1.212 pJ, 0.649 pJ
+     - 1.201 pJ, 0.638 pJ
+   * - Static IR drop, typical corner, fed over the M9 pins
+     - 3% per rail
+     - 2.10% VDD, 1.98% VSS
+     - 2.44% VDD, 2.04% VSS
+     - 1.82% VDD, 1.53% VSS
+     - 2.22% VDD, 1.86% VSS
+     - 2.22% VDD, 1.86% VSS
+     - 2.22% VDD, 1.86% VSS
+     - 2.21% VDD, 2.07% VSS
+     - 2.21% VDD, 2.07% VSS
+   * - Placed cells, cell area
+     - about 50,000
+     - 53,396, cell area 7,540.4 um2
+     - 53,167, cell area 7,521.2 um2
+     - 51,329, cell area 7,359.6 um2
+     - 50,449, cell area 7,233.6 um2
+     - 51,970, cell area 7,408.9 um2
+     - 52,812, cell area 7,477.7 um2
+     - 50,349, cell area 7,296.9 um2
+     - 51,171, cell area 7,319.5 um2
+   * - Utilization after the ECO stage
+     - none
+     - 60.6%
+     - 72.8%
+     - 71.8%
+     - 71.0%
+     - 72.1%
+     - 72.5%
+     - 72.2%
+     - 72.4%
+   * - SLVT share
+     - at most 35% of cells
+     - 0.8%
+     - 0.7%
+     - 4.1%
+     - 11.2%
+     - 10.6%
+     - 11.3%
+     - 9.1%
+     - 10.7%
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 96.7% / 90.0%
+     - 96.7% / 90.0%
+     - 96.7% / 90.0%
+     - 96.7% / 90.0%
+     - 96.7% / 90.0%
+     - 93.3% / 90.0%
+     - 93.3% / 90.0%
+     - 96.7% / 90.0%
+   * - DRC markers
+     - no error class beyond a stock block's
+     - 0 beyond stock rules
+     - 0 beyond stock rules
+     - 0 beyond stock rules
+     - 0 beyond stock rules
+     - 0 beyond stock rules
+     - 0 beyond stock rules
+     - 0 beyond stock rules
+     - 0 beyond stock rules
+   * - Worst setup slack from ``rst_n`` into a clock gate, slow corner
+     - slack >= 0
+     - +176.0 ps
+     - +183.6 ps
+     - +137.7 ps
+     - +72.7 ps
+     - +49.0 ps
+     - +63.1 ps
+     - +92.3 ps
+     - +94.5 ps
+
+Known limits of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A1 and B1 no longer share their base levels' base layers (review row DR-37): a die moves from A0
+  to A1 or from B0 to B1 with a full mask set. A metal-only change of the mended A0 or B0 needs its
+  netlist patch derived again.
+* The reset bench's check of the write pointer reads a register inside the design, and the bench
+  runs in the project's simulator alone, whose two-state start is a trial feature.
+* The worst setup path from ``rst_n`` into a clock gate keeps +49.0 ps on A0, the least of the
+  levels, since a gate's clock arrives ahead of the registers (review row DR-38).
+* B0's setup slack fell to +28.9 ps and its block power rose to 74.79 mW against the 76.0 mW limit.
+* B1's hold at the fast corner is +6.16 ps against the 6 ps goal, on ``write_sum`` into the
+  south-east register file's data pins.
+* The speed grade's hold at the fast corner is +1.8 ps, as in release 1.3.
+* The remaining limits of release 1.6 stand, but for B1's frozen check, its masks and its
+  equivalence run and A1's places inside the clock rule's spacing, which belong to the metal-only
+  changes and stay with release 1.6.
+
 Release 1.6
 -----------
 
@@ -37,8 +305,8 @@ Contents of release 1.6
 * ``make signoff`` with eight levels, whose log ends with the SHA-256 of each level's final DEF,
   the netlist check with B0's netlist held to its hash (ecb72723…), and CI with B1's model tests,
   function checks, reset run, synthesis and the proof of its synthesized netlist.
-* The specification's section "Metal-only revision B1", the interface's ``DIRECTED`` register,
-  the integration notes' section "Metal-only revision B1", B1's run record and the review
+* The specification's section "Revision B1", the interface's ``DIRECTED`` register,
+  the integration notes' section "Revision B1", B1's run record and the review
   rows DR-32 to DR-36.
 
 Figures of release 1.6
@@ -100,190 +368,12 @@ Known limits of release 1.6
 * The project's own equivalence run of B1's final netlist against its RTL gives no answer, as on
   A1, while it proves B0's; B1 rests on sign-off's ``equiv`` and ``rtl`` and on the proof of its
   synthesized netlist.
-* B1's frozen check leaves M1 out of its held layers, since the check reads the V1 vias with M1;
-  ``make changed-masks`` holds the M1 mask to B0's GDS.
+* B1's frozen check leaves M1 out of its held layers, since the check reads the V1 vias with M1.
+  ``make changed-masks`` listed M1 as unchanged, but until release 1.7 it could not fail on a
+  changed metal or via layer.
 * B1's directed increment from ``toward_zero`` to ``out_value[30]`` is the block's second worst
   setup path, +39.7 ps.
 * The remaining limits of release 1.5 stand.
-
-Figures of the released levels
-------------------------------
-
-The README's table gives release 1.0's block and the production levels B0 and B1. The other
-released levels stay as released, and their figures are these, each from the run named in its
-column. In the release 1.5 run each was rebuilt with its committed views equal to those rebuilt.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Limit
-     - ``comal_mxu_dense``
-     - ``comal_mxu_lp``
-     - ``comal_mxu_1100``
-     - ``comal_mxu_a0``
-     - ``comal_mxu_a1``
-     - Check
-   * - Run
-     -
-     - release 1.1 run of ca7442b
-     - ``--record`` run on the layout of a3754e9
-     - release 1.3 run of c4b0e9c
-     - release 1.4 run of 5659233
-     - release 1.4 run of 5659233
-     -
-   * - Core clock ``clk``, setup, SS 0.63 V 100 C
-     - 1.111 ns (0.909 ns for the speed grade, A0 and A1), slack >= 0
-     - +141.5 ps ``func``, +5,547.3 ps ``shift``
-     - +37.0 ps ``func``, +5,403.7 ps ``shift``
-     - +46.3 ps ``func``, +5,549.8 ps ``shift``
-     - +45.3 ps ``func``, +5,496.0 ps ``shift``
-     - +45.3 ps ``func``, +5,484.9 ps ``shift``
-     - sign-off slack check
-   * - Fabric clock ``hclk``, setup
-     - 2.0 ns, slack >= 0
-     - +583.6 ps ``func``
-     - +403.7 ps ``func``
-     - +549.8 ps ``func``
-     - +496.0 ps ``func``
-     - +484.9 ps ``func``
-     - sign-off slack reports
-   * - Crossings between the clocks
-     - at most 1 ns (0.909 ns at 909 ps)
-     - +542.6 ps against the bound
-     - +587.3 ps against the bound
-     - +455.9 ps against the bound
-     - +452.7 ps against the bound
-     - +452.9 ps against the bound
-     - sign-off slack reports
-   * - Hold, fast corner, both modes
-     - slack >= 0 (at least 6 ps for A0 and A1)
-     - ``clk`` +5.8 ps, ``hclk`` +8.8 ps, ``hclk`` to ``clk`` in ``shift`` +4.0 ps
-     - ``clk`` +7.1 ps, ``hclk`` +8.2 ps
-     - ``clk`` +1.8 ps, ``hclk`` +5.3 ps
-     - ``clk`` +9.0 ps, ``hclk`` +8.8 ps
-     - ``clk`` +9.0 ps, ``hclk`` +9.3 ps
-     - sign-off slack reports
-   * - Core-domain clock skew, with the SRAM pins
-     - 80 ps
-     - 21.4 ps slow (16.1 ps in sign-off)
-     - 52.5 ps slow (34.6 ps in sign-off)
-     - 69.2 ps slow (42.3 ps in sign-off)
-     - 61.6 ps slow (47.1 ps in sign-off)
-     - 61.6 ps slow (47.0 ps in sign-off)
-     - ``make skew-check``; sign-off clocks check
-   * - Sustained MAC efficiency, M = 8, K = 1024
-     - at least 95%
-     - 96.76%
-     - 96.76%
-     - 96.76%
-     - 96.76%
-     - 96.76%
-     - bench run ``test=sustained``
-   * - Standard-cell power at full load, typical corner, sign-off groups
-     - at most 22.9 mW (low-power level), 29.6 mW (speed grade, A0 and A1)
-     - 25.32 mW
-     - 22.00 mW
-     - 26.50 mW
-     - 27.23 mW
-     - 27.23 mW
-     - sign-off goals check
-   * - Block power at full load, SRAM estimates included
-     - at most 63.0 mW (low-power level), 76.0 mW (speed grade, A0 and A1)
-     - 73.48 mW
-     - 59.85 mW
-     - 72.57 mW
-     - 73.30 mW
-     - 73.30 mW
-     - sign-off goals check
-   * - Idle block power with the SRAM views
-     - at most 4.0 mW (low-power level onwards)
-     - 31.35 mW
-     - 2.08 mW
-     - 2.24 mW
-     - 2.62 mW
-     - 2.63 mW
-     - ``make power-check``
-   * - Idle power
-     - at most 12% of full load
-     - 4.91% of 25.810 mW
-     - 4.66% of 22.485 mW
-     - 4.49% of 26.900 mW
-     - 5.81% of 27.398 mW
-     - 5.83% of 27.402 mW
-     - ``make power-check``
-   * - Half-load power, M = 4
-     - at most 60% of full load
-     - 55.76%
-     - 56.08%
-     - 56.06%
-     - 56.98%
-     - 56.99%
-     - ``make power-check``
-   * - Energy per MAC at full load, with the SRAM views and in standard cells
-     - none
-     - 1.606 pJ, 0.741 pJ
-     - 1.214 pJ, 0.645 pJ
-     - 1.195 pJ, 0.632 pJ
-     - 1.207 pJ, 0.643 pJ
-     - 1.207 pJ, 0.644 pJ
-     - ``make power-check``
-   * - Static IR drop, typical corner, fed over the M9 pins
-     - 3% per rail
-     - 2.44% VDD, 2.04% VSS
-     - 1.82% VDD, 1.52% VSS
-     - 2.22% VDD, 1.85% VSS
-     - 2.22% VDD, 1.86% VSS
-     - 2.22% VDD, 1.86% VSS
-     - sign-off ir check
-   * - Outline
-     - 1.5:1; die at most 17,000 um2
-     - 159.570 x 106.380 um, 16,975 um2, 65.0% at the floorplan
-     - the dense level's die, pins and macro places
-     - the dense level's die, pins and macro places
-     - the dense level's die, pins and macro places, 65.0% at the floorplan
-     - A0's outline, pins and pin order (sign-off frozen check)
-     - sign-off goals check; floorplan check
-   * - Placed cells
-     - about 50,000
-     - 53,090, cell area 7,498.1 um2
-     - 51,138, cell area 7,317.7 um2
-     - 50,259, cell area 7,232.4 um2
-     - 52,868 with 581 spares, cell area 7,464.4 um2
-     - A0's cells, none added, removed, moved or resized
-     - sign-off placement and frozen checks; ``make vt-check``
-   * - SLVT share
-     - at most 35% of cells
-     - 2.8%
-     - 3.5%
-     - 9.4%
-     - 11.1%
-     - 11.1%
-     - ``make vt-check``
-   * - Routing layers
-     - signals to M7, supply on M8 and M9
-     - M2 to M7; 0 router violations
-     - M2 to M7; 0 router violations
-     - M2 to M7; 0 router violations
-     - M2 to M7; 0 router violations
-     - M2 to M7; 117 nets routed again (the frozen check's count too), 0 router violations
-     - sign-off routing check
-   * - DRC and LVS
-     - no error class beyond a stock block's
-     - none beyond stock rules (36 of 176 windows); LVS passes
-     - none beyond stock rules (36 of 176 windows); LVS passes
-     - none beyond stock rules (36 of 176 windows); LVS passes
-     - none beyond stock rules (36 of 176 windows); LVS passes
-     - none beyond stock rules (36 of 176 windows); LVS passes
-     - sign-off drc and lvs checks
-   * - Masks changed against A0
-     - M8, M9 and their vias and every base layer kept (A1)
-     -
-     -
-     -
-     -
-     - M2 to M7 and V1 to V6; base layers, M1, V7, M8, V8 and M9 unchanged
-     - ``make changed-masks``; sign-off frozen check
 
 Release 1.5
 -----------

@@ -385,7 +385,9 @@ bursts.
 An enable follows the work pending in its group, never the current tile's M alone, because
 the rows, the RMW units and the drain still hold the previous tile's sums after the next tile
 has started (DR-3). The sequencer computes every enable one cycle early, and a register
-beside each gate holds it, so the gating check sees only a short path. The enable conditions
+beside each gate holds it, so the gating check sees only a short path from it. The raw ``rst_n``
+is ORed into every enable at the gate, so that the gates open at the first edge of a reset, and
+its path into the gates is timed as a port path of ``rst_n``. The enable conditions
 of each group are listed in the Comal-MXU microarchitecture. The SRAM clock pins are not
 gated, because macro power lies outside the two ratios and chip enables keep an idle SRAM
 quiet. Operand isolation needs no global signal, because a PE holds its multiplier inputs
@@ -424,7 +426,9 @@ Core-domain skew must stay within 80 ps, and the tree is built to this budget:
 
 Port budgets refer to the register nearest the mean arrival, which is why a port register must
 stay near the mean. The insertion delay costs no port budget for the same reason, but the chip
-sees it, as the Comal-MXU integration notes explain. In the layout run at commit 79c1c49, clk
+sees it, as the Comal-MXU integration notes explain. The exception is ``rst_n`` into the clock
+gates, whose clock arrives ahead of the registers by the delay of the subtrees below them, so
+that path keeps less of the budget than a path into a register (design review, DR-38). In the layout run at commit 79c1c49, clk
 reaches its 8,680 registers and 12 SRAM clock pins in 197.0 to 220.2 ps at the slow corner
 (mean 208.9 ps, skew 23.2 ps), and every port register lies within 12.0 ps of the mean. The skew
 is 13.5 ps at the typical corner and 13.2 ps at the fast corner. hclk has a tree of its own to
@@ -896,9 +900,11 @@ so a change that arrives after the base layers must be made in metal alone, with
 the layout already holds. Two levels serve this. ``comal_mxu_a0``, the base revision, is the speed
 grade with spare cells: its design file ``designs/comal_mxu_a0.json`` gives the speed grade's
 netlist byte for byte, which the netlist check compares, in the same die with the same pins, macro
-places, row bands, clocks, modes and constraints at 909 ps. ``comal_mxu_a1`` is a metal-only
-revision of it that adds a rounding mode. Its base layers equal the base revision's, and it is
-signed off at 909 ps with every target of the base revision.
+places, row bands, clocks, modes and constraints at 909 ps. ``comal_mxu_a1`` adds a rounding
+mode to it. It is laid out from its own netlist in A0's floorplan, with A0's pins and spare plan,
+and is signed off at 909 ps with every target of the base revision. The metal-only change below
+makes A1 from release 1.6's A0 instead, with A0's base layers, and runs at commit d9229f1, since
+its netlist patch fits only that A0's netlist.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1088,9 +1094,9 @@ through ``tests/rounding/rounding.hex``, which ``model/make_cases.py`` writes.
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-A1 is built from A0's final routed database, never from its own netlist, so its base layers,
-clock tree, ports, pins, pin order and outline are A0's, and so are the supply layers M8 and M9
-with their vias. No tool computes the patch. A0's and A1's synthesized netlists differ in the
+At commit d9229f1, A1 is built from A0's final routed database, never from its own netlist, so
+its base layers, clock tree, ports, pins, pin order and outline are A0's, and so are the supply
+layers M8 and M9 with their vias. No tool computes the patch. A0's and A1's synthesized netlists differ in the
 twelve new registers and in the cones of ``u_regs.hrdata[0]`` and the drain's ``out_value``, and
 ``eco/comal_mxu_a1.tcl`` maps those cones onto spare cells by hand: it names each spare that it
 uses and each connection that it makes or breaks, finds every existing signal from a named port,
@@ -1284,16 +1290,19 @@ buffers whose loads lie on a path that the removal left under the floor, each at
 most 10% of the hold buffers may stand on paths that keep 6 ps of hold without any hold buffer at
 the final extraction (``scripts/hold_buffers.tcl`` with ``HOLD_MARGIN=6``).
 
-Metal-only revision B1
-----------------------
+Revision B1
+-----------
 
-``comal_mxu_b1`` is a metal-only revision of B0 that adds the two directed roundings, down
-(toward minus infinity) and up (toward plus infinity), beside B0's rounding to nearest and toward
-zero. The production die's software runtime maps the host's IEEE 754 rounding direction onto the
-conversion to FP32, and so needs all four. Its RTL is B0's sources with the patch
+``comal_mxu_b1`` is a revision of B0 that adds the two directed roundings, down (toward minus
+infinity) and up (toward plus infinity), beside B0's rounding to nearest and toward zero. It is
+laid out from its own netlist in B0's floorplan, with B0's settings, pins and spare plan. Its
+metal-only change of release 1.6's B0, with 58 of B0's spares and new wiring on M2 to M5 alone,
+runs at commit d9229f1, since its netlist patch reads that B0's nets by name. The production die's
+software runtime maps the host's IEEE 754 rounding direction onto the conversion to FP32, and so
+needs all four. Its RTL is B0's sources with the patch
 ``eco/comal_mxu_b1.patch``, which make applies to a copy of A1's patched sources in
-``build/comal_mxu_b1/source`` that ``designs/comal_mxu_b1.json`` lists. B0's sources and netlist
-and those of the earlier levels stay as they are.
+``build/comal_mxu_b1/source`` that ``designs/comal_mxu_b1.json`` lists. The patch changes none of
+B0's sources or those of the earlier levels.
 
 Directed rounding
 ~~~~~~~~~~~~~~~~~
@@ -1457,7 +1466,8 @@ estimate.
      - Two stages, align and add, then normalize, round, saturate and flush. The chunk-start
        select and the hold sit in the first stage.
    * - Gate enables
-     - Computed one cycle early by the sequencer and registered beside each gate.
+     - Computed one cycle early by the sequencer and registered beside each gate, with the raw
+       ``rst_n`` ORed in at the gate.
    * - Row drains into the RMW units
      - One arbiter per unit, with a two-entry buffer per row. ``sum_ready`` comes from a
        register.

@@ -469,3 +469,36 @@ decided something.
      - 0 beyond stock rules
      - 7,259.9 (B0, B1)
      - signoff_release_1_6.rst
+   * - reset changes, first rebuild of the eight levels
+     - 8a9ff21
+     - 5
+     - routed on six levels; A1's and B1's netlist patches stopped; pins of 1.0 and the dense level moved
+     - +35.2 (A0, ECO stage)
+     - 0
+     - +7.8 (A0, ECO stage)
+     - 1 (dense, A0), passed to detailed routing
+     - 0
+     -
+     - reset_changes.rst
+   * - speed grade rebuilt, router's own extraction
+     - 5013822
+     - 5
+     - routed, GDS, views; sign-off hold failed, -0.27 ps at the fast corner
+     -
+     - 0
+     - -0.27 (sign-off)
+     - 1, passed to detailed routing
+     - 0 beyond stock rules
+     -
+     - reset_changes.rst
+   * - reset changes, eight levels laid out again with released pins and enable registers beside their gates
+     - b8a8778
+     - 5
+     - routed, GDS, views; SIGNOFF PASS on each (``--record``)
+     - +147.7 (1.0), +144.9 (dense), +31.3 (low-power), +46.7 (speed grade), +45.2 (A0), +42.3 (A1), +28.9 (B0), +49.7 (B1)
+     - 0
+     - +8.75 (1.0), +6.97 (dense), +6.58 (low-power), +1.77 (speed grade), +6.51 (A0), +9.02 (A1), +6.36 (B0), +6.16 (B1)
+     - 0, 1 (speed grade) and 4 (A1) passed to detailed routing
+     - 0 beyond stock rules
+     - 7,540.4 (1.0), 7,521.2 (dense), 7,359.6 (low-power), 7,233.6 (speed grade), 7,408.9 (A0), 7,477.7 (A1), 7,296.9 (B0), 7,319.5 (B1)
+     - reset_changes.rst, signoff.csv

@@ -2,7 +2,7 @@ Metal-only revision B1: layout of comal_mxu_b1
 ==============================================
 
 The metal-only revision ``comal_mxu_b1`` adds the register ``DIRECTED`` and two directed roundings
-to B0 (specification, "Metal-only revision B1"). Its netlist patch ``eco/comal_mxu_b1.tcl`` joins
+to B0 (specification, "Revision B1"). Its netlist patch ``eco/comal_mxu_b1.tcl`` joins
 B0's spare cells on B0's final routed database, a scratch session routes only what the change
 needs, and the wiring is spliced into B0's layout. No cell is added, removed, moved or resized.
 Every layout stage ran with 8 threads.
