@@ -2,7 +2,7 @@ Comal-MXU integration notes
 ===========================
 
 Comal-MXU is delivered as one flat ASAP7 hard macro, ``comal_mxu``. It holds an array of 8 x 5
-processing elements, eight SRAM macros and about 52,600 placed cells, and runs its core on
+processing elements, eight SRAM macros and about 53,400 placed cells, and runs its core on
 ``clk`` at 900 MHz and its AHB-Lite slave on ``hclk`` at 500 MHz. The test chip carries one
 instance.
 
@@ -10,10 +10,10 @@ The block comes in two layouts of the same netlist, ports and constraints. Relea
 (``comal_mxu``, die 174.528 x 116.370 um) is the one for the test chip, and the dense level
 (``comal_mxu_dense``, die 159.570 x 106.380 um) is the one for the production die. Both views
 describe a cell named ``comal_mxu``, so a chip reads one set or the other. The sections below
-describe release 1.0. The section "Dense level" gives what differs for the dense level. Unless a
-figure names another run, a release 1.0 figure comes from the layout run at commit 79c1c49,
-which later runs rebuilt unchanged up to release 1.0, and the checks made on that layout. Two
-more layouts for the production die share the dense level's die and pins: the low-power level
+describe release 1.0. The section "Dense level" gives what differs for the dense level. Every
+level was laid out again for release 1.7, with the pins, die and macro places of its earlier
+views. Unless a figure names another run, a release 1.0 figure comes from the layout of release
+1.7 (commit b0a5091) and the checks made on that layout. Two more layouts for the production die share the dense level's die and pins: the low-power level
 (``comal_mxu_lp``) and its speed grade at 1.1 GHz (``comal_mxu_1100``), each in a section of its
 own below.
 
@@ -136,28 +136,28 @@ block is limited to 80 ps.
      - hclk mean arrival
      - Pin capacitance of ``clk`` and ``hclk``
    * - slow (SS, 0.63 V, 100 C)
-     - 197.0 to 220.2 ps
-     - 208.9 ps
-     - 23.2 ps
-     - 64.9 ps
+     - 194.2 to 219.8 ps
+     - 207.5 ps
+     - 25.6 ps
+     - 65.2 ps
      - 1.162 fF
    * - typical (TT, 0.70 V, 25 C)
-     - 147.7 to 161.2 ps
-     - 154.4 ps
-     - 13.5 ps
+     - 143.6 to 163.0 ps
+     - 152.4 ps
+     - 19.3 ps
      - 48.3 ps
      - 1.252 fF
    * - fast (FF, 0.77 V, 0 C)
-     - 118.5 to 131.8 ps
-     - 123.7 ps
-     - 13.2 ps
-     - 38.9 ps
+     - 114.4 to 131.8 ps
+     - 121.2 ps
+     - 17.3 ps
+     - 38.7 ps
      - 1.392 fF
 
-The clk figures come from the skew check of the layout run at commit 79c1c49, over 8,680
-register clock pins and 12 SRAM clock pins with the extracted parasitics of each corner. The
-hclk figures are the mean arrival at the ``u_regs`` registers in the timing sign-off run at
-commit 79c1c49. The pin capacitances are those of the block's Liberty view at each corner.
+The clock figures come from the skew check of the release 1.7 layout with the extracted
+parasitics of each corner, over 8,680 register clock pins and 12 SRAM clock pins for clk and over
+the fabric registers for hclk. The pin capacitances are those of the block's Liberty view at each
+corner.
 
 Resets
 ------
@@ -240,12 +240,12 @@ every output.
 
 Every port delay refers to the clock edge at one register of the block, the register whose
 clock arrives nearest the mean arrival of its clock, and not to the edge at the clock pin. The
-SDC views name these registers (``u_array.g_row[3].g_column[4].u_pe.even_value[10]`` for clk and
-``u_regs.hrdata[10]`` for hclk). The registers at the ports lie within 12.0 ps of the mean at the
-slow corner.
+SDC views name these registers (``u_array.g_row[2].g_column[0].u_pe.east_chunk_last`` for clk and
+``u_regs.core_flush_acknowledge`` for hclk). The registers at the ports lie within 11.5 ps of the
+mean at the slow corner.
 
 This means that the budget starts at the clock pin's edge plus the block's mean
-insertion delay, 208.9 ps for clk at the slow corner. Clock the chip registers that launch into
+insertion delay, 207.5 ps for clk at the slow corner. Clock the chip registers that launch into
 and capture from these ports at that time, and the budgets above hold as they stand. If they
 are clocked at the pin's edge instead, an input path gains the insertion delay for setup and
 loses it for hold, and an output path loses it for setup. Timing the block through its Liberty
@@ -288,8 +288,8 @@ chain delivers each bit at ``scan_out`` inverted.
      - 165
      - yes
 
-The 8,845 scan flops therefore load in 579 shift cycles. These are the chains of the layout run
-at commit 79c1c49, and a shift simulation through all 16 of them passed in its checks.
+The 8,845 scan flops therefore load in 579 shift cycles. These are the chains of the release 1.7
+layout, and a shift simulation through all 16 of them passed in its checks.
 
 The test controls work as follows:
 
@@ -304,16 +304,16 @@ The test controls work as follows:
 The shift constraints take both clocks from that one tester clock, in phase, so the paths
 between clk and hclk are timed as single-cycle paths at 10 ns, hold included. In ``func`` the
 same paths are asynchronous, bounded by a 1 ns maximum delay and without a hold check. At the
-slow corner hclk reaches its registers about 145 ps before clk reaches its own, so the paths
-from hclk into clk needed hold repair. The ECO stage of the layout run at commit 79c1c49
-repaired 89.4 ps of shift-mode hold misses there with 220 buffers. The constraints take the
+slow corner hclk reaches its registers about 140 ps before clk reaches its own, so the paths
+from hclk into clk needed hold repair. The ECO stage of the release 1.7 layout repaired 100.5 ps
+of shift-mode hold misses there with 250 buffers. The constraints take the
 edges at the two clock pins to be simultaneous, so any skew between them at the pins is not
 covered.
 
 ``scan_en`` is an ordinary timed input in ``shift``, with 4 ns (40% of the period) against clk.
 Its tree to every scan flop and clock gate and the capture that follows the last shift are
 therefore timed, at the shift period only. Capture at the functional clock rate is not
-constrained. ``scan_en`` presents 2.70 fF at the slow corner.
+constrained. ``scan_en`` presents 2.88 fF at the slow corner.
 
 Supply
 ------
@@ -329,8 +329,8 @@ the drops of the levels add, because the chip's drop down to these pins comes on
 block's. The chip's IR-drop limit must therefore be shared out between the levels, with 3% of it
 given to the block.
 
-Fed over every M9 pin shape, the sign-off run at commit 9ebb427 measured 2.10% (14.7 mV) on
-VDD and 1.98% on VSS, at 73.3 mW for the block. That power counts the SRAMs twice, once as
+Fed over every M9 pin shape, the sign-off run of the release 1.7 layout measured 2.10% (14.7 mV)
+on VDD and 1.98% on VSS, at 73.5 mW for the block. That power counts the SRAMs twice, once as
 their Liberty views' own power (30.1 mW) and again as the specification's estimate of 2.0 mW per
 256x64 and 2.5 mW per 128x64 (18.0 mW). Sign-off judges this figure, so it is the upper of the
 two SRAM powers below.
@@ -364,8 +364,8 @@ pins along their length.
      - not measured
    * - release 1.0
      - eight bumps per rail, 16 um pads 52 um apart for each rail
-     - 4.77% / 3.91%
-     - 1.82% / 1.73%
+     - 4.79% / 3.92%
+     - 1.83% / 1.66%
    * - dense
      - every M9 pin, along its length
      - 2.44% / 2.04%
@@ -373,7 +373,7 @@ pins along their length.
    * - dense
      - eight bumps per rail, as above
      - 4.58% / 3.66%
-     - 1.86% / 1.59%
+     - 1.88% / 1.63%
    * - dense
      - a bump on every M9 strap every 58.2 um, 16 bumps per rail in a 21.4 x 29.1 um
        checkerboard, each pad joined to its strap over 14 um
@@ -381,12 +381,14 @@ pins along their length.
      - not measured
 
 The drop above the bumps (bump, pad via, package and your own grid) comes on top of these
-figures, and the run record "IR drop fed from bumps" gives the runs and how the bumps were placed.
+figures. They come from the sign-off command's ir check on the release 1.7 layouts, fed as
+``scripts/ir_probe.py`` places the bumps, and the run record "IR drop fed from bumps" describes
+the method.
 
 With the clock running and no tile queued, standard-cell power must be at most 12% of full
 load, and a half-row tile (M = 4) must draw at most 60% of it. At the typical corner the
-power check on the layout of commit 9ebb427 measured 25.61 mW of standard-cell power at full
-load, 55.74% of it at half load and 4.46% at idle. The chip does not need to stop ``clk`` to reach the idle
+power check on the release 1.7 layout measured 25.75 mW of standard-cell power at full
+load, 55.96% of it at half load and 4.72% at idle. The chip does not need to stop ``clk`` to reach the idle
 figure.
 
 SRAMs in the GDS
@@ -394,7 +396,7 @@ SRAMs in the GDS
 
 The GDS holds the routed block as the cell ``comal_mxu``. It contains every wire and via of the
 routed database, the pin shapes and labels of every port, the die outline on layer 235/0, and
-the layouts of the 126 standard cells that the block uses, merged from the kit's LVT and SLVT
+the layouts of the 142 standard cells that the block uses, merged from the kit's LVT and SLVT
 cell libraries.
 
 The kit ships no layout for either SRAM. The GDS therefore places ``fakeram_256x64`` and
@@ -458,8 +460,8 @@ Dense level
 The dense level, ``comal_mxu_dense``, is the same netlist in a smaller outline, for the
 production die. Its ports, pin edges, port budgets, modes, scan chains, reset behaviour and
 register map are release 1.0's, and so are the arrangement and orientation of the SRAMs. What
-differs is below. Its figures come from its layout at commit 8e442ef, which later runs rebuilt
-unchanged, and from the checks made on that layout. Its views in ``views/`` are named
+differs is below. Its figures come from its layout of release 1.7 and from the checks made on
+that layout. Its views in ``views/`` are named
 ``comal_mxu_dense.lef``, ``comal_mxu_dense_slow.lib`` and so on, and describe the cell
 ``comal_mxu``.
 
@@ -531,29 +533,29 @@ include the wire from the pin to the first buffer, from the Liberty views.
      - hclk mean
      - Pin capacitance of ``clk`` and ``hclk``
    * - slow
-     - 217.2 to 238.5 ps
-     - 230.5 ps
-     - 21.4 ps
-     - 230.0 ps
-     - 7.580, 0.844 fF
+     - 217.3 to 237.7 ps
+     - 227.7 ps
+     - 20.4 ps
+     - 234.9 ps
+     - 5.969, 0.867 fF
    * - typical
-     - 160.6 to 176.6 ps
-     - 169.4 ps
-     - 16.0 ps
-     - 169.7 ps
-     - 7.670, 0.874 fF
+     - 159.2 to 175.5 ps
+     - 167.1 ps
+     - 16.3 ps
+     - 173.3 ps
+     - 6.060, 0.896 fF
    * - fast
-     - 128.3 to 142.6 ps
-     - 134.8 ps
-     - 14.2 ps
-     - 134.0 ps
-     - 7.810, 0.920 fF
+     - 126.0 to 142.4 ps
+     - 132.9 ps
+     - 16.4 ps
+     - 137.1 ps
+     - 6.199, 0.943 fF
 
 The port budgets are release 1.0's. The SDC views refer the clk ports to
-``u_array.g_row[2].g_column[0].u_pe.east_data[0]`` and the hclk ports to
-``u_regs.queue_entries[0]``. The AHB arcs below move the most against release 1.0. Close your
+``u_array.g_row[0].g_column[3].u_pe.odd_value[0]`` and the hclk ports to
+``u_regs.queue_entries[10]``. The AHB arcs below move the most against release 1.0. Close your
 AHB master's hold against the dense views, not against release 1.0's: the hold that the block
-needs at its AHB inputs rises by about 150 ps at the slow corner and 90 ps at the fast corner.
+needs at its AHB inputs rises by about 160 ps at the slow corner and 95 ps at the fast corner.
 
 .. list-table:: Arcs of the Liberty views (ps), read by ``scripts/read_views.tcl``
    :header-rows: 1
@@ -564,46 +566,46 @@ needs at its AHB inputs rises by about 150 ps at the slow corner and 90 ps at th
      - Dense slow
      - Dense fast
    * - ``hready`` hold
-     - -7.42
-     - 1.97
-     - 144.75
-     - 90.72
+     - -7.04
+     - 1.86
+     - 153.84
+     - 97.19
    * - ``haddr[2]`` hold
-     - 4.77
-     - 8.34
-     - 165.53
-     - 100.71
+     - 4.43
+     - 8.14
+     - 165.08
+     - 102.59
    * - ``haddr[2]`` setup
-     - 124.65
-     - 65.91
-     - 6.95
-     - -6.11
+     - 126.07
+     - 66.72
+     - 16.45
+     - -2.28
    * - ``hclk`` to ``hrdata[0]``
-     - 149.58
-     - 82.13
-     - 409.81
-     - 223.12
+     - 149.23
+     - 81.95
+     - 419.30
+     - 229.02
    * - ``clk`` to ``res_valid``
-     - 262.07
-     - 145.28
-     - 432.55
-     - 245.31
+     - 263.17
+     - 145.77
+     - 457.93
+     - 257.71
    * - ``fill_data[0]`` hold
-     - 69.48
-     - 49.11
-     - 109.14
-     - 78.28
+     - 75.39
+     - 52.21
+     - 122.94
+     - 86.27
 
 Part of every difference is the wires, which the release 1.0 views leave out (section "Timing
 and power views"). With the budgets of 1,000 ps on each AHB port, ``hrdata`` still leaves the
-chip 1,590 of the 2,000 ps at the slow corner, and ``haddr[2]`` leaves it 1,993 ps.
+chip 1,581 of the 2,000 ps at the slow corner, and ``haddr[2]`` leaves it 1,984 ps.
 
-Read as chip integration reads them, with the hand-off SPEF, the dense level gives 134.6 ps of
-worst setup slack in ``func`` at the slow corner, where sign-off reads 141.5 ps. The 6.9 ps come
+Read as chip integration reads them, with the hand-off SPEF, the dense level gives 138.6 ps of
+worst setup slack in ``func`` at the slow corner, where sign-off reads 144.9 ps. The 6.3 ps come
 from the parasitics alone, as for release 1.0: read with sign-off's SPEF, the SDC view gives
-141.5 ps of setup and 17.6 ps of hold slack, sign-off's figures.
+144.9 ps of setup and 13.4 ps of hold slack, sign-off's figures.
 
-Fed over every M9 pin shape, the dense level drops 2.44% (17.0 mV) on VDD and 2.04% on VSS,
+Fed over every M9 pin shape, the dense level drops 2.44% (17.1 mV) on VDD and 2.04% on VSS,
 against 2.10% and 1.98% for release 1.0, since the same current comes from 16% less area. Fed
 from bumps it needs a denser feed than release 1.0, as the section "Supply" explains.
 
@@ -617,7 +619,7 @@ every signal pin stands where the dense level's LEF view has it, on the same lay
 same shape. It can therefore take the dense level's place on a die with no change to the chip's
 routing to its pins. Its views in ``views/`` are named ``comal_mxu_lp.lef``,
 ``comal_mxu_lp_slow.lib`` and so on, and describe the cell ``comal_mxu``. Its figures come from its
-layout at commit a3754e9.
+layout of release 1.7.
 
 Its clocks differ from the dense level's in two ways. The SRAM clock pins are gated, each behind
 its own gate and a buffer beside the macro, and they are clocked ahead of the registers, so that
@@ -636,33 +638,33 @@ parasitics of each corner, and count the SRAM pins.
      - clk skew with the SRAM pins
      - hclk mean
    * - slow
-     - 255.5 to 288.3 ps
-     - 235.8 to 253.0 ps
-     - 270.4 ps
-     - 52.5 ps
-     - 278.8 ps
+     - 265.3 to 307.2 ps
+     - 248.4 to 260.7 ps
+     - 282.6 ps
+     - 58.8 ps
+     - 302.9 ps
    * - typical
-     - 186.9 to 215.4 ps
-     - 169.3 to 182.7 ps
-     - 198.4 ps
-     - 46.1 ps
-     - 205.9 ps
+     - 195.0 to 229.6 ps
+     - 180.4 to 189.9 ps
+     - 209.2 ps
+     - 49.2 ps
+     - 223.7 ps
    * - fast
-     - 148.3 to 174.6 ps
-     - 131.3 to 143.7 ps
-     - 157.9 ps
-     - 43.4 ps
-     - 162.6 ps
+     - 154.7 to 187.4 ps
+     - 140.2 to 149.2 ps
+     - 167.8 ps
+     - 47.2 ps
+     - 176.6 ps
 
-The pin capacitance of ``clk`` is 7.948, 8.038 and 8.178 fF at the slow, typical and fast
-corners, and that of ``hclk`` 0.778, 0.807 and 0.853 fF.
+The pin capacitance of ``clk`` is 7.487, 7.577 and 7.717 fF at the slow, typical and fast
+corners, and that of ``hclk`` 0.754, 0.784 and 0.830 fF.
 
 The fabric clock's tree is built to the core clock's mean insertion delay, as on the dense level.
 The port budgets are the dense level's.
 
 The arcs below move the most against the dense level. Close your AHB master's hold against
 the low-power level's views when you place this level: the hold that the block needs at its AHB
-inputs rises by up to about 45 ps at the slow corner and 30 ps at the fast corner against the
+inputs rises by up to about 75 ps at the slow corner and 40 ps at the fast corner against the
 dense level's.
 
 .. list-table:: Arcs of the Liberty views (ps), read by ``scripts/read_views.tcl``
@@ -674,43 +676,43 @@ dense level's.
      - Low-power slow
      - Low-power fast
    * - ``hready`` hold
-     - 144.75
-     - 90.72
-     - 170.69
-     - 107.77
+     - 153.84
+     - 97.19
+     - 209.85
+     - 129.51
    * - ``haddr[2]`` hold
-     - 165.53
-     - 100.71
-     - 211.92
-     - 128.95
+     - 165.08
+     - 102.59
+     - 239.72
+     - 144.75
    * - ``haddr[2]`` setup
-     - 6.95
-     - -6.11
-     - -19.89
-     - -22.89
+     - 16.45
+     - -2.28
+     - -30.96
+     - -29.67
    * - ``hclk`` to ``hrdata[0]``
-     - 409.81
-     - 223.12
-     - 455.94
-     - 250.62
+     - 419.30
+     - 229.02
+     - 440.63
+     - 245.23
    * - ``clk`` to ``res_valid``
-     - 432.55
-     - 245.31
-     - 452.64
-     - 250.97
+     - 457.93
+     - 257.71
+     - 457.16
+     - 258.78
    * - ``fill_data[0]`` hold
-     - 109.14
-     - 78.28
-     - 123.19
-     - 87.17
+     - 122.94
+     - 86.27
+     - 150.10
+     - 107.13
 
-With the budgets of 1,000 ps on each AHB port, ``hrdata`` leaves the chip 1,544 of the 2,000 ps at
+With the budgets of 1,000 ps on each AHB port, ``hrdata`` leaves the chip 1,559 of the 2,000 ps at
 the slow corner. Read as chip integration reads them, with the hand-off SPEF, the views give
-27.9 ps of worst setup slack in ``func`` at the slow corner and 6.4 ps of hold slack at the fast
+20.5 ps of worst setup slack in ``func`` at the slow corner and 6.9 ps of hold slack at the fast
 corner.
 
 The sustained workload draws the following at each corner (``make LEVEL=comal_mxu_lp
-corner-power`` on its layout). The SRAM figures come from the kit's typical SRAM views at every
+corner-power`` on its layout of release 1.7). The SRAM figures come from the kit's typical SRAM views at every
 corner, which charge every clock edge whatever the enables, so the SRAM gates save more in these
 figures than they would with a compiled SRAM that gates its own clock.
 
@@ -724,37 +726,38 @@ figures than they would with a compiled SRAM that gates its own clock.
      - SRAMs, total
      - Block
    * - slow
-     - 0.566
-     - 18.93
+     - 0.577
+     - 19.17
      - 1.031
      - 19.81
-     - 38.75
+     - 38.99
    * - typical
-     - 0.060
-     - 22.49
+     - 0.061
+     - 22.69
      - 1.031
      - 19.81
-     - 42.30
+     - 42.50
    * - fast
-     - 0.033
-     - 29.59
+     - 0.034
+     - 29.99
      - 1.031
      - 19.81
-     - 49.40
+     - 49.80
 
-With nothing queued and the clock running, the block draws 2.08 mW at the typical corner, 1.03
+With nothing queued and the clock running, the block draws 2.14 mW at the typical corner, 1.03
 mW of it SRAM leakage (the power check's idle run).
 
 The grid is the dense level's. Fed over every M9 pin shape, the low-power level drops less than
-the dense level, since it draws less (the sign-off ir check of the layout of a3754e9, figures in
-the README). Fed from bumps, with the base feed of eight bumps per rail about 52 um apart, it drops
-3.45% on VDD and 2.76% on VSS at the SRAM power that sign-off counts, and 1.73% and 1.46% at the
-specification's SRAM power alone (run record "IR drop fed from bumps"). At the SRAM power that
+the dense level, since it draws less (the sign-off ir check of its release 1.7 layout, figures
+below). Fed from bumps, with the base feed of eight bumps per rail about 52 um apart, it drops
+3.46% on VDD and 2.76% on VSS at the SRAM power that sign-off counts, and 1.80% and 1.65% at the
+specification's SRAM power alone (``scripts/ir_probe.py`` with the sign-off command's ir check on
+the release 1.7 layout, as the run record "IR drop fed from bumps" describes). At the SRAM power that
 sign-off counts, the base feed is therefore not enough, as for the dense level. A bump column on every M9 pair, pads 21.4 um apart
 in x and 29.1 um in y with eight feed points under each, gives 2.24% on VDD and 2.07% on VSS at
 that power, within 3%. This is the feed that the dense level needs too, and the low-power level's
 lower current leaves it 0.75 points more margin. A chip that feeds the M9 pins along their length
-gets 1.82% on VDD and 1.52% on VSS.
+gets 1.82% on VDD and 1.53% on VSS.
 
 Speed grade
 -----------
@@ -765,8 +768,7 @@ ports, modes, scan chains, reset behaviour and register map, and every signal pi
 the dense and low-power levels' LEF views have it, on the same layer and with the same shape, so
 a chip can take any of the three in one place. Its views in ``views/`` are named
 ``comal_mxu_1100.lef``, ``comal_mxu_1100_slow.lib`` and so on, and describe the cell
-``comal_mxu``. Its figures come from its layout of commit 77aec55, which later commits build
-unchanged.
+``comal_mxu``. Its figures come from its layout of release 1.7.
 
 Run ``clk`` at 909 ps and ``hclk`` at 2,000 ps. The port budgets outside the block are the other
 levels' in picoseconds (400 ps on the fill inputs and ``res_ready``, 445 ps on ``fill_ready`` and
@@ -789,31 +791,32 @@ count the SRAM pins.
      - clk skew with the SRAM pins
      - hclk mean
    * - slow
-     - 246.2 to 287.7 ps
-     - 218.5 to 242.0 ps
-     - 263.3 ps
-     - 69.2 ps
-     - 280.9 ps
+     - 255.2 to 295.9 ps
+     - 233.5 to 248.8 ps
+     - 272.6 ps
+     - 62.4 ps
+     - 279.0 ps
    * - typical
-     - 177.3 to 212.9 ps
-     - 157.3 to 175.8 ps
-     - 192.4 ps
-     - 55.6 ps
-     - 207.0 ps
+     - 186.2 to 222.5 ps
+     - 168.4 to 179.7 ps
+     - 200.6 ps
+     - 54.1 ps
+     - 206.2 ps
    * - fast
-     - 138.9 to 171.4 ps
-     - 122.3 to 138.2 ps
-     - 152.9 ps
-     - 49.1 ps
-     - 163.4 ps
+     - 146.6 to 182.0 ps
+     - 131.5 to 140.6 ps
+     - 160.5 ps
+     - 50.5 ps
+     - 163.1 ps
 
-The pin capacitance of ``clk`` is 7.168, 7.258 and 7.398 fF at the slow, typical and fast
-corners, and that of ``hclk`` 0.811, 0.840 and 0.888 fF.
+The pin capacitance of ``clk`` is 7.286, 7.377 and 7.516 fF at the slow, typical and fast
+corners, and that of ``hclk`` 0.775, 0.804 and 0.850 fF.
 
 The arcs below move the most against the low-power level. The block needs more hold at its fill
-inputs, about 56 ps more at the slow corner and 28 ps at the fast corner, so close the fill
-source's hold against these views. The AHB inputs need up to 28 ps more setup and up to 28 ps
-more hold at the slow corner, and the clock-to-output arcs are about 40 ps shorter.
+inputs, about 48 ps more at the slow corner and 20 ps at the fast corner, so close the fill
+source's hold against these views. The AHB inputs need up to 41 ps more setup and up to 28 ps
+less hold at the slow corner. ``clk`` to ``res_valid`` is 26 ps shorter and ``hclk`` to
+``hrdata[0]`` 26 ps longer.
 
 .. list-table:: Arcs of the Liberty views (ps), read by ``scripts/read_views.tcl``
    :header-rows: 1
@@ -824,41 +827,41 @@ more hold at the slow corner, and the clock-to-output arcs are about 40 ps short
      - Speed grade slow
      - Speed grade fast
    * - ``fill_data[0]`` hold
-     - 123.19
-     - 87.17
-     - 179.25
-     - 115.12
+     - 150.10
+     - 107.13
+     - 198.27
+     - 126.67
    * - ``hready`` hold
-     - 170.69
-     - 107.77
-     - 199.01
-     - 123.11
+     - 209.85
+     - 129.51
+     - 201.19
+     - 123.51
    * - ``haddr[2]`` hold
-     - 211.92
-     - 128.95
-     - 222.91
-     - 134.22
+     - 239.72
+     - 144.75
+     - 211.87
+     - 130.78
    * - ``haddr[2]`` setup
-     - -19.89
-     - -22.89
-     - 8.02
-     - -7.90
+     - -30.96
+     - -29.67
+     - 9.83
+     - -7.38
    * - ``hclk`` to ``hrdata[0]``
-     - 455.94
-     - 250.62
-     - 410.86
-     - 230.30
+     - 440.63
+     - 245.23
+     - 466.83
+     - 255.70
    * - ``clk`` to ``res_valid``
-     - 452.64
-     - 250.97
-     - 412.81
-     - 227.32
+     - 457.16
+     - 258.78
+     - 431.01
+     - 247.98
 
-Read as chip integration reads them, with the hand-off SPEF, the views give 36.1 ps of worst
-setup slack in ``func`` at the slow corner and 3.9 ps of hold slack at the fast corner.
+Read as chip integration reads them, with the hand-off SPEF, the views give 46.7 ps of worst
+setup slack in ``func`` at the slow corner and 1.8 ps of hold slack at the fast corner.
 
 The sustained workload draws the following at each corner (``make LEVEL=comal_mxu_1100
-corner-power`` on its layout), with the SRAM figures from the kit's typical SRAM views as for the
+corner-power`` on its layout of release 1.7), with the SRAM figures from the kit's typical SRAM views as for the
 low-power level.
 
 .. list-table:: Power of the sustained workload (mW), speed grade
@@ -871,56 +874,62 @@ low-power level.
      - SRAMs, total
      - Block
    * - slow
-     - 0.658
-     - 22.70
+     - 0.668
+     - 22.76
      - 1.031
      - 23.99
-     - 46.68
+     - 46.74
    * - typical
-     - 0.076
-     - 26.90
+     - 0.078
+     - 26.95
      - 1.031
      - 23.99
-     - 50.89
+     - 50.93
    * - fast
-     - 0.044
-     - 35.38
+     - 0.045
+     - 35.50
      - 1.031
      - 23.99
-     - 59.36
+     - 59.49
 
-With nothing queued and the clock running, the block draws 2.24 mW at the typical corner, 1.03
+With nothing queued and the clock running, the block draws 2.30 mW at the typical corner, 1.03
 mW of it SRAM leakage (the power check's idle run).
 
 The grid is the low-power level's. Fed from bumps, the speed grade needs more than the base feed
-of eight bumps per rail about 52 um apart: that drops 4.20% on VDD and 3.35% on VSS at the SRAM
-power that sign-off counts (2.30% and 1.72% at the specification's SRAM power at 1.1 GHz alone).
+of eight bumps per rail about 52 um apart: that drops 4.21% on VDD and 3.35% on VSS at the SRAM
+power that sign-off counts (2.25% and 1.95% at the specification's SRAM power at 1.1 GHz alone).
 Feed it with a bump column on every M9 pair, pads 21.4 um apart in x and 29.1 um in y with eight
-feed points under each, which gives 2.73% on VDD and 2.51% on VSS at that power, or more densely,
-since that leaves only 0.27 points of margin (run record "IR drop fed from bumps"). A chip that
-feeds the M9 pins along their length gets 2.22% on VDD and 1.85% on VSS.
+feed points under each, which gives 2.73% on VDD and 2.52% on VSS at that power, or more densely,
+since that leaves only 0.27 points of margin (``scripts/ir_probe.py`` on the release 1.7 layout,
+as the run record "IR drop fed from bumps" describes). A chip that feeds the M9 pins along their
+length gets 2.22% on VDD and 1.86% on VSS.
 
 Mask revisions
 --------------
 
-The base revision ``comal_mxu_a0`` is the speed grade with 581 spare cells, and the metal-only
-revision ``comal_mxu_a1`` is A0 with a rounding mode made from some of those spares. Both have
-the speed grade's die, core, macro places, ports, pins (in place, layer and shape), modes, scan
-chains and constraints, and run ``clk`` at 909 ps and ``hclk`` at 2,000 ps with the speed grade's
-port budgets. A1's base layers (devices, gates and contacts) and its M1, M8, M9, V7 and V8 equal
-A0's, so a die can move from A0 to A1 with new masks for M2 to M7 and V1 to V6 alone. Their views
-in ``views/`` are ``comal_mxu_a0.lef``, ``comal_mxu_a0_slow.lib`` and so on, and
-``comal_mxu_a1.lef``, ``comal_mxu_a1_slow.lib`` and so on. Both describe the cell ``comal_mxu``,
-so a chip instantiates either under one name. Their SPEF views are extracted as sign-off extracts
-them, so they read the worst setup path as sign-off does, where the speed grade's read it 10 ps
-worse.
+The base revision ``comal_mxu_a0`` is the speed grade with 581 spare cells, and the revision
+``comal_mxu_a1`` is A0 with a rounding mode. A1 is laid out from its own synthesized netlist in
+A0's floorplan, with A0's settings, pins and spare plan. Both have the speed grade's die, core,
+macro places, ports, pins (in place, layer and shape), modes and constraints, and run ``clk`` at
+909 ps and ``hclk`` at 2,000 ps with the speed grade's port budgets. A1's base layers (devices,
+gates and contacts) and every metal layer differ from A0's, so a die that moves from A0 to A1
+needs a full mask set. A1 as a metal-only change exists only for release 1.6's A0, at commit
+d9229f1. Each level stitches its own 16 scan chains, with the spare flops, so A0 loads in 582
+shift cycles and A1 in 583. Their views in ``views/`` are ``comal_mxu_a0.lef``,
+``comal_mxu_a0_slow.lib`` and so on, and ``comal_mxu_a1.lef``, ``comal_mxu_a1_slow.lib`` and so
+on. Both describe the cell ``comal_mxu``, so a chip instantiates either under one name. Their SPEF
+views are extracted as sign-off extracts them, as the speed grade's are, so they read the worst
+setup path as sign-off does.
 
 The blocks hold at least 6 ps of hold at the fast corner in both modes, where the speed grade
 held 1.8 ps, because a chip that times the block flat reads hold inside it 4 to 6 ps worse than
-the block alone. Read as chip integration reads them, A0's views give +45.3 ps of worst setup
-slack in ``func`` at the slow corner and +8.8 ps of hold at the fast corner, and A1's
-+45.3 ps and +9.0 ps. A1's arcs are within 1 ps of A0's (``fill_data[0]`` hold 186.0 ps and
-``hready`` hold 241.3 ps at the slow corner), and its clock figures equal A0's below.
+the block alone. Read as chip integration reads them, A0's views give +45.2 ps of worst setup
+slack in ``func`` at the slow corner and +6.5 ps of hold at the fast corner, and A1's +42.3 ps
+and +9.0 ps. A1's arcs and clock figures are its own. At the slow corner ``fill_data[0]`` needs
+190.2 ps of hold on A1, ``hready`` 229.2 ps and ``haddr[2]`` 221.4 ps, and ``clk`` to
+``fill_ready`` takes 489.0 ps and ``hclk`` to ``hrdata[0]`` 444.6 ps, against 206.1, 233.7, 237.3,
+527.5 and 493.0 ps on A0. Close the AHB master's and the fill source's timing against the views of
+the revision that the chip carries.
 
 .. list-table:: Clock figures of A0 from the skew check, with the SRAM pins (ps)
    :header-rows: 1
@@ -932,28 +941,33 @@ slack in ``func`` at the slow corner and +8.8 ps of hold at the fast corner, and
      - clk skew with the SRAM pins
      - hclk mean
    * - slow
-     - 259.6 to 306.9
-     - 245.3 to 255.6
-     - 278.5
-     - 61.6
-     - 307.4
+     - 276.4 to 316.9
+     - 258.2 to 272.9
+     - 296.1
+     - 58.6
+     - 305.9
    * - typical
-     - 189.8 to 228.4
-     - 176.6 to 183.8
-     - 204.4
-     - 51.9
-     - 226.8
+     - 206.8 to 233.4
+     - 186.5 to 196.1
+     - 217.6
+     - 46.9
+     - 225.9
    * - fast
-     - 148.6 to 186.1
-     - 137.5 to 144.5
-     - 162.9
-     - 48.6
-     - 179.2
+     - 163.9 to 188.3
+     - 145.5 to 152.9
+     - 173.9
+     - 42.8
+     - 178.5
 
-``hclk`` arrives about 29 ps after ``clk`` at the slow corner, against 18 ps on the speed grade,
-so the AHB arcs move: ``hready`` needs 241.1 ps of hold at the slow corner (speed grade 199.0 ps)
-and ``haddr[2]`` 245.6 ps. The fill inputs need 185.7 ps of hold (speed grade 179.3 ps). Close the
-AHB master's and the fill source's hold against these views.
+A1's ``clk`` arrives about 14 ps earlier than A0's at the slow corner (register mean 282.4 ps),
+with 57.3, 48.7 and 44.8 ps of ``clk`` skew with the SRAM pins at the slow, typical and fast
+corners, and its ``hclk`` mean is 306.2 ps.
+
+A0's clocks arrive later than the speed grade's at the slow corner (``clk`` mean 296.1 against
+272.6 ps, ``hclk`` mean 305.9 against 279.0 ps), so the AHB and fill arcs move: ``hready`` needs
+233.7 ps of hold at the slow corner (speed grade 201.2 ps) and ``haddr[2]`` 237.3 ps. The fill
+inputs need 206.1 ps of hold (speed grade 198.3 ps). Close the AHB master's and the fill source's
+hold against these views.
 
 Telling the revisions apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -963,15 +977,16 @@ The ports, their timing and every register of the speed grade are the same on bo
 round toward zero for the tiles queued after it is written, and which ``hresetn`` clears (section
 "Registers" of the interface description). On A0, 0x018 is not listed: a write there has no
 effect and a read returns 0. Software tells the two apart by the chip's own revision register,
-which the die's metal revision sets, not by the block's ``ID``. A tile queued with ``MODE`` at 0,
+not by the block's ``ID``, which reads the same on both. A tile queued with ``MODE`` at 0,
 the value after every fabric reset, gives the same results on both.
 
 Base revision B0
 ----------------
 
 ``comal_mxu_b0`` is the next full-mask revision of the production block. It has A1's function
-and registers, ``MODE`` at 0x018 included, the same ports, clocks, modes, port budgets and scan
-chains, and runs ``clk`` at 909 ps and ``hclk`` at 2,000 ps. Its A banks are the kit's
+and registers, ``MODE`` at 0x018 included, the same ports, clocks, modes and port budgets, and 16
+scan chains of its own that load in 582 shift cycles. It runs ``clk`` at 909 ps and ``hclk`` at
+2,000 ps. Its A banks are the kit's
 single-port 128x64 SRAMs, and its die is smaller, so it does not fit A0's or A1's footprint: a
 chip that moves to B0 needs its floorplan changed where the block stands. The views in ``views/``
 are ``comal_mxu_b0.lef``, ``comal_mxu_b0_slow.lib`` and so on, and describe the cell
@@ -1053,8 +1068,8 @@ the positions in the table move. The SRAMs stand here, and the assembly must sup
      - 143.100, 2.160
      - R0
 
-Read as chip integration reads them (``scripts/read_views.tcl``), B0's views give +38.8 ps of
-worst setup slack in ``func`` at the slow corner and +6.1 ps of hold at the fast corner, and every
+Read as chip integration reads them (``scripts/read_views.tcl``), B0's views give +28.9 ps of
+worst setup slack in ``func`` at the slow corner and +6.5 ps of hold at the fast corner, and every
 view reads clean.
 
 .. list-table:: Arcs of B0's views (ps), slow, typical and fast corners
@@ -1066,44 +1081,44 @@ view reads clean.
      - Fast
      - A0, slow
    * - ``fill_data[0]`` setup
-     - -94.51
-     - -77.92
-     - -64.87
+     - -93.62
+     - -77.73
+     - -65.16
      -
    * - ``fill_data[0]`` hold
-     - 179.34
-     - 136.35
-     - 112.76
-     - 185.7
+     - 181.68
+     - 139.10
+     - 115.29
+     - 206.1
    * - ``res_ready`` setup
-     - 63.47
-     - 39.80
-     - 30.47
+     - 75.47
+     - 49.03
+     - 37.76
      -
    * - ``clk`` to ``fill_ready``
-     - 472.76
-     - 339.05
-     - 263.39
+     - 436.93
+     - 314.32
+     - 244.18
      -
    * - ``clk`` to ``res_valid``
-     - 396.27
-     - 284.76
-     - 223.20
+     - 385.81
+     - 279.70
+     - 220.46
      -
    * - ``haddr[2]`` hold
-     - 200.94
-     - 152.16
-     - 121.36
-     - 245.6
+     - 206.46
+     - 156.54
+     - 126.02
+     - 237.3
    * - ``hready`` hold
-     - 209.34
-     - 156.39
-     - 123.17
-     - 241.1
+     - 209.33
+     - 156.97
+     - 125.23
+     - 233.7
    * - ``hclk`` to ``hrdata[0]``
-     - 383.72
-     - 276.43
-     - 214.34
+     - 382.95
+     - 276.20
+     - 214.53
      -
 
 .. list-table:: Clock figures of B0 from the skew check, with the SRAM pins (ps)
@@ -1115,54 +1130,55 @@ view reads clean.
      - clk skew with the SRAM pins
      - hclk mean
    * - slow
-     - 203.5 to 264.2
-     - 247.5
-     - 60.7
-     - 264.9
+     - 217.9 to 279.1
+     - 262.2
+     - 61.3
+     - 266.5
    * - typical
-     - 147.4 to 196.7
-     - 181.6
-     - 49.3
-     - 195.7
+     - 156.0 to 206.1
+     - 192.5
+     - 50.1
+     - 196.7
    * - fast
-     - 114.3 to 158.4
-     - 144.5
-     - 44.1
-     - 154.5
+     - 120.7 to 165.6
+     - 153.4
+     - 44.8
+     - 155.2
 
-B0's clock arrives about 30 ps earlier than A0's at the slow corner (mean 247.5 against 278.5 ps),
-so its output arcs start earlier and its hold arcs need less. ``hclk`` arrives about 17 ps after
-``clk``. ``clk`` to ``fill_ready`` leaves 436 ps of the period to the chip at the slow corner,
-17 ps less than A0's views, and within the fill port's budget in sign-off. Close the fill source's
+B0's clock arrives about 34 ps earlier than A0's at the slow corner (mean 262.2 against 296.1 ps),
+so its output arcs start earlier and its hold arcs need less. ``hclk`` arrives about 4 ps after
+``clk``. ``clk`` to ``fill_ready`` leaves 472 ps of the period to the chip at the slow corner,
+91 ps more than A0's views, and within the fill port's budget in sign-off. Close the fill source's
 and the AHB master's hold against these views, not against A0's.
 
 Fed from bumps, B0 needs a column on every M9 pair, as A0 does: 16 pads per rail in a checkerboard
 of 20.5 x 27.84 um from (5.76, 9.54) um, eight feed points 1.8 um apart on the strap under each
-pad, which gives 2.74% on VDD and 2.58% on VSS at the SRAM power that sign-off counts. The base
-feed of six pads per rail gives 6.57% on VDD and fails. The run record "IR drop fed from bumps"
-gives the runs.
+pad, which gives 2.74% on VDD and 2.56% on VSS at the SRAM power that sign-off counts. The base
+feed of six pads per rail gives 6.59% on VDD and fails. These figures come from
+``scripts/ir_probe.py`` with the sign-off command's ir check on the release 1.7 layout, as the run
+record "IR drop fed from bumps" describes.
 
 The registers are A1's, and ``ID`` reads 0x434D0105 on B0 as on A0 and A1. Software tells B0
 apart from A0 and A1 by the chip's own revision register, which the die's mask set gives, not by
 the block. B0's ``MODE`` behaves as A1's.
 
-Metal-only revision B1
-----------------------
+Revision B1
+-----------
 
-``comal_mxu_b1`` is B0 with two more roundings per tile, down and up, made in metal alone from B0's
-final routed database with B0's spare cells. Its footprint is B0's. The die, core, macro places,
-ports and pins (in place, layer and shape) are unchanged, and so are the clocks, modes, port
-budgets, scan chains and constraints, with ``clk`` at 909 ps and ``hclk`` at 2,000 ps. A chip
-therefore takes B1 in B0's place with no change to its floorplan. B1's base layers (devices, gates
-and contacts) equal B0's, so a die moves from B0 to B1 with new masks for M2 to M5 and V1 to V4 alone, eight in all. The change may
-touch at most M2 to M5 and V1 to V4, and M1, M6 to M9 and V5 to V8 stay as B0's. Its views in
+``comal_mxu_b1`` is B0 with two more roundings per tile, down and up. It is laid out from its own
+synthesized netlist in B0's floorplan, with B0's settings, pins and spare plan. Its footprint is
+B0's. The die, core, macro places, ports and pins (in place, layer and shape) are unchanged, and
+so are the clocks, modes, port budgets and constraints, with ``clk`` at 909 ps and ``hclk`` at
+2,000 ps. A chip therefore takes B1 in B0's place with no change to its floorplan. B1's base
+layers (devices, gates and contacts) and every metal layer differ from B0's, so a die that moves
+from B0 to B1 needs a full mask set. B1 as a metal-only change exists only for release 1.6's B0,
+at commit d9229f1. Its 16 scan chains are its own and load in 583 shift cycles. Its views in
 ``views/`` are ``comal_mxu_b1.lef``, ``comal_mxu_b1_slow.lib`` and so on, and describe the cell
 ``comal_mxu``, as B0's do. Its SPEF views are extracted as sign-off extracts them.
 
-The pins equal B0's, and the clock tree is B0's, which sign-off's frozen check holds. The timing
-arcs are B0's except where the new paths move them. The register file decodes one more
-address and returns one more register on ``hrdata``, and the new wiring lands beside the drain and
-the register file, so close the AHB master's and the fill source's timing against B1's own views.
+The pins equal B0's. The clock tree and the timing arcs are B1's own, because the block is placed
+and routed afresh, and its register file decodes one more address and returns one more register
+on ``hrdata``. Close the AHB master's and the fill source's timing against B1's own views.
 
 .. list-table:: Arcs of B1's views against B0's (ps), slow corner
    :header-rows: 1
@@ -1171,30 +1187,33 @@ the register file, so close the AHB master's and the fill source's timing agains
      - B0
      - B1
    * - ``fill_data[0]`` hold
-     - 179.34
-     - 179.36
+     - 181.68
+     - 146.94
    * - ``clk`` to ``res_valid``
-     - 396.27
-     - 396.36
+     - 385.81
+     - 390.19
    * - ``haddr[2]`` hold
-     - 200.94
-     - 180.68
+     - 206.46
+     - 193.28
    * - ``hready`` hold
-     - 209.34
-     - 209.49
+     - 209.33
+     - 172.09
    * - ``hclk`` to ``hrdata[0]``
-     - 383.72
-     - 384.95
+     - 382.95
+     - 363.07
 
 Each figure is the greater of the rise and fall values at the first index of its table in the
 slow Liberty view (no transition at either pin and the least load), which is the value that
 ``scripts/read_views.tcl`` reads through an unloaded instance.
 
-Read as chip integration reads them (``scripts/read_views.tcl``), B1's views give +38.8 ps of worst
-setup slack in ``func`` at the slow corner and +6.1 ps of hold at the fast corner, and every view
-reads clean. Its clock figures from the skew check are B0's to within 0.1 ps, with 60.7, 49.3 and
-44.1 ps of ``clk`` skew with the SRAM pins at the slow, typical and fast corners. Its bump feed is
-B0's too. A column on every M9 pair, as above, gives 2.74% on VDD and 2.58% on VSS at 73.9 mW.
+Read as chip integration reads them (``scripts/read_views.tcl``), B1's views give +49.7 ps of worst
+setup slack in ``func`` at the slow corner and +5.9 ps of hold at the fast corner, and every view
+reads clean. That hold is 0.15 ps short of sign-off's goal of 6 ps for the revisions, so keep hold
+margin at B1's inputs when you time it flat. From the skew check, B1's ``clk`` arrives 185.6 to
+254.2 ps after the pin at the slow corner (mean 231.1 ps, about 31 ps earlier than B0's), with
+68.6, 54.3 and 48.6 ps of ``clk`` skew with the SRAM pins at the slow, typical and fast corners,
+and its ``hclk`` mean is 239.2 ps. Its grid is B0's, and so is its bump feed. A column on every M9
+pair, as above, gives 2.74% on VDD and 2.57% on VSS at 74.3 mW.
 
 Telling B1 from B0
 ~~~~~~~~~~~~~~~~~~
@@ -1203,8 +1222,8 @@ The ports and every register of B0 are the same on B1, and ``ID`` reads 0x434D01
 adds one register, ``DIRECTED`` at 0x01C, whose bits ``ENABLE`` (bit 0) and ``UP`` (bit 1) read
 back as written and which ``hresetn`` clears (section "Registers" of the interface description).
 On B0, 0x01C is not listed, so a write there is ignored with an OKAY response and a read returns 0.
-Software tells the two apart by the chip's own revision register, which the die's metal revision
-sets, not by the block's ``ID``. Where it must ask the block, it can write 0x00000002 to 0x01C and
+Software tells the two apart by the chip's own revision register, not by the block's ``ID``,
+which reads the same on both. Where it must ask the block, it can write 0x00000002 to 0x01C and
 read it back. B1 returns 0x00000002 and B0 returns 0. With ``ENABLE`` at 0 the write changes the
 rounding of no tile on either level, and a write of 0 afterwards leaves ``DIRECTED`` as a fabric
 reset does. A tile queued with ``DIRECTED`` at 0, the value after every fabric reset, gives the
@@ -1220,10 +1239,12 @@ derate to the block's arcs as you do to any cell.
 Release 1.0's Liberty views were written without the block's wire parasitics, so their arcs
 count cell delays and pin loads alone. Do not close chip paths to and from a release 1.0 block
 against them. Time the block flat from the netlist, the SDC view and the SPEF instead, or take
-the arcs below, which come from views written with the wires from the same layout.
+the arcs below, which come from views written with the wires from the same layout. Those views
+were written from the release 1.7 layout as the run record "Timing and power of the hand-off
+views against sign-off" describes, with each corner's SPEF read back before the timing model.
 
-.. list-table:: Release 1.0 arcs (ps), committed views and with the wires, from the run record
-   "Timing and power of the hand-off views against sign-off"
+.. list-table:: Release 1.0 arcs (ps) of the release 1.7 layout, committed views and with the
+   wires, read by ``scripts/read_views.tcl``
    :header-rows: 1
 
    * - Arc
@@ -1232,54 +1253,55 @@ the arcs below, which come from views written with the wires from the same layou
      - Fast, committed
      - Fast, with wires
    * - ``fill_data[0]`` setup
-     - 8.65
-     - -27.17
-     - -5.75
-     - -28.63
+     - -0.38
+     - -41.27
+     - -10.36
+     - -37.44
    * - ``fill_data[0]`` hold
-     - 69.48
-     - 112.73
-     - 49.11
-     - 77.22
+     - 75.39
+     - 122.90
+     - 52.21
+     - 84.24
    * - ``res_ready`` setup
-     - 190.30
-     - 211.57
-     - 103.27
-     - 125.39
+     - 161.58
+     - 180.17
+     - 81.64
+     - 89.43
    * - ``clk`` to ``fill_ready``
-     - 316.13
-     - 437.79
-     - 175.76
-     - 241.35
+     - 287.28
+     - 381.42
+     - 159.99
+     - 214.93
    * - ``clk`` to ``res_valid``
-     - 262.07
-     - 346.10
-     - 145.28
-     - 195.05
+     - 263.17
+     - 374.43
+     - 145.77
+     - 207.42
    * - ``hclk`` to ``hrdata[0]``
-     - 149.58
-     - 166.12
-     - 82.13
-     - 90.60
+     - 149.23
+     - 163.94
+     - 81.95
+     - 89.29
 
-With the wires, ``fill_ready`` still leaves the chip 673 of the 1,111 ps at the slow corner,
+With the wires, ``fill_ready`` still leaves the chip 730 of the 1,111 ps at the slow corner,
 against a budget of 445 ps, and every other port budget holds as well. The dense level's views
 are written with the wires.
 
 The hand-off SPEF comes from the router's own extraction, and the Liberty views are written from
 it. Sign-off extracts the block afresh with OpenRCX, which finds about 12% less wire
 capacitance. A flat timing with the hand-off SPEF is therefore a few picoseconds pessimistic on
-setup. For release 1.0, the worst ``clk`` path in ``func`` at the slow corner has 113.9 ps of
-setup slack with the hand-off SPEF and 122.2 ps at sign-off, and read with sign-off's
-parasitics the SDC view gives sign-off's figure exactly. The SDC views refer every port to one
-register, where sign-off picks the register nearest the mean clock arrival at each corner, so at
-the fast corner you read about 1 ps more hold slack at the ports than sign-off. Keep 1 ps of
-hold margin there. The dense level's figures are in its section.
+setup. For release 1.0, the worst path in ``func`` at the slow corner has 139.3 ps of setup
+slack with the hand-off SPEF and 147.7 ps at sign-off, and read with sign-off's parasitics the
+SDC view gives sign-off's setup and hold figures exactly. The SDC views refer every port to one
+register, where sign-off picks the register nearest the mean clock arrival at each corner. At the
+fast corner you read 0.3 ps more hold slack than sign-off with the hand-off SPEF (9.0 against
+8.7 ps), so keep 1 ps of hold margin there. The dense level's figures are in its section.
 
 The Liberty views carry no power data. Take the block's power view from the power reports in
 the hand-off folder, which give the idle, half-load and sustained workloads at the typical
 corner, and from the figures below for the other corners. They are the power of the sustained
-workload at the 1.111 ns clk period, with the hand-off SPEF, on release 1.0's layout. The SRAMs
+workload at the 1.111 ns clk period, with the hand-off SPEF, on release 1.0's layout of release
+1.7. The SRAMs
 have one typical view, which serves every corner, so their figures do not change with the
 corner. The specification's estimate of 2.0 mW per 256x64 and 2.5 mW per 128x64 (18 mW in all)
 comes on top of the SRAM figures, as the section "Estimates" explains.
@@ -1294,26 +1316,26 @@ comes on top of the SRAM figures, as the section "Estimates" explains.
      - SRAMs, total
      - Block
    * - slow (SS, 0.63 V, 100 C)
-     - 0.561
-     - 21.45
+     - 0.565
+     - 21.57
      - 1.031
      - 30.12
-     - 51.57
+     - 51.70
    * - typical (TT, 0.70 V, 25 C)
      - 0.059
-     - 25.61
+     - 25.75
      - 1.031
      - 30.12
-     - 55.73
+     - 55.88
    * - fast (FF, 0.77 V, 0 C)
      - 0.032
-     - 33.64
+     - 33.81
      - 1.031
      - 30.12
-     - 63.76
+     - 63.94
 
-The dense level draws slightly more, from its longer wires (``make LEVEL=comal_mxu_dense
-corner-power`` on its layout):
+The dense level draws 0.01 to 0.03 mW more, from its longer wires (``make LEVEL=comal_mxu_dense
+corner-power`` on its layout of release 1.7):
 
 .. list-table:: Power of the sustained workload (mW), dense level
    :header-rows: 1
@@ -1325,23 +1347,23 @@ corner-power`` on its layout):
      - SRAMs, total
      - Block
    * - slow
-     - 0.571
-     - 21.64
+     - 0.560
+     - 21.59
      - 1.031
      - 30.12
-     - 51.77
+     - 51.71
    * - typical
-     - 0.061
-     - 25.81
+     - 0.059
+     - 25.77
      - 1.031
      - 30.12
-     - 55.93
+     - 55.89
    * - fast
-     - 0.034
-     - 33.91
+     - 0.032
+     - 33.84
      - 1.031
      - 30.12
-     - 64.03
+     - 63.97
 
 Estimates
 ---------
@@ -1356,5 +1378,5 @@ derate, and their power is the specification's estimate of 2.0 mW per 256x64 and
 * The clk latency and skew figures above, which include the 12 SRAM clock pins at their
   typical-view capacitance.
 * Every IR-drop figure above, at both feeds.
-* The block's total power (73.3 mW) and the SRAM rows of the power reports. The two power
+* The block's total power (73.5 mW) and the SRAM rows of the power reports. The two power
   ratios leave SRAM power out and do not rest on it.
