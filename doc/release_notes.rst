@@ -42,8 +42,10 @@ Contents of release 1.7
 Figures of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each figure comes from the level's ``--record`` run on its release 1.7 layout, the layouts of
-commit b8a8778, and each run gave SIGNOFF PASS. The skew is the skew check's at the slow corner,
+Each figure comes from the level's ``--record`` run on its release 1.7 layout, and each run gave
+SIGNOFF PASS. The release run of commit b8a8778 rebuilt every level to the same DEF and gave
+SIGNOFF PASS on each with the release bars in 92 minutes (run record "Release 1.7 sign-off of the
+eight levels from a clean checkout"). The skew is the skew check's at the slow corner,
 with sign-off's over the registers in brackets, and the last row is read with OpenSTA on the final
 netlist with the slow SPEF and the 5% derate (review row DR-38).
 

@@ -502,3 +502,14 @@ decided something.
      - 0 beyond stock rules
      - 7,540.4 (1.0), 7,521.2 (dense), 7,359.6 (low-power), 7,233.6 (speed grade), 7,408.9 (A0), 7,477.7 (A1), 7,296.9 (B0), 7,319.5 (B1)
      - reset_changes.rst, signoff.csv
+   * - release 1.7, eight levels
+     - b8a8778
+     - 5
+     - clean checkout to GDS and hand-off, SIGNOFF PASS with the release bars on all eight levels
+     - as the row above, every DEF equal to its ``--record`` run's
+     - 0
+     - as the row above
+     - as the row above
+     - 0 beyond stock rules
+     - as the row above
+     - signoff_release_1_7.rst
