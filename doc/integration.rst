@@ -13,9 +13,9 @@ describe a cell named ``comal_mxu``, so a chip reads one set or the other. The s
 describe release 1.0. The section "Dense level" gives what differs for the dense level. Every
 level was laid out again for release 1.7, with the pins, die and macro places of its earlier
 views. Unless a figure names another run, a release 1.0 figure comes from the layout of release
-1.7 (commit b0a5091) and the checks made on that layout. Two more layouts for the production die share the dense level's die and pins: the low-power level
-(``comal_mxu_lp``) and its speed grade at 1.1 GHz (``comal_mxu_1100``), each in a section of its
-own below.
+1.7 (commit b8a8778, which the release run built) and the checks made on that layout. Two more
+layouts for the production die share the dense level's die and pins: the low-power level (``comal_mxu_lp``) and its speed
+grade at 1.1 GHz (``comal_mxu_1100``), each in a section of its own below.
 
 Outline and placement
 ---------------------
@@ -385,11 +385,10 @@ figures. They come from the sign-off command's ir check on the release 1.7 layou
 ``scripts/ir_probe.py`` places the bumps, and the run record "IR drop fed from bumps" describes
 the method.
 
-With the clock running and no tile queued, standard-cell power must be at most 12% of full
-load, and a half-row tile (M = 4) must draw at most 60% of it. At the typical corner the
-power check on the release 1.7 layout measured 25.75 mW of standard-cell power at full
-load, 55.96% of it at half load and 4.72% at idle. The chip does not need to stop ``clk`` to reach the idle
-figure.
+With the clock running and no tile queued, standard-cell power must be at most 12% of full load, and
+a half-row tile (M = 4) must draw at most 60% of it. At the typical corner the power check on the
+release 1.7 layout measured 25.75 mW of standard-cell power at full load, 55.96% of it at half load
+and 4.72% at idle. The chip does not need to stop ``clk`` to reach the idle figure.
 
 SRAMs in the GDS
 ----------------
@@ -711,8 +710,8 @@ the slow corner. Read as chip integration reads them, with the hand-off SPEF, th
 20.5 ps of worst setup slack in ``func`` at the slow corner and 6.9 ps of hold slack at the fast
 corner.
 
-The sustained workload draws the following at each corner (``make LEVEL=comal_mxu_lp
-corner-power`` on its layout of release 1.7). The SRAM figures come from the kit's typical SRAM views at every
+The sustained workload draws the following at each corner (``make LEVEL=comal_mxu_lp corner-power``
+on its layout of release 1.7). The SRAM figures come from the kit's typical SRAM views at every
 corner, which charge every clock edge whatever the enables, so the SRAM gates save more in these
 figures than they would with a compiled SRAM that gates its own clock.
 
@@ -747,17 +746,17 @@ figures than they would with a compiled SRAM that gates its own clock.
 With nothing queued and the clock running, the block draws 2.14 mW at the typical corner, 1.03
 mW of it SRAM leakage (the power check's idle run).
 
-The grid is the dense level's. Fed over every M9 pin shape, the low-power level drops less than
-the dense level, since it draws less (the sign-off ir check of its release 1.7 layout, figures
-below). Fed from bumps, with the base feed of eight bumps per rail about 52 um apart, it drops
-3.46% on VDD and 2.76% on VSS at the SRAM power that sign-off counts, and 1.80% and 1.65% at the
-specification's SRAM power alone (``scripts/ir_probe.py`` with the sign-off command's ir check on
-the release 1.7 layout, as the run record "IR drop fed from bumps" describes). At the SRAM power that
-sign-off counts, the base feed is therefore not enough, as for the dense level. A bump column on every M9 pair, pads 21.4 um apart
-in x and 29.1 um in y with eight feed points under each, gives 2.24% on VDD and 2.07% on VSS at
-that power, within 3%. This is the feed that the dense level needs too, and the low-power level's
-lower current leaves it 0.75 points more margin. A chip that feeds the M9 pins along their length
-gets 1.82% on VDD and 1.53% on VSS.
+The grid is the dense level's. Fed over every M9 pin shape, the low-power level drops less than the
+dense level, since it draws less (the sign-off ir check of its release 1.7 layout, figures below).
+Fed from bumps, with the base feed of eight bumps per rail about 52 um apart, it drops 3.46% on VDD
+and 2.76% on VSS at the SRAM power that sign-off counts, and 1.80% and 1.65% at the specification's
+SRAM power alone (``scripts/ir_probe.py`` with the sign-off command's ir check on the release 1.7
+layout, as the run record "IR drop fed from bumps" describes). At the SRAM power that sign-off
+counts, the base feed is therefore not enough, as for the dense level. A bump column on every M9
+pair, pads 21.4 um apart in x and 29.1 um in y with eight feed points under each, gives 2.24% on VDD
+and 2.07% on VSS at that power, within 3%. This is the feed that the dense level needs too, and the
+low-power level's lower current leaves it 0.75 points more margin. A chip that feeds the M9 pins
+along their length gets 1.82% on VDD and 1.53% on VSS.
 
 Speed grade
 -----------
@@ -861,8 +860,8 @@ Read as chip integration reads them, with the hand-off SPEF, the views give 46.7
 setup slack in ``func`` at the slow corner and 1.8 ps of hold slack at the fast corner.
 
 The sustained workload draws the following at each corner (``make LEVEL=comal_mxu_1100
-corner-power`` on its layout of release 1.7), with the SRAM figures from the kit's typical SRAM views as for the
-low-power level.
+corner-power`` on its layout of release 1.7), with the SRAM figures from the kit's typical SRAM
+views as for the low-power level.
 
 .. list-table:: Power of the sustained workload (mW), speed grade
    :header-rows: 1
@@ -1188,10 +1187,10 @@ on ``hrdata``. Close the AHB master's and the fill source's timing against B1's 
      - B1
    * - ``fill_data[0]`` hold
      - 181.68
-     - 146.94
+     - 146.99
    * - ``clk`` to ``res_valid``
      - 385.81
-     - 390.19
+     - 390.15
    * - ``haddr[2]`` hold
      - 206.46
      - 193.28
@@ -1207,13 +1206,12 @@ slow Liberty view (no transition at either pin and the least load), which is the
 ``scripts/read_views.tcl`` reads through an unloaded instance.
 
 Read as chip integration reads them (``scripts/read_views.tcl``), B1's views give +49.7 ps of worst
-setup slack in ``func`` at the slow corner and +5.9 ps of hold at the fast corner, and every view
-reads clean. That hold is 0.15 ps short of sign-off's goal of 6 ps for the revisions, so keep hold
-margin at B1's inputs when you time it flat. From the skew check, B1's ``clk`` arrives 185.6 to
-254.2 ps after the pin at the slow corner (mean 231.1 ps, about 31 ps earlier than B0's), with
-68.6, 54.3 and 48.6 ps of ``clk`` skew with the SRAM pins at the slow, typical and fast corners,
-and its ``hclk`` mean is 239.2 ps. Its grid is B0's, and so is its bump feed. A column on every M9
-pair, as above, gives 2.74% on VDD and 2.57% on VSS at 74.3 mW.
+setup slack in ``func`` at the slow corner and +6.2 ps of hold at the fast corner, and every view
+reads clean. From the skew check, B1's ``clk`` arrives 185.6 to 254.2 ps after the pin at the slow
+corner (mean 231.1 ps, about 31 ps earlier than B0's), with 68.6, 54.3 and 48.6 ps of ``clk`` skew
+with the SRAM pins at the slow, typical and fast corners, and its ``hclk`` mean is 239.2 ps. Its
+grid is B0's, and so is its bump feed. A column on every M9 pair, as above, gives 2.74% on VDD and
+2.57% on VSS at 74.3 mW.
 
 Telling B1 from B0
 ~~~~~~~~~~~~~~~~~~
