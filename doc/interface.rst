@@ -213,7 +213,9 @@ Status
 
 ``LEVEL`` counts descriptors that the core has not yet taken. The core takes a descriptor
 when it assigns the tile's first segment to an empty bank pair, two cycles before it starts to
-accept that tile's fill beats. ``BUSY`` is 1 from before the core takes a
+accept that tile's fill beats, or three if no segment was being filled when it took the
+descriptor. The first case is a bank swap, in which the previous segment's last beat was taken
+at the clock edge before the take. ``BUSY`` is 1 from before the core takes a
 descriptor until the last result beat of every tile that it has taken has been sent, and it
 falls only after ``DONE`` counts that tile. A read that returns ``LEVEL`` = 0 and ``BUSY`` = 0
 therefore means that every tile queued before that read has completed, its results have been
