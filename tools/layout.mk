@@ -177,6 +177,7 @@ METAL_KEEP_WIRING := $(call config_value,[expr {[info exists metal_keep_wiring] 
 ifeq ($(METAL_KEEP_WIRING),1)
 METAL_LAYERS := $(call config_value,$$metal_change_layers)
 METAL_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$macro_lefs)
+METAL_WHOLE_NETS := $(call config_value,[expr {[info exists metal_whole_nets] ? $$metal_whole_nets : ""}])
 
 define no_rule_spacing_warning
 	@test -s $(1) || { echo "$(1) is missing"; exit 1; }
@@ -189,7 +190,8 @@ $(LAYOUT_DIR)/metal_kept.def: $(LAYOUT_DIR)/patch.def $(LAYOUT_DIR)/patch_nets.t
   scripts/splice_def.py scripts/metal_wiring.py
 	python3 scripts/splice_def.py prune --patched $(LAYOUT_DIR)/patch.def --original $(METAL_BASE_DEF) \
 	  --touched $(LAYOUT_DIR)/patch_nets.txt --lef $(METAL_LEFS) --layers $(METAL_LAYERS) --out $@.new \
-	  --plan $(LAYOUT_DIR)/metal_plan.txt --rule-wires $(LAYOUT_DIR)/metal_rule_wires.txt
+	  --plan $(LAYOUT_DIR)/metal_plan.txt --rule-wires $(LAYOUT_DIR)/metal_rule_wires.txt \
+	  --whole-nets '$(METAL_WHOLE_NETS)'
 	mv -f $@.new $@
 
 $(LAYOUT_DIR)/metal_plan.txt $(LAYOUT_DIR)/metal_rule_wires.txt: $(LAYOUT_DIR)/metal_kept.def
