@@ -5,7 +5,8 @@ BUILD := build
 
 # level that the layout targets build, set on the command line: comal_mxu (release 1.0), comal_mxu_dense
 # (release 1.1), comal_mxu_lp (release 1.2), comal_mxu_1100 (release 1.3), the mask revisions comal_mxu_a0
-# and comal_mxu_a1 (release 1.4), the base revision comal_mxu_b0 (release 1.5), or its revision comal_mxu_b1
+# and comal_mxu_a1 (release 1.4), the base revision comal_mxu_b0 (release 1.5), or its metal-only revision
+# comal_mxu_b1
 FROZEN_LEVELS := comal_mxu comal_mxu_dense
 RELEASED_LEVELS := $(FROZEN_LEVELS) comal_mxu_lp comal_mxu_1100
 LEVELS := $(RELEASED_LEVELS) comal_mxu_a0 comal_mxu_a1 comal_mxu_b0 comal_mxu_b1
@@ -48,7 +49,7 @@ LAYOUT_DIR := $(LEVEL_DIR)/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 # The speed grade has constraints of its own at its faster core clock, which the mask revisions share, and
 # shift mode is shared by those levels. The base revision B0 has its own in both modes, which name its A banks,
-# and its revision B1 reads them too.
+# and its metal-only revision B1 reads them too.
 SPEED_LEVELS := comal_mxu_1100 comal_mxu_a0 comal_mxu_a1
 B0_CONSTRAINT_LEVELS := comal_mxu_b0 comal_mxu_b1
 CONSTRAINT_STEM := $(if $(filter $(SPEED_LEVELS),$(LEVEL)),$(DESIGN)_1100,$(if $(filter $(B0_CONSTRAINT_LEVELS),$(LEVEL)),comal_mxu_b0,$(DESIGN)))
@@ -108,8 +109,8 @@ $(ECO_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR).inputs
 # the patched copies that the revision's design file lists
 $(filter $(ECO_SOURCE_DIR)/%,$(SYNTH_RTL)): $(ECO_SOURCE_DIR)/applied
 
-# The revision comal_mxu_b1 changes B0, whose sources are A1's patched copy, so its copy is A1's with B1's
-# patch applied on top. B0 and A1 keep their copy as it is.
+# The metal-only revision comal_mxu_b1 changes B0, whose sources are A1's patched copy, so its copy is
+# A1's with B1's patch applied on top. B0 and A1 keep their copy as it is.
 B1_LEVEL := comal_mxu_b1
 B1_PATCH := eco/$(B1_LEVEL).patch
 B1_SOURCE_DIR := $(BUILD)/$(B1_LEVEL)/source
@@ -133,10 +134,13 @@ ifeq ($(LEVEL),$(B1_LEVEL))
 eco-source: b1-source
 endif
 
-# Levels made by a metal-only change of a base level's final layout, and each one's base. No level is made
-# so now: A1 and B1 are laid out from their own netlists, and their metal-only changes of release 1.6's A0
-# and B0 run at commit d9229f1.
-METAL_LEVELS :=
+# levels made by a metal-only change of a base level's final layout, each one's base and the masks that it
+# may change
+METAL_LEVELS := comal_mxu_a1 comal_mxu_b1
+METAL_BASE_comal_mxu_a1 := comal_mxu_a0
+METAL_BASE_comal_mxu_b1 := comal_mxu_b0
+MASK_ALLOWANCE_comal_mxu_a1 := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+MASK_ALLOWANCE_comal_mxu_b1 := M2 M3 M4 M5 V1 V2 V3 V4
 
 # floorplan, power grid, scan and placement
 include tools/layout.mk
@@ -162,8 +166,7 @@ final: eco $(addprefix $(FINAL_DIR)/$(LEVEL),.def .v .lef .gds .png) \
   $(foreach mode,$(MODES),$(FINAL_DIR)/$(LEVEL)_$(mode).sdc)
 
 # The metal and via layers whose masks a metal-only revision changes against the base revision's GDS,
-# which must leave every base layer and every mask outside the revision's allowance as it is. A metal-only
-# revision gives its allowance here.
+# which must leave every base layer and every mask outside the revision's allowance as it is
 CHANGED_MASKS := $(FINAL_DIR)/changed_masks.txt
 .PHONY: changed-masks
 
@@ -260,26 +263,30 @@ doc/floorplan_lp.png: $(BUILD)/comal_mxu_lp/final/comal_mxu_lp.def scripts/unit_
 doc/floorplan_1100.png: $(BUILD)/comal_mxu_1100/final/comal_mxu_1100.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
-# The mask revisions A0 and A1 hold spare cells, which the pictures draw in black.
+# The mask revisions add their spare cells, and A1 its patched nets with the spares that the patch connects.
 doc/floorplan_a0.png: $(BUILD)/comal_mxu_a0/final/comal_mxu_a0.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
 
-doc/floorplan_a1.png: $(BUILD)/comal_mxu_a1/final/comal_mxu_a1.def scripts/unit_picture.py
-	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --output $@
+doc/floorplan_a1.png: $(BUILD)/comal_mxu_a1/final/comal_mxu_a1.def $(BUILD)/comal_mxu_a1/layout/patch_nets.txt \
+  scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) --mark-nets $(word 2,$^) --output $@
 
 # B0 has A banks of its own size, whose view the settings of B0 add.
 doc/floorplan_b0.png: $(BUILD)/comal_mxu_b0/final/comal_mxu_b0.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --output $@
 
-doc/floorplan_b1.png: $(BUILD)/comal_mxu_b1/final/comal_mxu_b1.def scripts/unit_picture.py
-	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --output $@
+# B1 draws B0's cells with the nets that its patch touched and the spares that it joins.
+doc/floorplan_b1.png: $(BUILD)/comal_mxu_b1/final/comal_mxu_b1.def $(BUILD)/comal_mxu_b1/layout/patch_nets.txt \
+  scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	  --mark-nets $(word 2,$^) --output $@
 
 # Every result of the eight levels from a clean checkout, then the sign-off command on each level with the
 # release bars, which plants the own checks' faults. The frozen levels share one netlist, so the netlists
 # are synthesized first and then the frozen levels are built side by side. Their sign-off runs start
 # together with the builds of the low-power level and the speed grade, whose sign-off runs start together
-# with the builds of the base revision A0, then of its revision A1, of the base revision B0, and of its
-# revision B1. The revisions' sign-off runs come last,
+# with the builds of the base revision A0, then of the metal-only revision A1, which starts from A0's final
+# layout, of the base revision B0, and of its metal-only revision B1. The revisions' sign-off runs come last,
 # two at a time, because more than two sign-off runs at once exceed the machine's memory: A0 and A1 start
 # together, B0 starts when the first of them ends and B1 when the next ends. Every sign-off run goes ahead
 # even when another fails, and the log ends with each level's DEF hash from the run itself.

@@ -50,6 +50,24 @@ proc same_signal {first second} {
   return [expr {[unbuffered $first] eq [unbuffered $second]}]
 }
 
+# Go back through buffers and inverter pairs to the net that a signal repeats
+proc logic_source {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [unbuffered $net]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [master_family [$driver getInst]] ne "INV"} {
+      return $net
+    }
+    set inverse [unbuffered [lindex [input_nets [$driver getInst]] 0]]
+    set first [net_driver $inverse]
+    if {$first eq "NULL" || [master_family [$first getInst]] ne "INV"} {
+      return $net
+    }
+    set net [lindex [input_nets [$first getInst]] 0]
+  }
+  return $net
+}
+
 # Find the cell that drives a net through any hold buffers, of one of the expected families
 proc driver_cell {net families} {
   set driver [net_driver [unbuffered $net]]
@@ -278,13 +296,31 @@ foreach net [input_nets $not_read_gate] {
   }
 }
 
-# Find the read data bit 0, whose AO32 holds it in the product of hresetn and no read
-set read_data_mux [driver_cell [pin_net {u_regs.hrdata[0]$_SDFFE_PP0P_} D] {AO32}]
-dict set signal read_data_0_next [pin_net {u_regs.hrdata[0]$_SDFFE_PP0P_} D]
-dict set signal read_idle [[instance_pin $read_data_mux A1] getNet]
-set idle_inputs [lmap net [input_nets [driver_cell [dict get $signal read_idle] {AND2}]] {unbuffered $net}]
-if {[lsort $idle_inputs] ne [lsort [list [unbuffered [dict get $signal fabric_reset_n]] [unbuffered [dict get $signal not_read]]]]} {
-  error "patch: the read data hold of hrdata\[0\] is not hresetn and no read"
+# Find the read data bit 0, whose AO32 holds it in the product of its own value with hresetn and no
+# read. Synthesis may give either product the hold, and may repeat hresetn through an inverter pair.
+set read_data_register {u_regs.hrdata[0]$_SDFFE_PP0P_}
+set read_data_mux [driver_cell [pin_net $read_data_register D] {AO32}]
+dict set signal read_data_0_next [pin_net $read_data_register D]
+set idle_wanted [lsort [list [logic_source [dict get $signal fabric_reset_n]] [logic_source [dict get $signal not_read]]]]
+foreach product {{A1 A2 A3} {B1 B2}} {
+  set holds_own 0
+  set idle NULL
+  foreach pin $product {
+    set net [[instance_pin $read_data_mux $pin] getNet]
+    set driver [net_driver [unbuffered $net]]
+    if {[are_inverse $net [pin_net $read_data_register QN]]} {
+      set holds_own 1
+    } elseif {$driver ne "NULL" && [master_family [$driver getInst]] eq "AND2" &&
+              [lsort [lmap input [input_nets [$driver getInst]] {logic_source $input}]] eq $idle_wanted} {
+      set idle $net
+    }
+  }
+  if {$holds_own && $idle ne "NULL"} {
+    dict set signal read_idle $idle
+  }
+}
+if {![dict exists $signal read_idle]} {
+  error "patch: the read data hold of hrdata\[0\] is not its own value with hresetn and no read"
 }
 
 # find the queue entry enables
@@ -305,7 +341,12 @@ if {![same_signal [[instance_pin $head_mux A1] getNet] [pin_net {u_seq.head_rows
   error "patch: the hold of head_rows\[0\] does not read its own value on A1"
 }
 dict set signal head_load [[instance_pin $head_mux A2] getNet]
-dict set signal head_load_inverse [lindex [input_nets [driver_cell [dict get $signal head_load] {INV}]] 0]
+set head_load_driver [net_driver [unbuffered [dict get $signal head_load]]]
+if {$head_load_driver ne "NULL" && [master_family [$head_load_driver getInst]] eq "INV"} {
+  dict set signal head_load_inverse [lindex [input_nets [$head_load_driver getInst]] 0]
+} else {
+  dict set signal head_load_inverse [inverse_of [dict get $signal head_load]]
+}
 
 # find the segment pair enables
 # Each of the two pairs holds 16 bits.
@@ -320,7 +361,17 @@ foreach pair {0 1} {
 set load_terms {}
 foreach slot {0 1} {
   set rows_mux [driver_cell [pin_net "u_seq.slot_rows\[[expr {4 * $slot}]\]\$_DFFE_PP_" D] {AO32}]
-  set load_gate [driver_cell [[instance_pin $rows_mux A2] getNet] {AO21}]
+  set load_gates {}
+  foreach net [input_nets $rows_mux] {
+    set driver [net_driver [unbuffered $net]]
+    if {$driver ne "NULL" && [master_family [$driver getInst]] eq "AO21"} {
+      lappend load_gates [$driver getInst]
+    }
+  }
+  if {[llength [lsort -unique $load_gates]] != 1} {
+    error "patch: the hold of slot_rows\[[expr {4 * $slot}]\] reads [llength $load_gates] AO21 loads"
+  }
+  set load_gate [lindex $load_gates 0]
   lappend load_terms [list [[instance_pin $load_gate A1] getNet] [[instance_pin $load_gate A2] getNet]]
 }
 foreach net [lindex $load_terms 0] {
@@ -341,15 +392,20 @@ foreach {name register} {compute_pair {u_seq.compute_pair$_DFFE_PP_} serve_slot 
   dict set signal $name [inverse_of [dict get $signal ${name}_inverse]]
 }
 
-# Find the drain's wake at the OAI22 that holds upper_rows, which reads its own value or wake, and the
-# new value or no wake
-set wake_mux [driver_cell [pin_net {u_drain.upper_rows$_DFFE_PP_} D] {OAI22}]
-if {![same_signal [[instance_pin $wake_mux A1] getNet] [pin_net {u_drain.upper_rows$_DFFE_PP_} QN]]} {
-  error "patch: the hold of upper_rows does not read its own value on A1"
-}
-dict set signal wake [[instance_pin $wake_mux A2] getNet]
-if {![are_inverse [dict get $signal wake] [[instance_pin $wake_mux B2] getNet]]} {
-  error "patch: the hold of upper_rows has no wake and inverse on A2 and B2"
+# Find the drain's wake, the load enable of upper_rows. Synthesis holds the register with an OAI22
+# that reads its own value or wake and the new value or no wake, or with an AO32 as elsewhere.
+set wake_register {u_drain.upper_rows$_DFFE_PP_}
+set wake_mux [driver_cell [pin_net $wake_register D] {OAI22 AO32}]
+if {[master_family $wake_mux] eq "AO32"} {
+  dict set signal wake [lindex [hold_enables $wake_register] 0]
+} else {
+  if {![same_signal [[instance_pin $wake_mux A1] getNet] [pin_net $wake_register QN]]} {
+    error "patch: the hold of upper_rows does not read its own value on A1"
+  }
+  dict set signal wake [[instance_pin $wake_mux A2] getNet]
+  if {![are_inverse [dict get $signal wake] [[instance_pin $wake_mux B2] getNet]]} {
+    error "patch: the hold of upper_rows has no wake and inverse on A2 and B2"
+  }
 }
 
 # Find the enable of the drain's clock gate

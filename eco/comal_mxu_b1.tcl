@@ -110,59 +110,64 @@ proc reaches_register {iterm pattern} {
 
 # B0's layout is released and rebuilds byte for byte, so the patch reads its nets by name. Each row
 # gives the cell and pin that must drive the net, and the patch stops if B0's netlist says otherwise.
+# scripts/match_signals.py found each name as the net that carries the function of the row's net in
+# release 1.6's B0 (commit d9229f1). The queue entries' enables, which match every constant net
+# there, come from the holds of queue_round, and the drain's gate enable, which now also holds the
+# gate open in reset, from the gate of toward_zero.
 # A signal whose name ends in _inverse is the inverse of the register or term that it names; a
 # register's QN gives its inverse, since synthesis stores each register at its own polarity.
 puts "patch: finding the signals that the change reads"
 set existing_signals {
-  haddr_2                     net1920    input1920                       Y
-  haddr_3                     net1921    input1921                       Y
-  haddr_4                     net1922    input1922                       Y
-  haddr_5                     net1923    input1923                       Y
-  haddr_10                    net1918    input1918                       Y
-  haddr_11                    net1919    input1919                       Y
-  address_6_to_9_set          _009539_   _048288_                        Y
-  hwdata_0                    net1       rebuffer1                       Y
-  hwdata_1                    net1940    input1940                       Y
-  fabric_reset                _009648_   _048395_                        Y
-  transfer_of_word            _009547_   _048296_                        Y
-  write_kept_in_reset         _009588_   _048337_                        Y
-  read_start_inverse          _009585_   _048334_                        Y
-  mode_round                  _009582_   _048331_                        Y
-  read_data_0_next            _009587_   _048336_                        Y
-  read_data_1_next            _009594_   _048342_                        Y
-  queue_enable_0              net2226    rebuffer2242                    Y
-  queue_enable_0_inverse      net380     rebuffer380                     Y
-  queue_enable_1              net2224    rebuffer2240                    Y
-  queue_enable_1_inverse      net379     rebuffer379                     Y
-  queue_enable_2              _011727_   _050420_                        Y
-  queue_enable_2_inverse      _011729_   _050422_                        Y
-  queue_enable_3              net2227    rebuffer2243                    Y
-  queue_enable_3_inverse      net383     rebuffer383                     Y
-  read_count_0                _009704_   _048451_                        Y
+  haddr_2                     net1766    input1766                       Y
+  haddr_3                     net1767    input1767                       Y
+  haddr_4                     net1768    input1768                       Y
+  haddr_5                     net1769    input1769                       Y
+  haddr_10                    net1764    input1764                       Y
+  haddr_11                    net1765    input1765                       Y
+  address_6_to_9_set          _029679_   _067698_                        Y
+  hwdata_0                    net2       rebuffer2                       Y
+  hwdata_1                    net1786    input1786                       Y
+  fabric_reset                _029779_   _067796_                        Y
+  transfer_of_word            _029686_   _067705_                        Y
+  write_kept_in_reset         _029731_   _067750_                        Y
+  read_start_inverse          _029728_   _067747_                        Y
+  mode_round                  _029725_   _067744_                        Y
+  read_data_0_next            _029730_   _067749_                        Y
+  read_data_1_next            _029737_   _067755_                        Y
+  queue_enable_0              _036991_   _074780_                        Y
+  queue_enable_0_inverse      net370     rebuffer370                     Y
+  queue_enable_1              _029799_   _067816_                        Y
+  queue_enable_1_inverse      net374     rebuffer374                     Y
+  queue_enable_2              _037065_   _074854_                        Y
+  queue_enable_2_inverse      _037067_   _074856_                        Y
+  queue_enable_3              net378     rebuffer378                     Y
+  queue_enable_3_inverse      net377     rebuffer377                     Y
+  read_count_0                _029837_   _067854_                        Y
   read_count_0_inverse        _000045_   {u_seq.read_count[0]$_DFFE_PP_} QN
-  read_count_1                _009705_   _048452_                        Y
+  read_count_1                _029838_   _067855_                        Y
   read_count_1_inverse        _000046_   {u_seq.read_count[1]$_DFFE_PP_} QN
-  head_load                   _011667_   _050360_                        Y
-  head_load_inverse           net335     rebuffer335                     Y
-  pair_enable_0               _024588_   _062868_                        Y
-  pair_enable_0_inverse       net358     rebuffer358                     Y
-  pair_enable_1               _024632_   _062912_                        Y
-  pair_enable_1_inverse       _024630_   _062910_                        Y
-  compute_pair                net36      rebuffer36                      Y
-  compute_pair_inverse        net37      rebuffer37                      Y
-  slot_load_0                 _024559_   _062839_                        Y
-  slot_load_0_inverse         _024965_   _063245_                        Y
-  slot_load_1                 _024578_   remap2406                       Y
-  slot_load_1_inverse         _025124_   _063404_                        Y
-  serve_slot                  net2153    rebuffer2169                    Y
-  serve_slot_inverse          net2151    rebuffer2167                    Y
-  drain_gate_enable           _025521_   {}                              {}
-  wake                        _033977_   _071972_                        Y
+  head_load                   _036962_   _074751_                        Y
+  head_load_inverse           net332     rebuffer332                     Y
+  pair_enable_0               _036906_   _074695_                        Y
+  pair_enable_0_inverse       _036899_   _074688_                        Y
+  pair_enable_1               _036938_   _074727_                        Y
+  pair_enable_1_inverse       _036936_   _074725_                        Y
+  compute_pair                _036852_   _074641_                        Y
+  compute_pair_inverse        _007559_   {u_seq.compute_pair$_DFFE_PP_}  QN
+  slot_load_0                 _036870_   _074659_                        Y
+  slot_load_0_inverse         _038308_   _076094_                        Y
+  slot_load_1                 _036889_   _074678_                        Y
+  slot_load_1_inverse         _038312_   _076098_                        Y
+  serve_slot                  _010101_   _048615_                        Y
+  serve_slot_inverse          _007111_   {u_drain.serve_slot$_DFFE_PP_}  QN
+  drain_gate_enable           _029435_   {}                              {}
+  wake                        _019061_   _057270_                        Y
   guard_inverse               _007064_   {u_drain.u_convert.normal_guard$_DFFE_PP_}    QN
   sticky_inverse              _007062_   {u_drain.u_convert.normal_sticky$_DFFE_PP_}   QN
-  negative                    _047054_   _084761_                        Y
-  toward_zero                 _025807_   _064088_                        Y
+  negative                    _021302_   _059637_                        Y
+  toward_zero                 _021167_   _059502_                        Y
   toward_zero_inverse         _007063_   {u_drain.toward_zero$_DFFE_PP_} QN
+  done_capture_9_next         _037339_   _075128_                        Y
 }
 set signal [dict create]
 set faults {}
@@ -219,32 +224,47 @@ foreach entry {0 1 2 3} {
     }
   }
 }
+# The hold of toward_zero may stand behind an inverter at its D pin.
 set tz_mux [[net_driver [pin_net {u_drain.toward_zero$_DFFE_PP_} D]] getInst]
-if {[[instance_pin $tz_mux A1] getNet] ne [dict get $signal wake]} {
+if {[master_family $tz_mux] eq "INV"} {
+  set tz_mux [[net_driver [lindex [input_nets $tz_mux] 0]] getInst]
+}
+if {[dict get $signal wake] ni [input_nets $tz_mux]} {
   lappend faults "toward_zero does not load on wake"
 }
 fail_on_faults "signal structure" $faults
 
 # Find the rounding loads of the guard, the sticky bit and toward_zero: every load that reaches
-# out_value, leaving the scan chain and the registers' own holds
-set rounding_loads [dict create]
-foreach name {guard_inverse sticky_inverse toward_zero} {
-  set loads {}
-  foreach iterm [load_pins [dict get $signal $name]] {
+# out_value, leaving the scan chain and the registers' own holds. An inverter or buffer that serves
+# both, or only the scan chain, is passed through, and a load behind an inverter reads the signal
+# at the other polarity.
+proc rounding_leaves {name net inverted} {
+  set leaves {}
+  foreach iterm [load_pins $net] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       continue
     }
+    set inst [$iterm getInst]
     set rounding [reaches_register $iterm {u_drain.u_convert.out_value*}]
     set hold [expr {[reaches_register $iterm {u_drain.u_convert.normal_*}] ||
                     [reaches_register $iterm {u_drain.toward_zero*}]}]
-    if {$rounding && $hold} {
-      error "patch: [plain_name [$iterm getInst]] reads $name and reaches both out_value and a hold"
+    set family [master_family $inst]
+    if {$rounding == $hold && $family in {INV BUF HB1 HB2 HB3 HB4}} {
+      set output [[instance_pin $inst Y] getNet]
+      lappend leaves {*}[rounding_leaves $name $output [expr {$family eq "INV" ? !$inverted : $inverted}]]
+    } elseif {$rounding && $hold} {
+      error "patch: [plain_name $inst] reads $name and reaches both out_value and a hold"
     } elseif {$rounding} {
-      lappend loads $iterm
+      lappend leaves [list $iterm $inverted]
     } elseif {!$hold} {
-      error "patch: [plain_name [$iterm getInst]] reads $name and reaches neither out_value nor a hold"
+      error "patch: [plain_name $inst] reads $name and reaches neither out_value nor a hold"
     }
   }
+  return $leaves
+}
+set rounding_loads [dict create]
+foreach name {guard_inverse sticky_inverse toward_zero} {
+  set loads [rounding_leaves $name [dict get $signal $name] 0]
   if {[llength $loads] == 0} {
     error "patch: $name reaches no out_value bit"
   }
@@ -292,8 +312,7 @@ proc connect_spares {rows} {
 # decode the DIRECTED word
 # The word has haddr[11:5] clear and haddr[4:2] set. NAND2s and NOR2s build it beside the write
 # side, and an AOI22 with its pairs joined serves as a NOR2. The last NAND2 is taken from the queue's
-# cluster, because every route to the output of spare_regs_read_nand2_1 left an end-of-line marker
-# against the held wire of _009620_ beside it.
+# cluster, whose NAND2 output has room for its route.
 connect_spares {
   spare_regs_write_nor2_0   {A haddr_10  B haddr_11  Y address_10_11_clear}
   spare_regs_write_nor2_1   {A haddr_5  B address_6_to_9_set  Y address_5_to_9_clear}
@@ -435,10 +454,18 @@ connect_spares {
   spare_drain_round_ao22_1   {A1 sticky_inverse  A2 directed_inverse  Y sticky_effective_inverse}
 }
 
+# delay bit 9 of the completed-tile count into its synchronizer
+# The new wiring beside the fabric clock's root slows that clock by 0.34 ps, which leaves the
+# capture of bit 9 at 6.2 ps of hold in shift mode, so a spare buffer of the queue's cluster delays it.
+connect_spares {
+  spare_regs_queue_buf_0    {A done_capture_9_next  Y done_capture_9_delayed}
+}
+
 # move existing pins to new nets
 set moved_pins [list \
   [instance_pin [find_instance {u_regs.hrdata[0]$_SDFFE_PP0P_}] D] read_data_0_with_directed \
-  [instance_pin [find_instance {u_regs.hrdata[1]$_SDFFE_PP0P_}] D] read_data_1_with_directed]
+  [instance_pin [find_instance {u_regs.hrdata[1]$_SDFFE_PP0P_}] D] read_data_1_with_directed \
+  [instance_pin [find_instance {u_regs.u_done_sync.capture[9]$_DFF_P_}] D] done_capture_9_delayed]
 foreach entry {0 1 2 3} {
   set mux [[net_driver [pin_net "u_regs.queue_round\[$entry\]\$_DFFE_PP_" D]] getInst]
   foreach iterm [$mux getITerms] {
@@ -447,10 +474,28 @@ foreach entry {0 1 2 3} {
     }
   }
 }
-foreach {name effective} {guard_inverse guard_effective_inverse sticky_inverse sticky_effective_inverse
-                          toward_zero toward_zero_effective} {
-  foreach iterm [dict get $rounding_loads $name] {
-    lappend moved_pins $iterm $effective
+# A load behind an inverter reads the substitute's inverse, from a NOR2 of the rounding cluster with
+# its inputs joined.
+set free_inverters {spare_drain_round_nor2_0 spare_drain_round_nor2_1}
+foreach {name effective inverse} {guard_inverse guard_effective_inverse guard_effective
+                                  sticky_inverse sticky_effective_inverse sticky_effective
+                                  toward_zero toward_zero_effective toward_zero_effective_inverse} {
+  set made_inverse 0
+  foreach load [dict get $rounding_loads $name] {
+    lassign $load iterm inverted
+    if {!$inverted} {
+      lappend moved_pins $iterm $effective
+      continue
+    }
+    if {!$made_inverse} {
+      if {[llength $free_inverters] == 0} {
+        error "patch: no spare left for the inverse of $effective"
+      }
+      set free_inverters [lassign $free_inverters spare]
+      connect_spares [list $spare [list A $effective B $effective Y $inverse]]
+      set made_inverse 1
+    }
+    lappend moved_pins $iterm $inverse
   }
 }
 

@@ -419,7 +419,10 @@ def prune(args):
             faults.append(f"{name}: its wiring in {args.patched} is not that of {args.original}")
             continue
         try:
-            kept_lines, removed, notes, whole = prune_net(net, design, lost, new_pins - gained, layers, gained)
+            named = args.whole_nets and re.fullmatch(args.whole_nets, name) and lost and not gained
+            kept_lines, removed, notes, whole = prune_net(
+                net, design, lost, new_pins - gained, layers, gained,
+                whole_reason=f"its name matches {args.whole_nets}" if named else None)
             entries[name] = net.text(kept_lines)
             anchor = []
             if kept_lines and gained:
@@ -532,9 +535,17 @@ def branch_anchor(net, design, layers, gained, old_pins, wires):
 REUSED_ENDS = {}
 
 
-def prune_net(net, design, lost, kept, layers, gained=frozenset()):
+def prune_net(net, design, lost, kept, layers, gained=frozenset(), whole_reason=None):
     """Kept wiring lines of an existing net, the length removed, any faults and why the net is routed
     whole, if it is"""
+    # A net named for whole routing loses all its wiring, if all of it lies on the change's layers
+    if whole_reason:
+        routing = design.library.routing_layers
+        high = sorted({element.layer for element in net.elements if element.kind != "via"
+                       and element.layer not in layers and element.layer != routing[0]})
+        faults = [f"net {net.name}: {whole_reason}, and its old wiring on {' '.join(high)} would go"] if high else []
+        return [], sum(element.length() for element in net.elements), faults, whole_reason
+
     graph = metal_wiring.Graph(net, design)
     shapes = {pin: design.pin_shapes(*pin) for pin in lost | kept}
     nodes = {pin: metal_wiring.pin_nodes(graph, shapes[pin]) for pin in shapes}
@@ -949,6 +960,8 @@ def main():
     pruning.add_argument("--layers", required=True, help="layers of the new wiring, such as M2-M5")
     pruning.add_argument("--out", required=True, help="patched DEF with the pruned wiring")
     pruning.add_argument("--plan", required=True, help="route of each touched net: whole, branch or hold")
+    pruning.add_argument("--whole-nets", default="",
+                         help="pattern of existing nets that are routed whole when they only lose pins")
     pruning.add_argument("--rule-wires", required=True,
                          help="clock wires of a non-default rule with its spacing, one a line")
     comparing = commands.add_parser("compare", help="compare two DEFs net by net")

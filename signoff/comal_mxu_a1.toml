@@ -15,7 +15,16 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# committed text views of A1, rewritten from its hand-off folder by make views
+# The revision is a metal-only change of the base revision's final layout: base layers, clock tree,
+# ports, pins, their order and the outline stay, and so do the supply layers and their vias, which the
+# patch does not need.
+[frozen]
+start = "build/comal_mxu_a0/final/comal_mxu_a0.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "A change that arrives after the production die's base layers is made in metal alone, with the base revision's spare cells"
+
+# committed text views of the metal-only revision, rewritten from its hand-off folder by make views
 [[rebuilt]]
 committed = "views/comal_mxu_a1.lef"
 built = "build/comal_mxu_a1/handoff/comal_mxu_a1.lef"
@@ -77,6 +86,6 @@ reason = "Gray-coded queue pointers and completed-tile count, the busy level, an
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.queue_entries", "u_regs.queue_round"]
-to = ["u_seq.head_a_format", "u_seq.head_b_format", "u_seq.head_last_chunk", "u_seq.head_more", "u_seq.head_rest", "u_seq.head_round", "u_seq.head_rows"]
-reason = "Descriptor entries and their rounding-mode bits are written before the write pointer that shows them, and the core loads its head registers only from an entry that the synchronized write pointer shows, so each word is stable while it is read"
+from = ["u_regs.queue_entries", "spare_regs_queue_flop_0", "spare_regs_queue_flop_1", "spare_regs_queue_flop_2", "spare_regs_queue_flop_3"]
+to = ["u_seq.head_a_format", "u_seq.head_b_format", "u_seq.head_last_chunk", "u_seq.head_more", "u_seq.head_rest", "spare_seq_head_flop_0", "u_seq.head_rows"]
+reason = "Descriptor entries and their rounding-mode bits, which the spare flops spare_regs_queue_flop_0 to 3 hold as queue_round[0..3] and spare_seq_head_flop_0 as head_round, are written before the write pointer that shows them, and the core loads its head registers only from an entry that the synchronized write pointer shows, so each word is stable while it is read"

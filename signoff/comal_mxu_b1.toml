@@ -19,7 +19,18 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# committed text views of B1, rewritten from its hand-off folder by make views
+# The revision is a metal-only change of B0's final layout: base layers, clock tree, ports, pins, their
+# order and the outline stay, and so do V5, M6, V6, M7 and the supply layers, so that the change costs
+# at most the masks of M2 to M5 and V1 to V4. M1 is not listed, because the check reads the vias that
+# stand on a layer with it, and every new connection to a cell pin lands through a V1 via whose M1
+# enclosure lies inside the pin; make changed-masks holds M1's mask to B0's GDS.
+[frozen]
+start = "build/comal_mxu_b0/final/comal_mxu_b0.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "A change that arrives after the production die's base layers is made in metal alone, with B0's spare cells, and its new wiring stays on M2 to M5"
+
+# committed text views of the metal-only revision B1, rewritten from its hand-off folder by make views
 [[rebuilt]]
 committed = "views/comal_mxu_b1.lef"
 built = "build/comal_mxu_b1/handoff/comal_mxu_b1.lef"
@@ -88,6 +99,6 @@ reason = "Gray-coded queue pointers and completed-tile count, the busy level, an
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.queue_entries", "u_regs.queue_round", "u_regs.queue_directed"]
-to = ["u_seq.head_a_format", "u_seq.head_b_format", "u_seq.head_last_chunk", "u_seq.head_more", "u_seq.head_rest", "u_seq.head_round", "u_seq.head_directed", "u_seq.head_rows"]
-reason = "Descriptor entries and their two rounding-mode bits are written before the write pointer that shows them, and the core loads its head registers only from an entry that the synchronized write pointer shows, so each word is stable while it is read"
+from = ["u_regs.queue_entries", "u_regs.queue_round", "spare_regs_queue_flop_0", "spare_regs_queue_flop_1", "spare_regs_queue_flop_2", "spare_regs_queue_flop_3"]
+to = ["u_seq.head_a_format", "u_seq.head_b_format", "u_seq.head_last_chunk", "u_seq.head_more", "u_seq.head_rest", "u_seq.head_round", "spare_seq_head_flop_0", "u_seq.head_rows"]
+reason = "Descriptor entries and their two rounding-mode bits, whose second bit the spare flops spare_regs_queue_flop_0 to 3 hold as queue_directed[0..3] and spare_seq_head_flop_0 as head_directed, are written before the write pointer that shows them, and the core loads its head registers only from an entry that the synchronized write pointer shows, so each word is stable while it is read"

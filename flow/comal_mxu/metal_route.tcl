@@ -265,10 +265,47 @@ proc finish_branch {branch} {
   }
 }
 
+# Tell whether a net's wiring of this session comes within a distance of a box on a layer
+proc new_wiring_near {net_name layer_name box distance} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  lassign $box x1 y1 x2 y2
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set boxes {}
+      set via [$shape getTechVia]
+      if {$via ne "NULL"} {
+        lassign [$shape getViaXY] x y
+        foreach via_box [$via getBoxes] {
+          lappend boxes [list [[$via_box getTechLayer] getName] [expr {$x + [$via_box xMin]}] \
+            [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+        }
+      }
+    } else {
+      set boxes [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+    foreach item $boxes {
+      lassign $item layer bx1 by1 bx2 by2
+      if {$layer eq $layer_name && $bx1 <= $x2 + $distance && $x1 <= $bx2 + $distance &&
+          $by1 <= $y2 + $distance && $y1 <= $by2 + $distance} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Count the markers of the router's check that are not the scratch session's own. A branching net's
 # held wiring meets its old pins, which this session took off the net, so shorts and small areas show
 # there. A marker counts as such only if its sources are that net and its old pins, or, with the net
-# alone, if it lies on one of those pins.
+# alone, if it lies on one of those pins. A marker between nets alone, with no wiring of this session
+# within 0.1 um, lies between held wires as the base layout has them, where the held vias' shapes
+# read differently as special wiring. The check of the spliced layout reads those places again.
 proc real_markers {file_name branches} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -297,21 +334,23 @@ proc real_markers {file_name branches} {
       continue
     }
     if {[regexp {^violation type: (.*)$} $line - kind]} {
-      lappend markers [list $kind {} {}]
+      lappend markers [list $kind {} {} {}]
     } elseif {[regexp {^srcs: (.*)$} $line - sources] && [llength $markers] > 0} {
       lset markers end 1 [split $sources " "]
     } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line \
                  - x1 y1 x2 y2 layer] && [llength $markers] > 0} {
       lset markers end 2 [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+      lset markers end 3 $layer
     } else {
       error "metal route: unparsed line of $file_name: $line"
     }
   }
 
   set own 0
+  set held 0
   set real 0
   foreach marker $markers {
-    lassign $marker kind sources box
+    lassign $marker kind sources box layer
     set nets {}
     set pins {}
     set others 0
@@ -345,14 +384,27 @@ proc real_markers {file_name branches} {
         }
       }
     }
+    set between_held 0
+    if {!$artefact && [llength $nets] >= 2 && [llength $pins] == 0 && $others == 0 && [llength $box] == 4} {
+      set between_held 1
+      foreach net_name $nets {
+        if {[new_wiring_near $net_name $layer $box [expr {round(0.1 * $dbu)}]]} {
+          set between_held 0
+        }
+      }
+    }
     if {$artefact} {
       incr own
+    } elseif {$between_held} {
+      incr held
+      puts "  between held wires, $kind: [join $sources " "] at $box on $layer"
     } else {
       incr real
       puts "  $kind: [join $sources " "] at $box"
     }
   }
-  puts "metal route: $own markers between a branching net's held wiring and its own old pins, $real others"
+  puts "metal route: $own markers between a branching net's held wiring and its own old pins, $held between held\
+    wires, $real others"
   return $real
 }
 
