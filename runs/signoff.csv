@@ -64,20 +64,20 @@ comal_mxu_a1,bench_packing_fill_stalls,458
 comal_mxu_a1,bench_packing_latency_cycles,368
 comal_mxu_a1,bench_window_end_ns,15483.5
 comal_mxu_a1,bench_window_start_ns,93.173
-comal_mxu_a1,cell_area_um2,7477.66
+comal_mxu_a1,cell_area_um2,7408.93
 comal_mxu_a1,core_area_um2,15844.8
 comal_mxu_a1,die_area_um2,16975.1
 comal_mxu_a1,excepted_endpoints,98
 comal_mxu_a1,exceptions,7
-comal_mxu_a1,hold_slack_ns,0.009022
+comal_mxu_a1,hold_slack_ns,0.006449
 comal_mxu_a1,max_delays_ns,0.909
 comal_mxu_a1,period_ns,0.909
-comal_mxu_a1,power_mw,73.5915
-comal_mxu_a1,setup_slack_ns,0.042343
-comal_mxu_a1,std_cell_power_mw,27.5231
+comal_mxu_a1,power_mw,73.6375
+comal_mxu_a1,setup_slack_ns,0.045222
+comal_mxu_a1,std_cell_power_mw,27.5733
 comal_mxu_a1,synth_cells,46701
-comal_mxu_a1,timed_endpoints,45684
-comal_mxu_a1,wire_length_um,225397
+comal_mxu_a1,timed_endpoints,45648
+comal_mxu_a1,wire_length_um,231006
 comal_mxu_b0,bench_half_load_cycles,8626
 comal_mxu_b0,bench_mac_efficiency_pct,96.76
 comal_mxu_b0,bench_packing_fill_stalls,458
@@ -104,20 +104,20 @@ comal_mxu_b1,bench_packing_fill_stalls,458
 comal_mxu_b1,bench_packing_latency_cycles,368
 comal_mxu_b1,bench_window_end_ns,15483.5
 comal_mxu_b1,bench_window_start_ns,93.173
-comal_mxu_b1,cell_area_um2,7319.52
+comal_mxu_b1,cell_area_um2,7296.88
 comal_mxu_b1,core_area_um2,14695.4
 comal_mxu_b1,die_area_um2,15784.6
 comal_mxu_b1,excepted_endpoints,100
 comal_mxu_b1,exceptions,7
-comal_mxu_b1,hold_slack_ns,0.006163
+comal_mxu_b1,hold_slack_ns,0.006158
 comal_mxu_b1,max_delays_ns,0.909
 comal_mxu_b1,period_ns,0.909
-comal_mxu_b1,power_mw,74.3204
-comal_mxu_b1,setup_slack_ns,0.049667
-comal_mxu_b1,std_cell_power_mw,27.0248
+comal_mxu_b1,power_mw,74.7935
+comal_mxu_b1,setup_slack_ns,0.028856
+comal_mxu_b1,std_cell_power_mw,27.498
 comal_mxu_b1,synth_cells,46952
-comal_mxu_b1,timed_endpoints,45737
-comal_mxu_b1,wire_length_um,212958
+comal_mxu_b1,timed_endpoints,45698
+comal_mxu_b1,wire_length_um,216524
 comal_mxu_dense,bench_half_load_cycles,8626
 comal_mxu_dense,bench_mac_efficiency_pct,96.76
 comal_mxu_dense,bench_packing_fill_stalls,458
