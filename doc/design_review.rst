@@ -718,11 +718,11 @@ faults shown.
        places on A1's DEF. The masks are counted against B0's GDS.
      - The router's log of B1's route; ``scripts/clock_rule_spacing.py`` on A1's DEF (fails, 20
        places) and on B1's (none); ``make LEVEL=comal_mxu_b1 changed-masks`` against B0.
-     - Closed for release 1.6's B1, which commit d9229f1 builds; B1 is laid out from its own
-       netlist from release 1.7 (DR-37). The spacing script finds all 20 of A1's places on A1's DEF and none on A0's, B0's
-       or B1's. B1's route logs no warning of a place inside a rule's spacing, its new wiring is
-       889.8 um on M2 to M5, and ``make LEVEL=comal_mxu_b1 changed-masks`` finds M2 to M5 and V1
-       to V4 changed against B0's GDS, eight masks, with every base layer and M1 unchanged.
+     - Closed. The spacing script found all 20 places on release 1.6's A1, whose touched nets
+       were routed whole under the clock rule, and finds none on A0, A1, B0 or B1. B1's route
+       logs no warning of a place inside a rule's spacing, its new wiring is 934.3 um on M2 to
+       M5, and ``make LEVEL=comal_mxu_b1 changed-masks`` finds M2 to M5 and V1 to V4 changed
+       against B0's GDS, eight masks, with every base layer and M1 unchanged.
    * - DR-34
      - high
      - A new meaning in ``MODE`` bit 1. The interface says that reserved bits ignore writes, and
@@ -751,13 +751,14 @@ faults shown.
        and sign-off's.
      - Hold of B1 against B0 endpoint by endpoint in B1's run record; sign-off's hold in both
        modes.
-     - Closed for release 1.6's B1, which commit d9229f1 builds; B1 is laid out from its own
-       netlist from release 1.7 (DR-37). A1's losses came from coupling: the three drain scan inputs are clocked from the
-       drain's gated trunk, beside which two of A1's places inside the clock rule's spacing lie.
-       B1 keeps every new wire out of that spacing. Of B0's 34 endpoints within 1 ps of the goal,
-       none lies on a touched net and none lost more than 0.06 ps, so no spare buffer was named.
-       The stage's floor is 6.45 ps, it reads 6.47 ps, and sign-off reads +6.004 ps in both
-       modes.
+     - Closed. A1's losses came from coupling: the three drain scan inputs are clocked from the
+       drain's gated trunk, beside which two of A1's places inside the clock rule's spacing lay.
+       A1 and B1 now keep every new wire out of that spacing. Of B0's 43 endpoints within 1 ps of
+       the goal in ``func``, none lost more than 0.08 ps. In ``shift`` the new wiring beside
+       ``hclk``'s root slowed that clock by 0.34 ps and left the capture of bit 9 of the
+       completed-tile count at 6.2 ps, so the spare buffer ``spare_regs_queue_buf_0`` delays its
+       input. The stage's floor is 6.2 ps (6.0 ps plus B0's gap of 0.17 ps), it reads 6.5 ps in
+       both modes, and sign-off reads +6.16 ps in both modes on ``fill_b_word[18]``.
    * - DR-36
      - medium
      - The change's size and one path. The plan's own list of registers comes to about 12 flops
@@ -773,12 +774,10 @@ faults shown.
        crossing entry.
      - The spare map in B1's run record; the crossing entry in ``signoff/comal_mxu_b1.toml`` and
        sign-off's crossing figure; the increment stage's slack.
-     - Closed for release 1.6's B1, which commit d9229f1 builds; B1 is laid out from its own
-       netlist from release 1.7 (DR-37). Synthesis gives 13 new registers, and the patch uses 58 spares (13 flops, 45
-       gates), 10 of them in ``drain_round``. The crossing entry names ``spare_regs_queue_flop_0``
+     - Closed. Synthesis gives 13 new registers, and the patch uses 60 spares (13 flops, 47
+       gates), 11 of them in ``drain_round``. The crossing entry names ``spare_regs_queue_flop_0``
        to ``_3`` (``queue_directed``) and ``spare_seq_head_flop_0`` (``head_directed``), and
-       sign-off's crossings pass with +510.6 ps against the 909 ps bound. The increment stage,
-       from ``toward_zero`` to ``out_value[30]``, keeps +39.7 ps in sign-off.
+       sign-off's crossings pass with +509.2 ps against the 909 ps bound.
 
 Review of the reset changes
 ---------------------------
@@ -814,16 +813,17 @@ every rebuilt LEF keeps its level's pins. Rows DR-37 to DR-41 are the faults sho
        at the read data hold of ``hrdata[0]``, and B1's reads 49 of that B0's nets by name. Laid out
        from their own netlists, B1 differs from B0 on 11 base layers and on M1, V5, M6, V6 and M7,
        and every released netlist takes a new hash, B0's included.
-     - None in release 1.7. A1 and B1 are laid out from their own netlists in their base levels'
-       floorplans, with the same pins, settings and spare plans, and their sign-off configurations
-       hold no frozen table. A metal-only change of the new A0 or B0 needs its netlist patch
-       derived again from the new netlist. The patches, the metal-only stages and the masks check
-       stay in the tree and run at commit d9229f1 on release 1.6's A0 and B0.
-     - ``scripts/changed_masks.py`` on release 1.6's B0 and B1 with B1's allowance; the README and
-       the release notes.
-     - Open. On release 1.6's layouts, rebuilt at commit d9229f1, the masks check with B1's
-       allowance finds M2 to M5 and V1 to V4 and passes, and with M5 taken out of the allowance
-       it fails on M5.
+     - The netlist patches are derived from the mended A0 and B0. A1's finds the cells that
+       synthesis changed by query: the read data hold of ``hrdata[0]`` on either product, the head
+       load with its inverse beside it, the slot loads on any pin and the drain's wake at an
+       ``AO32``. B1's names are found by ``scripts/match_signals.py``, and its rounding loads
+       are followed through shared inverters. A1 keeps its old wiring as B1 does, with its new
+       wiring on M2 to M7. Each has a ``[frozen]`` table and a mask allowance.
+     - ``make changed-masks`` on A1 against A0 and on B1 against B0; sign-off's frozen check in
+       each revision's ``--record`` run.
+     - Closed. A1 changes M2 to M7 and V1 to V6 against A0, and B1 M2 to M5 and V1 to V4 against
+       B0, each within its allowance and with every base layer unchanged. The frozen check passes
+       on both.
    * - DR-38
      - medium
      - Every gate's enable is timed from the raw ``rst_n`` pin. A gate's clock arrives about 190

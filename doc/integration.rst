@@ -906,15 +906,13 @@ length gets 2.22% on VDD and 1.86% on VSS.
 Mask revisions
 --------------
 
-The base revision ``comal_mxu_a0`` is the speed grade with 581 spare cells, and the revision
-``comal_mxu_a1`` is A0 with a rounding mode. A1 is laid out from its own synthesized netlist in
-A0's floorplan, with A0's settings, pins and spare plan. Both have the speed grade's die, core,
-macro places, ports, pins (in place, layer and shape), modes and constraints, and run ``clk`` at
-909 ps and ``hclk`` at 2,000 ps with the speed grade's port budgets. A1's base layers (devices,
-gates and contacts) and every metal layer differ from A0's, so a die that moves from A0 to A1
-needs a full mask set. A1 as a metal-only change exists only for release 1.6's A0, at commit
-d9229f1. Each level stitches its own 16 scan chains, with the spare flops, so A0 loads in 582
-shift cycles and A1 in 583. Their views in ``views/`` are ``comal_mxu_a0.lef``,
+The base revision ``comal_mxu_a0`` is the speed grade with 581 spare cells, and the metal-only
+revision ``comal_mxu_a1`` is A0 with a rounding mode made from 56 of those spares. Both have the
+speed grade's die, core, macro places, ports, pins (in place, layer and shape), modes and
+constraints, and A0's 16 scan chains, which load in 582 shift cycles. They run ``clk`` at 909 ps
+and ``hclk`` at 2,000 ps with the speed grade's port budgets. A1's base layers (devices, gates and
+contacts) and its M1, M8, M9, V7 and V8 equal A0's, so a die can move from A0 to A1 with new masks
+for M2 to M7 and V1 to V6 alone. Their views in ``views/`` are ``comal_mxu_a0.lef``,
 ``comal_mxu_a0_slow.lib`` and so on, and ``comal_mxu_a1.lef``, ``comal_mxu_a1_slow.lib`` and so
 on. Both describe the cell ``comal_mxu``, so a chip instantiates either under one name. Their SPEF
 views are extracted as sign-off extracts them, as the speed grade's are, so they read the worst
@@ -923,12 +921,12 @@ setup path as sign-off does.
 The blocks hold at least 6 ps of hold at the fast corner in both modes, where the speed grade
 held 1.8 ps, because a chip that times the block flat reads hold inside it 4 to 6 ps worse than
 the block alone. Read as chip integration reads them, A0's views give +45.2 ps of worst setup
-slack in ``func`` at the slow corner and +6.5 ps of hold at the fast corner, and A1's +42.3 ps
-and +9.0 ps. A1's arcs and clock figures are its own. At the slow corner ``fill_data[0]`` needs
-190.2 ps of hold on A1, ``hready`` 229.2 ps and ``haddr[2]`` 221.4 ps, and ``clk`` to
-``fill_ready`` takes 489.0 ps and ``hclk`` to ``hrdata[0]`` 444.6 ps, against 206.1, 233.7, 237.3,
-527.5 and 493.0 ps on A0. Close the AHB master's and the fill source's timing against the views of
-the revision that the chip carries.
+slack in ``func`` at the slow corner and +6.5 ps of hold at the fast corner, and A1's +45.2 ps
+and +6.4 ps. A1's arcs are within 4 ps of A0's: at the slow corner ``fill_data[0]`` needs
+206.4 ps of hold on A1, ``hready`` 234.1 ps and ``haddr[2]`` 236.8 ps, and ``clk`` to
+``fill_ready`` takes 527.7 ps and ``hclk`` to ``hrdata[0]`` 496.2 ps, against 206.1, 233.7,
+237.3, 527.5 and 493.0 ps on A0. A1's clock figures from the skew check equal A0's below to
+within 0.2 ps.
 
 .. list-table:: Clock figures of A0 from the skew check, with the SRAM pins (ps)
    :header-rows: 1
@@ -957,10 +955,6 @@ the revision that the chip carries.
      - 173.9
      - 42.8
      - 178.5
-
-A1's ``clk`` arrives about 14 ps earlier than A0's at the slow corner (register mean 282.4 ps),
-with 57.3, 48.7 and 44.8 ps of ``clk`` skew with the SRAM pins at the slow, typical and fast
-corners, and its ``hclk`` mean is 306.2 ps.
 
 A0's clocks arrive later than the speed grade's at the slow corner (``clk`` mean 296.1 against
 272.6 ps, ``hclk`` mean 305.9 against 279.0 ps), so the AHB and fill arcs move: ``hready`` needs
@@ -1161,23 +1155,23 @@ The registers are A1's, and ``ID`` reads 0x434D0105 on B0 as on A0 and A1. Softw
 apart from A0 and A1 by the chip's own revision register, which the die's mask set gives, not by
 the block. B0's ``MODE`` behaves as A1's.
 
-Revision B1
------------
+Metal-only revision B1
+----------------------
 
-``comal_mxu_b1`` is B0 with two more roundings per tile, down and up. It is laid out from its own
-synthesized netlist in B0's floorplan, with B0's settings, pins and spare plan. Its footprint is
-B0's. The die, core, macro places, ports and pins (in place, layer and shape) are unchanged, and
-so are the clocks, modes, port budgets and constraints, with ``clk`` at 909 ps and ``hclk`` at
-2,000 ps. A chip therefore takes B1 in B0's place with no change to its floorplan. B1's base
-layers (devices, gates and contacts) and every metal layer differ from B0's, so a die that moves
-from B0 to B1 needs a full mask set. B1 as a metal-only change exists only for release 1.6's B0,
-at commit d9229f1. Its 16 scan chains are its own and load in 583 shift cycles. Its views in
-``views/`` are ``comal_mxu_b1.lef``, ``comal_mxu_b1_slow.lib`` and so on, and describe the cell
-``comal_mxu``, as B0's do. Its SPEF views are extracted as sign-off extracts them.
+``comal_mxu_b1`` is B0 with two more roundings per tile, down and up, made in metal alone from B0's
+final routed database with B0's spare cells. Its footprint is B0's. The die, core, macro places,
+ports and pins (in place, layer and shape) are unchanged, and so are the clocks, modes, port
+budgets, scan chains and constraints, with ``clk`` at 909 ps and ``hclk`` at 2,000 ps. A chip
+therefore takes B1 in B0's place with no change to its floorplan. B1's base layers (devices, gates
+and contacts) equal B0's, so a die moves from B0 to B1 with new masks for M2 to M5 and V1 to V4
+alone, eight in all, and M1, M6 to M9 and V5 to V8 stay as B0's. Its views in ``views/`` are
+``comal_mxu_b1.lef``, ``comal_mxu_b1_slow.lib`` and so on, and describe the cell ``comal_mxu``, as
+B0's do. Its SPEF views are extracted as sign-off extracts them.
 
-The pins equal B0's. The clock tree and the timing arcs are B1's own, because the block is placed
-and routed afresh, and its register file decodes one more address and returns one more register
-on ``hrdata``. Close the AHB master's and the fill source's timing against B1's own views.
+The pins equal B0's, and the clock tree is B0's, which sign-off's frozen check holds. The timing
+arcs are B0's except where the new paths move them. The register file decodes one more address
+and returns one more register on ``hrdata``, and the new wiring lands beside the drain and the
+register file, so close the AHB master's and the fill source's timing against B1's own views.
 
 .. list-table:: Arcs of B1's views against B0's (ps), slow corner
    :header-rows: 1
@@ -1187,31 +1181,30 @@ on ``hrdata``. Close the AHB master's and the fill source's timing against B1's 
      - B1
    * - ``fill_data[0]`` hold
      - 181.68
-     - 146.99
+     - 181.70
    * - ``clk`` to ``res_valid``
      - 385.81
-     - 390.15
+     - 385.97
    * - ``haddr[2]`` hold
      - 206.46
-     - 193.28
+     - 191.08
    * - ``hready`` hold
      - 209.33
-     - 172.09
+     - 206.95
    * - ``hclk`` to ``hrdata[0]``
      - 382.95
-     - 363.07
+     - 384.76
 
 Each figure is the greater of the rise and fall values at the first index of its table in the
 slow Liberty view (no transition at either pin and the least load), which is the value that
 ``scripts/read_views.tcl`` reads through an unloaded instance.
 
-Read as chip integration reads them (``scripts/read_views.tcl``), B1's views give +49.7 ps of worst
-setup slack in ``func`` at the slow corner and +6.2 ps of hold at the fast corner, and every view
-reads clean. From the skew check, B1's ``clk`` arrives 185.6 to 254.2 ps after the pin at the slow
-corner (mean 231.1 ps, about 31 ps earlier than B0's), with 68.6, 54.3 and 48.6 ps of ``clk`` skew
-with the SRAM pins at the slow, typical and fast corners, and its ``hclk`` mean is 239.2 ps. Its
-grid is B0's, and so is its bump feed. A column on every M9 pair, as above, gives 2.74% on VDD and
-2.57% on VSS at 74.3 mW.
+Read as chip integration reads them (``scripts/read_views.tcl``), B1's views give +28.9 ps of worst
+setup slack in ``func`` at the slow corner and +6.5 ps of hold at the fast corner, and every view
+reads clean. Its clock figures from the skew check are B0's to within 0.1 ps for ``clk``, with
+61.2, 50.0 and 44.8 ps of skew with the SRAM pins at the slow, typical and fast corners, and its
+``hclk`` mean is 267.1 ps at the slow corner, 0.6 ps later than B0's. Its grid and bump feed are
+B0's.
 
 Telling B1 from B0
 ~~~~~~~~~~~~~~~~~~

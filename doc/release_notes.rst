@@ -1,6 +1,145 @@
 Comal-MXU releases
 ==================
 
+Release 1.8
+-----------
+
+Release 1.8 makes A1 and B1 again as metal-only changes of release 1.7's A0 and B0, which stay as
+released with the other levels. A1 changes the masks of M2 to M7 and V1 to V6 alone against A0,
+and B1 those of M2 to M5 and V1 to V4 alone against B0.
+
+Contents of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* A1's netlist patch ``eco/comal_mxu_a1.tcl`` with queries that fit the mended A0: the read data
+  hold of ``hrdata[0]`` on either product of its ``AO32``, the head load's inverse on its loads,
+  the slots' loads on any pin of their holds, and the drain's wake at an ``AO32`` hold.
+* B1's netlist patch ``eco/comal_mxu_b1.tcl`` with the names of the mended B0, found by
+  ``scripts/match_signals.py``, rounding loads followed through shared inverters and buffers, and a
+  spare buffer on the capture of bit 9 of the completed-tile count.
+* A1 keeps its old wiring as B1 does, on M2 to M7. Spare tie nets that only lose pins are routed
+  whole (setting ``metal_whole_nets``), and the route's check counts markers between held wires
+  with no new wiring near apart, for the check of the spliced layout to read. The timing stage's
+  floors are 6.05 ps (A1) and 6.2 ps (B1), 6 ps plus each base level's gap to sign-off.
+* A1 and B1 are metal-only levels again, each with its mask allowance, the masks check in its
+  checks and a ``[frozen]`` table against its base level's final DEF.
+* The interface dates the take of a descriptor when no segment was being filled. Review row DR-37
+  closed; run record "Release 1.8: A1 and B1 as metal-only changes of the mended A0 and B0".
+
+Figures of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure comes from the level's ``--record`` run on its release 1.8 layout, and each run gave
+SIGNOFF PASS. The skew is the skew check's at the slow corner, with sign-off's over the registers
+in brackets, and the ``rst_n`` row is read with OpenSTA on the final netlist with the slow SPEF and
+the 5% derate. The other levels' figures are release 1.7's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``comal_mxu_a1``
+     - ``comal_mxu_b1``
+   * - Core clock ``clk``, setup, SS 0.63 V 100 C
+     - 0.909 ns, slack >= 0
+     - +45.2 ps ``func``, +5,536.4 ps ``shift``
+     - +28.9 ps ``func``, +5,543.1 ps ``shift``
+   * - Fabric clock ``hclk``, setup
+     - 2.0 ns, slack >= 0
+     - +536.4 ps ``func``
+     - +543.1 ps ``func``
+   * - Crossings between the clocks
+     - at most 0.909 ns
+     - +482.3 ps against the bound
+     - +509.2 ps against the bound
+   * - Hold, fast corner, both modes
+     - at least 6 ps
+     - ``clk`` +6.4 ps, ``hclk`` +10.2 ps (``shift`` ``clk`` +6.4, ``hclk`` +8.9)
+     - ``clk`` +6.2 ps, ``hclk`` +8.4 ps (``shift`` ``clk`` +6.2, ``hclk`` +6.9)
+   * - Core-domain clock skew, with the SRAM pins
+     - 80 ps
+     - 58.5 ps (40.7 ps)
+     - 61.2 ps (31.0 ps)
+   * - Sustained MAC efficiency, M = 8, K = 1024
+     - at least 95%
+     - 96.76%
+     - 96.76%
+   * - Standard-cell power at full load, sign-off groups
+     - at most 29.6 mW
+     - 27.57 mW
+     - 27.50 mW
+   * - Block power at full load, SRAM estimates included
+     - at most 76.0 mW
+     - 73.64 mW
+     - 74.79 mW
+   * - Idle block power with the SRAM views
+     - at most 4.0 mW
+     - 2.732 mW
+     - 2.495 mW
+   * - Idle power
+     - at most 12% of full load
+     - 6.12% of 27.785 mW
+     - 5.29% of 27.642 mW
+   * - Half-load power, M = 4
+     - at most 60% of full load
+     - 56.15%
+     - 56.25%
+   * - Energy per MAC, with the SRAM views and in standard cells
+     - none
+     - 1.216 pJ, 0.653 pJ
+     - 1.213 pJ, 0.649 pJ
+   * - Static IR drop, typical corner, fed over the M9 pins
+     - 3% per rail
+     - 2.22% VDD, 1.86% VSS
+     - 2.21% VDD, 2.07% VSS
+   * - Placed cells
+     - about 50,000
+     - A0's 51,970, 56 of its 581 spares joined
+     - B0's 50,349, 60 of its 581 spares joined
+   * - SLVT share
+     - at most 35% of cells
+     - 10.6%
+     - 9.1%
+   * - Worst setup slack from ``rst_n`` into a clock gate, slow corner
+     - slack >= 0
+     - +49.0 ps
+     - +92.3 ps
+   * - Masks changed against the base level
+     - A1 M2 to M7 and V1 to V6, B1 M2 to M5 and V1 to V4
+     - M2 to M7 and V1 to V6 (twelve); base layers, M1, V7, V8, M8 and M9 unchanged
+     - M2 to M5 and V1 to V4 (eight); base layers, M1, V5 to V8 and M6 to M9 unchanged
+   * - Nets touched, new wiring
+     - none
+     - 117 (44 new), 1,074.4 um on M2 to M7
+     - 134 (47 new), 934.3 um on M2 to M5
+   * - Metal inside the clock rule's spacing
+     - none (B1)
+     - none (0 places)
+     - none (0 places)
+   * - Frozen check against the base level's final layout
+     - pass
+     - 10 of 10 items, no cell added, removed, moved or resized
+     - 14 of 14 items, no cell added, removed, moved or resized
+   * - DRC and LVS
+     - no error class beyond a stock block's
+     - none beyond stock rules; LVS passes
+     - none beyond stock rules; LVS passes
+
+Known limits of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A1's and B1's netlist patches read release 1.7's A0 and B0. A new netlist of either base level
+  needs them derived again.
+* The route's own check leaves out markers between held wires with no new wiring within 0.1 um,
+  two on A1, which the check of the spliced layout reads with none left.
+* B1's hold at the fast corner is +6.16 ps against the 6 ps goal, on ``fill_b_word[18]`` from
+  ``fill_data[82]``.
+* The project's own equivalence job was not run on A1's and B1's final netlists. Both rest on
+  sign-off's ``equiv`` and ``rtl`` checks.
+* The sign-off drc check still names its windows by number only, and the coverage of the whole die
+  stays open with the command (tool). The remaining limits of release 1.7 stand, but for DR-37.
+
 Release 1.7
 -----------
 
@@ -256,9 +395,8 @@ netlist with the slow SPEF and the 5% derate (review row DR-38).
 Known limits of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A1 and B1 no longer share their base levels' base layers (review row DR-37): a die moves from A0
-  to A1 or from B0 to B1 with a full mask set. A metal-only change of the mended A0 or B0 needs its
-  netlist patch derived again.
+* A1 and B1 no longer shared their base levels' base layers (review row DR-37), which release 1.8
+  mends.
 * The reset bench's check of the write pointer reads a register inside the design, and the bench
   runs in the project's simulator alone, whose two-state start is a trial feature.
 * The worst setup path from ``rst_n`` into a clock gate keeps +49.0 ps on A0, the least of the

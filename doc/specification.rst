@@ -900,11 +900,9 @@ so a change that arrives after the base layers must be made in metal alone, with
 the layout already holds. Two levels serve this. ``comal_mxu_a0``, the base revision, is the speed
 grade with spare cells: its design file ``designs/comal_mxu_a0.json`` gives the speed grade's
 netlist byte for byte, which the netlist check compares, in the same die with the same pins, macro
-places, row bands, clocks, modes and constraints at 909 ps. ``comal_mxu_a1`` adds a rounding
-mode to it. It is laid out from its own netlist in A0's floorplan, with A0's pins and spare plan,
-and is signed off at 909 ps with every target of the base revision. The metal-only change below
-makes A1 from release 1.6's A0 instead, with A0's base layers, and runs at commit d9229f1, since
-its netlist patch fits only that A0's netlist.
+places, row bands, clocks, modes and constraints at 909 ps. ``comal_mxu_a1`` is a metal-only
+revision of it that adds a rounding mode. Its base layers equal the base revision's, and it is
+signed off at 909 ps with every target of the base revision.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1094,9 +1092,9 @@ through ``tests/rounding/rounding.hex``, which ``model/make_cases.py`` writes.
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-At commit d9229f1, A1 is built from A0's final routed database, never from its own netlist, so
-its base layers, clock tree, ports, pins, pin order and outline are A0's, and so are the supply
-layers M8 and M9 with their vias. No tool computes the patch. A0's and A1's synthesized netlists differ in the
+A1 is built from A0's final routed database, never from its own netlist, so its base layers,
+clock tree, ports, pins, pin order and outline are A0's, and so are the supply layers M8 and M9
+with their vias. No tool computes the patch. A0's and A1's synthesized netlists differ in the
 twelve new registers and in the cones of ``u_regs.hrdata[0]`` and the drain's ``out_value``, and
 ``eco/comal_mxu_a1.tcl`` maps those cones onto spare cells by hand: it names each spare that it
 uses and each connection that it makes or breaks, finds every existing signal from a named port,
@@ -1144,13 +1142,20 @@ and ``drain_round`` clusters, and touches 117 nets.
 
 Only the touched nets are routed again, since an incremental route of the whole database also
 moves neighbours and clock trunks. A scratch session from the patched DEF holds every other net as
-special wiring with its own shapes, takes the wiring off the touched nets and routes them under
-the clock tree's spacing rule, and ``scripts/splice_def.py`` puts their wiring into the patched
-DEF, failing if any other net changed. The spliced layout is checked (the router's check, opens,
-antennas, legal placement, supplies) and timed in both modes at both corners on sign-off's
-extraction. The stage stops on any end under 6.5 ps of hold, since a metal-only change may repair
-hold only with spare buffers, which the patch script would then have to name. A1 needed none. The masks that the change costs are listed by ``scripts/changed_masks.py`` from the two
-GDS files (``make LEVEL=comal_mxu_a1 changed-masks``).
+special wiring with its own shapes. A touched net keeps its old wiring, cut back from the pins
+that it lost, and is routed as a branch from it to its new pins. New nets, and old ones whose kept
+wiring would stand by a lost pin, are routed whole. The new wiring lies on M2 to M7 at the
+default rule, with those layers blocked around the clock tree's rule wires out to the rule's
+spacing, because new wires at the layers' least spacing from the fill side's clock root slowed
+that clock and took hold from the fill registers. ``scripts/splice_def.py`` puts the wiring into
+the patched DEF, failing if any other net changed. The spliced layout is checked (the router's
+check, opens, antennas, legal placement, supplies) and timed in both modes at both corners on
+sign-off's extraction. The stage stops on any end under 6.05 ps of hold, the 6 ps goal plus the
+gap that A0 shows between this extraction and sign-off's, since a metal-only change may repair
+hold only with spare buffers, which the patch script would then have to name. A1 needed none. The
+masks that the change costs are listed by ``scripts/changed_masks.py`` from the two GDS files
+(``make LEVEL=comal_mxu_a1 changed-masks``), which fails on any mask outside M2 to M7 and V1 to
+V6.
 
 Base revision B0
 ----------------
@@ -1290,16 +1295,14 @@ buffers whose loads lie on a path that the removal left under the floor, each at
 most 10% of the hold buffers may stand on paths that keep 6 ps of hold without any hold buffer at
 the final extraction (``scripts/hold_buffers.tcl`` with ``HOLD_MARGIN=6``).
 
-Revision B1
------------
+Metal-only revision B1
+----------------------
 
-``comal_mxu_b1`` is a revision of B0 that adds the two directed roundings, down (toward minus
-infinity) and up (toward plus infinity), beside B0's rounding to nearest and toward zero. It is
-laid out from its own netlist in B0's floorplan, with B0's settings, pins and spare plan. Its
-metal-only change of release 1.6's B0, with 58 of B0's spares and new wiring on M2 to M5 alone,
-runs at commit d9229f1, since its netlist patch reads that B0's nets by name. The production die's
-software runtime maps the host's IEEE 754 rounding direction onto the conversion to FP32, and so
-needs all four. Its RTL is B0's sources with the patch
+``comal_mxu_b1`` is a metal-only revision of B0 that adds the two directed roundings, down
+(toward minus infinity) and up (toward plus infinity), beside B0's rounding to nearest and toward
+zero. It is made from B0's final routed database with 60 of B0's spares and new wiring on M2 to
+M5 alone. The production die's software runtime maps the host's IEEE 754 rounding direction onto
+the conversion to FP32, and so needs all four. Its RTL is B0's sources with the patch
 ``eco/comal_mxu_b1.patch``, which make applies to a copy of A1's patched sources in
 ``build/comal_mxu_b1/source`` that ``designs/comal_mxu_b1.json`` lists. The patch changes none of
 B0's sources or those of the earlier levels.

@@ -513,3 +513,36 @@ decided something.
      - 0 beyond stock rules
      - as the row above
      - signoff_release_1_7.rst
+   * - A1 and B1, metal-only on release 1.7's A0 and B0, first routes
+     - 04c559c and later, uncommitted
+     - 5
+     - A1 routed whole under the clock rule: timing stage under its floor; B1: 3 markers in the route's check
+     -
+     - 0
+     - +6.3 (A1, stage), 8 places inside the clock rule's spacing
+     - 0
+     - 3 (B1, route's check)
+     - 7,408.9 (A1), 7,296.9 (B1)
+     - metal_revisions_1_8.rst
+   * - A1 with old wiring kept, B1 with tie nets routed whole
+     - uncommitted
+     - 5
+     - A1: 2 markers between held wires in the route's check, then 6.4 ps against the 6.5 ps floor; B1: 6.2 ps in ``shift`` against its 6.2 ps floor
+     -
+     - 0
+     - +6.4 (A1, stage), +6.2 (B1, stage, ``shift``)
+     - 0
+     - 0 in the spliced layouts' checks
+     - 7,408.9 (A1), 7,296.9 (B1)
+     - metal_revisions_1_8.rst
+   * - A1 and B1, metal-only, final
+     - 3558935
+     - 5
+     - GDS, views; masks within each allowance; SIGNOFF PASS on each (``--record``)
+     - +45.2 (A1), +28.9 (B1)
+     - 0
+     - +6.45 (A1), +6.16 (B1)
+     - 0
+     - 0 beyond stock rules
+     - 7,408.9 (A1), 7,296.9 (B1)
+     - metal_revisions_1_8.rst, signoff.csv

@@ -1,9 +1,9 @@
 # Comal-MXU
 
 Comal-MXU is an FP8 matrix unit with exact accumulation, built as an ASAP7 hard macro for 900 MHz,
-with a speed grade at 1.1 GHz, two revisions of it for a die that orders its base layers before
-its metal, a smaller revision with right-sized A banks, and a revision of that one with directed
-rounding.
+with a speed grade at 1.1 GHz, two mask revisions of it for a die that orders its base layers
+before its metal, a smaller full-mask revision with right-sized A banks, and a metal-only revision
+of that one with directed rounding.
 An output-stationary array of 8 rows by 5 columns of processing elements multiplies OCP E4M3 or
 E5M2 operands exactly, sums each output over chunks of 32 in a 16-bit float, and adds every chunk
 sum into an exact 96-bit fixed-point accumulator, so results do not depend on summation order. Each
@@ -19,21 +19,22 @@ in the feeder columns. `make readme-picture` draws it and the other levels' pict
 Flops and clock gates keep their hierarchical names through synthesis, and every other cell takes
 the unit of its neighbours on signal nets.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is signed off. Its `make signoff` run on a clean checkout of commit `b8a8778` with an
-empty build folder and home folder rebuilt all eight levels, each to the DEF of its `--record` run
-and with its committed views equal to those rebuilt, ran the project's own checks on each, and gave
-SIGNOFF PASS on every level with the release bars in 92 minutes (`runs/signoff_release_1_7.rst`,
-which lists each level's DEF hash from the run).
+Release 1.8 makes A1 and B1 again as metal-only changes of release 1.7's A0 and B0, whose layouts
+stay as released. A1's netlist patch finds the signals that it reads by query on A0's mended
+netlist, and B1's reads B0's nets by names found again with `scripts/match_signals.py`. Each keeps
+its base level's base layers and changes only the masks of its allowance: A1 M2 to M7 and V1 to
+V6, B1 M2 to M5 and V1 to V4 (`runs/metal_revisions_1_8.rst`). The `--record` runs of A1 and B1 on
+the layouts of this release gave SIGNOFF PASS, with the frozen check against their base levels'
+final layouts. RELEASE_RUN_SENTENCE
 
-Release 1.7 mends three reset corner cases in the RTL that every level shares. After the first clk
-edge that samples `rst_n` low, `fill_ready` and `res_valid` are 0 whatever the clock-gate enable
-registers powered up to, because every gate's enable is also ORed with `~rst_n`. A `DESC` write
-whose wait state ends at an `hclk` edge that samples `hresetn` low is no longer queued. The
-assertion `acknowledge_after_clear` no longer fails on legal one-cycle core resets. Every level is
-laid out again from its mended netlist with the same outline, pins and macro places
-(`runs/reset_changes.rst`).
+Release 1.7 mended three reset corner cases in the RTL that every level shares
+(`runs/reset_changes.rst`). After the first clk edge that samples `rst_n` low, `fill_ready` and
+`res_valid` are 0 whatever the clock-gate enable registers powered up to, because every gate's
+enable is also ORed with `~rst_n`. A `DESC` write whose wait state ends at an `hclk` edge that
+samples `hresetn` low is not queued, and the assertion `acknowledge_after_clear` does not fail on
+legal one-cycle core resets.
 
 The repository holds eight levels of one design, whose RTL was frozen at commit `ce3a578` with
 COLS = 5 and changed since only by the reset changes of release 1.7:
@@ -50,8 +51,9 @@ COLS = 5 and changed since only by the reset changes of release 1.7:
 - `comal_mxu_a0`, release 1.4, the base revision of the production block for a die whose base
   layers are ordered before its metal: the speed grade's netlist byte for byte with 581 spare
   cells in 34 clusters, and at least 6 ps of hold at the fast corner.
-- `comal_mxu_a1`, release 1.4, A0 with a rounding mode per tile (register `MODE` at 0x018, bit
-  `ROUND`: toward zero), laid out from its own netlist in A0's floorplan.
+- `comal_mxu_a1`, release 1.4, a metal-only revision of A0 that adds a rounding mode per tile
+  (register `MODE` at 0x018, bit `ROUND`: toward zero). It is made from A0's final routed database
+  with 56 of its spare cells and changes the masks of M2 to M7 and V1 to V6 alone.
 - `comal_mxu_b0`, release 1.5, the next full-mask revision of the production block: A1's function,
   with the A banks in single-port 128x64 SRAMs under the define `COMAL_A_BANK_128` (at five columns
   a segment holds 128 k-steps, so the A banks never addressed the upper half of a 256x64), in a die
@@ -59,41 +61,38 @@ COLS = 5 and changed since only by the reset changes of release 1.7:
   least 6 ps of hold at 909 ps.
 - `comal_mxu_b1`, release 1.6, B0 with two directed roundings per tile. With bit `ENABLE` (bit 0)
   of register `DIRECTED` at 0x01C set, the tiles queued after it round their FP32 results toward
-  plus infinity if bit `UP` (bit 1) is 1 and toward minus infinity if it is 0. It is laid out from
-  its own netlist in B0's floorplan.
-
-Up to release 1.6, A1 and B1 were metal-only changes of A0's and B0's routed layouts, with their
-base layers. Their netlist patches fit only release 1.6's A0 and B0, so in release 1.7 they are laid
-out in full and need every mask. The metal-only stages, both netlist patches and the masks check
-(`scripts/changed_masks.py`) stay in the tree outside the build and CI, and run at commit `d9229f1`
-on release 1.6's A0 and B0.
+  plus infinity if bit `UP` (bit 1) is 1 and toward minus infinity if it is 0. It is made from
+  B0's final routed database with 60 of its spare cells, and its new wiring is held to M2 to M5, so
+  it changes the masks of M2 to M5 and V1 to V4 alone.
 
 The table gives release 1.0's block and the two newest production levels, each from its
-`--record` run on the layouts of commit b8a8778. The figures of every level are in
-`doc/release_notes.rst`, section "Figures of release 1.7".
+`--record` run, B1's on its release 1.8 layout and the others' on their release 1.7 layouts. The
+figures of every level are in `doc/release_notes.rst`, sections "Figures of release 1.8" for A1
+and B1 and "Figures of release 1.7" for the others.
 
 | Target | Limit | `comal_mxu` (release 1.0) | `comal_mxu_b0` | `comal_mxu_b1` | Run |
 |---|---|---|---|---|---|
-| Core clock `clk`, setup, SS 0.63 V 100 C | 1.111 ns (0.909 ns for B0 and B1), slack >= 0 | +147.7 ps `func`, +5,549.1 ps `shift` | +28.9 ps `func`, +5,565.7 ps `shift` | +49.7 ps `func`, +5,610.6 ps `shift` | sign-off slack check |
-| Fabric clock `hclk`, setup | 2.0 ns, slack >= 0 | +561.5 ps `func` | +565.7 ps `func` | +610.6 ps `func` | sign-off slack reports |
-| Crossings between the clocks | at most 1 ns (0.909 ns at 909 ps) | +349.9 ps against the bound | +509.4 ps against the bound | +506.6 ps against the bound | sign-off slack reports |
-| Hold, fast corner, both modes | slack >= 0 (at least 6 ps for B0 and B1) | `clk` +8.7 ps, `hclk` +10.7 ps | `clk` +6.4 ps, `hclk` +8.3 ps (`shift` `clk` +6.4, `hclk` +6.6) | `clk` +6.2 ps, `hclk` +7.4 ps (`shift` `clk` +7.0, `hclk` +7.3) | sign-off slack reports |
-| Core-domain clock skew, with the SRAM pins | 80 ps | 25.6 ps slow (19.3 ps in sign-off) | 61.3 ps slow (31.0 ps in sign-off) | 68.6 ps slow (37.0 ps in sign-off) | `make skew-check`; sign-off clocks check |
+| Core clock `clk`, setup, SS 0.63 V 100 C | 1.111 ns (0.909 ns for B0 and B1), slack >= 0 | +147.7 ps `func`, +5,549.1 ps `shift` | +28.9 ps `func`, +5,565.7 ps `shift` | +28.9 ps `func`, +5,543.1 ps `shift` | sign-off slack check |
+| Fabric clock `hclk`, setup | 2.0 ns, slack >= 0 | +561.5 ps `func` | +565.7 ps `func` | +543.1 ps `func` | sign-off slack reports |
+| Crossings between the clocks | at most 1 ns (0.909 ns at 909 ps) | +349.9 ps against the bound | +509.4 ps against the bound | +509.2 ps against the bound | sign-off slack reports |
+| Hold, fast corner, both modes | slack >= 0 (at least 6 ps for B0 and B1) | `clk` +8.7 ps, `hclk` +10.7 ps | `clk` +6.4 ps, `hclk` +8.3 ps (`shift` `clk` +6.4, `hclk` +6.6) | `clk` +6.2 ps, `hclk` +8.4 ps (`shift` `clk` +6.2, `hclk` +6.9) | sign-off slack reports |
+| Core-domain clock skew, with the SRAM pins | 80 ps | 25.6 ps slow (19.3 ps in sign-off) | 61.3 ps slow (31.0 ps in sign-off) | 61.2 ps slow (31.0 ps in sign-off) | `make skew-check`; sign-off clocks check |
 | Sustained MAC efficiency, M = 8, K = 1024 | at least 95% | 96.76% | 96.76% | 96.76% | bench run `test=sustained` |
-| Standard-cell power at full load, typical corner, sign-off groups | at most 29.6 mW (B0 and B1) | 25.34 mW | 27.49 mW | 27.02 mW | sign-off goals check |
-| Block power at full load, SRAM estimates included | at most 76.0 mW (B0 and B1) | 73.50 mW | 74.79 mW | 74.32 mW | sign-off goals check |
-| Idle block power with the SRAM views | at most 4.0 mW (B0 and B1) |  | 2.492 mW | 2.548 mW | `make power-check` |
-| Idle power | at most 12% of full load | 4.72% of 25.753 mW | 5.29% of 27.638 mW | 5.58% of 27.170 mW | `make power-check` |
-| Half-load power, M = 4 | at most 60% of full load | 55.96% | 56.25% | 55.78% | `make power-check` |
-| Energy per MAC at full load, with the SRAM views and in standard cells | none | 1.604 pJ, 0.739 pJ | 1.212 pJ, 0.649 pJ | 1.201 pJ, 0.638 pJ | `make power-check` |
+| Standard-cell power at full load, typical corner, sign-off groups | at most 29.6 mW (B0 and B1) | 25.34 mW | 27.49 mW | 27.50 mW | sign-off goals check |
+| Block power at full load, SRAM estimates included | at most 76.0 mW (B0 and B1) | 73.50 mW | 74.79 mW | 74.79 mW | sign-off goals check |
+| Idle block power with the SRAM views | at most 4.0 mW (B0 and B1) |  | 2.492 mW | 2.495 mW | `make power-check` |
+| Idle power | at most 12% of full load | 4.72% of 25.753 mW | 5.29% of 27.638 mW | 5.29% of 27.642 mW | `make power-check` |
+| Half-load power, M = 4 | at most 60% of full load | 55.96% | 56.25% | 56.25% | `make power-check` |
+| Energy per MAC at full load, with the SRAM views and in standard cells | none | 1.604 pJ, 0.739 pJ | 1.212 pJ, 0.649 pJ | 1.213 pJ, 0.649 pJ | `make power-check` |
 | Static IR drop, typical corner, fed over the M9 pins | 3% per rail | 2.10% VDD, 1.98% VSS | 2.21% VDD, 2.07% VSS | 2.21% VDD, 2.07% VSS | sign-off ir check |
-| Outline | 1.5:1; die at most 20,310 um2 (1.0), 16,000 um2 (B0 and B1) | 174.528 x 116.370 um, 20,310 um2, 54.0% at the floorplan, 60.6% after the ECO stage | 153.846 x 102.600 um, 15,785 um2, 65.0% at the floorplan, 72.2% after the ECO stage | B0's outline, pins and pin order, 72.4% after the ECO stage | sign-off goals check; floorplan check |
-| Placed cells | about 50,000 | 53,396, cell area 7,540.4 um2 | 50,349, cell area 7,296.9 um2, 581 spares among them | 51,171, cell area 7,319.5 um2, 581 spares among them | sign-off placement check |
-| SLVT share | at most 35% of cells | 0.8% | 9.1% | 10.7% | `make vt-check` |
-| Hold buffers not needed for 6 ps of hold at the final extraction | at most 10% (B0 and B1) |  | 103 of 1,369 (7.5%) | not measured | `scripts/hold_buffers.tcl` with `HOLD_MARGIN=6` |
-| Worst setup slack from `rst_n` into a clock gate, slow corner | slack >= 0 | +176.0 ps | +92.3 ps | +94.5 ps | OpenSTA on the final netlist (review row DR-38) |
+| Outline | 1.5:1; die at most 20,310 um2 (1.0), 16,000 um2 (B0 and B1) | 174.528 x 116.370 um, 20,310 um2, 54.0% at the floorplan, 60.6% after the ECO stage | 153.846 x 102.600 um, 15,785 um2, 65.0% at the floorplan, 72.2% after the ECO stage | B0's outline, pins and pin order, 72.2% after the ECO stage | sign-off goals check; floorplan check |
+| Placed cells | about 50,000 | 53,396, cell area 7,540.4 um2 | 50,349, cell area 7,296.9 um2, 581 spares among them | B0's 50,349, cell area 7,296.9 um2, 60 of its 581 spares joined | sign-off placement check |
+| SLVT share | at most 35% of cells | 0.8% | 9.1% | 9.1% | `make vt-check` |
+| Hold buffers not needed for 6 ps of hold at the final extraction | at most 10% (B0 and B1) |  | 103 of 1,369 (7.5%) | B0's, none added | `scripts/hold_buffers.tcl` with `HOLD_MARGIN=6` |
+| Worst setup slack from `rst_n` into a clock gate, slow corner | slack >= 0 | +176.0 ps | +92.3 ps | +92.3 ps | OpenSTA on the final netlist (review row DR-38) |
 | Routing layers | signals to M7, supply on M8 and M9 | M2 to M7; 0 router violations | M2 to M7; 0 router violations | M2 to M7; 0 router violations | sign-off routing check |
 | Metal inside the clock rule's spacing | none (B1) |  |  | none (0 places) | `make clock-spacing` |
+| Masks changed against B0 | at most M2 to M5 and V1 to V4 (B1), with every base layer, M1, M6 to M9 and V5 to V8 kept | | | M2 to M5 and V1 to V4 (eight); base layers, M1, V5 to V8 and M6 to M9 unchanged | `make changed-masks`; sign-off frozen check |
 | DRC and LVS | no error class beyond a stock block's | none beyond stock rules; LVS passes | none beyond stock rules; LVS passes | none beyond stock rules; LVS passes | sign-off drc and lvs checks |
 
 SRAM timing and power rest on typical-only views and the specification's power figures, so the
@@ -101,25 +100,30 @@ figures that involve them are estimates. The SRAM part of the low-power level's 
 the kit's SRAM views, which charge every clock edge whatever the enables, and a compiled SRAM
 that gates its own clock would show less of it.
 
+Closed for release 1.8: A1 and B1 made again in metal alone from release 1.7's A0 and B0 with their
+netlist patches derived from the mended netlists, each within its mask allowance with every base
+layer kept, the frozen check of both against their base levels' final layouts, the masks check in
+both revisions' checks, no metal inside the clock rule's spacing on either, and review row DR-37.
+The interface now dates the take of a descriptor after an idle fill side.
+
 Closed for release 1.7: the three reset corner cases in the RTL of every level, each with a run of the
 reset bench that fails on the RTL before and passes after (`make reset-check`, in CI on every RTL),
-DR-1's power-up case among them; the masks check, which now fails on any mask outside a revision's
+DR-1's power-up case among them; the masks check, which fails on any mask outside a revision's
 allowance (shown on a one-rectangle M1 difference and, with M5 taken out, on release 1.6's B1); the
-reason for cutting `scan_en` to `hclk`; the documents' account of `FLUSHING` after a core reset,
-what a fabric reset removes, `DESC` timing, withdrawn fill beats, stopped clocks, the five-cycle
-margins at 909 ps and the fill-to-result bound; every level laid out again with its released pins,
-the enable registers beside their gates, and SIGNOFF PASS in its `--record` run; and review rows
-DR-37 to DR-41.
+documents' account of resets, `DESC` timing and the five-cycle margins; and review rows DR-38 to
+DR-41.
 
 Open, and written down in `doc/release_notes.rst`:
 
-- A1 and B1 no longer share their base levels' base layers: a die moves from A0 to A1 or from B0 to
-  B1 with a full mask set (review row DR-37). A metal-only change of the mended A0 or B0 needs its
-  netlist patch derived again from the new netlist.
+- A1's and B1's netlist patches read release 1.7's A0 and B0. Any new netlist of A0 or B0 needs
+  them derived again, and B1's names found again with `scripts/match_signals.py`.
+- The metal-only route's own check leaves out markers between two held wires with no new wiring
+  within 0.1 um (two on A1), and relies on the check of the spliced layout to read those places.
 - The raw reset into the clock gates keeps +49.0 ps at A0's slow corner, the least of the levels,
   since a gate's clock arrives ahead of the registers (review row DR-38).
-- B1's hold at the fast corner is met with 0.16 ps over the 6 ps goal, and B0's with 0.36 ps. B0's
-  setup slack is +28.9 ps and its block power 74.79 mW against 76.0 mW.
+- B1's hold at the fast corner is met with 0.16 ps over the 6 ps goal, on `fill_b_word[18]` from
+  `fill_data[82]`, B0's with 0.36 ps and A1's with 0.45 ps. B0's and B1's setup slack is
+  +28.9 ps and their block power 74.79 mW against 76.0 mW.
 - The reset bench's check of the write pointer reads a register inside the design, and the bench
   runs in the project's simulator alone, whose two-state start it marks as a trial feature.
 - Base revision B0: it does not fit A0's footprint, and fed from bumps it needs a column on every
@@ -133,8 +137,8 @@ Open, and written down in `doc/release_notes.rst`:
 - Release 1.0: its Liberty views leave out the wires, and its rows are not in the specification's
   order.
 
-The run table and the records of each run that decided something are in `runs/`. Release 1.7's
-record is `runs/reset_changes.rst`, the base revision B0's `runs/base_revision_b0.rst`, the mask
+The run table and the records of each run that decided something are in `runs/`. Release 1.8's
+record is `runs/metal_revisions_1_8.rst`, release 1.7's `runs/reset_changes.rst`, the base revision B0's `runs/base_revision_b0.rst`, the mask
 revisions' `runs/mask_revisions.rst`, and the speed grade's `runs/speed_grade.rst`.
 
 ## Using the repository
@@ -159,7 +163,10 @@ failed.
 
 The layout targets build release 1.0 by default. `LEVEL=` on the make command line picks another
 level, which is built in `build/LEVEL/`. The dense level is laid out from release 1.0's netlist,
-and every other level from its own, which its design file in `designs/` synthesizes. A1's RTL is
+and A0, B0 and the other levels from their own, which their design files in `designs/` synthesize.
+The metal-only revisions A1 and B1 have no placement or routing of their own: their netlist
+patches `eco/comal_mxu_a1.tcl` and `eco/comal_mxu_b1.tcl` join spare cells on A0's and B0's final
+routed databases, and only the touched nets are routed again. A1's RTL is
 the frozen sources with its patch `eco/comal_mxu_a1.patch`, which make applies to a copy in
 `build/comal_mxu_a1/source` (`make LEVEL=comal_mxu_a1 eco-source`), and B1's is A1's copy with
 `eco/comal_mxu_b1.patch` on top (`make b1-source`). Every level copies its pins from its committed
@@ -176,7 +183,7 @@ release notes describe each level's sources, defines and settings.
 | `make eco-trial` | the ECO stage on a copy of the routed block with a planted hold violation |
 | `make eco-put-back-trial` | the ECO stage on a copy of B0's routed block with a planted insertion that leaves a load on its old net, which passes only when the stage stops with its error |
 | `make final` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/LEVEL/final/` |
-| `make checks` | scan shift, four-state reset run, reset bench, SLVT share and core-domain skew, and for B1 the places inside the clock rule's spacing (`make clock-spacing`) |
+| `make checks` | scan shift, four-state reset run, reset bench, SLVT share and core-domain skew, for a metal-only revision the masks that it changes against its base level (`make changed-masks`), and for B1 the places inside the clock rule's spacing (`make clock-spacing`) |
 | `make reset-check` | the reset bench on the level's RTL: power-up from random two-state starts, a `DESC` write that ends in a fabric reset, and one-cycle core resets across the end of fabric resets |
 | `make power-check` | power of the idle, half-load and sustained workloads at the typical corner, SRAMs apart, the two ratios, energy per MAC, and idle block power from the low-power level on |
 | `make corner-power` | power of the sustained workload at the slow, typical and fast corners |
@@ -198,7 +205,8 @@ global routing with the final extraction's, `scripts/path_classes.tcl` gives the
 of each class of paths on a saved layout, `scripts/clock_rule_spacing.py` lists each place on a
 DEF where another net's wire or via stands inside the spacing of a clock net's rule wire, and
 `scripts/changed_masks.py` lists the masks that differ between two GDS files and fails on any
-outside a revision's allowance.
+outside a revision's allowance, and `scripts/match_signals.py` finds by random simulation the nets
+of a new netlist that carry named nets of an old one.
 
 ## Tools
 
