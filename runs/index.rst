@@ -546,3 +546,14 @@ decided something.
      - 0 beyond stock rules
      - 7,408.9 (A1), 7,296.9 (B1)
      - metal_revisions_1_8.rst, signoff.csv
+   * - release 1.8, make signoff, stopped unfinished
+     - 50a7388
+     - 5
+     - clean checkout: SIGNOFF PASS on 1.0, dense, low-power and speed grade; A0, A1 and B0 rebuilt to their record DEFs; A0 and A1 SIGNOFF PASS with the release bars by hand; B0, B1 not signed off in the run
+     - as their ``--record`` runs
+     - 0
+     - as their ``--record`` runs
+     - as their ``--record`` runs
+     - 0 beyond stock rules
+     - as their ``--record`` runs
+     - signoff_release_1_8.rst

@@ -27,7 +27,12 @@ netlist, and B1's reads B0's nets by names found again with `scripts/match_signa
 its base level's base layers and changes only the masks of its allowance: A1 M2 to M7 and V1 to
 V6, B1 M2 to M5 and V1 to V4 (`runs/metal_revisions_1_8.rst`). The `--record` runs of A1 and B1 on
 the layouts of this release gave SIGNOFF PASS, with the frozen check against their base levels'
-final layouts. RELEASE_RUN_SENTENCE
+final layouts. Release 1.8 is not yet signed off by a release run. Its `make signoff` run on a
+clean checkout of commit `50a7388` was stopped unfinished: it gave SIGNOFF PASS on release 1.0,
+the dense level, the low-power level and the speed grade, rebuilt A0, A1 and B0 to the DEFs of
+their `--record` runs, and A0's and A1's sign-off with the release bars on those layouts, started
+by hand, gave SIGNOFF PASS. B0's and B1's release sign-off and B1's rebuild did not run
+(`runs/signoff_release_1_8.rst`).
 
 Release 1.7 mended three reset corner cases in the RTL that every level shares
 (`runs/reset_changes.rst`). After the first clk edge that samples `rst_n` low, `fill_ready` and
@@ -166,7 +171,10 @@ level, which is built in `build/LEVEL/`. The dense level is laid out from releas
 and A0, B0 and the other levels from their own, which their design files in `designs/` synthesize.
 The metal-only revisions A1 and B1 have no placement or routing of their own: their netlist
 patches `eco/comal_mxu_a1.tcl` and `eco/comal_mxu_b1.tcl` join spare cells on A0's and B0's final
-routed databases, and only the touched nets are routed again. A1's RTL is
+routed databases, and only the touched nets are routed again. The route of every touched net
+whole under the clock rule, which no level's settings select now, stays in
+`flow/comal_mxu/metal_route.tcl` and runs at commit `d9229f1` on release 1.6's A1, and release
+1.7's full layouts of A1 and B1 build at commit `b8a8778`. A1's RTL is
 the frozen sources with its patch `eco/comal_mxu_a1.patch`, which make applies to a copy in
 `build/comal_mxu_a1/source` (`make LEVEL=comal_mxu_a1 eco-source`), and B1's is A1's copy with
 `eco/comal_mxu_b1.patch` on top (`make b1-source`). Every level copies its pins from its committed
