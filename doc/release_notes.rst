@@ -30,9 +30,11 @@ Figures of release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each figure comes from the level's ``--record`` run on its release 1.8 layout, and each run gave
-SIGNOFF PASS. The skew is the skew check's at the slow corner, with sign-off's over the registers
-in brackets, and the ``rst_n`` row is read with OpenSTA on the final netlist with the slow SPEF and
-the 5% derate. The other levels' figures are release 1.7's.
+SIGNOFF PASS. The release run of commit 7dffcdb rebuilt every level to the same DEF and gave SIGNOFF
+PASS on each with the release bars in 205 minutes (run record "Release 1.8 sign-off of the eight
+levels from a clean checkout"). The skew is the skew check's at the slow corner, with sign-off's
+over the registers in brackets, and the ``rst_n`` row is read with OpenSTA on the final netlist with
+the slow SPEF and the 5% derate. The other levels' figures are release 1.7's.
 
 .. list-table::
    :header-rows: 1
@@ -135,10 +137,6 @@ Known limits of release 1.8
   two on A1, which the check of the spliced layout reads with none left.
 * B1's hold at the fast corner is +6.16 ps against the 6 ps goal, on ``fill_b_word[18]`` from
   ``fill_data[82]``.
-* The release run of commit 50a7388 was stopped before the sign-off of A0, A1, B0 and B1 and the
-  rebuild of B1. It gave SIGNOFF PASS on the first four levels and rebuilt A0, A1 and B0 to their
-  record runs' DEFs, and A0's and A1's sign-off with the release bars on its layouts gave SIGNOFF
-  PASS (run record "Release 1.8 sign-off run from a clean checkout, not completed").
 * The project's own equivalence job was not run on A1's and B1's final netlists. Both rest on
   sign-off's ``equiv`` and ``rtl`` checks.
 * The sign-off drc check still names its windows by number only, and the coverage of the whole die

@@ -557,3 +557,14 @@ decided something.
      - 0 beyond stock rules
      - as their ``--record`` runs
      - signoff_release_1_8.rst
+   * - release 1.8, eight levels
+     - 7dffcdb
+     - 5
+     - clean checkout to GDS and hand-off, SIGNOFF PASS with the release bars on all eight levels
+     - as their ``--record`` runs, every DEF equal to its ``--record`` run's
+     - 0
+     - as their ``--record`` runs
+     - as their ``--record`` runs
+     - 0 beyond stock rules
+     - as their ``--record`` runs
+     - signoff_release_1_8.rst

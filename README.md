@@ -25,14 +25,11 @@ Release 1.8 makes A1 and B1 again as metal-only changes of release 1.7's A0 and 
 stay as released. A1's netlist patch finds the signals that it reads by query on A0's mended
 netlist, and B1's reads B0's nets by names found again with `scripts/match_signals.py`. Each keeps
 its base level's base layers and changes only the masks of its allowance: A1 M2 to M7 and V1 to
-V6, B1 M2 to M5 and V1 to V4 (`runs/metal_revisions_1_8.rst`). The `--record` runs of A1 and B1 on
-the layouts of this release gave SIGNOFF PASS, with the frozen check against their base levels'
-final layouts. Release 1.8 is not yet signed off by a release run. Its `make signoff` run on a
-clean checkout of commit `50a7388` was stopped unfinished: it gave SIGNOFF PASS on release 1.0,
-the dense level, the low-power level and the speed grade, rebuilt A0, A1 and B0 to the DEFs of
-their `--record` runs, and A0's and A1's sign-off with the release bars on those layouts, started
-by hand, gave SIGNOFF PASS. B0's and B1's release sign-off and B1's rebuild did not run
-(`runs/signoff_release_1_8.rst`).
+V6, B1 M2 to M5 and V1 to V4 (`runs/metal_revisions_1_8.rst`). Release 1.8 is signed off:
+`make signoff` on a clean checkout of commit `7dffcdb` rebuilt all eight levels to the DEFs of
+their `--record` runs and gave SIGNOFF PASS on each with the release bars, with the frozen check
+of A1 and B1 against their base levels' final layouts and the project's own checks passing, in
+205 minutes (`runs/signoff_release_1_8.rst`). The later commits change documents only.
 
 Release 1.7 mended three reset corner cases in the RTL that every level shares
 (`runs/reset_changes.rst`). After the first clk edge that samples `rst_n` low, `fill_ready` and
@@ -109,7 +106,8 @@ Closed for release 1.8: A1 and B1 made again in metal alone from release 1.7's A
 netlist patches derived from the mended netlists, each within its mask allowance with every base
 layer kept, the frozen check of both against their base levels' final layouts, the masks check in
 both revisions' checks, no metal inside the clock rule's spacing on either, and review row DR-37.
-The interface now dates the take of a descriptor after an idle fill side.
+The interface now dates the take of a descriptor after an idle fill side. The release run rebuilt
+B1 from a clean checkout to the DEF of its `--record` run and signed off all eight levels.
 
 Closed for release 1.7: the three reset corner cases in the RTL of every level, each with a run of the
 reset bench that fails on the RTL before and passes after (`make reset-check`, in CI on every RTL),
@@ -143,7 +141,7 @@ Open, and written down in `doc/release_notes.rst`:
   order.
 
 The run table and the records of each run that decided something are in `runs/`. Release 1.8's
-record is `runs/metal_revisions_1_8.rst`, release 1.7's `runs/reset_changes.rst`, the base revision B0's `runs/base_revision_b0.rst`, the mask
+records are `runs/metal_revisions_1_8.rst` and, for its release run, `runs/signoff_release_1_8.rst`, release 1.7's `runs/reset_changes.rst`, the base revision B0's `runs/base_revision_b0.rst`, the mask
 revisions' `runs/mask_revisions.rst`, and the speed grade's `runs/speed_grade.rst`.
 
 ## Using the repository
