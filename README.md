@@ -160,9 +160,8 @@ again and held to their hashes (`make netlist-check`). B0 is also placed with it
 checked against its floorplan, shifted through every chain, proved equal to its RTL after placement
 and given the sign-off command's early run. The other levels' placement, scan shift, equivalence
 proofs and early runs are left to the release run (`make signoff`). CI ends with a line giving the
-passed and failed steps. On a clean checkout of commit `50a7388` with an empty home folder, it ran its 32
-steps in 2,330 s (about 39 minutes, while the release run used the same machine), 32 passed and 0
-failed.
+passed and failed steps. On a clean checkout of commit `e924d7b` with an empty home folder, it ran
+its 32 steps in 1,806 s (about 30 minutes), 32 passed and 0 failed.
 
 The layout targets build release 1.0 by default. `LEVEL=` on the make command line picks another
 level, which is built in `build/LEVEL/`. The dense level is laid out from release 1.0's netlist,
